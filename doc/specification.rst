@@ -1,0 +1,743 @@
+Kamnik-DMA specification
+========================
+
+Kamnik-DMA is the near-bank DMA engine of an HBM processing-in-memory base
+die. It moves rows between four HBM pseudo-channels and the SIMD units of the
+base die. Four identical partitions (``kamnik_channel``), one per
+pseudo-channel, carry the data and its Reed-Solomon code. A shared top
+(``kamnik_dma``) decides which DRAM command goes out in each cycle and
+broadcasts it to the four partitions, which issue it in lockstep.
+
+The block is built in ASAP7 for an 800 MHz core clock. This document is the
+reference for the RTL, the reference model (``model/``) and the testbench.
+What is visible at the ports is tabulated in ``doc/interface.rst``; this
+document gives the operation and the exact cycle rules behind it.
+
+Conventions
+-----------
+
+* Cycles are ``clk`` cycles (1.25 ns). "Cycle t" is the clock period that
+  ends with rising edge t+1. A register "loaded in cycle t" shows its new value
+  in cycle t+1.
+* A valid/ready transfer happens in every cycle in which both are high at the
+  rising edge that ends the cycle.
+* Bit fields are written ``[msb:lsb]``. All multi-bit values are unsigned.
+* "pc" is a pseudo-channel (0 to 3), "bg" a bank group (0 to 3), "bank" a bank
+  inside a group (0 to 3). The 4-bit bank address is ``{bg, bank}``.
+
+Levels, sizes and names
+-----------------------
+
+=================  ==============  ================================  ====================================
+level              module          instances                         memories
+=================  ==============  ================================  ====================================
+partition          kamnik_channel  u_channel0 to u_channel3 (pc0-3)  4 x fakeram7_64x256 (staging)
+top                kamnik_dma      1                                 fakeram_256x64, fakeregfile_32x46
+=================  ==============  ================================  ====================================
+
+The partition has one parameter, ``STAGING_BUFFERS`` (2 to 4). The RTL and the
+reference model are written for any value in that range. The value built is
+recorded in ``runs/``. Bank group g uses staging buffer ``g mod STAGING_BUFFERS``.
+Every statement below about "four buffers" assumes the value 4.
+
+
+Clocks, resets and modes
+------------------------
+
+======  ======  ===========================  =================================================
+clock   port    period                       drives
+======  ======  ===========================  =================================================
+clk     clk     1.25 ns (func), 10 ns (shift)  everything except the IEEE 1500 logic
+wrck    wrck    20 ns (func and shift)       the IEEE 1500 wrapper and the error log read port
+======  ======  ===========================  =================================================
+
+``clk`` and ``wrck`` are asynchronous to each other.
+
+=====  ==========  =========  ===================================================
+mode   test_mode   scan_en    clocks
+=====  ==========  =========  ===================================================
+func   0           0          clk at 800 MHz, wrck at 50 MHz
+shift  1           1          clk at 100 MHz, wrck at 50 MHz, chains shift
+=====  ==========  =========  ===================================================
+
+Every flip-flop is a scan flip-flop on a chain. ``clk`` flops of each partition
+form two chains (partition ports ``scan_in[1:0]`` and ``scan_out[1:0]``), the
+top's own ``clk`` flops form two chains, and the ``wrck`` flops form one chain
+of their own that shifts on ``wrck``. The top's ``scan_in[10:0]`` and
+``scan_out[10:0]`` carry all eleven: bits ``2k+1:2k`` are partition pc k's
+chains, bits 9:8 the top's ``clk`` chains and bit 10 the ``wrck`` chain.
+The chains are inserted after synthesis, so in the RTL the scan outputs are
+tied low. No chain ends on the first stage of a synchronizer.
+
+Clock gates sit behind the wrapper ``clock_gate``, whose test enable is
+``test_mode``, so every gated register is clocked in shift mode.
+
+Resets
+~~~~~~
+
+There are two resets, both active low and asynchronous at the pins:
+
+* ``rst_n`` for the ``clk`` domain,
+* ``wrstn`` for the ``wrck`` domain.
+
+Each is sampled by a two-flop synchronizer made of ordinary scan flops in the
+top, so both edges of every internal reset are synchronous. ASAP7 has no scan
+flop with an asynchronous clear, and every flop uses a synchronous reset.
+
+The synchronized core reset reaches every ``clk`` register of the block
+through the same number of register stages: the synchronizer (2 stages), one
+distribution register per branch in the top (one for each partition and one
+for the top's own logic) and one input register in each partition (and a
+matching stage in the top). Every partition and the top therefore leave reset
+on the same edge. We call the output of the last stage ``core reset``. It is
+asserted from the fourth rising edge of ``clk`` after ``rst_n`` falls and
+released on the fourth rising edge after ``rst_n`` rises. In the same way,
+``wrck`` logic sees ``wrck reset`` two ``wrck`` edges after ``wrstn`` changes.
+
+Each reset is also synchronized into the other domain (two flops), because the
+two pointers of the error log must be cleared together:
+
+* the log's write pointer, its overflow flag and the collector are cleared
+  while either core reset or the synchronized ``wrck`` reset is asserted;
+* the log's read pointer and the IEEE 1500 data register are cleared while
+  either ``wrck reset`` or the synchronized core reset is asserted.
+
+Minimum reset lengths:
+
+========  ======================================  ==============================
+reset     minimum low time                        reason
+========  ======================================  ==============================
+rst_n     64 ``clk`` cycles at the period in use  covers 4 ``wrck`` cycles, so
+                                                  the core reset is seen by the
+                                                  ``wrck`` side
+wrstn     4 ``wrck`` cycles                       covers 64 ``clk`` cycles
+========  ======================================  ==============================
+
+A reset shorter than its minimum is not supported.
+
+A core reset does not reset the DRAM dies. After core reset every bank is taken
+as possibly open. The scheduler waits ``recovery`` cycles (see *Recovery*),
+issues PREA, and issues no ACT before ``tRP`` has passed.
+
+While the logic behind a port is in reset, the port accepts no transfer:
+``desc_ready``, ``simd_res_ready`` and ``simd_op_valid`` are low, every DRAM
+command valid is low and ``host_mode_ack`` is low. ``wsp_so`` is low while
+``wrck reset`` is asserted.
+
+Ports
+-----
+
+Top (kamnik_dma)
+~~~~~~~~~~~~~~~~
+
+Pseudo-channel ports carry the channel as a suffix ``_pck`` (k = 0 to 3), for
+example ``dram_rdata_pc0``. Directions are seen from the block.
+
+==========================  =====  =====  ==========  ===============================================
+port                        dir    width  clock       description
+==========================  =====  =====  ==========  ===============================================
+clk                         in     1      -           core clock
+rst_n                       in     1      async       core reset, active low
+wrck                        in     1      -           IEEE 1500 clock
+wrstn                       in     1      async       IEEE 1500 reset, active low
+test_mode                   in     1      static      1 in shift mode
+scan_en                     in     1      static      1 in shift mode
+scan_in                     in     11     clk/wrck    scan chain inputs
+scan_out                    out    11     clk/wrck    scan chain outputs
+host_mode_req               in     1      clk         host asks for the DRAM
+host_mode_ack               out    1      clk         host owns the DRAM
+desc_valid                  in     1      clk         descriptor or packet valid
+desc_ready                  out    1      clk         block accepts a word
+desc_data                   in     64     clk         descriptor or configuration packet
+wsp_select_wir              in     1      wrck        IEEE 1500 SelectWIR
+wsp_capture_wr              in     1      wrck        IEEE 1500 CaptureWR
+wsp_shift_wr                in     1      wrck        IEEE 1500 ShiftWR
+wsp_update_wr               in     1      wrck        IEEE 1500 UpdateWR
+wsp_si                      in     1      wrck        IEEE 1500 WSI
+wsp_so                      out    1      wrck        IEEE 1500 WSO
+dram_row_valid_pck          out    1      clk         row command valid
+dram_row_cmd_pck            out    2      clk         1 ACT, 2 PRE, 3 PREA
+dram_row_bank_pck           out    4      clk         {bg, bank}
+dram_row_addr_pck           out    14     clk         row address (ACT)
+dram_col_valid_pck          out    1      clk         column command valid
+dram_col_write_pck          out    1      clk         0 RD, 1 WR
+dram_col_bank_pck           out    4      clk         {bg, bank}
+dram_col_addr_pck           out    3      clk         burst index in the row (0 to 7)
+dram_wdata_pck              out    288    clk         write data, RS codeword
+dram_rdata_pck              in     288    clk         read data, RS codeword
+simd_op_valid_pck           out    1      clk         operand beat valid
+simd_op_ready_pck           in     1      clk         SIMD takes the operand beat
+simd_op_data_pck            out    256    clk         operand beat
+simd_res_valid_pck          in     1      clk         result beat valid
+simd_res_ready_pck          out    1      clk         block takes the result beat
+simd_res_data_pck           in     256    clk         result beat
+==========================  =====  =====  ==========  ===============================================
+
+All four pseudo-channels carry the same command in the same cycle.
+
+Partition (kamnik_channel)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DRAM (south) and SIMD (north) ports have the names of the top's ports
+without the suffix. The west edge carries the ports to the top:
+
+=====================  =====  =====  ===================================================================
+port                   dir    width  description
+=====================  =====  =====  ===================================================================
+clk                    in     1      core clock
+rst_n                  in     1      core reset from the top's distribution register, active low, synchronous
+test_mode              in     1      1 in shift mode
+scan_en                in     1      1 in shift mode
+scan_in                in     2      scan chain inputs
+scan_out               out    2      scan chain outputs (tied low in the RTL)
+cmd_row_valid          in     1      broadcast row command, from the top's issue register
+cmd_row_cmd            in     2      as dram_row_cmd
+cmd_row_bank           in     4      as dram_row_bank
+cmd_row_addr           in     14     as dram_row_addr
+cmd_col_valid          in     1      broadcast column command
+cmd_col_write          in     1      0 RD, 1 WR
+cmd_col_bank           in     4      {bg, bank}
+cmd_col_addr           in     3      burst index
+cmd_col_slot           in     1      row slot of the buffer that the burst fills or drains
+cmd_op_valid           in     1      operand job: the next read row that the operand stream sends
+cmd_op_buffer          in     2      its staging buffer
+cmd_op_slot            in     1      its row slot
+cmd_op_discard         in     1      send 32 zero beats instead (retired job)
+cmd_res_valid          in     1      result job: the next row that the result stream fills
+cmd_res_buffer         in     2      its staging buffer
+cmd_res_slot           in     1      its row slot
+cmd_res_discard        in     1      take 32 beats and drop them (retired job)
+cfg_read_latency       in     5      RL
+cfg_write_latency      in     5      WL
+evt_slot_free          out    8      one-cycle pulse: operand row drained, slot {buffer, slot} free
+evt_row_done           out    8      one-cycle pulse: result row {buffer, slot} holds all 32 beats
+evt_drain_ready        out    4      level, per buffer: a write drain may start now
+err_valid              out    1      one-cycle pulse: error report
+err_uncorrectable      out    1      1 for a symbol pair, 0 for a corrected symbol
+err_bank               out    4      {bg, bank} of the beat
+err_row                out    14     row of the beat
+err_beat               out    5      beat in the row (burst index x 4 + beat in burst)
+err_symbol             out    6      corrected symbol (0 to 35); 0 when uncorrectable
+=====================  =====  =====  ===================================================================
+
+Index ``{buffer, slot}`` of ``evt_slot_free`` and ``evt_row_done`` is
+``2 x buffer + slot``. The buffer of a column command is ``bg mod
+STAGING_BUFFERS`` of ``cmd_col_bank``. Every output port of the partition is
+driven by a flip-flop.
+
+Descriptors and configuration packets
+-------------------------------------
+
+The host writes 64-bit words on the descriptor port. Bit 63 tells the two
+kinds apart.
+
+Descriptor (bit 63 = 0). Each descriptor is one row job on all four
+pseudo-channels at once: 1 KB (32 beats of 256 bits) per pseudo-channel, 4 KB
+for the block.
+
+=======  ==========  ==============================================================
+bits     field       meaning
+=======  ==========  ==============================================================
+63       kind        0
+62       direction   0: read row (DRAM to operand stream), 1: result row (result
+                     stream to DRAM)
+61:20    -           ignored
+19:18    bg          bank group
+17:16    bank        bank in the group
+15:14    -           ignored
+13:0     row         row address
+=======  ==========  ==============================================================
+
+Configuration packet (bit 63 = 1):
+
+=======  ==========  ==============================================================
+bits     field       meaning
+=======  ==========  ==============================================================
+63       kind        1
+62:40    -           ignored
+39:32    address     register address
+31:0     data        register data
+=======  ==========  ==============================================================
+
+A packet accepted in cycle t writes its register at the end of cycle t+1, so
+the new value acts from cycle t+2. Packets are applied at the ingress and never
+wait behind queued descriptors. A write to an address not listed below is
+ignored.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  =====================================================  ===========
+address  name            fields                                                 reset
+=======  ==============  =====================================================  ===========
+0x01     TIMING0         [7:0] tRCD, [15:8] tRP, [23:16] tRAS, [31:24] tRC      0x20180808
+0x02     TIMING1         [7:0] tRRD, [15:8] tCCD_S, [23:16] tCCD_L, [31:24] tWR 0x08040402
+0x03     TIMING2         [7:0] tRTP, [12:8] RL, [20:16] WL                      0x00081004
+0x04     TIMING3         [9:0] tRFC                                             0x00000068
+0x05     GROUP_ENABLE    [3:0] bank-group enable mask                           0x0000000F
+0x06     BUFFER_SPLIT    [3:0] per buffer: one slot for each direction          0x00000000
+0x07     ERROR_CLEAR     write 1: [0] clears the corrected-error counters,      -
+                         [1] clears the overflow flag
+0x08     reserved        written by the later bank-group exclusion revision;    -
+                         ignored here
+=======  ==============  =====================================================  ===========
+
+The reset values give tRCD = 8, tRP = 8, tRAS = 24, tRC = 32, tRRD = 2,
+tCCD_S = 4, tCCD_L = 4, tWR = 8, tRTP = 4, RL = 16, WL = 8 and tRFC = 104, all
+in cycles, which allow the full rate. Register fields that are not listed read
+as zero and are not stored.
+
+Legal ranges: tCCD_S and tCCD_L 4 or more, RL and WL from 2 to 31, tRFC 1 or
+more, every other timing field 1 or more. The timing registers may be written
+only while no job is in flight (queue empty, no row open, both streams idle);
+a write at any other time gives undefined command timing. GROUP_ENABLE and
+BUFFER_SPLIT may be written at any time and act as described below. Two packets
+to one address take effect in the order accepted, so the later one wins.
+
+The DRAM timing that the scheduler applies, per bank unless noted:
+
+========  ==================================================================
+rule      meaning (all counts are between decision cycles, see *Issue pipeline*)
+========  ==================================================================
+tRCD      ACT to the first RD or WR of that bank
+tRP       PRE (or PREA) to the next ACT of that bank
+tRAS      ACT to PRE of that bank
+tRC       ACT to the next ACT of that bank
+tRRD      ACT to ACT, any banks
+tCCD_L    column command to column command in the same bank group
+tCCD_S    RD to RD, and WR to WR, any bank groups (each data bus carries a
+          four-beat burst)
+tWR       end of the write burst (WR + WL + 4) to PRE of that bank
+tRTP      RD to PRE of that bank
+RL, WL    RD or WR at the pins to its first data beat at the pins
+tRFC      refresh time that the host may leave running when it hands the
+          DRAM back
+========  ==================================================================
+
+A rule "X to Y: n" means that Y may be decided in cycle t only if
+t >= (cycle in which X was decided) + n.
+
+Operation
+---------
+
+Data flow
+~~~~~~~~~
+
+Each partition moves one 256-bit beat per cycle in each direction.
+
+* Read row. The top opens the row (ACT) and sends eight RD commands, one a
+  burst of four beats. Each beat arrives at ``dram_rdata``, is registered at
+  the pin, decoded in three stages and written into the row's slot of a
+  staging buffer. Once all 32 beats are in, the partition sends the row on the
+  operand stream (``simd_op``) and then frees the slot.
+* Result row. The partition takes 32 beats from the result stream
+  (``simd_res``) into the row's slot. Once all 32 are in, the top opens the DRAM
+  row and sends eight WR commands. Each beat is read from the buffer, encoded
+  and registered at ``dram_wdata``.
+
+A staging buffer (``fakeram7_64x256``) holds two row slots: slot s uses
+addresses ``32 x s`` to ``32 x s + 31``, beat i of a row at address
+``32 x s + i``. The buffer is single-ported, so it serves one read or one
+write per cycle. The DRAM fill (decoded read beats) and the write drain
+(beats for ``dram_wdata``) always win the port, because DRAM data cannot wait
+once its command is out. The operand drain and the result fill use the port in
+the other cycles. The top never books one buffer for a DRAM fill and a write
+drain in the same cycle (see *Port booking*).
+
+Operand rows leave, and result rows are taken, in descriptor order of their
+own direction. Rows of one bank group go to the DRAM in descriptor order, so
+a read that follows a result row to the same bank group sees the new data.
+Rows of different bank groups can go in any order.
+
+Full rate in both directions needs all four buffers busy in every cycle: the
+sustained workload reads rows from bank groups 0 and 1 in alternation and
+writes results to bank groups 2 and 3 in alternation, alternating banks inside
+each group. A read buffer then alternates a 32-cycle fill window and a
+32-cycle drain window. A result row waits while the result stream fills the
+other write buffer and then the next row of its own buffer, and is drained
+while the stream is on the other write buffer again, so each write buffer
+holds one filling and one waiting row (see *Write drain start*).
+
+With fewer than four buffers, groups share buffers, and the full rate holds
+only while the schedule alternates no more groups than there are buffers.
+With two buffers, each direction reaches at most half rate while both run.
+
+The Reed-Solomon code
+~~~~~~~~~~~~~~~~~~~~~
+
+Every 256-bit beat is stored in the DRAM as a 288-bit codeword of RS(36,32)
+over GF(2^8):
+
+* field polynomial x^8 + x^4 + x^3 + x^2 + 1, alpha = 0x02;
+* generator g(x) = (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3);
+* symbol j (0 to 35) is bits ``[8j+7:8j]``; data symbols d_0 to d_31 are bits
+  255:0, check symbols r_0 to r_3 are symbols 32 to 35;
+* c(x) = sum of d_j x^(j+4) + sum of r_k x^k, with r(x) the remainder of the
+  data part divided by g(x);
+* syndromes S_i = c(alpha^i), i = 0 to 3.
+
+All syndromes zero: the beat is clean. A single symbol error of value e at
+exponent p gives S_0 = e and S_(i+1) = S_i alpha^p; the decoder corrects it and
+reports the symbol (data symbol j as j, check symbol k as 32 + k). Any other
+nonzero syndrome is uncorrectable: the data passes unchanged and is reported.
+The code has distance 5, so every error in two symbols is detected as
+uncorrectable. ``model/rs_code.py`` implements the same code.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+The top decides in each cycle at most one row command (ACT, PRE, PREA) and at
+most one column command (RD, WR), and at most one job message for each stream
+direction. The decisions are loaded into the issue register and broadcast on
+the partitions' ``cmd_`` ports. Each partition registers them at its pins and
+again in its DRAM pin register:
+
+==============================  ============
+stage                           cycle
+==============================  ============
+decision in the top             t
+``cmd_`` at the partition pins  t + 1
+partition command register      t + 2
+DRAM command pins (``dram_``)   t + 3
+==============================  ============
+
+Because every command takes the same path, command spacing at the pins equals
+spacing between decision cycles, and all DRAM timing rules are applied between
+decision cycles. The partitions' event flops (``evt_``) drive the top
+directly: an event that is high in cycle e is used by the decision of cycle e.
+
+Ingress and descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds up to 256 descriptors in ``descriptor_ram``, ahead of a
+prefetch buffer of two registers whose first entry is the *head*. The rules
+are exact, because they set when the first commands of a workload appear.
+
+* ``desc_ready`` is a register. It is high in cycle c+1 when, at the end of
+  cycle c, at most 253 descriptors are stored in the queue memory (read or not
+  yet read), and core reset is not asserted.
+* A word accepted in cycle t sits in the ingress register in cycle t+1. A
+  packet is applied at the end of cycle t+1. A descriptor in cycle t+1 goes
+  straight into the prefetch buffer if the queue memory holds no descriptor
+  and no memory read is in flight and the prefetch buffer holds fewer than two
+  entries (counting a read in flight); otherwise it is written to the memory at
+  the end of cycle t+1.
+* In a cycle in which the memory is not written, holds unread descriptors, and
+  the prefetch buffer holds fewer than two entries counting a read in flight,
+  the oldest unread descriptor is read. Its data enters the prefetch buffer at
+  the end of the next cycle.
+* A read is "in flight" in cycle c if it was issued in cycle c-1.
+* The head is dispatched in any cycle in which the rules below allow it, at
+  most one per cycle. With an empty queue, a descriptor accepted in cycle t is
+  first dispatched in cycle t+2.
+
+Dispatch
+~~~~~~~~
+
+The engine keeps, for each bank group, a *group queue* of up to four row jobs
+in descriptor order, and for each direction a *reservation queue* of up to
+four jobs waiting for a staging-buffer slot.
+
+In cycle c the head descriptor H (bank group g) is dispatched if the
+reservation queue of its direction has fewer than four entries and, unless H is
+retired, the group queue of g has fewer than four entries, all counted at the
+start of cycle c. H is retired when GROUP_ENABLE bit g is 0 in cycle c. A
+retired job enters only the reservation queue, marked *discard*, and a
+retired-job report goes to the error collector. Any other job enters both
+queues. New entries count from cycle c+1.
+
+Disabling a group therefore takes effect at a row boundary: jobs already in its
+group queue run to completion with their PRE, and later descriptors of the
+group are retired without stalling the others.
+
+Slot reservation
+~~~~~~~~~~~~~~~~
+
+Each buffer has two row slots. The top holds a state for each slot: *free*,
+*held for the partitions* (a read row, or any discarded row: freed by the
+partitions' ``evt_slot_free``) or *held for a write drain* (a result row:
+freed by the top itself).
+
+In each cycle c, the head of each reservation queue (present at the start of
+cycle c) is served, read direction first:
+
+* a discarded job needs a slot like any other, in buffer ``g mod
+  STAGING_BUFFERS``, and holds it for the partitions;
+* with BUFFER_SPLIT bit b set, a read row needs slot 0 of buffer b and a result
+  row slot 1; otherwise a job takes the lower free slot of its buffer;
+* if it gets a slot, it leaves the reservation queue, its job message goes out
+  on ``cmd_op_*`` (read) or ``cmd_res_*`` (result) in cycle c+1, and its group
+  queue entry (if any) records the slot from cycle c+1.
+
+A slot counts as free in cycle c if its state is free at the start of cycle
+c, or if it is held for the partitions and, for every partition, either its
+``evt_slot_free`` bit is high in cycle c or it was high in an earlier cycle
+since the slot was reserved. The state then becomes free (or the slot's new
+owner's) at the end of cycle c. A slot held for a write drain is free from the
+cycle after the decision of its row's eighth WR.
+
+Set BUFFER_SPLIT for every buffer that serves both directions (in-place
+operation, or fewer than four buffers): otherwise read rows can hold both slots
+while the result stream waits for one, and the SIMD units, which stop taking
+operands when they cannot deliver results, hang the block.
+
+Command decision
+~~~~~~~~~~~~~~~~
+
+The head job of each group queue is the only one of its group that issues
+commands. It opens its row with ACT, issues eight column commands in burst
+order (column address 0 to 7), and closes the row with PRE, after which it
+leaves the queue and the next job becomes head in the next cycle. The job's
+bank is ``{g, bank}``.
+
+*ACT candidate* of group g in cycle t: the head job has not opened its row; a
+read job has its slot; a result job's row is complete, which means that for
+every partition ``evt_row_done`` for its slot is high in cycle t or was high
+since the slot was reserved; and, for the bank, tRP since its last PRE or
+PREA, tRC since its last ACT, and tRRD since the last ACT of any bank.
+
+*PRE candidate*: the head job has decided all eight column commands, tRAS since
+its ACT, tRTP since its last RD (read job) or WL + 4 + tWR since its last WR
+(result job).
+
+*Column candidate*: the head job has opened its row and has column commands
+left, tRCD since its ACT, tCCD_L since the group's last column command, tCCD_S
+since the last column command of the same kind (RD or WR) of any group, and the
+port booking of its buffer is free for the command's cycles (below). A result
+job's first WR also needs ``evt_drain_ready`` of its buffer high from every
+partition in cycle t.
+
+Row and column choices are made separately, each by rotation: of the groups
+with a candidate, the first in the order p, p+1, p+2, p+3 (mod 4) wins, where p
+is the rotation pointer of that bus; p then becomes the winner plus one. The
+two pointers start at 0 after core reset.
+
+Port booking
+~~~~~~~~~~~~
+
+The top books, per buffer, the cycles in which the DRAM side uses the port:
+
+=========================  ===================================================
+command decided in cycle t  buffer port cycles
+=========================  ===================================================
+RD                          t + RL + 7 to t + RL + 10 (DRAM fill writes)
+WR                          t + WL + 1 to t + WL + 4 (write drain reads)
+=========================  ===================================================
+
+A column command whose cycles meet a booked cycle of its buffer is not a
+candidate.
+
+Write drain start
+~~~~~~~~~~~~~~~~~
+
+A write drain takes the buffer's port for 32 cycles, and the result fill of the
+same buffer must not need the port then, or the result stream stalls. Each
+partition therefore tells the top, per buffer, when a drain may start
+(``evt_drain_ready``), from its result jobs. Let H be the result job that is
+receiving beats (the oldest one not yet complete) and H2 the one after it, both
+as they stand at the end of cycle c. ``evt_drain_ready[b]`` is high in cycle
+c+1 when:
+
+* H is not discarded, uses buffer b and has at most WL + 1 beats left to write
+  to the buffer; or
+* H does not use buffer b (or does not exist), and H2 does not exist, is
+  discarded or does not use buffer b.
+
+In the sustained workload this starts each drain in the cycle after the other
+row of its buffer has been filled, so the drain ends as the stream comes back
+to the buffer.
+
+Host mode
+~~~~~~~~~
+
+The host takes the DRAM over for refresh with a four-phase handshake on
+``host_mode_req`` and ``host_mode_ack``. The request is registered at the pin,
+so a request high in cycle h is seen by the decision of cycle h+1.
+
+* In every cycle in which the registered request is high, the top decides no
+  ACT, PRE, RD or WR.
+* It decides PREA in the first such cycle p in which, for every bank, tRAS
+  since its last ACT, tRTP since its last RD and WL + 4 + tWR since its last WR
+  have passed. With no bank timing pending, p = h+1 and the PREA is at the DRAM
+  pins in cycle h+4, within the five cycles that the specification allows.
+* ``host_mode_ack`` rises in cycle p + 3 + tRP, tRP after the PREA was at the
+  pins. From then on the host owns the DRAM and the block issues nothing.
+* When the registered request falls (cycle x), ``host_mode_ack`` falls in
+  cycle x+1, and the block runs the recovery below before it issues again.
+
+Jobs whose rows were open keep their progress. Each opens its row again with
+ACT and continues with its next column command. The streams, reservations and
+events go on in host mode. The host must hold ``host_mode_req`` high until it
+sees ``host_mode_ack`` high, and low until it sees it low.
+
+Recovery
+~~~~~~~~
+
+After core reset, and after the host hands the DRAM back, every bank is taken
+as possibly open. The top decides nothing for ``recovery`` cycles, with
+
+    recovery = max(tRAS, tRTP, WL + 4 + tWR, tRFC)
+
+from the current registers (104 cycles at reset values), then decides PREA. ACT
+follows no earlier than tRP after that PREA. After core reset the count starts
+in the first cycle out of reset; after host mode in cycle x. If the registered
+host request is high when the recovery PREA is decided, the block goes back to
+host mode and raises ``host_mode_ack`` tRP after the PREA as above.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+T is the cycle in which a command is at the DRAM command pins (T = t + 3).
+
+==============================================  ====================================
+event                                           cycle
+==============================================  ====================================
+RD at the pins, burst beat k (0 to 3)           T
+read beat k at ``dram_rdata``                   T + RL + k
+read beat k in the rdata pin register           T + RL + 1 + k
+decoded beat written to the buffer              T + RL + 4 + k
+error report at ``err_``                        T + RL + 5 + k
+WR at the pins                                  T
+buffer read of write beat k                     T + WL - 2 + k
+write beat k at ``dram_wdata``                  T + WL + k
+==============================================  ====================================
+
+Beat k of burst (column) a fills address ``32 x slot + 4 x a + k``. Outside
+write bursts ``dram_wdata`` holds no defined value, and the DRAM reads it only
+in burst cycles. ``dram_rdata`` outside read bursts is ignored.
+
+The partition tracks the open row of each bank from the ACT commands, for its
+error reports.
+
+Operand stream
+~~~~~~~~~~~~~~
+
+Each partition keeps its operand jobs (from ``cmd_op_*``) in order and an
+operand FIFO of four beats whose head drives ``simd_op_data``.
+``simd_op_valid`` is high when the FIFO is not empty.
+
+In cycle d, the oldest operand job reads its next beat i (0 to 31) when:
+
+* its row is complete in the buffer (all 32 fill writes happened before
+  cycle d), or the job is discarded;
+* the buffer's port is not used by the DRAM side in cycle d (a discarded job
+  uses no port);
+* the FIFO's entries at the start of cycle d plus the read issued in cycle d-1
+  are fewer than four.
+
+The beat (a zero beat for a discarded job) enters the FIFO at the end of cycle
+d+1. After the 32nd read in cycle d the job ends, and ``evt_slot_free`` for its
+slot is high in cycle d+1 only. The next job may read from cycle d+1.
+
+Result stream
+~~~~~~~~~~~~~
+
+Each partition keeps its result jobs (from ``cmd_res_*``) in order, a pin
+register on ``simd_res`` and a result FIFO of four beats. A beat accepted in
+cycle c is in the pin register in cycle c+1 and enters the FIFO at the end of
+cycle c+1. ``simd_res_ready`` is a register, high in cycle c+1 when the FIFO
+and the pin register will hold at most three beats together in cycle c+1.
+
+In cycle f, if the FIFO is not empty at the start of cycle f, the oldest result
+job takes the FIFO's head beat as its beat i:
+
+* not discarded: when the buffer's port is not used by the DRAM side in cycle
+  f, the beat is written to address ``32 x slot + i`` at the end of cycle f;
+* discarded: the beat is dropped.
+
+After the 32nd beat the job ends. ``evt_row_done`` for its slot (not discarded)
+or ``evt_slot_free`` (discarded) is high in cycle f+1 only. Beats wait in the
+FIFO while there is no result job.
+
+Error collector and log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four partitions decode the same beat in the same cycle, so four reports can
+arrive together, and one bad lane fills the 32-entry log in 40 ns while the
+IEEE 1500 port reads one entry in about a microsecond. The collector therefore
+keeps the log for what the host needs.
+
+* Counters: one 13-bit saturating counter of corrected reports per partition and
+  bank group, incremented by every corrected report, cleared by ERROR_CLEAR
+  bit 0.
+* Offers: an uncorrectable report is always offered to the log. A corrected
+  report is offered only when its counter is zero at the start of the cycle
+  (the first since the counters were cleared). A retired job offers a report
+  when it is dispatched.
+* Held reports: one register per partition and one for retired jobs. An offered
+  report is held if its register is empty, or is being written to the log in
+  the same cycle. Otherwise the report is lost and the overflow flag is set.
+* Log write: in each cycle in which the log is not full, one held report is
+  written, in this order: uncorrectable (pc0 to pc3), retired job, corrected
+  (pc0 to pc3). Entry ``count`` is the counter of its partition and bank group
+  at the start of the write cycle (zero for a retired job).
+* The log is full when 32 written entries have not been read, as the ``clk``
+  side sees the read pointer.
+* The overflow flag is sticky, cleared by ERROR_CLEAR bit 1.
+* Nothing is written while the synchronized ``wrck`` reset is asserted.
+
+Log entry (46 bits):
+
+=======  =========  ===========================================================
+bits     field      meaning
+=======  =========  ===========================================================
+45:44    kind       0 corrected, 1 uncorrectable, 2 retired job
+43:42    pc         pseudo-channel (0 for a retired job)
+41:40    bg         bank group
+39:38    bank       bank
+37:24    row        row
+23:19    beat       beat in the row; for a retired job, bit 19 is the direction
+18:13    symbol     corrected symbol, 0 otherwise
+12:0     count      corrected reports of this pc and bank group
+=======  =========  ===========================================================
+
+The write pointer lives in the ``clk`` domain and the read pointer in the
+``wrck`` domain. Each crosses as a 6-bit Gray code through a two-flop
+synchronizer. An entry is written before the write pointer that covers it
+moves, so the reader never sees a pointer ahead of its data.
+
+IEEE 1500 access
+~~~~~~~~~~~~~~~~
+
+The wrapper has a 2-bit instruction register (WIR) and two data registers.
+Everything happens on the rising edge of ``wrck``.
+
+======  ===========  ==================================================================
+code    instruction  data register
+======  ===========  ==================================================================
+0       BYPASS       WBY, 1 bit; captures 0
+1       LOG_READ     48 bits: [47] entry valid, [46] overflow flag, [45:0] the oldest
+                     unread log entry (zero when not valid)
+2, 3    BYPASS       as 0
+======  ===========  ==================================================================
+
+* With ``wsp_select_wir`` high: ``wsp_shift_wr`` shifts the WIR shift register
+  (``wsp_si`` enters at the top bit, bit 0 leaves first), ``wsp_update_wr``
+  loads the WIR from it, and ``wsp_capture_wr`` loads it with the WIR.
+* With ``wsp_select_wir`` low: ``wsp_capture_wr`` loads the instruction's data
+  register, ``wsp_shift_wr`` shifts it the same way, ``wsp_update_wr`` does
+  nothing.
+* A capture of LOG_READ with a valid entry also removes that entry from the log.
+* ``wsp_so`` is driven by a flop and shows bit 0 of the register that the last
+  edge selected, one edge after the change (so the first bit is on ``wsp_so``
+  after the capture edge).
+* ``wrck reset`` loads BYPASS.
+
+The overflow flag crosses to ``wrck`` through a two-flop synchronizer.
+
+Reset behaviour, one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ==========================================================================
+reset           effect
+==============  ==========================================================================
+rst_n alone     Everything on ``clk`` returns to reset: queue, jobs, slots, streams,
+                configuration registers, counters, overflow flag, log write pointer.
+                Descriptors, rows and beats in flight are lost. The log read pointer is
+                cleared too, so the log is empty. The DRAM keeps its state; the block
+                runs the recovery and PREA. The IEEE 1500 instruction is kept.
+wrstn alone     The IEEE 1500 wrapper returns to BYPASS. Both log pointers are cleared,
+                so unread entries are lost; the held reports wait and are written once
+                both sides are out of reset. Traffic on ``clk`` goes on.
+both            Both of the above.
+==============  ==========================================================================
