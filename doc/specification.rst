@@ -741,3 +741,43 @@ wrstn alone     The IEEE 1500 wrapper returns to BYPASS. Both log pointers are c
                 both sides are out of reset. Traffic on ``clk`` goes on.
 both            Both of the above.
 ==============  ==========================================================================
+
+Decisions of the reference model
+--------------------------------
+
+The rules above leave some points open. The reference model
+(``model/kamnik_model.py``) decides them as follows, and the RTL follows it.
+
+* Column choice: groups whose head job has already decided a column command
+  of its row go first, and the rotation picks among them (plain rotation
+  settles near two thirds of the full rate in the sustained workload).
+* Core reset: registers take their reset values at the end of every cycle of
+  core reset (n+4 to m+3 for ``rst_n`` low from cycle n and high from cycle
+  m), so the pins still act in cycle n+4 and are quiet from n+5 to m+4.
+* A descriptor counts as stored in the queue memory until its read data
+  enters the prefetch buffer.
+* The bypass and read rules of the queue count the prefetch entries at the
+  start of the cycle, before its dispatch.
+* The recovery count is compared in each cycle with ``recovery`` from the
+  registers of that cycle.
+* A PREA closes every open row, and a head job whose eight column commands
+  are decided leaves its group queue with it.
+* A job message at the partition pins in cycle c is in the partition's job
+  list from cycle c+1.
+* A result fill wins the buffer port over an operand drain in the same cycle.
+* For ``evt_drain_ready``, a discarded result job uses no buffer.
+* WL is legal from 2 to 30 (with WL = 31 and tCCD of 4 the next result row
+  writes beat 0 of a slot one cycle before the drain reads it).
+* For timing register writes, no job is in flight when no descriptor, job,
+  held slot, command or port cycle is pending and the operand FIFO is empty
+  (the result FIFO may hold beats).
+
+These rules give exactly one beat per cycle each way in every partition in
+the steady window of the sustained workload (``python3
+model/check_model.py``). They do not bring the schedule back to that pattern
+after an operand stall. Once ``simd_op_ready`` of one partition is low for two
+cycles or more, a read row's DRAM fill starts as soon as its slot is free and
+meets the operand drain of the other row of its buffer, and the block settles
+at about 0.66 beats per cycle each way until the queue runs empty
+(backpressure case after its last stall, from the same run). Stalls of the
+result stream do not have this effect.

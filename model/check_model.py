@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+"""Checks of the reference model and of the cases it writes."""
+
+from __future__ import annotations
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import kamnik_model as km  # noqa: E402
+import make_cases  # noqa: E402
+
+PIPELINE = 3  # decision to DRAM pins
+
+
+def accepted_words(result: km.RunResult) -> dict[int, int]:
+    pending = [r.value for r in result.stimulus if r.kind == km.KIND_DESCRIPTOR]
+    words = {}
+    for record in result.records:
+        if record.desc_accepted:
+            words[record.cycle] = pending.pop(0)
+    return words
+
+
+def decode(registers: dict) -> dict:
+    timing0, timing1, timing2, timing3 = (registers[address] for address in km.TIMING_REGISTERS)
+    limits = {
+        "tRCD": timing0 & 255, "tRP": timing0 >> 8 & 255, "tRAS": timing0 >> 16 & 255, "tRC": timing0 >> 24,
+        "tRRD": timing1 & 255, "tCCD_S": timing1 >> 8 & 255, "tCCD_L": timing1 >> 16 & 255, "tWR": timing1 >> 24,
+        "tRTP": timing2 & 255, "RL": timing2 >> 8 & 31, "WL": timing2 >> 16 & 31, "tRFC": timing3 & 1023,
+    }
+    limits["recovery"] = max(limits["tRAS"], limits["tRTP"], limits["WL"] + 4 + limits["tWR"], limits["tRFC"])
+    return limits
+
+
+def timing_by_cycle(result: km.RunResult) -> list[dict]:
+    """The timing registers in force in each decision cycle, from the packets
+    accepted at the pins (they act two cycles later) and the core resets."""
+    words = accepted_words(result)
+    registers = dict(km.REGISTER_RESET)
+    pending = []
+    table = []
+    for record in result.records:
+        now = record.cycle
+        for entry in [p for p in pending if p[0] == now]:
+            if entry[1] in km.REGISTER_STORED_BITS:
+                registers[entry[1]] = entry[2] & km.REGISTER_STORED_BITS[entry[1]]
+        pending = [p for p in pending if p[0] > now]
+        table.append(decode(registers))
+        word = words.get(now)
+        if word is not None and word >> 63:
+            pending.append((now + 2, (word >> 32) & 0xFF, word & 0xFFFFFFFF))
+        if record.core_reset:
+            registers = dict(km.REGISTER_RESET)
+            pending = []
+    return table
+
+
+def dram_violations(result: km.RunResult) -> list[str]:
+    """Checks the pc0 command trace as a DRAM would, from the pins alone."""
+    problems = []
+    timing = timing_by_cycle(result)
+    open_row = {}
+    unknown = True              # after core reset or host mode every bank may be open
+    last = {"act": {}, "pre": {}, "rd": {}, "wr": {}}
+    last_act_any = last_rd_any = last_wr_any = None
+    last_column_group = {}
+    quiet_from = None           # first decision cycle of the current recovery
+    previous_ack = False
+    previous_reset = True
+
+    def since(stamp, now, count) -> bool:
+        return stamp is None or now >= stamp + count
+
+    for record in result.records:
+        now = record.cycle
+        limits = timing[max(now - PIPELINE, 0)]
+
+        if previous_reset and not record.core_reset:
+            unknown = True
+            quiet_from = now
+        if previous_ack and not record.host_ack:
+            unknown = True
+            quiet_from = now - 1
+        previous_reset = record.core_reset
+        previous_ack = record.host_ack
+
+        commands = []
+        if record.row is not None:
+            commands.append(("row", record.row))
+        if record.column is not None:
+            commands.append(("column", record.column))
+        if commands and record.host_ack:
+            problems.append(f"{now}: command while host_mode_ack is high")
+        for bus, command in commands:
+            def fail(text: str) -> None:
+                problems.append(f"{now}: {text}")
+
+            if bus == "row" and command.kind == km.ROW_PREA:
+                if quiet_from is not None and now - PIPELINE - quiet_from < limits["recovery"]:
+                    fail(f"PREA {now - PIPELINE - quiet_from} cycles into recovery, needs {limits['recovery']}")
+                for bank in range(km.BANKS):
+                    if not (since(last["act"].get(bank), now, limits["tRAS"]) and since(last["rd"].get(bank), now, limits["tRTP"])
+                            and since(last["wr"].get(bank), now, limits["WL"] + 4 + limits["tWR"])):
+                        fail(f"PREA with bank {bank} timing pending")
+                    last["pre"][bank] = now
+                open_row.clear()
+                unknown = False
+                quiet_from = None
+                continue
+            if unknown:
+                fail("command before the recovery PREA")
+                continue
+            bank = command.bank
+            group = bank // km.BANKS_PER_GROUP
+            if bus == "row" and command.kind == km.ROW_ACT:
+                if bank in open_row:
+                    fail(f"ACT to open bank {bank}")
+                if not since(last["pre"].get(bank), now, limits["tRP"]):
+                    fail("tRP")
+                if not since(last["act"].get(bank), now, limits["tRC"]):
+                    fail("tRC")
+                if not since(last_act_any, now, limits["tRRD"]):
+                    fail("tRRD")
+                open_row[bank] = command.row
+                last["act"][bank] = now
+                last_act_any = now
+            elif bus == "row":
+                if bank not in open_row:
+                    fail(f"PRE to closed bank {bank}")
+                if not since(last["act"].get(bank), now, limits["tRAS"]):
+                    fail("tRAS")
+                if not since(last["rd"].get(bank), now, limits["tRTP"]):
+                    fail("tRTP")
+                if not since(last["wr"].get(bank), now, limits["WL"] + 4 + limits["tWR"]):
+                    fail("tWR")
+                open_row.pop(bank, None)
+                last["pre"][bank] = now
+            else:
+                if bank not in open_row:
+                    fail(f"column command to closed bank {bank}")
+                if not since(last["act"].get(bank), now, limits["tRCD"]):
+                    fail("tRCD")
+                if not since(last_column_group.get(group), now, limits["tCCD_L"]):
+                    fail("tCCD_L")
+                same = last_wr_any if command.write else last_rd_any
+                if not since(same, now, limits["tCCD_S"]):
+                    fail("tCCD_S")
+                last_column_group[group] = now
+                if command.write:
+                    last["wr"][bank] = now
+                    last_wr_any = now
+                else:
+                    last["rd"][bank] = now
+                    last_rd_any = now
+    return problems
+
+
+def run_case(name: str, buffers: int = 4):
+    return make_cases.build(name, buffers)
+
+
+def host_requests(result: km.RunResult) -> list[int]:
+    level = 0
+    rises = []
+    for record in result.stimulus:
+        if record.kind == km.KIND_HOST_REQUEST:
+            if record.value and not level:
+                rises.append(record.cycle)
+            level = record.value
+    return rises
+
+
+def main() -> int:
+    failures = []
+
+    def check(condition: bool, text: str) -> None:
+        print(("ok    " if condition else "FAIL  ") + text)
+        if not condition:
+            failures.append(text)
+
+    results = {}
+    for name in make_cases.CASES:
+        case, result = run_case(name)
+        results[name] = (case, result)
+        problems = dram_violations(result)
+        check(not problems, f"{name}: no DRAM timing rule broken ({len(problems)} found{': ' + problems[0] if problems else ''})")
+
+    # Full rate in the steady window
+    case, result = results["workload"]
+    first, last = case.window
+    length = last - first + 1
+    check(length >= 2000, f"workload: steady window of {length} cycles")
+    for pc in range(km.PARTITIONS):
+        operand = sum(r.operand[pc] for r in result.records[first:last + 1])
+        beats = sum(r.result[pc] for r in result.records[first:last + 1])
+        check(operand == length and beats == length,
+              f"workload pc{pc}: {operand / length:.4f} operand and {beats / length:.4f} result beats per cycle")
+
+    # Figure only: the rate that the backpressure case settles at after its stalls
+    case, result = results["backpressure"]
+    stalls = [r.cycle for r in result.stimulus if r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)]
+    delivered = [r.cycle for r in result.records if r.operand[0]]
+    first, last = max(stalls) + 400, delivered[-1] - 400
+    operand = sum(r.operand[0] for r in result.records[first:last + 1]) / (last - first + 1)
+    beats = sum(r.result[0] for r in result.records[first:last + 1]) / (last - first + 1)
+    print(f"info  backpressure pc0, cycles {first} to {last}: {operand:.3f} operand and {beats:.3f} result beats per cycle")
+
+    # Two buffers: at most half rate each way
+    case, result = run_case("workload", buffers=2)
+    first, last = case.window
+    length = last - first + 1
+    operand = sum(r.operand[0] for r in result.records[first:last + 1]) / length
+    beats = sum(r.result[0] for r in result.records[first:last + 1]) / length
+    problems = dram_violations(result)
+    check(not problems and operand <= 0.5 and beats <= 0.5,
+          f"workload with 2 buffers: {operand:.3f} operand and {beats:.3f} result beats per cycle, {len(problems)} DRAM rules broken")
+
+    # Every row of every case moves its 32 beats in each partition
+    for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short"):
+        case, result = results[name]
+        words = [r.value for r in result.stimulus if r.kind == km.KIND_DESCRIPTOR and not r.value >> 63]
+        reads = sum(1 for w in words if not (w >> 62) & 1)
+        results_count = len(words) - reads
+        model = result.model
+        check(all(n == 32 * reads for n in model.operand_beats),
+              f"{name}: {model.operand_beats[0]} operand beats for {reads} read rows")
+        check(all(32 * results_count <= n <= 32 * results_count + 4 for n in model.result_beats),
+              f"{name}: {model.result_beats[0]} result beats for {results_count} result rows")
+
+    # Rows of one bank group open in descriptor order
+    for name in ("workload", "inplace", "disable", "collisions"):
+        case, result = results[name]
+        order = {g: [] for g in range(km.GROUPS)}
+        for entry in result.model.top.log:
+            if entry[1] == "dispatch" and not entry[2].discard:
+                order[entry[2].group].append((entry[2].bank_address, entry[2].row))
+        opened = {g: [] for g in range(km.GROUPS)}
+        for record in result.records:
+            if record.row is not None and record.row.kind == km.ROW_ACT:
+                opened[record.row.bank // km.BANKS_PER_GROUP].append((record.row.bank, record.row.row))
+        check(all(opened[g] == order[g] for g in range(km.GROUPS)), f"{name}: rows of each group open in descriptor order")
+
+    # Host mode: PREA at the pins 4 cycles after a request with no timing pending,
+    # host_mode_ack tRP after it, and every request answered
+    case, result = results["host"]
+    rises = host_requests(result)
+    check(len(rises) == 7, f"host: {len(rises)} requests")
+    idle_request = case.notes["no_timing_pending"]
+    prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
+    check(idle_request + 4 in prea, f"host: PREA at the pins {min((p - idle_request for p in prea if p > idle_request), default=-1)} cycles after the idle request")
+    ack = [r.cycle for r in result.records if r.host_ack]
+    check(idle_request + 4 + 8 in ack and idle_request + 4 + 7 not in ack, "host: host_mode_ack rises tRP after that PREA")
+    for rise in rises:
+        check(any(c > rise for c in ack), f"host: request in cycle {rise} acknowledged")
+
+    # Core reset: nothing at the pins from one cycle after the reset takes hold
+    # until the recovery PREA, which comes recovery cycles after the release
+    for name in ("core_reset", "both_resets"):
+        case, result = results[name]
+        low, high = case.notes["reset"]
+        silent = [r.cycle for r in result.records[low + 5:high + 4 + 104 + 3] if r.row or r.column]
+        check(not silent, f"{name}: no command between the reset and the recovery PREA")
+        record = result.records[high + 4 + 104 + 3]
+        check(record.row is not None and record.row.kind == km.ROW_PREA,
+              f"{name}: recovery PREA at the pins in cycle {high + 4 + 104 + 3}")
+        ready = [r.cycle for r in result.records[low:] if r.desc_accepted]
+        check(ready and ready[0] == high + 5, f"{name}: first word after the reset accepted in cycle {ready[0] if ready else None}")
+
+    # Collisions: the port booking held back a column command at least once
+    case, result = results["collisions"]
+    blocked = sum(1 for decision in result.model.decisions if decision.booking_blocked)
+    check(blocked > 0, f"collisions: port booking held a column command back in {blocked} cycles")
+    retired = [entry[2] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard]
+    check(len(retired) == 1, f"collisions: {len(retired)} job retired by the packet ahead of it")
+
+    # Disable: retired jobs in both directions
+    case, result = results["disable"]
+    retired = [entry[2] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard]
+    directions = {job.direction for job in retired}
+    check(directions == {km.READ, km.RESULT}, f"disable: {len(retired)} retired jobs, directions {sorted(directions)}")
+
+    # Usage rules: a timing register written with a job in flight, and WL = 31
+    for name, late in (("timing write while busy", 400), ("WL = 31", None)):
+        case = make_cases.Case("usage", 1, 4)
+        case.start()
+        case.words(make_cases.RESET_RELEASE, case.sustained(20))
+        if late is None:
+            case.add(70, km.KIND_DESCRIPTOR, make_cases.packet(km.TIMING2, make_cases.timing2(4, 16, 31)))
+        else:
+            case.add(late, km.KIND_DESCRIPTOR, make_cases.packet(km.TIMING0, 0x20180808))
+        case.add(1000, km.KIND_END, 0)
+        try:
+            km.run(case.sorted_records())
+            refused = False
+        except km.UsageError:
+            refused = True
+        check(refused, f"usage: the model refuses a {name}")
+
+    # The case folders hold what the generator writes now
+    folder = make_cases.CASES_FOLDER
+    for name, (case, result) in results.items():
+        files = make_cases.files(case, result)
+        same = all((folder / name / file).exists() and (folder / name / file).read_text() == text
+                   for file, text in files.items())
+        check(same, f"{name}: tests/cases/{name} is up to date")
+
+    print(f"{len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

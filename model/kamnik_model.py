@@ -1,0 +1,1241 @@
+#!/usr/bin/env python3
+"""Cycle-accurate reference model of kamnik_dma."""
+
+from __future__ import annotations
+
+import argparse
+import collections
+import dataclasses
+import pathlib
+import sys
+from typing import Callable, Iterable, Optional
+
+
+PARTITIONS = 4
+GROUPS = 4
+BANKS_PER_GROUP = 4
+BANKS = GROUPS * BANKS_PER_GROUP
+SLOTS = 2
+BEATS_PER_ROW = 32
+BURSTS_PER_ROW = 8
+BEATS_PER_BURST = 4
+
+QUEUE_DEPTH = 256
+QUEUE_READY_LIMIT = 253
+PREFETCH_DEPTH = 2
+GROUP_QUEUE_DEPTH = 4
+RESERVATION_DEPTH = 4
+OPERAND_FIFO_DEPTH = 4
+RESULT_FIFO_DEPTH = 4
+RESET_STAGES = 4
+
+READ = 0
+RESULT = 1
+
+ROW_ACT = 1
+ROW_PRE = 2
+ROW_PREA = 3
+
+SLOT_FREE = "free"
+SLOT_HELD_FOR_PARTITIONS = "held for the partitions"
+SLOT_HELD_FOR_DRAIN = "held for a write drain"
+
+MODE_NORMAL = "normal"
+MODE_HOST = "host"
+MODE_RECOVERY = "recovery"
+
+# Stimulus kinds of tests/cases/README.rst
+KIND_DESCRIPTOR = 1
+KIND_HOST_REQUEST = 2
+KIND_OPERAND_READY = 3
+KIND_RESULT_VALID = 4
+KIND_CORE_RESET = 5
+KIND_WRCK_RESET = 6
+KIND_ERROR = 7
+KIND_LOG_READ = 8
+KIND_END = 9
+
+
+class UsageError(Exception):
+    """The stimulus breaks a usage rule of the specification."""
+
+
+class ModelError(AssertionError):
+    """An internal invariant of the model failed."""
+
+
+def require(condition: bool, message: str) -> None:
+    if not condition:
+        raise ModelError(message)
+
+
+def buffer_of_group(group: int, buffers: int) -> int:
+    return group % buffers
+
+
+def slot_index(buffer: int, slot: int) -> int:
+    return 2 * buffer + slot
+
+
+# Configuration registers
+
+TIMING0 = 0x01
+TIMING1 = 0x02
+TIMING2 = 0x03
+TIMING3 = 0x04
+GROUP_ENABLE = 0x05
+BUFFER_SPLIT = 0x06
+ERROR_CLEAR = 0x07
+TIMING_REGISTERS = (TIMING0, TIMING1, TIMING2, TIMING3)
+
+REGISTER_RESET = {
+    TIMING0: 0x20180808,
+    TIMING1: 0x08040402,
+    TIMING2: 0x00081004,
+    TIMING3: 0x00000068,
+    GROUP_ENABLE: 0x0000000F,
+    BUFFER_SPLIT: 0x00000000,
+}
+
+REGISTER_STORED_BITS = {
+    TIMING0: 0xFFFFFFFF,
+    TIMING1: 0xFFFFFFFF,
+    TIMING2: 0x001F1FFF,
+    TIMING3: 0x000003FF,
+    GROUP_ENABLE: 0x0000000F,
+    BUFFER_SPLIT: 0x0000000F,
+}
+
+
+def field(value: int, low: int, width: int) -> int:
+    return (value >> low) & ((1 << width) - 1)
+
+
+class Configuration:
+    def __init__(self) -> None:
+        self.registers = dict(REGISTER_RESET)
+
+    def reset(self) -> None:
+        self.registers = dict(REGISTER_RESET)
+
+    def write(self, address: int, data: int) -> None:
+        # ERROR_CLEAR acts on the error collector only, and unlisted addresses are ignored
+        if address in REGISTER_STORED_BITS:
+            self.registers[address] = data & REGISTER_STORED_BITS[address]
+
+    @property
+    def trcd(self) -> int:
+        return field(self.registers[TIMING0], 0, 8)
+
+    @property
+    def trp(self) -> int:
+        return field(self.registers[TIMING0], 8, 8)
+
+    @property
+    def tras(self) -> int:
+        return field(self.registers[TIMING0], 16, 8)
+
+    @property
+    def trc(self) -> int:
+        return field(self.registers[TIMING0], 24, 8)
+
+    @property
+    def trrd(self) -> int:
+        return field(self.registers[TIMING1], 0, 8)
+
+    @property
+    def tccd_s(self) -> int:
+        return field(self.registers[TIMING1], 8, 8)
+
+    @property
+    def tccd_l(self) -> int:
+        return field(self.registers[TIMING1], 16, 8)
+
+    @property
+    def twr(self) -> int:
+        return field(self.registers[TIMING1], 24, 8)
+
+    @property
+    def trtp(self) -> int:
+        return field(self.registers[TIMING2], 0, 8)
+
+    @property
+    def read_latency(self) -> int:
+        return field(self.registers[TIMING2], 8, 5)
+
+    @property
+    def write_latency(self) -> int:
+        return field(self.registers[TIMING2], 16, 5)
+
+    @property
+    def trfc(self) -> int:
+        return field(self.registers[TIMING3], 0, 10)
+
+    @property
+    def group_enable(self) -> int:
+        return self.registers[GROUP_ENABLE]
+
+    @property
+    def buffer_split(self) -> int:
+        return self.registers[BUFFER_SPLIT]
+
+    @property
+    def write_recovery(self) -> int:
+        """WR to PRE of the same bank: end of the burst plus tWR."""
+        return self.write_latency + BEATS_PER_BURST + self.twr
+
+    @property
+    def recovery(self) -> int:
+        return max(self.tras, self.trtp, self.write_recovery, self.trfc)
+
+    def check_legal(self) -> None:
+        fields = {
+            "tRCD": self.trcd, "tRP": self.trp, "tRAS": self.tras, "tRC": self.trc,
+            "tRRD": self.trrd, "tWR": self.twr, "tRTP": self.trtp, "tRFC": self.trfc,
+        }
+        for name, value in fields.items():
+            if value < 1:
+                raise UsageError(f"{name} = {value} is below its legal range")
+        if self.tccd_s < 4 or self.tccd_l < 4:
+            raise UsageError("tCCD_S and tCCD_L must be 4 or more")
+        if not 2 <= self.read_latency <= 31:
+            raise UsageError(f"RL = {self.read_latency} is outside 2 to 31")
+        # A result slot is free the cycle after its eighth WR is decided. With
+        # WL = 31 the next row can then write beat 0 before the drain reads it.
+        if not 2 <= self.write_latency <= 30:
+            raise UsageError(f"WL = {self.write_latency} is outside 2 to 30")
+
+
+def since(stamp: Optional[int], cycle: int, count: int) -> bool:
+    """Rule "X to Y: count" with X decided in cycle stamp (None: never)."""
+    return stamp is None or cycle >= stamp + count
+
+
+# Commands and messages on the cmd_ ports
+
+@dataclasses.dataclass(frozen=True)
+class RowCommand:
+    kind: int
+    bank: int = 0
+    row: int = 0
+
+
+@dataclasses.dataclass(frozen=True)
+class ColumnCommand:
+    write: bool
+    bank: int
+    burst: int
+    slot: int
+    token: int  # model only: the job, for the buffer content checks
+
+
+@dataclasses.dataclass(frozen=True)
+class JobMessage:
+    buffer: int
+    slot: int
+    discard: bool
+    token: int  # model only
+
+
+@dataclasses.dataclass(frozen=True)
+class IssueRegister:
+    row: Optional[RowCommand] = None
+    column: Optional[ColumnCommand] = None
+    operand: Optional[JobMessage] = None
+    result: Optional[JobMessage] = None
+
+
+IDLE_ISSUE = IssueRegister()
+
+
+@dataclasses.dataclass(frozen=True)
+class PartitionCommand:
+    row: Optional[RowCommand] = None
+    column: Optional[ColumnCommand] = None
+
+
+IDLE_COMMAND = PartitionCommand()
+
+
+@dataclasses.dataclass(frozen=True)
+class TopWires:
+    """What the partitions see from the top in one cycle."""
+    issue: IssueRegister
+    read_latency: int
+    write_latency: int
+
+
+@dataclasses.dataclass(frozen=True)
+class PartitionEvents:
+    slot_free: int
+    row_done: int
+    drain_ready: int
+
+
+@dataclasses.dataclass
+class Pins:
+    """Levels at the top's input pins in one cycle."""
+    rst_n: int = 0
+    host_mode_req: int = 0
+    desc_valid: int = 0
+    desc_data: int = 0
+    operand_ready: list = dataclasses.field(default_factory=lambda: [0] * PARTITIONS)
+    result_valid: list = dataclasses.field(default_factory=lambda: [0] * PARTITIONS)
+
+
+# Top: ingress and descriptor queue
+
+class DescriptorQueue:
+    """Ingress register, queue memory and the two-entry prefetch buffer."""
+
+    def __init__(self) -> None:
+        self.reset()
+
+    def reset(self) -> None:
+        self.desc_ready = False
+        self.ingress: Optional[int] = None
+        self.memory: collections.deque[int] = collections.deque()
+        self.read_in_flight: Optional[int] = None
+        self.prefetch: collections.deque[int] = collections.deque()
+
+    @property
+    def head(self) -> Optional[int]:
+        return self.prefetch[0] if self.prefetch else None
+
+    def empty(self) -> bool:
+        ingress_descriptor = self.ingress is not None and not self.ingress >> 63
+        return not (ingress_descriptor or self.memory or self.read_in_flight is not None or self.prefetch)
+
+    def step(self, accepted_word: Optional[int], dispatched: bool) -> Optional[int]:
+        """Loads the registers at the end of the cycle; returns the packet applied."""
+        packet = None
+        bypass = None
+        memory_write = None
+        if self.ingress is not None:
+            if self.ingress >> 63:
+                packet = self.ingress
+            elif not self.memory and self.read_in_flight is None and len(self.prefetch) < PREFETCH_DEPTH:
+                bypass = self.ingress
+            else:
+                memory_write = self.ingress
+
+        # Prefetch occupancy is taken at the start of the cycle, before this cycle's dispatch
+        issue_read = (
+            memory_write is None
+            and bool(self.memory)
+            and len(self.prefetch) + (self.read_in_flight is not None) < PREFETCH_DEPTH
+        )
+
+        next_prefetch = collections.deque(self.prefetch)
+        if dispatched:
+            next_prefetch.popleft()
+        if self.read_in_flight is not None:
+            next_prefetch.append(self.read_in_flight)
+        if bypass is not None:
+            next_prefetch.append(bypass)
+        require(len(next_prefetch) <= PREFETCH_DEPTH, "prefetch buffer overflow")
+
+        next_memory = collections.deque(self.memory)
+        next_read = None
+        if issue_read:
+            next_read = next_memory.popleft()
+        if memory_write is not None:
+            next_memory.append(memory_write)
+        stored = len(next_memory) + (next_read is not None)
+        require(stored <= QUEUE_DEPTH, "descriptor queue overflow")
+
+        # A read counts as stored until its data is in the prefetch buffer
+        self.desc_ready = stored <= QUEUE_READY_LIMIT
+        self.ingress = accepted_word
+        self.memory = next_memory
+        self.read_in_flight = next_read
+        self.prefetch = next_prefetch
+        return packet
+
+
+# Top: jobs, slots and the scheduler
+
+@dataclasses.dataclass(eq=False)
+class Job:
+    token: int
+    direction: int
+    group: int
+    bank: int
+    row: int
+    buffer: int
+    discard: bool = False
+    slot: Optional[int] = None
+    opened: bool = False
+    columns: int = 0
+
+    @property
+    def bank_address(self) -> int:
+        return self.group * BANKS_PER_GROUP + self.bank
+
+
+@dataclasses.dataclass
+class Slot:
+    state: str = SLOT_FREE
+    owner: Optional[Job] = None
+    freed_by: list = dataclasses.field(default_factory=lambda: [False] * PARTITIONS)
+    done_in: list = dataclasses.field(default_factory=lambda: [False] * PARTITIONS)
+
+
+@dataclasses.dataclass
+class Decision:
+    """What the top decides in one cycle."""
+    dispatch: Optional[Job] = None
+    reservations: list = dataclasses.field(default_factory=list)
+    row: Optional[RowCommand] = None
+    row_group: Optional[int] = None
+    column: Optional[ColumnCommand] = None
+    column_group: Optional[int] = None
+    booking_blocked: list = dataclasses.field(default_factory=list)
+
+
+class Top:
+    def __init__(self, buffers: int) -> None:
+        require(2 <= buffers <= 4, "STAGING_BUFFERS is 2 to 4")
+        self.buffers = buffers
+        self.config = Configuration()
+        self.queue = DescriptorQueue()
+        self.next_token = 0
+        self.log: list[tuple] = []
+        self.reset()
+
+    def reset(self) -> None:
+        self.config.reset()
+        self.queue.reset()
+        self.host_request = 0
+        self.host_ack = False
+        self.mode = MODE_RECOVERY
+        self.recovery_elapsed = 0
+        self.prea_cycle: Optional[int] = None
+        self.issue = IDLE_ISSUE
+        self.group_queues = [collections.deque() for _ in range(GROUPS)]
+        self.reservation_queues = [collections.deque(), collections.deque()]
+        self.slots = [[Slot() for _ in range(SLOTS)] for _ in range(self.buffers)]
+        self.row_pointer = 0
+        self.column_pointer = 0
+        self.last_act = [None] * BANKS
+        self.last_pre = [None] * BANKS
+        self.last_rd = [None] * BANKS
+        self.last_wr = [None] * BANKS
+        self.last_act_any: Optional[int] = None
+        self.last_column = [None] * GROUPS
+        self.last_rd_any: Optional[int] = None
+        self.last_wr_any: Optional[int] = None
+        self.booked = [set() for _ in range(self.buffers)]
+
+    def wires(self) -> TopWires:
+        return TopWires(self.issue, self.config.read_latency, self.config.write_latency)
+
+    def idle(self) -> bool:
+        """No job in flight on the top's side: the rule for timing register writes."""
+        return (
+            self.queue.empty()
+            and not any(self.group_queues)
+            and not any(self.reservation_queues)
+            and all(slot.state == SLOT_FREE for pair in self.slots for slot in pair)
+            and self.issue == IDLE_ISSUE
+            and not any(self.booked)
+        )
+
+    # Slot state as seen in a cycle
+
+    def slot_free_now(self, buffer: int, slot: int, events: list[PartitionEvents]) -> bool:
+        entry = self.slots[buffer][slot]
+        if entry.state == SLOT_FREE:
+            return True
+        if entry.state != SLOT_HELD_FOR_PARTITIONS:
+            return False
+        bit = 1 << slot_index(buffer, slot)
+        return all(bool(events[pc].slot_free & bit) or entry.freed_by[pc] for pc in range(PARTITIONS))
+
+    def row_complete(self, job: Job, events: list[PartitionEvents]) -> bool:
+        if job.slot is None:
+            return False
+        entry = self.slots[job.buffer][job.slot]
+        bit = 1 << slot_index(job.buffer, job.slot)
+        return all(bool(events[pc].row_done & bit) or entry.done_in[pc] for pc in range(PARTITIONS))
+
+    # Candidates of the command decision
+
+    def act_candidate(self, job: Job, cycle: int, events: list[PartitionEvents]) -> bool:
+        if job.opened:
+            return False
+        if job.direction == READ and job.slot is None:
+            return False
+        if job.direction == RESULT and not self.row_complete(job, events):
+            return False
+        bank = job.bank_address
+        return (
+            since(self.last_pre[bank], cycle, self.config.trp)
+            and since(self.last_act[bank], cycle, self.config.trc)
+            and since(self.last_act_any, cycle, self.config.trrd)
+        )
+
+    def pre_candidate(self, job: Job, cycle: int) -> bool:
+        if not job.opened or job.columns < BURSTS_PER_ROW:
+            return False
+        bank = job.bank_address
+        if not since(self.last_act[bank], cycle, self.config.tras):
+            return False
+        if job.direction == READ:
+            return since(self.last_rd[bank], cycle, self.config.trtp)
+        return since(self.last_wr[bank], cycle, self.config.write_recovery)
+
+    def column_cycles(self, write: bool, cycle: int) -> range:
+        if write:
+            first = cycle + self.config.write_latency + 1
+        else:
+            first = cycle + self.config.read_latency + 7
+        return range(first, first + BEATS_PER_BURST)
+
+    def column_candidate(self, job: Job, cycle: int, events: list[PartitionEvents]) -> tuple[bool, bool]:
+        """(candidate, blocked by the port booking alone)."""
+        if not job.opened or job.columns >= BURSTS_PER_ROW:
+            return False, False
+        write = job.direction == RESULT
+        same_kind_last = self.last_wr_any if write else self.last_rd_any
+        timing = (
+            since(self.last_act[job.bank_address], cycle, self.config.trcd)
+            and since(self.last_column[job.group], cycle, self.config.tccd_l)
+            and since(same_kind_last, cycle, self.config.tccd_s)
+        )
+        if write and job.columns == 0:
+            bit = 1 << job.buffer
+            timing = timing and all(events[pc].drain_ready & bit for pc in range(PARTITIONS))
+        if not timing:
+            return False, False
+        booked = self.booked[job.buffer]
+        port_free = not any(c in booked for c in self.column_cycles(write, cycle))
+        return port_free, not port_free
+
+    def banks_quiet(self, cycle: int) -> bool:
+        """Every bank may take a PREA: tRAS, tRTP and write recovery have passed."""
+        return all(
+            since(self.last_act[bank], cycle, self.config.tras)
+            and since(self.last_rd[bank], cycle, self.config.trtp)
+            and since(self.last_wr[bank], cycle, self.config.write_recovery)
+            for bank in range(BANKS)
+        )
+
+    @staticmethod
+    def rotate(pointer: int, candidates: Iterable[int]) -> Optional[int]:
+        chosen = set(candidates)
+        for offset in range(GROUPS):
+            group = (pointer + offset) % GROUPS
+            if group in chosen:
+                return group
+        return None
+
+    # One cycle
+
+    def decide(self, cycle: int, events: list[PartitionEvents]) -> Decision:
+        decision = Decision()
+        config = self.config
+
+        # Dispatch of the head descriptor
+        word = self.queue.head
+        if word is not None:
+            direction = field(word, 62, 1)
+            group = field(word, 18, 2)
+            retired = not (config.group_enable >> group) & 1
+            room = len(self.reservation_queues[direction]) < RESERVATION_DEPTH
+            if not retired:
+                room = room and len(self.group_queues[group]) < GROUP_QUEUE_DEPTH
+            if room:
+                decision.dispatch = Job(
+                    token=self.next_token, direction=direction, group=group,
+                    bank=field(word, 16, 2), row=field(word, 0, 14),
+                    buffer=buffer_of_group(group, self.buffers), discard=retired,
+                )
+
+        # Slot reservation, read direction first
+        taken = set()
+        for direction in (READ, RESULT):
+            if not self.reservation_queues[direction]:
+                continue
+            job = self.reservation_queues[direction][0]
+            if (config.buffer_split >> job.buffer) & 1:
+                choices = [0] if direction == READ else [1]
+            else:
+                choices = [0, 1]
+            for slot in choices:
+                if (job.buffer, slot) not in taken and self.slot_free_now(job.buffer, slot, events):
+                    taken.add((job.buffer, slot))
+                    decision.reservations.append((job, slot))
+                    break
+
+        # Row and column commands
+        if self.mode == MODE_HOST:
+            return decision
+        if self.mode == MODE_RECOVERY:
+            # Compared with the registers of this cycle, so a packet during the recovery counts
+            if self.recovery_elapsed >= config.recovery:
+                decision.row = RowCommand(ROW_PREA)
+            return decision
+        if self.host_request:
+            if self.banks_quiet(cycle):
+                decision.row = RowCommand(ROW_PREA)
+            return decision
+
+        row_candidates = {}
+        column_candidates = {}
+        for group in range(GROUPS):
+            if not self.group_queues[group]:
+                continue
+            job = self.group_queues[group][0]
+            if self.act_candidate(job, cycle, events):
+                row_candidates[group] = RowCommand(ROW_ACT, job.bank_address, job.row)
+            elif self.pre_candidate(job, cycle):
+                row_candidates[group] = RowCommand(ROW_PRE, job.bank_address)
+            candidate, blocked = self.column_candidate(job, cycle, events)
+            if candidate:
+                column_candidates[group] = ColumnCommand(
+                    job.direction == RESULT, job.bank_address, job.columns, job.slot, job.token
+                )
+            elif blocked:
+                decision.booking_blocked.append(group)
+
+        group = self.rotate(self.row_pointer, row_candidates)
+        if group is not None:
+            decision.row = row_candidates[group]
+            decision.row_group = group
+        # A row whose columns have started goes before rows that have not, so
+        # that its eight bursts stay together and its buffer sees one 32-cycle
+        # fill or drain window. Plain rotation interleaves two open read rows,
+        # and the schedule then settles near two thirds of the full rate.
+        started = {g: command for g, command in column_candidates.items() if command.burst > 0}
+        if started:
+            column_candidates = started
+        group = self.rotate(self.column_pointer, column_candidates)
+        if group is not None:
+            decision.column = column_candidates[group]
+            decision.column_group = group
+        return decision
+
+    def step(self, cycle: int, pins: Pins, accepted: bool, events: list[PartitionEvents],
+             partitions_idle: bool, check_usage: bool = True) -> Decision:
+        config = self.config
+        ingress = self.queue.ingress
+        if check_usage and ingress is not None and ingress >> 63 and field(ingress, 32, 8) in TIMING_REGISTERS:
+            if not (partitions_idle and self.idle()):
+                raise UsageError(f"cycle {cycle}: timing register written while a job is in flight")
+        decision = self.decide(cycle, events)
+        reserved = {(job.buffer, slot): job for job, slot in decision.reservations}
+
+        # Slot states
+        for buffer in range(self.buffers):
+            for slot in range(SLOTS):
+                entry = self.slots[buffer][slot]
+                bit = 1 << slot_index(buffer, slot)
+                for pc in range(PARTITIONS):
+                    if events[pc].slot_free & bit:
+                        require(entry.state == SLOT_HELD_FOR_PARTITIONS, f"slot free event for {buffer}.{slot} not held")
+                    if events[pc].row_done & bit:
+                        require(entry.state == SLOT_HELD_FOR_DRAIN, f"row done event for {buffer}.{slot} not held")
+                if (buffer, slot) in reserved:
+                    job = reserved[(buffer, slot)]
+                    other = self.slots[buffer][1 - slot]
+                    split = (config.buffer_split >> buffer) & 1
+                    if check_usage and not split and other.state != SLOT_FREE and other.owner.direction != job.direction:
+                        raise UsageError(f"buffer {buffer} serves both directions without BUFFER_SPLIT")
+                    held = SLOT_HELD_FOR_PARTITIONS if job.direction == READ or job.discard else SLOT_HELD_FOR_DRAIN
+                    self.slots[buffer][slot] = Slot(held, job)
+                elif entry.state == SLOT_HELD_FOR_PARTITIONS:
+                    if self.slot_free_now(buffer, slot, events):
+                        self.slots[buffer][slot] = Slot()
+                    else:
+                        for pc in range(PARTITIONS):
+                            entry.freed_by[pc] = entry.freed_by[pc] or bool(events[pc].slot_free & bit)
+                elif entry.state == SLOT_HELD_FOR_DRAIN:
+                    for pc in range(PARTITIONS):
+                        entry.done_in[pc] = entry.done_in[pc] or bool(events[pc].row_done & bit)
+
+        # Reservations leave their queue and send their job message
+        operand_message = None
+        result_message = None
+        for job, slot in decision.reservations:
+            self.reservation_queues[job.direction].popleft()
+            job.slot = slot
+            self.log.append((cycle, "reserve", job))
+            message = JobMessage(job.buffer, slot, job.discard, job.token)
+            if job.direction == READ:
+                operand_message = message
+            else:
+                result_message = message
+
+        # Dispatch
+        job = decision.dispatch
+        if job is not None:
+            self.next_token += 1
+            self.reservation_queues[job.direction].append(job)
+            if not job.discard:
+                self.group_queues[job.group].append(job)
+            self.log.append((cycle, "dispatch", job))
+
+        # Row command
+        row = decision.row
+        if row is not None and row.kind == ROW_PREA:
+            for bank in range(BANKS):
+                self.last_pre[bank] = cycle
+            # The PREA closes every open row. A head job whose eight columns are
+            # decided is finished, and the others open their row again.
+            for queue in self.group_queues:
+                if queue:
+                    head = queue[0]
+                    if head.columns == BURSTS_PER_ROW:
+                        queue.popleft()
+                    else:
+                        head.opened = False
+            if self.mode == MODE_RECOVERY and not self.host_request:
+                self.mode = MODE_NORMAL
+            else:
+                self.mode = MODE_HOST
+                self.prea_cycle = cycle
+        elif row is not None:
+            group = decision.row_group
+            head = self.group_queues[group][0]
+            if row.kind == ROW_ACT:
+                head.opened = True
+                self.last_act[row.bank] = cycle
+                self.last_act_any = cycle
+            else:
+                self.last_pre[row.bank] = cycle
+                self.group_queues[group].popleft()
+            self.row_pointer = (group + 1) % GROUPS
+        if row is not None:
+            self.log.append((cycle, "row", row))
+
+        # Column command
+        column = decision.column
+        if column is not None:
+            group = decision.column_group
+            head = self.group_queues[group][0]
+            head.columns += 1
+            self.last_column[group] = cycle
+            if column.write:
+                self.last_wr[column.bank] = cycle
+                self.last_wr_any = cycle
+            else:
+                self.last_rd[column.bank] = cycle
+                self.last_rd_any = cycle
+            self.booked[head.buffer].update(self.column_cycles(column.write, cycle))
+            if column.write and head.columns == BURSTS_PER_ROW:
+                self.slots[head.buffer][head.slot] = Slot()
+            self.column_pointer = (group + 1) % GROUPS
+            self.log.append((cycle, "column", column))
+        for booked in self.booked:
+            booked.discard(cycle)
+
+        # Host mode and recovery
+        if self.mode == MODE_RECOVERY and row is None:
+            # Elapsed count saturates above the largest recovery (tRFC is 10 bits)
+            self.recovery_elapsed = min(self.recovery_elapsed + 1, 1023)
+        elif self.mode == MODE_HOST and row is None and not self.host_request:
+            if check_usage and not self.host_ack:
+                raise UsageError(f"cycle {cycle}: host request fell before host_mode_ack rose")
+            self.mode = MODE_RECOVERY
+            self.recovery_elapsed = 1
+            self.prea_cycle = None
+        self.host_ack = self.mode == MODE_HOST and cycle + 1 >= self.prea_cycle + 3 + config.trp
+        self.host_request = pins.host_mode_req
+
+        self.issue = IssueRegister(row, column, operand_message, result_message)
+
+        # Ingress, queue and configuration packets
+        word = pins.desc_data if accepted else None
+        packet = self.queue.step(word, decision.dispatch is not None)
+        if packet is not None:
+            address = field(packet, 32, 8)
+            config.write(address, field(packet, 0, 32))
+            if check_usage:
+                config.check_legal()
+            self.log.append((cycle, "packet", address, field(packet, 0, 32)))
+        return decision
+
+
+# Partition
+
+@dataclasses.dataclass(eq=False)
+class PartitionJob:
+    buffer: int
+    slot: int
+    discard: bool
+    token: int
+    beats: int = 0
+
+
+@dataclasses.dataclass(frozen=True)
+class PortAccess:
+    kind: str  # "fill" (DRAM read data) or "drain" (DRAM write data)
+    slot: int
+    beat: int
+    token: int
+
+
+class Partition:
+    def __init__(self, pc: int, buffers: int) -> None:
+        self.pc = pc
+        self.buffers = buffers
+        self.reset()
+
+    def reset(self) -> None:
+        self.command_register = IDLE_COMMAND
+        self.dram_pins = IDLE_COMMAND
+        self.port_schedule: dict[tuple[int, int], PortAccess] = {}
+        self.fills = [[0] * SLOTS for _ in range(self.buffers)]
+        self.operand_jobs: collections.deque[PartitionJob] = collections.deque()
+        self.operand_fifo = 0
+        self.operand_read_in_flight = False
+        self.result_jobs: collections.deque[PartitionJob] = collections.deque()
+        self.result_pin = False
+        self.result_fifo = 0
+        self.result_ready = False
+        self.slot_free = 0
+        self.row_done = 0
+        self.drain_ready = 0
+        # Buffer contents for the hazard checks: address -> (job token, read since written)
+        self.contents: list[dict[int, tuple[int, bool]]] = [dict() for _ in range(self.buffers)]
+
+    def events(self) -> PartitionEvents:
+        return PartitionEvents(self.slot_free, self.row_done, self.drain_ready)
+
+    @property
+    def operand_valid(self) -> bool:
+        return self.operand_fifo > 0
+
+    def idle(self) -> bool:
+        return (
+            not self.operand_jobs and not self.result_jobs and not self.port_schedule
+            and self.operand_fifo == 0 and not self.operand_read_in_flight
+            and self.command_register == IDLE_COMMAND and self.dram_pins == IDLE_COMMAND
+        )
+
+    def write_buffer(self, buffer: int, address: int, token: int, what: str) -> None:
+        previous = self.contents[buffer].get(address)
+        require(previous is None or previous[1], f"pc{self.pc} {what} overwrites unread beat {buffer}:{address}")
+        self.contents[buffer][address] = (token, False)
+
+    def read_buffer(self, buffer: int, address: int, token: int, what: str) -> None:
+        entry = self.contents[buffer].get(address)
+        require(entry is not None and entry[0] == token and not entry[1],
+                f"pc{self.pc} {what} reads beat {buffer}:{address} before its row wrote it")
+        self.contents[buffer][address] = (token, True)
+
+    def drain_ready_next(self, write_latency: int) -> int:
+        """evt_drain_ready from the result jobs as they stand at the end of the cycle."""
+        first = self.result_jobs[0] if self.result_jobs else None
+        second = self.result_jobs[1] if len(self.result_jobs) > 1 else None
+        ready = 0
+        for buffer in range(self.buffers):
+            # A discarded job writes nothing, so it counts as using no buffer
+            first_uses = first is not None and not first.discard and first.buffer == buffer
+            second_uses = second is not None and not second.discard and second.buffer == buffer
+            if first_uses and BEATS_PER_ROW - first.beats <= write_latency + 1:
+                ready |= 1 << buffer
+            elif not first_uses and not second_uses:
+                ready |= 1 << buffer
+        return ready
+
+    def step(self, cycle: int, wires: TopWires, operand_ready: int, result_valid: int) -> tuple[bool, bool]:
+        """One cycle; returns (operand beat delivered, result beat accepted)."""
+        dram_use = [self.port_schedule.get((cycle, buffer)) for buffer in range(self.buffers)]
+
+        # Result stream: the FIFO head goes to the oldest result job
+        result_job = self.result_jobs[0] if self.result_jobs else None
+        result_pop = False
+        result_write = False
+        if self.result_fifo and result_job is not None:
+            if result_job.discard:
+                result_pop = True
+            elif dram_use[result_job.buffer] is None:
+                result_pop = True
+                result_write = True
+
+        # Operand stream: the oldest operand job reads its next beat
+        operand_job = self.operand_jobs[0] if self.operand_jobs else None
+        operand_read = False
+        if operand_job is not None:
+            buffer = operand_job.buffer
+            complete = operand_job.discard or self.fills[buffer][operand_job.slot] == BEATS_PER_ROW
+            # A result fill of the same buffer wins the port over the operand drain
+            port_free = operand_job.discard or (
+                dram_use[buffer] is None and not (result_write and result_job.buffer == buffer)
+            )
+            room = self.operand_fifo + self.operand_read_in_flight < OPERAND_FIFO_DEPTH
+            operand_read = complete and port_free and room
+
+        operand_transfer = self.operand_valid and bool(operand_ready)
+        result_transfer = bool(result_valid) and self.result_ready
+
+        # Buffer port of the cycle
+        for buffer in range(self.buffers):
+            access = dram_use[buffer]
+            if access is None:
+                continue
+            address = 32 * access.slot + access.beat
+            if access.kind == "fill":
+                self.write_buffer(buffer, address, access.token, "DRAM fill")
+                self.fills[buffer][access.slot] += 1
+            else:
+                self.read_buffer(buffer, address, access.token, "write drain")
+            del self.port_schedule[(cycle, buffer)]
+        if operand_read and not operand_job.discard:
+            address = 32 * operand_job.slot + operand_job.beats
+            self.read_buffer(operand_job.buffer, address, operand_job.token, "operand drain")
+        if result_write:
+            address = 32 * result_job.slot + result_job.beats
+            self.write_buffer(result_job.buffer, address, result_job.token, "result fill")
+
+        # Operand job and FIFO
+        slot_free = 0
+        row_done = 0
+        if operand_read:
+            operand_job.beats += 1
+            if operand_job.beats == BEATS_PER_ROW:
+                self.operand_jobs.popleft()
+                slot_free |= 1 << slot_index(operand_job.buffer, operand_job.slot)
+                self.fills[operand_job.buffer][operand_job.slot] = 0
+        self.operand_fifo += self.operand_read_in_flight - operand_transfer
+        require(0 <= self.operand_fifo <= OPERAND_FIFO_DEPTH, f"pc{self.pc} operand FIFO out of range")
+        self.operand_read_in_flight = operand_read
+
+        # Result job, FIFO, pin register and ready
+        if result_pop:
+            result_job.beats += 1
+            if result_job.beats == BEATS_PER_ROW:
+                self.result_jobs.popleft()
+                bit = 1 << slot_index(result_job.buffer, result_job.slot)
+                if result_job.discard:
+                    slot_free |= bit
+                else:
+                    row_done |= bit
+        self.result_fifo += self.result_pin - result_pop
+        require(0 <= self.result_fifo <= RESULT_FIFO_DEPTH, f"pc{self.pc} result FIFO out of range")
+        self.result_pin = result_transfer
+        self.result_ready = self.result_fifo + self.result_pin <= RESULT_FIFO_DEPTH - 1
+
+        # Job messages enter the job lists at the end of the cycle they are at the pins
+        issue = wires.issue
+        if issue.operand is not None:
+            message = issue.operand
+            self.operand_jobs.append(PartitionJob(message.buffer, message.slot, message.discard, message.token))
+        if issue.result is not None:
+            message = issue.result
+            self.result_jobs.append(PartitionJob(message.buffer, message.slot, message.discard, message.token))
+
+        # Events
+        self.slot_free = slot_free
+        self.row_done = row_done
+        self.drain_ready = self.drain_ready_next(wires.write_latency)
+
+        # Command register and DRAM pins. The command register books the buffer
+        # port cycles of its burst, which may start in the next cycle when WL is 2.
+        column = self.command_register.column
+        if column is not None:
+            pins_cycle = cycle + 1
+            buffer = buffer_of_group(column.bank // BANKS_PER_GROUP, self.buffers)
+            if column.write:
+                first = pins_cycle + wires.write_latency - 2
+                kind = "drain"
+            else:
+                first = pins_cycle + wires.read_latency + 4
+                kind = "fill"
+            for beat in range(BEATS_PER_BURST):
+                key = (first + beat, buffer)
+                require(key not in self.port_schedule, f"pc{self.pc} DRAM fill and write drain meet on buffer {buffer}")
+                self.port_schedule[key] = PortAccess(kind, column.slot, BEATS_PER_BURST * column.burst + beat, column.token)
+        self.dram_pins = self.command_register
+        self.command_register = PartitionCommand(issue.row, issue.column)
+        return operand_transfer, result_transfer
+
+
+# The block
+
+@dataclasses.dataclass
+class CycleRecord:
+    cycle: int
+    core_reset: bool
+    row: Optional[RowCommand]
+    column: Optional[ColumnCommand]
+    host_ack: bool
+    desc_accepted: bool
+    operand: tuple
+    result: tuple
+
+
+class KamnikModel:
+    def __init__(self, buffers: int = 4) -> None:
+        self.buffers = buffers
+        self.top = Top(buffers)
+        self.partitions = [Partition(pc, buffers) for pc in range(PARTITIONS)]
+        # rst_n synchronizer (2), distribution register and partition input register;
+        # 0 is reset, and the block starts in reset
+        self.reset_stages = [0] * RESET_STAGES
+        self.cycle = 0
+        self.operand_beats = [0] * PARTITIONS
+        self.result_beats = [0] * PARTITIONS
+        self.decisions: list[Decision] = []
+
+    @property
+    def core_reset(self) -> bool:
+        return not self.reset_stages[-1]
+
+    def step(self, pins: Pins) -> CycleRecord:
+        cycle = self.cycle
+        core_reset = self.core_reset
+        wires = self.top.wires()
+        events = [partition.events() for partition in self.partitions]
+        pin_command = self.partitions[0].dram_pins
+        for partition in self.partitions[1:]:
+            require(partition.dram_pins == pin_command, "partitions out of lockstep")
+        host_ack = self.top.host_ack
+        accepted = bool(pins.desc_valid) and self.top.queue.desc_ready
+
+        # What the top does in a cycle of core reset is lost, so it breaks no usage rule
+        partitions_idle = all(partition.idle() for partition in self.partitions)
+        decision = self.top.step(cycle, pins, accepted, events, partitions_idle, check_usage=not core_reset)
+        self.decisions.append(decision)
+
+        operand = []
+        result = []
+        for pc, partition in enumerate(self.partitions):
+            delivered, taken = partition.step(cycle, wires, pins.operand_ready[pc], pins.result_valid[pc])
+            operand.append(delivered)
+            result.append(taken)
+            self.operand_beats[pc] += delivered
+            self.result_beats[pc] += taken
+
+        # Registers load their reset values at the end of every cycle of core reset
+        if core_reset:
+            self.top.reset()
+            for partition in self.partitions:
+                partition.reset()
+        self.reset_stages = [pins.rst_n] + self.reset_stages[:-1]
+
+        self.cycle += 1
+        return CycleRecord(cycle, core_reset, pin_command.row, pin_command.column, host_ack,
+                           accepted, tuple(operand), tuple(result))
+
+
+# Stimulus and case files
+
+@dataclasses.dataclass(frozen=True)
+class Record:
+    cycle: int
+    kind: int
+    pc: int
+    value: int
+
+
+ALL_ONES_112 = "f" * 28
+ALL_ONES_64 = "f" * 16
+
+
+def read_hex(path: pathlib.Path, width_bits: int) -> list[int]:
+    records = []
+    digits = width_bits // 4
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.split("//")[0].strip()
+        if not text:
+            continue
+        if len(text) != digits:
+            raise ValueError(f"{path}:{number}: expected {digits} hex digits")
+        value = int(text, 16)
+        if value == (1 << width_bits) - 1:
+            return records
+        records.append(value)
+    raise ValueError(f"{path}: no end record")
+
+
+def read_stimulus(path: pathlib.Path) -> list[Record]:
+    records = []
+    for value in read_hex(path, 112):
+        records.append(Record(value >> 80, (value >> 72) & 0xFF, (value >> 64) & 0xFF, value & ((1 << 64) - 1)))
+    return records
+
+
+def stimulus_lines(records: list[Record]) -> list[str]:
+    lines = [f"{r.cycle:08x}{r.kind:02x}{r.pc:02x}{r.value:016x}" for r in records]
+    return lines + [ALL_ONES_112]
+
+
+def command_word(record: CycleRecord) -> int:
+    word = record.cycle << 32
+    if record.row is not None:
+        word |= 1 << 31
+        word |= record.row.kind << 29
+        word |= record.row.bank << 25
+        word |= record.row.row << 11
+    if record.column is not None:
+        word |= 1 << 10
+        word |= int(record.column.write) << 9
+        word |= record.column.bank << 5
+        word |= record.column.burst << 2
+    word |= int(record.host_ack) << 1
+    return word
+
+
+@dataclasses.dataclass
+class RunResult:
+    records: list[CycleRecord]
+    stimulus: list[Record]
+    model: KamnikModel
+    end_cycle: int
+
+    def command_lines(self) -> list[str]:
+        lines = []
+        previous_ack = False
+        for record in self.records:
+            if record.row is not None or record.column is not None or record.host_ack != previous_ack:
+                lines.append(f"{command_word(record):016x}")
+            previous_ack = record.host_ack
+        return lines + [ALL_ONES_64]
+
+
+Driver = Callable[[int, KamnikModel, list], list]
+
+
+def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = None,
+        limit: int = 200000) -> RunResult:
+    """Runs the model on stimulus records. A driver may add records for a cycle
+    from what the model showed before it (the generator's reactive host, for example)."""
+    model = KamnikModel(buffers)
+    pending = collections.deque(sorted(stimulus, key=lambda record: record.cycle))
+    used: list[Record] = []
+    pins = Pins()
+    words: collections.deque[tuple[int, int]] = collections.deque()
+    word_from = 0
+    records: list[CycleRecord] = []
+    end_cycle = None
+    previous_request = 0
+    previous_ack = False
+    for cycle in range(limit):
+        now = []
+        while pending and pending[0].cycle == cycle:
+            now.append(pending.popleft())
+        require(not pending or pending[0].cycle > cycle, "stimulus records out of order")
+        if driver is not None:
+            added = driver(cycle, model, records)
+            for record in added:
+                require(record.cycle == cycle, "driver record for another cycle")
+            now.extend(added)
+        for record in now:
+            used.append(record)
+            if record.kind == KIND_DESCRIPTOR:
+                words.append((cycle, record.value))
+            elif record.kind == KIND_HOST_REQUEST:
+                pins.host_mode_req = record.value & 1
+            elif record.kind == KIND_OPERAND_READY:
+                pins.operand_ready[record.pc] = record.value & 1
+            elif record.kind == KIND_RESULT_VALID:
+                pins.result_valid[record.pc] = record.value & 1
+            elif record.kind == KIND_CORE_RESET:
+                pins.rst_n = record.value & 1
+            elif record.kind == KIND_END:
+                end_cycle = cycle
+            elif record.kind not in (KIND_WRCK_RESET, KIND_ERROR, KIND_LOG_READ):
+                raise ValueError(f"unknown stimulus kind {record.kind}")
+
+        # The host changes its request only after it has seen the acknowledge follow it
+        if pins.host_mode_req != previous_request and previous_ack != bool(previous_request):
+            raise UsageError(f"cycle {cycle}: host request changed before host_mode_ack followed it")
+        previous_request = pins.host_mode_req
+
+        pins.desc_valid = int(bool(words) and cycle >= word_from)
+        pins.desc_data = words[0][1] if pins.desc_valid else 0
+        record = model.step(pins)
+        records.append(record)
+        previous_ack = record.host_ack
+        if record.desc_accepted:
+            words.popleft()
+            word_from = cycle + 1
+        if end_cycle is not None:
+            break
+    require(end_cycle is not None, "stimulus has no end record")
+    return RunResult(records, used, model, end_cycle)
+
+
+def summary_values(result: RunResult, window: tuple[int, int]) -> list[int]:
+    return list(result.model.operand_beats) + list(result.model.result_beats) + list(window)
+
+
+def check_case(folder: pathlib.Path, buffers: int) -> tuple[list[str], RunResult]:
+    """Runs the model on a case's stimulus and compares its other files."""
+    problems = []
+    stimulus = read_stimulus(folder / "stimulus.hex")
+    result = run(stimulus, buffers)
+    expected = [int(line, 16) for line in result.command_lines()[:-1]]
+    actual = read_hex(folder / "commands.hex", 64)
+    if expected != actual:
+        for index, (want, got) in enumerate(zip(expected, actual)):
+            if want != got:
+                problems.append(f"commands.hex record {index}: model {want:016x}, file {got:016x}")
+                break
+        else:
+            problems.append(f"commands.hex has {len(actual)} records, the model gives {len(expected)}")
+    summary = read_hex(folder / "summary.hex", 64)
+    counts = summary_values(result, (0, 0))[:8]
+    if summary[:8] != counts:
+        problems.append(f"summary.hex beat counts {summary[:8]}, the model gives {counts}")
+    return problems, result
+
+
+def describe(entry: tuple) -> str:
+    kind = entry[1]
+    if kind in ("dispatch", "reserve"):
+        job = entry[2]
+        text = f"{kind} job {job.token} {'result' if job.direction else 'read'} bank {job.bank_address} row {job.row}"
+        if kind == "reserve":
+            text += f" slot {job.buffer}.{job.slot}"
+        return text + (" discard" if job.discard else "")
+    if kind == "row":
+        names = {ROW_ACT: "ACT", ROW_PRE: "PRE", ROW_PREA: "PREA"}
+        return f"{names[entry[2].kind]} bank {entry[2].bank}" + (f" row {entry[2].row}" if entry[2].kind == ROW_ACT else "")
+    if kind == "column":
+        command = entry[2]
+        return f"{'WR' if command.write else 'RD'} bank {command.bank} burst {command.burst} slot {command.slot} job {command.token}"
+    return f"packet {entry[2]:#04x} = {entry[3]:#010x}"
+
+
+def trace(result: RunResult, first: int, last: int) -> None:
+    """Decisions of each cycle, with pc0's DRAM pins and the stream transfers."""
+    by_cycle = collections.defaultdict(list)
+    for entry in result.model.top.log:
+        by_cycle[entry[0]].append(describe(entry))
+    for record in result.records[first:last + 1]:
+        pins = []
+        if record.row is not None:
+            pins.append(describe((0, "row", record.row)))
+        if record.column is not None:
+            pins.append(describe((0, "column", record.column)))
+        streams = f"op {''.join(str(int(b)) for b in record.operand)} res {''.join(str(int(b)) for b in record.result)}"
+        flags = ("reset " if record.core_reset else "") + ("ack " if record.host_ack else "")
+        print(f"{record.cycle:6d} {flags}{streams} | decide: {'; '.join(by_cycle[record.cycle]) or '-'}"
+              f" | pins: {'; '.join(pins) or '-'}")
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="Check case folders against the model.")
+    parser.add_argument("folders", nargs="+", type=pathlib.Path)
+    parser.add_argument("--buffers", type=int, default=4, help="STAGING_BUFFERS of the build")
+    parser.add_argument("--trace", metavar="FIRST:LAST", help="print the model's decisions for these cycles")
+    arguments = parser.parse_args()
+    failed = False
+    for folder in arguments.folders:
+        problems, result = check_case(folder, arguments.buffers)
+        if arguments.trace:
+            first, last = (int(text) for text in arguments.trace.split(":"))
+            trace(result, first, last)
+        for problem in problems:
+            print(f"{folder}: {problem}")
+        print(f"{folder}: {'FAIL' if problems else 'PASS'}")
+        failed = failed or bool(problems)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
