@@ -1,4 +1,4 @@
-tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/ICGx1_ASAP7_75t_L.sv
 rtl/common/clock_gate.sv
 rtl/macros/fakeram_256x64.sv
 rtl/top/descriptor_ram.sv

@@ -1,4 +1,4 @@
-tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/ICGx1_ASAP7_75t_L.sv
 rtl/macros/fakeram7_64x256.sv
 rtl/macros/fakeram_256x64.sv
 rtl/macros/fakeregfile_32x46.sv
