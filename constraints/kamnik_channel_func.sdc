@@ -1,0 +1,69 @@
+# kamnik_channel, functional mode (times in ps, capacitance in fF)
+
+# Clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Test controls
+# Functional mode holds scan and test off, so shift paths and clock gate bypasses are not timed here.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The staging SRAMs have a typical view only, so they carry twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Drivers and loads
+# The top drives every input from a repeater and reads every output with one, about 30 um away.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+set_load 6 [all_outputs]
+
+# Budgets count from the mean clock arrival at the partition's registers. Each is the top's
+# budget made tighter by its wire beyond the partition pin (60 ps) and the cross-level skew (65 ps).
+# The hold side is left at the top's 0 ps, since the top's own wire and register delay cover the skew
+# and flat timing of the whole block checks it.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# DRAM side (top 440 ps)
+set_input_delay {*}$outside -max 565 [get_ports dram_rdata*]
+set_input_delay {*}$outside -min 0 [get_ports dram_rdata*]
+set_output_delay {*}$outside -max 565 [get_ports {dram_row_* dram_col_* dram_wdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {dram_row_* dram_col_* dram_wdata*}]
+
+# SIMD streams (top 560 ps)
+set_input_delay {*}$outside -max 685 [get_ports {simd_op_ready simd_res_valid simd_res_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {simd_op_ready simd_res_valid simd_res_data*}]
+set_output_delay {*}$outside -max 685 [get_ports {simd_op_valid simd_op_data* simd_res_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {simd_op_valid simd_op_data* simd_res_ready}]
+
+# Broadcast command and configuration from the top's issue register: its clock to output,
+# up to 340 um of buffered wire and the skew
+set_input_delay {*}$outside -max 650 [get_ports {cmd_* cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {cmd_* cfg_*}]
+
+# Reset from the top's distribution register
+set_input_delay {*}$outside -max 650 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Credit events close the issue loop in the top, which leaves the partition only the event
+# register's clock to output and the wire to the pin.
+set_output_delay {*}$outside -max 1000 [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+
+# Error reports to the collector
+set_output_delay {*}$outside -max 900 [get_ports err_*]
+set_output_delay {*}$outside -min 0 [get_ports err_*]
+
+# Scan chains, wired to the top like the other west ports. With scan_en at 0 only scan_out
+# is timed, from the last register of each chain.
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

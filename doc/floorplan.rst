@@ -1,0 +1,162 @@
+Floorplan, clocking and budgets
+===============================
+
+This part of the specification places the block and derives its sizes,
+margins and budgets. The scripts in ``flow/`` find every object by query and
+take their numbers from here.
+
+Partition
+---------
+
+The partition is near square at 52% utilization (cells, taps and macros over
+the core) and routes signals and power on M1 to M6.
+
+=========================================  =================
+item                                       value
+=========================================  =================
+staging SRAMs, 4 x 33.25 x 46.80 um        6,224 um2
+cells as placed, 26,000 at about 0.14 um2  about 3,700 um2
+core at 52%                                about 19,000 um2
+core side                                  about 138 um
+=========================================  =================
+
+The floorplan script computes the side from the synthesized cell area and the
+macros, so the figure follows the netlist. The four SRAMs stand in two columns
+of two. Their pins are all on the macro's west edge on M4, so a macro may only
+be placed R0 or MY. The west column is mirrored (MY) and the east column is R0,
+so both face a central column that carries the buffer data paths. A strip of
+about 8 um between the west edge and the west column keeps the west pins
+reachable. The decoder and encoder lie along the south edge beside the DRAM
+pins, and the SIMD stream registers and FIFOs along the north edge.
+
+=========  ======  ================================================================
+edge       layer   pins
+=========  ======  ================================================================
+south      M5      ``dram_*`` (about 610)
+north      M5      ``simd_*`` (518)
+west       M4, M6  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``cmd_*``, ``cfg_*``,
+                   ``evt_*``, ``err_*``, in the northern part of the edge
+=========  ======  ================================================================
+
+The grid has followpin rails on M1 and M2, straps on M5 and M6 and power pins
+on M6, where the top joins it from above.
+
+Top
+---
+
+The top is about 588 x 292 um (2:1), with two rows of two partition slots.
+Distances are from the south-west corner.
+
+::
+
+    north edge: SIMD ports
+    +-----------+-----------+-----------+-----------+
+    |           |  slot 1   |  centre   |  slot 2   |
+    |  west     |  (pc0)    |  logic    |  (pc1)    |
+    |  region   |           |           |           |
+    |           +-----------+-----------+-----------+  channel, 12 um
+    |  host,    |  slot 3   |  TSV      |  slot 4   |
+    |  desc,    |  (pc2)    |  keep-out |  (pc3)    |
+    |  1500     |           |           |           |
+    +-----------+-----------+-----------+-----------+
+    south edge: DRAM ports
+
+===============  ========================  ============  ==============================================
+region           x (um)                    y (um)        holds
+===============  ========================  ============  ==============================================
+west region      0 to 190                  0 to 292      ingress, descriptor queue, reset synchronizers,
+                                                         clock entry, IEEE 1500 pins
+slots 1 and 2    190 to 328, 450 to 588    152 to 290    partitions pc0, pc1
+slots 3 and 4    190 to 328, 450 to 588    2 to 140      partitions pc2, pc3
+channel          190 to 588                140 to 152    the top's east-west wires, with repeaters
+centre logic     328 to 450                152 to 292    job engine, configuration, error collector and
+                                                         log, IEEE 1500 wrapper
+TSV keep-out     328 to 444                0 to 140      no cells, no M1 to M5 routing
+===============  ========================  ============  ==============================================
+
+The keep-out takes 116 x 140 um, 9.5% of the outline, off centre between slots
+3 and 4. The power TSVs of the DRAM dies land there, so the top crosses it on
+M6 and M7 only. A 6 um strip between the keep-out and slot 4 lets the top
+reach slot 4's west pins on M4 and M5. The channel and that strip are the only
+plain channels, both at most 12 um wide.
+
+The upper row's DRAM buses reach the south edge over the lower row on M7, and
+the lower row's SIMD buses reach the north edge over the upper row. M7 is the
+only layer above a partition that the top uses, so every east-west top wire
+runs in the channel or the centre region. The issue loop's logic sits at the
+south end of the centre region, at the middle of the four partitions, with the
+error collector beside it.
+
+The top routes signals up to M7 and carries power on M8 and M9, dropped to the
+partitions' M6 pins and to its own M6 straps. The supply enters at M9 pads that
+stand for the microbumps, about 55 um apart for each rail.
+
+Clocking
+--------
+
+``clk`` enters on the west edge. The top's tree reaches the four partitions'
+``clk`` pins and its own registers. Each partition's own tree has its
+insertion delay, and the top's tree brings its own registers to the same
+arrival as the partitions' registers: the latency to a partition's clock pin
+plus that partition's insertion delay.
+
+The skew limit within ``clk`` is 100 ps across the hierarchy, split as 35 ps
+inside a partition and 65 ps between the top's registers and the partitions'
+registers. The SRAM clock pins are balanced with the flops, and hold into an
+SRAM (50 ps at every corner) is met in the data path.
+
+``wrck`` enters on the west edge and reaches only the IEEE 1500 wrapper and
+the error log's read port, in the centre region.
+
+Port budgets
+------------
+
+The partition's port budgets are the top's, made tighter by the top's wire
+beyond the partition pin and by the 65 ps of cross-level skew.
+
+===================  ==================  ============================  =============
+ports                top budget (ps)     top wire + skew (ps)          partition (ps)
+===================  ==================  ============================  =============
+``dram_*``           440                 60 + 65                       565
+``simd_*``           560                 60 + 65                       685
+``cmd_*``, ``cfg_*`` -                   issue register, wire, skew    650 (input)
+``evt_*``            -                   issue loop, below             1,000 (output)
+``err_*``            -                   collector                     900 (output)
+===================  ==================  ============================  =============
+
+The 60 ps of top wire is the unbuffered M7 crossing of the upper row's buses
+over the lower row, about 150 um. It is taken for every partition, so one
+partition view serves all four slots.
+
+The issue loop
+--------------
+
+The loop starts at a partition's event flop and ends at the top's issue and
+flag registers. At SS with 5% OCV:
+
+=================================================================  ====
+segment                                                            ps
+=================================================================  ====
+partition event flop, clock to output                              90
+partition pin to the decision, up to 340 um buffered (pc0)         170
+decision from the late events (slot OR, AND over partitions,       250
+rotation)
+select of the precomputed flags and fanout to their registers      130
+setup at the flag and issue registers                              30
+uncertainty                                                        40
+OCV on the data path                                               30
+OCV on the unshared clock branches                                 40
+skew between a partition flop and a top flop                       100
+total                                                              880
+=================================================================  ====
+
+The remaining 370 ps keep room for the bank-group exclusion revision's mask
+and for a longer route. The partition's ``evt_*`` output budget of 1,000 ps
+leaves it 210 ps for the event flop's clock to output and its pin wire.
+
+Static IR drop
+--------------
+
+The limit of 2% per rail is split between the levels, since their drops add:
+0.5% inside a partition and 1.5% in the top. For the analysis each staging SRAM
+draws 5 mW, the descriptor queue 2 mW and the error log 1 mW.

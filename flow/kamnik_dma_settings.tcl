@@ -1,0 +1,85 @@
+# Layout settings of the top, by stage (boxes are {x1 y1 x2 y2} in um from the die's south-west corner)
+
+# Floorplan
+set die_area {0.0 0.0 588.0 292.0}
+set site_name asap7sc7p5t
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set signal_layers M2-M7
+set top_routing_layer M7
+
+# Partitions
+# Slot k+1 holds pseudo-channel k. A partition smaller than its slot keeps to the slot's corner at the
+# channel and the centre column, so the channel and the strip beside the keep-out never widen.
+set partition_master kamnik_channel
+set partition_slots {
+  {190.0 152.0 328.0 290.0}
+  {450.0 152.0 588.0 290.0}
+  {190.0 2.0 328.0 140.0}
+  {450.0 2.0 588.0 140.0}
+}
+set channel {190.0 140.0 588.0 152.0}
+set max_channel_width 12.0
+
+# TSV keep-out: no cells and no routing on M1 to M5
+set keep_out {328.0 0.0 444.0 140.0}
+set keep_out_layers {M1 M2 M3 M4 M5}
+
+# SRAMs
+# Each has its pins on its west edge on M4, so it may only be R0 or MY. The descriptor SRAM faces
+# east, towards the channel mouth where the queue hands its head to the engine. The error log faces
+# west, into the centre region between the collector to its south and the wrapper to its north.
+set region_west {0.0 0.0 190.0 292.0}
+set region_centre {328.0 152.0 450.0 292.0}
+set descriptor_ram_master fakeram_256x64
+set descriptor_ram_place {150.0 110.0 MY}
+set error_log_ram_master fakeregfile_32x46
+set error_log_ram_place {400.0 205.0 R0}
+# The top's cells route on M1 to M3 and the macros' pins sit on M4 and up, so a narrow halo serves
+# and leaves the channel most of its rows.
+set macro_halo {2.0 1.0}
+
+# Pins
+set pin_south_prefixes {dram_}
+set pin_north_prefixes {simd_}
+set pin_west_prefixes {host_ desc_ wsp_ clk wrck rst_n wrstn test_mode scan_}
+set pin_vertical_layers {M5 M7}
+set pin_horizontal_layers {M4 M6}
+# The west pins take the middle of the west edge, round the channel's height.
+set west_pins_span {80.0 212.0}
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.6 spacing 4.3 pitch 11.8 offset 2.0}
+set strap_m9 {width 1.6 spacing 12.15 pitch 27.5 offset 6.0}
+# Above M6 the default via arrays break the cut spacing rules: V6 cuts stand 34 nm apart across the
+# straps, where 45 nm are needed, and M8 to M9 arrays fail the wire checks.
+set cut_pitch_m6_m9 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+# Supply bumps: each rail on every other M9 strap of its own, about 55 um apart both ways
+set bump_pitch 55.0
+
+# Scan
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_chain_ports {clk {8 9} wrck {10}}
+set scan_band_height 5.4
+set static_test_ports {scan_en test_mode}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+# Instances that are the first stage of a synchronizer, which no chain may end on.
+set synchronizer_first_stages {*first_stage*}
+
+# Placement
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
+# The issue loop: the engine's logic, held at the south end of the centre region
+set issue_loop_instances {u_engine.*}
+set issue_loop_region {328.0 152.0 450.0 212.0}
+
+# Reports
+set report_path_count 20
