@@ -76,6 +76,9 @@ set synchronizer_first_stages {*first_stage*}
 
 # Placement
 set place_density 0.62
+# The top's cells cover under 2% of the die, so the placer's default stop at 10% overflow leaves some
+# hundred cells over the partitions, where the legalizer then moves them far. It runs on to 2%.
+set place_overflow 0.02
 set port_buffer BUFx4_ASAP7_75t_L
 # The issue loop: the engine's logic, held at the south end of the centre region
 set issue_loop_instances {u_engine.*}

@@ -21,6 +21,7 @@ ABSTRACT_FAST_LIB = $(ABSTRACT)/kamnik_channel_ff.lib
 $(ABSTRACT)/%: private DESIGN = kamnik_channel
 $(ABSTRACT)/%: private SETTINGS = flow/kamnik_channel_settings.tcl
 $(ABSTRACT)/%: private SDC_FILE = $(ABSTRACT_SDC)
+# A stage session reads the slow libraries, so the fast view swaps the fast ones in for them.
 $(ABSTRACT_FAST_LIB) $(ABSTRACT)/kamnik_channel_ff.stamp: private SLOW_LIB_FILES = $(FAST_LIB_FILES)
 
 $(ABSTRACT_SDC): $(CHANNEL_SDC)
@@ -49,16 +50,6 @@ channel-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
 TOP_MACRO_LEF_FILES = $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_32x46.lef $(ABSTRACT_LEF)
 TOP_MACRO_LIB_FILES = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_32x46.lib $(ABSTRACT_SLOW_LIB)
 
-# The clock gate wrapper instantiates the kit's RVT gate, which the LVT and SLVT views lack, so the
-# top reads the RVT sequential cells too and keeps all but that gate out of the netlist.
-TOP_GATE_LEF = $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
-TOP_GATE_LIB = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-TOP_GATE_DONT_USE = DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R SDF*_ASAP7_75t_R ICGx2*_ASAP7_75t_R \
-  ICGx3*_ASAP7_75t_R ICGx4*_ASAP7_75t_R ICGx5*_ASAP7_75t_R ICGx6*_ASAP7_75t_R ICGx8*_ASAP7_75t_R
-
-$(TOP_LAYOUT)/%: private SC_LEF_FILES += $(TOP_GATE_LEF)
-$(TOP_LAYOUT)/%: private SLOW_LIB_FILES += $(TOP_GATE_LIB)
-$(TOP_LAYOUT)/%: private DONT_USE_CELLS += $(TOP_GATE_DONT_USE)
 $(TOP_LAYOUT)/%: private DESIGN = kamnik_dma
 $(TOP_LAYOUT)/%: private SETTINGS = $(TOP_SETTINGS)
 $(TOP_LAYOUT)/%: private SDC_FILE = $(TOP_SDC)
@@ -115,11 +106,11 @@ top-sources: flow/kamnik_dma_sources.toml
 # Floorplan targets on the placed top
 top-check: $(TOP_LAYOUT)/8_placed.def
 	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS) \
-	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_GATE_LEF) $(TOP_MACRO_LEF_FILES)
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)
 
 # Pictures of the placed top, drawn by OpenROAD from the DEF (its display settings need the GUI, offscreen)
 top-images: $(TOP_LAYOUT)/8_placed.def
-	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(TOP_GATE_LEF) $(TOP_MACRO_LEF_FILES)" \
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" \
 	  DEF_FILE=$< IMAGE_PREFIX=$(TOP_LAYOUT)/8_placed \
 	  openroad -gui -no_init flow/top_images.tcl > $(TOP_LAYOUT)/8_placed_images.log 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT)/8_placed_images.log; exit 1; }

@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] open.tcl]
 
 # Straight wires to the partitions
-# A DRAM or SIMD port joins its partition pin over the other row on M7, with no room for a cell on
-# the way, and the budgets count it unbuffered. Its net is left as it is.
+# A DRAM or SIMD port joins its partition pin straight, below it on the pin's own layer or across the
+# other row on M7. There is no row for a cell on the way, and the budgets count the wire unbuffered,
+# so the net is left as it is.
 set straight {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -57,7 +58,7 @@ set loop_group [odb::dbGroup_create $loop_region issue_loop]
 dict for {name inst} $loop_members { $loop_group addInst $inst }
 
 # First pass
-global_placement -density $place_density
+global_placement -density $place_density -overflow $place_overflow
 
 set env(SCAN_REPORT) [file rootname $env(STAGE_OUTPUT)]_scan.txt
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
@@ -67,7 +68,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Timing-driven pass
 run_hook top_global_place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow $place_overflow
 
 estimate_parasitics -placement
 repair_design

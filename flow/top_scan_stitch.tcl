@@ -1,9 +1,7 @@
 # The top's own scan chains, stitched by place for each clock, and buffer trees for the static test inputs
 #
-# The partitions' chains already pass through: scan_in[2k+1:2k] and scan_out[2k+1:2k] are wired to
-# u_channelk in the netlist. The top's clk flops form the chains on the ports that scan_chain_ports
-# gives for clk, and the wrck flops the one for wrck, so no chain mixes clocks. SDFH has only QN, so
-# each link inverts.
+# The partitions' chains pass through in the netlist already (scan_in[2k+1:2k] and scan_out[2k+1:2k]
+# on u_channelk). No chain mixes clk and wrck flops. SDFH has only QN, so each link inverts.
 
 proc centre {inst} {
   set box [$inst getBBox]
