@@ -1,0 +1,903 @@
+// Unit testbench of job_engine
+module job_engine_tb;
+
+  // Unit 0 has four buffers. Unit 1 has two, so that groups 0 and 2 share buffer 0.
+  localparam int UNITS = 2;
+  localparam int TIMEOUT = 3000;
+  localparam int NEVER = -100000;
+
+  localparam logic [1:0] ACT = 2'd1;
+  localparam logic [1:0] PRE = 2'd2;
+  localparam logic [1:0] PREA = 2'd3;
+
+  typedef struct packed {
+    logic [7:0] trcd;
+    logic [7:0] trp;
+    logic [7:0] tras;
+    logic [7:0] trc;
+    logic [7:0] trrd;
+    logic [7:0] tccd_s;
+    logic [7:0] tccd_l;
+    logic [7:0] twr;
+    logic [7:0] trtp;
+    logic [4:0] read_latency;
+    logic [4:0] write_latency;
+    logic [9:0] trfc;
+    logic [3:0] group_enable;
+    logic [3:0] buffer_split;
+  } settings_t;
+
+  // Register reset values
+  localparam settings_t RESET_SETTINGS = '{
+    trcd: 8'd8, trp: 8'd8, tras: 8'd24, trc: 8'd32, trrd: 8'd2, tccd_s: 8'd4, tccd_l: 8'd4,
+    twr: 8'd8, trtp: 8'd4, read_latency: 5'd16, write_latency: 5'd8, trfc: 10'd104,
+    group_enable: 4'hf, buffer_split: 4'h0
+  };
+
+  // tCCD_L above tCCD_S and tRC above a whole row, so that each rule shows on its own
+  localparam settings_t SPACING_SETTINGS = '{
+    trcd: 8'd8, trp: 8'd8, tras: 8'd24, trc: 8'd70, trrd: 8'd2, tccd_s: 8'd4, tccd_l: 8'd6,
+    twr: 8'd8, trtp: 8'd4, read_latency: 5'd16, write_latency: 5'd8, trfc: 10'd1,
+    group_enable: 4'hf, buffer_split: 4'h0
+  };
+
+  // Short timings and WL well above RL: a RD meets the drain of a WR 9 to 15 cycles before it
+  localparam settings_t BOOKING_SETTINGS = '{
+    trcd: 8'd2, trp: 8'd2, tras: 8'd4, trc: 8'd6, trrd: 8'd1, tccd_s: 8'd4, tccd_l: 8'd4,
+    twr: 8'd1, trtp: 8'd1, read_latency: 5'd2, write_latency: 5'd20, trfc: 10'd1,
+    group_enable: 4'hf, buffer_split: 4'h3
+  };
+
+  typedef struct {
+    int         cycle;
+    logic [1:0] command;
+    logic [3:0] bank;
+    logic [13:0] row;
+  } row_record_t;
+
+  typedef struct {
+    int         cycle;
+    logic       write;
+    logic [3:0] bank;
+    logic [2:0] burst;
+    logic       slot;
+  } column_record_t;
+
+  typedef struct {
+    int         cycle;
+    logic       result;
+    logic [1:0] buffer;
+    logic       slot;
+    logic       discard;
+  } job_record_t;
+
+  typedef struct {
+    int          cycle;
+    logic [3:0]  bank;
+    logic [13:0] row;
+    logic        direction;
+  } retired_record_t;
+
+  // Design under test
+  logic            clk = 1'b0;
+  logic            rst_n [UNITS];
+  logic            host_request [UNITS];
+  logic            head_valid [UNITS];
+  logic [63:0]     head_descriptor [UNITS];
+  logic            head_dispatch [UNITS];
+  settings_t       settings [UNITS];
+  logic [3:0][7:0] slot_free [UNITS];
+  logic [3:0][7:0] row_done [UNITS];
+  logic [3:0][3:0] drain_ready [UNITS];
+  logic            host_mode_ack [UNITS];
+  logic            cmd_row_valid [UNITS];
+  logic [1:0]      cmd_row_cmd [UNITS];
+  logic [3:0]      cmd_row_bank [UNITS];
+  logic [13:0]     cmd_row_addr [UNITS];
+  logic            cmd_col_valid [UNITS];
+  logic            cmd_col_write [UNITS];
+  logic [3:0]      cmd_col_bank [UNITS];
+  logic [2:0]      cmd_col_addr [UNITS];
+  logic            cmd_col_slot [UNITS];
+  logic            cmd_op_valid [UNITS];
+  logic [1:0]      cmd_op_buffer [UNITS];
+  logic            cmd_op_slot [UNITS];
+  logic            cmd_op_discard [UNITS];
+  logic            cmd_res_valid [UNITS];
+  logic [1:0]      cmd_res_buffer [UNITS];
+  logic            cmd_res_slot [UNITS];
+  logic            cmd_res_discard [UNITS];
+  logic            retired_valid [UNITS];
+  logic [3:0]      retired_bank [UNITS];
+  logic [13:0]     retired_row [UNITS];
+  logic            retired_direction [UNITS];
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    job_engine #(
+      .STAGING_BUFFERS(u == 0 ? 4 : 2)
+    ) dut (
+      .clk                (clk),
+      .rst_n              (rst_n[u]),
+      .test_mode          (1'b0),
+      .head_valid         (head_valid[u]),
+      .head_descriptor    (head_descriptor[u]),
+      .head_dispatch      (head_dispatch[u]),
+      .cfg_trcd           (settings[u].trcd),
+      .cfg_trp            (settings[u].trp),
+      .cfg_tras           (settings[u].tras),
+      .cfg_trc            (settings[u].trc),
+      .cfg_trrd           (settings[u].trrd),
+      .cfg_tccd_s         (settings[u].tccd_s),
+      .cfg_tccd_l         (settings[u].tccd_l),
+      .cfg_twr            (settings[u].twr),
+      .cfg_trtp           (settings[u].trtp),
+      .cfg_read_latency   (settings[u].read_latency),
+      .cfg_write_latency  (settings[u].write_latency),
+      .cfg_trfc           (settings[u].trfc),
+      .cfg_group_enable   (settings[u].group_enable),
+      .cfg_buffer_split   (settings[u].buffer_split),
+      .host_request       (host_request[u]),
+      .host_mode_ack      (host_mode_ack[u]),
+      .evt_slot_free_pc0  (slot_free[u][0]),
+      .evt_slot_free_pc1  (slot_free[u][1]),
+      .evt_slot_free_pc2  (slot_free[u][2]),
+      .evt_slot_free_pc3  (slot_free[u][3]),
+      .evt_row_done_pc0   (row_done[u][0]),
+      .evt_row_done_pc1   (row_done[u][1]),
+      .evt_row_done_pc2   (row_done[u][2]),
+      .evt_row_done_pc3   (row_done[u][3]),
+      .evt_drain_ready_pc0(drain_ready[u][0]),
+      .evt_drain_ready_pc1(drain_ready[u][1]),
+      .evt_drain_ready_pc2(drain_ready[u][2]),
+      .evt_drain_ready_pc3(drain_ready[u][3]),
+      .cmd_row_valid      (cmd_row_valid[u]),
+      .cmd_row_cmd        (cmd_row_cmd[u]),
+      .cmd_row_bank       (cmd_row_bank[u]),
+      .cmd_row_addr       (cmd_row_addr[u]),
+      .cmd_col_valid      (cmd_col_valid[u]),
+      .cmd_col_write      (cmd_col_write[u]),
+      .cmd_col_bank       (cmd_col_bank[u]),
+      .cmd_col_addr       (cmd_col_addr[u]),
+      .cmd_col_slot       (cmd_col_slot[u]),
+      .cmd_op_valid       (cmd_op_valid[u]),
+      .cmd_op_buffer      (cmd_op_buffer[u]),
+      .cmd_op_slot        (cmd_op_slot[u]),
+      .cmd_op_discard     (cmd_op_discard[u]),
+      .cmd_res_valid      (cmd_res_valid[u]),
+      .cmd_res_buffer     (cmd_res_buffer[u]),
+      .cmd_res_slot       (cmd_res_slot[u]),
+      .cmd_res_discard    (cmd_res_discard[u]),
+      .retired_valid      (retired_valid[u]),
+      .retired_bank       (retired_bank[u]),
+      .retired_row        (retired_row[u]),
+      .retired_direction  (retired_direction[u])
+    );
+  end
+
+  always #0.625 clk = ~clk;
+
+  // Cycle in which the inputs now applied are decided on
+  int cycle = 0;
+  int failures = 0;
+  int checked = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $error("cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic expect_cycle(input string what, input int actual, input int wanted);
+    checked++;
+    if (actual != wanted)
+      fail($sformatf("%s decided in cycle %0d, expected %0d", what, actual, wanted));
+  endtask
+
+  task automatic expect_true(input string what, input bit condition);
+    checked++;
+    if (!condition)
+      fail(what);
+  endtask
+
+  // Stimulus and logs
+  logic [63:0]     pending [UNITS][$];
+  row_record_t     rows [UNITS][$];
+  column_record_t  columns [UNITS][$];
+  job_record_t     jobs [UNITS][$];
+  retired_record_t retirements [UNITS][$];
+  int              dispatches [UNITS][$];
+  int              ack_rises [UNITS][$];
+  int              ack_falls [UNITS][$];
+  logic [3:0][3:0] drain_level [UNITS];
+  logic            last_ack [UNITS];
+
+  // Independent check of the DRAM rules on every decided command
+  int  last_act [UNITS][16];
+  int  last_pre [UNITS][16];
+  int  last_rd [UNITS][16];
+  int  last_wr [UNITS][16];
+  int  last_act_any [UNITS];
+  int  last_column [UNITS][4];
+  int  last_read_any [UNITS];
+  int  last_write_any [UNITS];
+  bit  open [UNITS][16];
+  bit  maybe_open [UNITS];
+  int  booked [UNITS][4][64];
+  bit  request_in [UNITS][64];
+
+  function automatic int buffers_of(input int u);
+    return (u == 0) ? 4 : 2;
+  endfunction
+
+  function automatic logic [63:0] descriptor(input bit result, input int group, input int bank, input int row);
+    return {1'b0, result, 42'd0, 2'(group), 2'(bank), 2'd0, 14'(row)};
+  endfunction
+
+  task automatic check_row(input int u, input int t, input logic [1:0] command, input logic [3:0] bank);
+    settings_t s;
+    int        write_recovery;
+    s = settings[u];
+    write_recovery = int'(s.write_latency) + 4 + int'(s.twr);
+    if (command == PREA) begin
+      for (int b = 0; b < 16; b++) begin
+        if (t < last_act[u][b] + int'(s.tras) || t < last_rd[u][b] + int'(s.trtp) || t < last_wr[u][b] + write_recovery)
+          fail($sformatf("unit %0d: PREA in cycle %0d breaks tRAS, tRTP or tWR of bank %0d", u, t, b));
+        open[u][b] = 1'b0;
+        last_pre[u][b] = t;
+      end
+      maybe_open[u] = 1'b0;
+      return;
+    end
+    if (request_in[u][t % 64])
+      fail($sformatf("unit %0d: row command in cycle %0d with the host request high", u, t));
+    if (maybe_open[u])
+      fail($sformatf("unit %0d: row command in cycle %0d before the PREA after reset", u, t));
+    if (command == ACT) begin
+      if (open[u][bank])
+        fail($sformatf("unit %0d: ACT of open bank %0d", u, bank));
+      if (t < last_pre[u][bank] + int'(s.trp))
+        fail($sformatf("unit %0d: ACT of bank %0d in cycle %0d breaks tRP", u, bank, t));
+      if (t < last_act[u][bank] + int'(s.trc))
+        fail($sformatf("unit %0d: ACT of bank %0d in cycle %0d breaks tRC", u, bank, t));
+      if (t < last_act_any[u] + int'(s.trrd))
+        fail($sformatf("unit %0d: ACT in cycle %0d breaks tRRD", u, t));
+      open[u][bank] = 1'b1;
+      last_act[u][bank] = t;
+      last_act_any[u] = t;
+    end else if (command == PRE) begin
+      if (!open[u][bank])
+        fail($sformatf("unit %0d: PRE of closed bank %0d", u, bank));
+      if (t < last_act[u][bank] + int'(s.tras) || t < last_rd[u][bank] + int'(s.trtp) || t < last_wr[u][bank] + write_recovery)
+        fail($sformatf("unit %0d: PRE of bank %0d in cycle %0d breaks tRAS, tRTP or tWR", u, bank, t));
+      open[u][bank] = 1'b0;
+      last_pre[u][bank] = t;
+    end else begin
+      fail($sformatf("unit %0d: row command code 0", u));
+    end
+  endtask
+
+  task automatic check_column(input int u, input int t, input logic write, input logic [3:0] bank);
+    settings_t s;
+    int        group;
+    int        buffer;
+    int        first;
+    s = settings[u];
+    group = int'(bank[3:2]);
+    buffer = group % buffers_of(u);
+    if (request_in[u][t % 64])
+      fail($sformatf("unit %0d: column command in cycle %0d with the host request high", u, t));
+    if (!open[u][bank])
+      fail($sformatf("unit %0d: column command to closed bank %0d", u, bank));
+    if (t < last_act[u][bank] + int'(s.trcd))
+      fail($sformatf("unit %0d: column command in cycle %0d breaks tRCD", u, t));
+    if (t < last_column[u][group] + int'(s.tccd_l))
+      fail($sformatf("unit %0d: column command in cycle %0d breaks tCCD_L", u, t));
+    if (t < (write ? last_write_any[u] : last_read_any[u]) + int'(s.tccd_s))
+      fail($sformatf("unit %0d: column command in cycle %0d breaks tCCD_S", u, t));
+    first = write ? t + int'(s.write_latency) + 1 : t + int'(s.read_latency) + 7;
+    for (int c = first; c < first + 4; c++) begin
+      if (booked[u][buffer][c % 64] == c)
+        fail($sformatf("unit %0d: buffer %0d port booked twice for cycle %0d", u, buffer, c));
+      booked[u][buffer][c % 64] = c;
+    end
+    last_column[u][group] = t;
+    if (write) begin
+      last_wr[u][bank] = t;
+      last_write_any[u] = t;
+    end else begin
+      last_rd[u][bank] = t;
+      last_read_any[u] = t;
+    end
+  endtask
+
+  // One clock cycle: sample the combinational outputs, take the edge, log the registered ones
+  task automatic tick();
+    bit dispatched [UNITS];
+    #0.3;
+    for (int u = 0; u < UNITS; u++) begin
+      dispatched[u] = head_dispatch[u];
+      if (head_dispatch[u])
+        dispatches[u].push_back(cycle);
+      if (retired_valid[u]) begin
+        retired_record_t record;
+        record.cycle = cycle;
+        record.bank = retired_bank[u];
+        record.row = retired_row[u];
+        record.direction = retired_direction[u];
+        retirements[u].push_back(record);
+        if (!head_dispatch[u])
+          fail($sformatf("unit %0d: retired report without a dispatch", u));
+      end
+      request_in[u][cycle % 64] = host_request[u];
+    end
+    @(posedge clk);
+    cycle++;
+    #0.1;
+    for (int u = 0; u < UNITS; u++) begin
+      if (dispatched[u] && pending[u].size() != 0)
+        void'(pending[u].pop_front());
+      if (cmd_row_valid[u]) begin
+        row_record_t record;
+        record.cycle = cycle - 1;
+        record.command = cmd_row_cmd[u];
+        record.bank = cmd_row_bank[u];
+        record.row = cmd_row_addr[u];
+        rows[u].push_back(record);
+        check_row(u, cycle - 1, cmd_row_cmd[u], cmd_row_bank[u]);
+      end
+      if (cmd_col_valid[u]) begin
+        column_record_t record;
+        record.cycle = cycle - 1;
+        record.write = cmd_col_write[u];
+        record.bank = cmd_col_bank[u];
+        record.burst = cmd_col_addr[u];
+        record.slot = cmd_col_slot[u];
+        columns[u].push_back(record);
+        check_column(u, cycle - 1, cmd_col_write[u], cmd_col_bank[u]);
+      end
+      if (cmd_op_valid[u]) begin
+        job_record_t record;
+        record.cycle = cycle - 1;
+        record.result = 1'b0;
+        record.buffer = cmd_op_buffer[u];
+        record.slot = cmd_op_slot[u];
+        record.discard = cmd_op_discard[u];
+        jobs[u].push_back(record);
+      end
+      if (cmd_res_valid[u]) begin
+        job_record_t record;
+        record.cycle = cycle - 1;
+        record.result = 1'b1;
+        record.buffer = cmd_res_buffer[u];
+        record.slot = cmd_res_slot[u];
+        record.discard = cmd_res_discard[u];
+        jobs[u].push_back(record);
+      end
+      if (host_mode_ack[u] && !last_ack[u])
+        ack_rises[u].push_back(cycle);
+      if (!host_mode_ack[u] && last_ack[u])
+        ack_falls[u].push_back(cycle);
+      last_ack[u] = host_mode_ack[u];
+      if (!rst_n[u] && (cmd_row_valid[u] || cmd_col_valid[u] || cmd_op_valid[u] || cmd_res_valid[u] || host_mode_ack[u]))
+        fail($sformatf("unit %0d: output active in reset", u));
+
+      // Events are one-cycle pulses, drain ready is a level.
+      slot_free[u] = '0;
+      row_done[u] = '0;
+      drain_ready[u] = drain_level[u];
+      head_valid[u] = pending[u].size() != 0;
+      head_descriptor[u] = (pending[u].size() != 0) ? pending[u][0] : 64'd0;
+    end
+  endtask
+
+  task automatic run(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic push(input int u, input logic [63:0] word);
+    pending[u].push_back(word);
+    head_valid[u] = 1'b1;
+    head_descriptor[u] = pending[u][0];
+  endtask
+
+  // Core reset of one unit; returns the first cycle out of reset
+  task automatic reset_unit(input int u, input settings_t new_settings, output int first);
+    rst_n[u] = 1'b0;
+    host_request[u] = 1'b0;
+    pending[u].delete();
+    head_valid[u] = 1'b0;
+    run(3);
+    settings[u] = new_settings;
+    maybe_open[u] = 1'b1;
+    for (int b = 0; b < 16; b++)
+      open[u][b] = 1'b0;
+    rst_n[u] = 1'b1;
+    first = cycle;
+  endtask
+
+  // Log searches
+  function automatic int find_row(input int u, input logic [1:0] command, input int bank, input int from);
+    for (int i = 0; i < rows[u].size(); i++)
+      if (rows[u][i].cycle >= from && rows[u][i].command == command && (command == PREA || rows[u][i].bank == 4'(bank)))
+        return rows[u][i].cycle;
+    return -1;
+  endfunction
+
+  function automatic int find_column(input int u, input logic write, input int bank, input int burst, input int from);
+    for (int i = 0; i < columns[u].size(); i++)
+      if (columns[u][i].cycle >= from && columns[u][i].write == write && columns[u][i].bank == 4'(bank)
+          && columns[u][i].burst == 3'(burst))
+        return columns[u][i].cycle;
+    return -1;
+  endfunction
+
+  function automatic int find_job(input int u, input logic result, input int from);
+    for (int i = 0; i < jobs[u].size(); i++)
+      if (jobs[u][i].cycle >= from && jobs[u][i].result == result)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_row(input int u, input logic [1:0] command, input int bank, input int from, output int at);
+    int waited = 0;
+    at = find_row(u, command, bank, from);
+    while (at < 0 && waited < TIMEOUT) begin
+      tick();
+      waited++;
+      at = find_row(u, command, bank, from);
+    end
+    if (at < 0)
+      fail($sformatf("unit %0d: row command %0d of bank %0d never decided", u, command, bank));
+  endtask
+
+  task automatic wait_column(input int u, input logic write, input int bank, input int burst, input int from,
+                             output int at);
+    int waited = 0;
+    at = find_column(u, write, bank, burst, from);
+    while (at < 0 && waited < TIMEOUT) begin
+      tick();
+      waited++;
+      at = find_column(u, write, bank, burst, from);
+    end
+    if (at < 0)
+      fail($sformatf("unit %0d: column %0d of bank %0d never decided", u, burst, bank));
+  endtask
+
+  task automatic wait_job(input int u, input logic result, input int from, output int index);
+    int waited = 0;
+    index = find_job(u, result, from);
+    while (index < 0 && waited < TIMEOUT) begin
+      tick();
+      waited++;
+      index = find_job(u, result, from);
+    end
+    if (index < 0)
+      fail($sformatf("unit %0d: no job message after cycle %0d", u, from));
+  endtask
+
+  // Recovery after reset: PREA after max(tRAS, tRTP, WL + 4 + tWR, tRFC), nothing before it
+  task automatic test_recovery();
+    int first;
+    int precharge;
+    reset_unit(0, RESET_SETTINGS, first);
+    wait_row(0, PREA, 0, first, precharge);
+    expect_cycle("recovery PREA at reset values", precharge, first + 104);
+    expect_true("a command before the recovery PREA", rows[0][0].cycle == precharge && columns[0].size() == 0);
+    run(20);
+  endtask
+
+  // One bank group: tRP after PREA, tRCD, tCCD_L, tRTP, then tRC to the next row of the bank
+  task automatic test_spacing();
+    int first;
+    int precharge;
+    int activate;
+    int column;
+    int close;
+    int second;
+    int index;
+    reset_unit(0, SPACING_SETTINGS, first);
+    push(0, descriptor(0, 0, 1, 'h123));
+    push(0, descriptor(0, 0, 1, 'h456));
+    run(2);
+    expect_cycle("dispatch of the first row", dispatches[0][dispatches[0].size()-2], first);
+    expect_cycle("dispatch of the second row", dispatches[0][dispatches[0].size()-1], first + 1);
+    wait_job(0, 1'b0, first, index);
+    expect_cycle("slot of the first row", jobs[0][index].cycle, first + 1);
+    expect_true("first row takes slot 0 of buffer 0", jobs[0][index].buffer == 2'd0 && jobs[0][index].slot == 1'b0);
+    wait_job(0, 1'b0, first + 2, index);
+    expect_cycle("slot of the second row", jobs[0][index].cycle, first + 2);
+    expect_true("second row takes the other slot", jobs[0][index].slot == 1'b1);
+
+    wait_row(0, PREA, 0, first, precharge);
+    expect_cycle("recovery PREA", precharge, first + 24);
+    wait_row(0, ACT, 1, precharge, activate);
+    expect_cycle("ACT tRP after the PREA", activate, precharge + 8);
+    expect_true("ACT row address", rows[0][rows[0].size()-1].row == 14'h123);
+    for (int k = 0; k < 8; k++) begin
+      wait_column(0, 1'b0, 1, k, activate, column);
+      expect_cycle($sformatf("RD %0d (tRCD, then tCCD_L)", k), column, activate + 8 + 6 * k);
+    end
+    wait_row(0, PRE, 1, activate, close);
+    expect_cycle("PRE tRTP after the last RD", close, activate + 8 + 42 + 4);
+    wait_row(0, ACT, 1, close, second);
+    expect_cycle("next ACT of the bank tRC after the first", second, activate + 70);
+    wait_row(0, PRE, 1, second, close);
+    run(10);
+  endtask
+
+  // Two groups: tRRD between the ACTs, tCCD_S between RDs of different groups
+  task automatic test_bus_spacing();
+    int first;
+    int precharge;
+    int activate;
+    int other;
+    int read0;
+    int other_read0;
+    int read1;
+    int close;
+    reset_unit(0, SPACING_SETTINGS, first);
+    push(0, descriptor(0, 0, 0, 1));
+    push(0, descriptor(0, 1, 2, 2));
+    wait_row(0, PREA, 0, first, precharge);
+    wait_row(0, ACT, 0, precharge, activate);
+    wait_row(0, ACT, 6, precharge, other);
+    expect_cycle("ACT of group 0, first in rotation", activate, precharge + 8);
+    expect_cycle("ACT of group 1 (tRRD)", other, activate + 2);
+    wait_column(0, 1'b0, 0, 0, activate, read0);
+    wait_column(0, 1'b0, 6, 0, activate, other_read0);
+    wait_column(0, 1'b0, 0, 1, activate, read1);
+    expect_cycle("first RD of group 0", read0, activate + 8);
+    expect_cycle("first RD of group 1 (tCCD_S after group 0)", other_read0, read0 + 4);
+    expect_cycle("second RD of group 0 (tCCD_S after group 1)", read1, other_read0 + 4);
+    wait_row(0, PRE, 6, other, close);
+    run(10);
+  endtask
+
+  // A row whose bursts have begun keeps the column bus against an unstarted one
+  task automatic test_started_first();
+    settings_t s;
+    int first;
+    int precharge;
+    int activate;
+    int other;
+    int read;
+    int last_read;
+    int other_read0;
+    int close;
+    s = SPACING_SETTINGS;
+    s.tccd_l = 8'd4;
+    reset_unit(0, s, first);
+    push(0, descriptor(0, 0, 0, 3));
+    push(0, descriptor(0, 1, 2, 4));
+    wait_row(0, PREA, 0, first, precharge);
+    wait_row(0, ACT, 0, precharge, activate);
+    wait_row(0, ACT, 6, precharge, other);
+    expect_cycle("ACT of group 1 (tRRD)", other, activate + 2);
+    for (int k = 0; k < 8; k++) begin
+      wait_column(0, 1'b0, 0, k, activate, read);
+      expect_cycle($sformatf("RD %0d of group 0, back to back", k), read, activate + 8 + 4 * k);
+    end
+    last_read = read;
+    wait_column(0, 1'b0, 6, 0, activate, other_read0);
+    expect_cycle("first RD of group 1 after group 0's last", other_read0, last_read + 4);
+    wait_row(0, PRE, 6, other, close);
+    run(10);
+  endtask
+
+  // Rotation from a pointer left at group 3 by an ACT of group 2
+  task automatic test_rotation();
+    settings_t s;
+    int first;
+    int precharge;
+    int activate;
+    int third;
+    int zeroth;
+    int oneth;
+    int close;
+    s = SPACING_SETTINGS;
+    s.trrd = 8'd12;
+    reset_unit(0, s, first);
+    push(0, descriptor(0, 2, 0, 10));
+    wait_row(0, PREA, 0, first, precharge);
+    wait_row(0, ACT, 8, precharge, activate);
+    push(0, descriptor(0, 0, 0, 11));
+    push(0, descriptor(0, 1, 0, 12));
+    push(0, descriptor(0, 3, 0, 13));
+    wait_row(0, ACT, 12, activate, third);
+    wait_row(0, ACT, 0, activate, zeroth);
+    wait_row(0, ACT, 4, activate, oneth);
+    expect_cycle("ACT of group 3 first (pointer after group 2)", third, activate + 12);
+    expect_cycle("ACT of group 0 next", zeroth, activate + 24);
+    expect_cycle("ACT of group 1 last", oneth, activate + 36);
+    wait_row(0, PRE, 4, oneth, close);
+    run(10);
+  endtask
+
+  // Late events: a slot freed by the last partition's event is reserved in that cycle
+  task automatic test_late_slot_events();
+    int first;
+    int precharge;
+    int index;
+    int event_cycle;
+    reset_unit(0, SPACING_SETTINGS, first);
+    push(0, descriptor(0, 0, 0, 20));
+    push(0, descriptor(0, 0, 1, 21));
+    push(0, descriptor(0, 0, 2, 22));
+    push(0, descriptor(0, 0, 3, 23));
+    wait_row(0, PREA, 0, first, precharge);
+    run(10);
+    expect_true("two read rows hold the slots of buffer 0", find_job(0, 1'b0, first + 3) < 0);
+
+    // Three partitions free slot 0, and slot 1 misses pc3
+    slot_free[0][1][0] = 1'b1;
+    tick();
+    slot_free[0][0][1] = 1'b1;
+    slot_free[0][1][1] = 1'b1;
+    slot_free[0][2][1] = 1'b1;
+    tick();
+    slot_free[0][2][0] = 1'b1;
+    run(2);
+    slot_free[0][3][0] = 1'b1;
+    run(3);
+    expect_true("slot freed before every partition's event", find_job(0, 1'b0, first + 3) < 0);
+    slot_free[0][0][0] = 1'b1;
+    event_cycle = cycle;
+    wait_job(0, 1'b0, first + 3, index);
+    expect_cycle("slot reserved in the cycle of the last event", jobs[0][index].cycle, event_cycle);
+    expect_true("freed slot 0 goes to the waiting row", jobs[0][index].slot == 1'b0);
+
+    // Events for the new owner count from its reservation
+    run(2);
+    slot_free[0][0][0] = 1'b1;
+    slot_free[0][1][0] = 1'b1;
+    slot_free[0][2][0] = 1'b1;
+    run(3);
+    expect_true("slot 0 freed without pc3's event", find_job(0, 1'b0, event_cycle + 1) < 0);
+    slot_free[0][3][1] = 1'b1;
+    event_cycle = cycle;
+    wait_job(0, 1'b0, event_cycle, index);
+    expect_cycle("slot 1 reserved in the cycle of pc3's event", jobs[0][index].cycle, event_cycle);
+    expect_true("slot 1 goes to the last row", jobs[0][index].slot == 1'b1);
+    run(150);
+  endtask
+
+  // Late row-done and drain-ready terms of a result row, and its slot after the eighth WR
+  task automatic test_late_result_events();
+    int first;
+    int precharge;
+    int index;
+    int event_cycle;
+    int activate;
+    int write0;
+    int write7;
+    int close;
+    reset_unit(0, SPACING_SETTINGS, first);
+    drain_level[0] = '1;
+    drain_level[0][2][2] = 1'b0;
+    push(0, descriptor(1, 2, 0, 24));
+    push(0, descriptor(1, 2, 1, 25));
+    push(0, descriptor(1, 2, 2, 26));
+    wait_row(0, PREA, 0, first, precharge);
+    run(10);
+    expect_true("two result rows hold the slots of buffer 2", jobs[0].size() != 0 && find_job(0, 1'b1, first + 3) < 0);
+
+    // pc2's row-done event comes last
+    row_done[0][0][4] = 1'b1;
+    row_done[0][1][4] = 1'b1;
+    tick();
+    row_done[0][3][4] = 1'b1;
+    run(4);
+    expect_true("result row opened before every partition's row done", find_row(0, ACT, 8, first) < 0);
+    row_done[0][2][4] = 1'b1;
+    event_cycle = cycle;
+    wait_row(0, ACT, 8, event_cycle, activate);
+    expect_cycle("result ACT in the cycle of the last row-done event", activate, event_cycle);
+
+    // The first WR waits for pc2's drain ready on buffer 2
+    run(20);
+    expect_true("WR before every partition's drain ready", find_column(0, 1'b1, 8, 0, activate) < 0);
+    drain_level[0][2][2] = 1'b1;
+    drain_ready[0][2][2] = 1'b1;
+    event_cycle = cycle;
+    wait_column(0, 1'b1, 8, 0, activate, write0);
+    expect_cycle("first WR in the cycle drain ready rises", write0, event_cycle);
+
+    // Slot 0 of buffer 2 is free from the cycle after the eighth WR
+    for (int k = 1; k < 8; k++)
+      wait_column(0, 1'b1, 8, k, write0, write7);
+    expect_cycle("eighth WR (tCCD_L spacing)", write7, write0 + 7 * 6);
+    wait_job(0, 1'b1, write0, index);
+    expect_cycle("result slot given again after the eighth WR", jobs[0][index].cycle, write7 + 1);
+    expect_true("waiting result row takes slot 0", jobs[0][index].slot == 1'b0);
+    wait_row(0, PRE, 8, write7, close);
+    expect_cycle("PRE after the write recovery", close, write7 + 8 + 4 + 8);
+    run(20);
+    drain_level[0] = '0;
+  endtask
+
+  // Host mode: five-cycle bound, ack, recovery, and a job that opens its row again
+  task automatic test_host();
+    int first;
+    int precharge;
+    int request;
+    int host_precharge;
+    int release_cycle;
+    int recovery;
+    int activate;
+    int column;
+    int reopen;
+    reset_unit(0, SPACING_SETTINGS, first);
+    wait_row(0, PREA, 0, first, precharge);
+    run(40);
+
+    // No timer pending: PREA in the first cycle of the registered request
+    host_request[0] = 1'b1;
+    request = cycle;
+    wait_row(0, PREA, 0, request, host_precharge);
+    expect_cycle("host PREA", host_precharge, request);
+    expect_true("PREA at the DRAM pins within five cycles of host_mode_req",
+                (host_precharge + 1 + 2) - (request - 1) <= 5);
+    while (ack_rises[0].size() == 0 && cycle < request + 100)
+      tick();
+    expect_true("ack rises", ack_rises[0].size() == 1);
+    if (ack_rises[0].size() != 0)
+      expect_cycle("ack shows in p + 3 + tRP", ack_rises[0][0], host_precharge + 3 + 8);
+    run(5);
+    host_request[0] = 1'b0;
+    release_cycle = cycle;
+    tick();
+    expect_true("ack falls one cycle after the request", ack_falls[0].size() == 1 && ack_falls[0][0] == release_cycle + 1);
+    wait_row(0, PREA, 0, release_cycle, recovery);
+    expect_cycle("recovery PREA after host mode", recovery, release_cycle + 24);
+
+    // Open row with three RDs: PREA waits for tRAS, then the job continues with RD 3
+    push(0, descriptor(0, 1, 3, 30));
+    wait_row(0, ACT, 7, recovery, activate);
+    wait_column(0, 1'b0, 7, 2, activate, column);
+    host_request[0] = 1'b1;
+    request = cycle;
+    wait_row(0, PREA, 0, request, host_precharge);
+    expect_cycle("host PREA after tRAS", host_precharge, activate + 24);
+    expect_true("no RD 3 before host mode", find_column(0, 1'b0, 7, 3, activate) < 0);
+    while (ack_rises[0].size() < 2 && cycle < request + 200)
+      tick();
+    run(10);
+    host_request[0] = 1'b0;
+    release_cycle = cycle;
+    wait_row(0, PREA, 0, release_cycle, recovery);
+    expect_cycle("recovery PREA", recovery, release_cycle + 24);
+    wait_row(0, ACT, 7, recovery, reopen);
+    expect_cycle("ACT again (tRP after the PREA)", reopen, recovery + 8);
+    wait_column(0, 1'b0, 7, 3, reopen, column);
+    expect_cycle("RD 3 tRCD after the new ACT", column, reopen + 8);
+    wait_row(0, PRE, 7, reopen, activate);
+    run(10);
+  endtask
+
+  // Retired jobs and full group queues
+  task automatic test_retire_and_limits();
+    settings_t s;
+    int first;
+    int precharge;
+    int index;
+    int close;
+    int dispatch_count;
+    s = SPACING_SETTINGS;
+    s.group_enable = 4'b0111;
+    reset_unit(0, s, first);
+    push(0, descriptor(1, 3, 2, 'h2bc));
+    tick();
+    expect_true("retired report in the dispatch cycle",
+                retirements[0].size() == 1 && retirements[0][0].cycle == first && dispatches[0][dispatches[0].size()-1] == first);
+    if (retirements[0].size() == 1)
+      expect_true("retired report fields", retirements[0][0].bank == 4'hE && retirements[0][0].row == 14'h2bc
+                  && retirements[0][0].direction == 1'b1);
+    wait_job(0, 1'b1, first, index);
+    expect_true("retired job takes a slot as discarded", jobs[0][index].discard && jobs[0][index].buffer == 2'd3);
+
+    // Five rows of group 1: the fifth waits until the first leaves
+    dispatch_count = dispatches[0].size();
+    for (int k = 0; k < 5; k++)
+      push(0, descriptor(0, 1, k % 4, 40 + k));
+    run(8);
+    expect_true("four rows of one group dispatched", dispatches[0].size() == dispatch_count + 4);
+    wait_row(0, PRE, 4, first, close);
+    tick();
+    expect_true("fifth row dispatched in the cycle after the PRE",
+                dispatches[0].size() == dispatch_count + 5 && dispatches[0][dispatches[0].size()-1] == close + 1);
+    wait_row(0, PREA, 0, first, precharge);
+    run(50);
+    for (int i = 0; i < rows[0].size(); i++)
+      if (rows[0][i].cycle >= first && rows[0][i].command == ACT && rows[0][i].bank[3:2] == 2'd3)
+        fail("ACT of the disabled group");
+  endtask
+
+  // Port booking: a RD of group 0 waits while the drains of group 2's WRs hold buffer 0
+  task automatic test_booking();
+    int first;
+    int precharge;
+    int activate;
+    int write0;
+    int write7;
+    int read_activate;
+    int read0;
+    reset_unit(1, BOOKING_SETTINGS, first);
+    drain_level[1] = '1;
+    push(1, descriptor(1, 2, 0, 50));
+    wait_row(1, PREA, 0, first, precharge);
+    row_done[1] = '0;
+    for (int p = 0; p < 4; p++)
+      row_done[1][p][1] = 1'b1;
+    wait_row(1, ACT, 8, precharge, activate);
+    wait_column(1, 1'b1, 8, 0, activate, write0);
+    expect_true("result row in slot 1 of buffer 0", columns[1][columns[1].size()-1].slot == 1'b1);
+    while (cycle < write0 + 7)
+      tick();
+    push(1, descriptor(0, 0, 0, 51));
+    wait_row(1, ACT, 0, write0, read_activate);
+    wait_column(1, 1'b1, 8, 7, write0, write7);
+    wait_column(1, 1'b0, 0, 0, read_activate, read0);
+    expect_true("RD ready inside the booked window", read_activate + 2 > write0 + 9 && read_activate + 2 < write7 + 16);
+    expect_cycle("first RD held back to the end of the last WR's window", read0, write7 + 16);
+    wait_row(1, PRE, 0, read0, activate);
+    run(10);
+    drain_level[1] = '0;
+  endtask
+
+  initial begin
+    for (int u = 0; u < UNITS; u++) begin
+      rst_n[u] = 1'b0;
+      host_request[u] = 1'b0;
+      head_valid[u] = 1'b0;
+      head_descriptor[u] = '0;
+      settings[u] = RESET_SETTINGS;
+      slot_free[u] = '0;
+      row_done[u] = '0;
+      drain_ready[u] = '0;
+      drain_level[u] = '0;
+      last_ack[u] = 1'b0;
+      last_act_any[u] = NEVER;
+      last_read_any[u] = NEVER;
+      last_write_any[u] = NEVER;
+      maybe_open[u] = 1'b1;
+      for (int b = 0; b < 16; b++) begin
+        last_act[u][b] = NEVER;
+        last_pre[u][b] = NEVER;
+        last_rd[u][b] = NEVER;
+        last_wr[u][b] = NEVER;
+        open[u][b] = 1'b0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        last_column[u][g] = NEVER;
+        for (int c = 0; c < 64; c++)
+          booked[u][g][c] = NEVER;
+      end
+      for (int c = 0; c < 64; c++)
+        request_in[u][c] = 1'b0;
+    end
+    run(4);
+
+    test_recovery();
+    test_spacing();
+    test_bus_spacing();
+    test_started_first();
+    test_rotation();
+    test_late_slot_events();
+    test_late_result_events();
+    test_host();
+    test_retire_and_limits();
+    test_booking();
+
+    $display("%0d checks, %0d failures", checked, failures);
+    if (failures != 0)
+      $fatal(1, "job_engine_tb failed");
+    $display("UNIT PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200000;
+    $fatal(1, "job_engine_tb timed out");
+  end
+
+endmodule
