@@ -212,6 +212,7 @@ cfg_write_latency      in     5      WL
 evt_slot_free          out    8      one-cycle pulse: operand row drained, slot {buffer, slot} free
 evt_row_done           out    8      one-cycle pulse: result row {buffer, slot} holds all 32 beats
 evt_drain_ready        out    4      level, per buffer: a write drain may start now
+evt_fill_ready         out    4      level, per buffer: a read row's DRAM fill may start now
 err_valid              out    1      one-cycle pulse: error report
 err_uncorrectable      out    1      1 for a symbol pair, 0 for a corrected symbol
 err_bank               out    4      {bg, bank} of the beat
@@ -287,12 +288,13 @@ tCCD_S = 4, tCCD_L = 4, tWR = 8, tRTP = 4, RL = 16, WL = 8 and tRFC = 104, all
 in cycles, which allow the full rate. Register fields that are not listed read
 as zero and are not stored.
 
-Legal ranges: tCCD_S and tCCD_L 4 or more, RL and WL from 2 to 31, tRFC 1 or
-more, every other timing field 1 or more. The timing registers may be written
-only while no job is in flight (queue empty, no row open, both streams idle);
-a write at any other time gives undefined command timing. GROUP_ENABLE and
-BUFFER_SPLIT may be written at any time and act as described below. Two packets
-to one address take effect in the order accepted, so the later one wins.
+Legal ranges: tCCD_S and tCCD_L 4 or more, RL from 2 to 31, WL from 2 to 30,
+tRFC 1 or more, every other timing field 1 or more. The timing registers may
+be written only while no job is in flight (queue empty, no row open, both
+streams idle); a write at any other time gives undefined command timing.
+GROUP_ENABLE and BUFFER_SPLIT may be written at any time and act as described
+below. Two packets to one address take effect in the order accepted, so the
+later one wins.
 
 The DRAM timing that the scheduler applies, per bank unless noted:
 
@@ -315,7 +317,11 @@ tRFC      refresh time that the host may leave running when it hands the
 ========  ==================================================================
 
 A rule "X to Y: n" means that Y may be decided in cycle t only if
-t >= (cycle in which X was decided) + n.
+t >= (cycle in which X was decided) + n. The length n (for tWR, WL + 4 + tWR)
+is taken from the registers in the cycle in which X was decided, so a timing
+register written while a rule is still pending changes only the rules that
+start after the write. Only the recovery count and the ``host_mode_ack`` delay
+use the registers of the current cycle (see *Host mode* and *Recovery*).
 
 Operation
 ---------
@@ -505,7 +511,8 @@ left, tRCD since its ACT, tCCD_L since the group's last column command, tCCD_S
 since the last column command of the same kind (RD or WR) of any group, and the
 port booking of its buffer is free for the command's cycles (below). A result
 job's first WR also needs ``evt_drain_ready`` of its buffer high from every
-partition in cycle t.
+partition in cycle t, and a read job's first RD needs ``evt_fill_ready`` of its
+buffer high from every partition in cycle t.
 
 Row and column choices are made separately, each by rotation: of the groups
 with a candidate, the first in the order p, p+1, p+2, p+3 (mod 4) wins, where p
@@ -546,6 +553,48 @@ c+1 when:
 In the sustained workload this starts each drain in the cycle after the other
 row of its buffer has been filled, so the drain ends as the stream comes back
 to the buffer.
+
+Read fill start
+~~~~~~~~~~~~~~~
+
+A DRAM fill takes the buffer's port for 32 cycles and wins it over the operand
+drain, so a fill that starts while the operand stream still reads the other
+row of the same buffer stops the operand stream. In the sustained workload the
+fill and drain windows of a read buffer alternate by themselves. After an
+operand stall of two cycles or more, however, filled rows wait in their
+buffers, and a fill that started as soon as its slot is free would meet the
+drain of the other row and keep the block below the full rate until the queue
+runs empty. Each partition therefore tells the top, per buffer, when a fill may
+start (``evt_fill_ready``), from its operand jobs.
+
+An operand job is *filled* when it is not discarded and all 32 DRAM fill
+writes of its row have happened. Take the operand jobs as they stand at the
+end of cycle c: a job message at the pins in cycle c is in the list, reads and
+fill writes of cycle c are counted, and a job whose 32nd read was in cycle c
+has left. ``evt_fill_ready[b]`` is high in cycle c+1 when every filled job of
+buffer b
+
+* is the oldest operand job and has at most RL + 7 beats left to read (RL is
+  ``cfg_read_latency`` in cycle c), or
+* is younger than another job of buffer b that is neither filled nor
+  discarded.
+
+The top reads the event in cycle c+1, where a read job's first RD needs it high
+from every partition (see *Command decision*). A job with RL + 7 beats left at
+the end of cycle c reads its last beat by cycle c + RL + 7 if the operand
+stream does not stall, and the first fill write of an RD decided in cycle c+1
+is in cycle c + RL + 8. The fill therefore starts as the drain of the other row
+ends, and in the sustained workload the event never holds a fill back.
+
+The second case keeps the event from hanging the block. A filled row behind an
+unfilled row of its own buffer is read only after that row has been filled, so
+it cannot meet that fill, and waiting for it would wait for ever. This happens
+only when bank groups share a buffer without BUFFER_SPLIT. In every other case
+the filled job that holds the event low is older than the row to be filled.
+The jobs ahead of it are filled before it (or are discarded and need no fill),
+so it becomes the oldest job and drains while the SIMD side takes operands.
+Once that job is down to RL + 7 beats in a partition, the partition's event
+stays high until the RD, so all four partitions are high together in the end.
 
 Host mode
 ~~~~~~~~~
@@ -766,18 +815,17 @@ The rules above leave some points open. The reference model
   list from cycle c+1.
 * A result fill wins the buffer port over an operand drain in the same cycle.
 * For ``evt_drain_ready``, a discarded result job uses no buffer.
-* WL is legal from 2 to 30 (with WL = 31 and tCCD of 4 the next result row
-  writes beat 0 of a slot one cycle before the drain reads it).
+* A read row's first RD waits for ``evt_fill_ready`` (see *Read fill start*).
+  Without it, once ``simd_op_ready`` of one partition is low for two cycles or
+  more, fills meet the operand drain of the other row of their buffer and the
+  block settles near 0.66 beats per cycle each way until the queue runs empty.
+* The legal WL range ends at 30, because with WL = 31 and tCCD of 4 the next
+  result row writes beat 0 of a slot one cycle before the drain reads it.
 * For timing register writes, no job is in flight when no descriptor, job,
   held slot, command or port cycle is pending and the operand FIFO is empty
   (the result FIFO may hold beats).
 
 These rules give exactly one beat per cycle each way in every partition in
-the steady window of the sustained workload (``python3
-model/check_model.py``). They do not bring the schedule back to that pattern
-after an operand stall. Once ``simd_op_ready`` of one partition is low for two
-cycles or more, a read row's DRAM fill starts as soon as its slot is free and
-meets the operand drain of the other row of its buffer, and the block settles
-at about 0.66 beats per cycle each way until the queue runs empty
-(backpressure case after its last stall, from the same run). Stalls of the
-result stream do not have this effect.
+the steady window of the sustained workload, and in the backpressure case from
+400 cycles after its last stall until 400 cycles before its last operand beat
+(cycles 3956 to 5368), both checked by ``python3 model/check_model.py``.

@@ -3,6 +3,7 @@
 
 from __future__ import annotations
 
+import collections
 import pathlib
 import sys
 
@@ -12,6 +13,7 @@ import kamnik_model as km  # noqa: E402
 import make_cases  # noqa: E402
 
 PIPELINE = 3  # decision to DRAM pins
+BACKPRESSURE_SETTLE = 400
 
 
 def accepted_words(result: km.RunResult) -> dict[int, int]:
@@ -58,20 +60,36 @@ def timing_by_cycle(result: km.RunResult) -> list[dict]:
 
 
 def dram_violations(result: km.RunResult) -> list[str]:
-    """Checks the pc0 command trace as a DRAM would, from the pins alone."""
+    return walk_trace(result)[0]
+
+
+def walk_trace(result: km.RunResult) -> tuple[list[str], collections.Counter]:
+    """Checks the pc0 command trace as a DRAM would, from the pins alone. Each
+    rule's length comes from the registers of the decision cycle of the
+    command that starts it, the recovery from those of the PREA's. Also counts,
+    per rule, the ACT and PRE commands that it alone held back until its limit."""
     problems = []
+    at_limit = collections.Counter()
     timing = timing_by_cycle(result)
     open_row = {}
     unknown = True              # after core reset or host mode every bank may be open
-    last = {"act": {}, "pre": {}, "rd": {}, "wr": {}}
-    last_act_any = last_rd_any = last_wr_any = None
-    last_column_group = {}
+    # First pin cycle that each rule allows, per bank, group or bus
+    allowed = {rule: {} for rule in ("tRP", "tRC", "tRAS", "tRTP", "tWR", "tRCD", "tCCD_L", "tRRD", "tCCD_S")}
     quiet_from = None           # first decision cycle of the current recovery
     previous_ack = False
     previous_reset = True
 
-    def since(stamp, now, count) -> bool:
-        return stamp is None or now >= stamp + count
+    def pending(rule: str, key, now: int) -> bool:
+        return now < allowed[rule].get(key, 0)
+
+    def start(rule: str, key, cycle: int) -> None:
+        allowed[rule][key] = max(allowed[rule].get(key, 0), cycle)
+
+    def count_limit(rules: dict, now: int) -> None:
+        """A command one cycle after every rule but one allowed it, exactly at that one's limit."""
+        held = [rule for rule, key in rules.items() if allowed[rule].get(key, 0) == now]
+        if len(held) == 1 and all(allowed[rule].get(key, 0) < now for rule, key in rules.items() if rule != held[0]):
+            at_limit[held[0]] += 1
 
     for record in result.records:
         now = record.cycle
@@ -101,10 +119,9 @@ def dram_violations(result: km.RunResult) -> list[str]:
                 if quiet_from is not None and now - PIPELINE - quiet_from < limits["recovery"]:
                     fail(f"PREA {now - PIPELINE - quiet_from} cycles into recovery, needs {limits['recovery']}")
                 for bank in range(km.BANKS):
-                    if not (since(last["act"].get(bank), now, limits["tRAS"]) and since(last["rd"].get(bank), now, limits["tRTP"])
-                            and since(last["wr"].get(bank), now, limits["WL"] + 4 + limits["tWR"])):
+                    if any(pending(rule, bank, now) for rule in ("tRAS", "tRTP", "tWR")):
                         fail(f"PREA with bank {bank} timing pending")
-                    last["pre"][bank] = now
+                    start("tRP", bank, now + limits["tRP"])
                 open_row.clear()
                 unknown = False
                 quiet_from = None
@@ -117,44 +134,38 @@ def dram_violations(result: km.RunResult) -> list[str]:
             if bus == "row" and command.kind == km.ROW_ACT:
                 if bank in open_row:
                     fail(f"ACT to open bank {bank}")
-                if not since(last["pre"].get(bank), now, limits["tRP"]):
-                    fail("tRP")
-                if not since(last["act"].get(bank), now, limits["tRC"]):
-                    fail("tRC")
-                if not since(last_act_any, now, limits["tRRD"]):
-                    fail("tRRD")
+                rules = {"tRP": bank, "tRC": bank, "tRRD": 0}
+                for rule, key in rules.items():
+                    if pending(rule, key, now):
+                        fail(rule)
+                count_limit(rules, now)
                 open_row[bank] = command.row
-                last["act"][bank] = now
-                last_act_any = now
+                for rule, key in (("tRC", bank), ("tRRD", 0), ("tRAS", bank), ("tRCD", bank)):
+                    start(rule, key, now + limits[rule])
             elif bus == "row":
                 if bank not in open_row:
                     fail(f"PRE to closed bank {bank}")
-                if not since(last["act"].get(bank), now, limits["tRAS"]):
-                    fail("tRAS")
-                if not since(last["rd"].get(bank), now, limits["tRTP"]):
-                    fail("tRTP")
-                if not since(last["wr"].get(bank), now, limits["WL"] + 4 + limits["tWR"]):
-                    fail("tWR")
+                rules = {"tRAS": bank, "tRTP": bank, "tWR": bank}
+                for rule, key in rules.items():
+                    if pending(rule, key, now):
+                        fail(rule)
+                count_limit(rules, now)
                 open_row.pop(bank, None)
-                last["pre"][bank] = now
+                start("tRP", bank, now + limits["tRP"])
             else:
                 if bank not in open_row:
                     fail(f"column command to closed bank {bank}")
-                if not since(last["act"].get(bank), now, limits["tRCD"]):
-                    fail("tRCD")
-                if not since(last_column_group.get(group), now, limits["tCCD_L"]):
-                    fail("tCCD_L")
-                same = last_wr_any if command.write else last_rd_any
-                if not since(same, now, limits["tCCD_S"]):
-                    fail("tCCD_S")
-                last_column_group[group] = now
+                bus_key = "WR" if command.write else "RD"
+                for rule, key in (("tRCD", bank), ("tCCD_L", group), ("tCCD_S", bus_key)):
+                    if pending(rule, key, now):
+                        fail(rule)
+                start("tCCD_L", group, now + limits["tCCD_L"])
+                start("tCCD_S", bus_key, now + limits["tCCD_S"])
                 if command.write:
-                    last["wr"][bank] = now
-                    last_wr_any = now
+                    start("tWR", bank, now + limits["WL"] + 4 + limits["tWR"])
                 else:
-                    last["rd"][bank] = now
-                    last_rd_any = now
-    return problems
+                    start("tRTP", bank, now + limits["tRTP"])
+    return problems, at_limit
 
 
 def run_case(name: str, buffers: int = 4):
@@ -181,10 +192,11 @@ def main() -> int:
             failures.append(text)
 
     results = {}
+    at_limit = {}
     for name in make_cases.CASES:
         case, result = run_case(name)
         results[name] = (case, result)
-        problems = dram_violations(result)
+        problems, at_limit[name] = walk_trace(result)
         check(not problems, f"{name}: no DRAM timing rule broken ({len(problems)} found{': ' + problems[0] if problems else ''})")
 
     # Full rate in the steady window
@@ -198,14 +210,19 @@ def main() -> int:
         check(operand == length and beats == length,
               f"workload pc{pc}: {operand / length:.4f} operand and {beats / length:.4f} result beats per cycle")
 
-    # Figure only: the rate that the backpressure case settles at after its stalls
+    # Backpressure: back to one beat per cycle each way after the last stall
     case, result = results["backpressure"]
     stalls = [r.cycle for r in result.stimulus if r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)]
     delivered = [r.cycle for r in result.records if r.operand[0]]
-    first, last = max(stalls) + 400, delivered[-1] - 400
-    operand = sum(r.operand[0] for r in result.records[first:last + 1]) / (last - first + 1)
-    beats = sum(r.result[0] for r in result.records[first:last + 1]) / (last - first + 1)
-    print(f"info  backpressure pc0, cycles {first} to {last}: {operand:.3f} operand and {beats:.3f} result beats per cycle")
+    first, last = max(stalls) + BACKPRESSURE_SETTLE, delivered[-1] - BACKPRESSURE_SETTLE
+    length = last - first + 1
+    check(length >= 1000, f"backpressure: {length} cycles between the settling time after the last stall and the tail")
+    for pc in range(km.PARTITIONS):
+        operand = sum(r.operand[pc] for r in result.records[first:last + 1])
+        beats = sum(r.result[pc] for r in result.records[first:last + 1])
+        check(operand == length and beats == length,
+              f"backpressure pc{pc}, cycles {first} to {last}: {operand / length:.4f} operand and "
+              f"{beats / length:.4f} result beats per cycle")
 
     # Two buffers: at most half rate each way
     case, result = run_case("workload", buffers=2)
@@ -242,18 +259,48 @@ def main() -> int:
                 opened[record.row.bank // km.BANKS_PER_GROUP].append((record.row.bank, record.row.row))
         check(all(opened[g] == order[g] for g in range(km.GROUPS)), f"{name}: rows of each group open in descriptor order")
 
-    # Host mode: PREA at the pins 4 cycles after a request with no timing pending,
-    # host_mode_ack tRP after it, and every request answered
+    # Host mode: every request answered, and on an idle block out of recovery
+    # PREA at the pins 4 cycles after the request and host_mode_ack tRP after it
     case, result = results["host"]
     rises = host_requests(result)
-    check(len(rises) == 7, f"host: {len(rises)} requests")
-    idle_request = case.notes["no_timing_pending"]
-    prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
-    check(idle_request + 4 in prea, f"host: PREA at the pins {min((p - idle_request for p in prea if p > idle_request), default=-1)} cycles after the idle request")
+    check(len(rises) == 9, f"host: {len(rises)} requests")
     ack = [r.cycle for r in result.records if r.host_ack]
-    check(idle_request + 4 + 8 in ack and idle_request + 4 + 7 not in ack, "host: host_mode_ack rises tRP after that PREA")
     for rise in rises:
         check(any(c > rise for c in ack), f"host: request in cycle {rise} acknowledged")
+    idle_count = 0
+    for name in ("host", "collisions", "config_short"):
+        case, result = results[name]
+        timing = timing_by_cycle(result)
+        prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
+        ack = {r.cycle for r in result.records if r.host_ack}
+        for request in case.notes["idle_requests"]:
+            idle_count += 1
+            after = min((p - request for p in prea if p > request), default=-1)
+            check(after == 4, f"{name}: PREA at the pins {after} cycles after the idle request of cycle {request}")
+            rise = request + 4 + timing[request + 1]["tRP"]
+            check(rise in ack and rise - 1 not in ack, f"{name}: host_mode_ack rises tRP after that PREA")
+    check(idle_count >= 4, f"{idle_count} host requests on an idle block out of recovery")
+
+    # tRAS and tRC reached at their limits: a PRE held by tRAS alone and an ACT
+    # held by tRC alone, each until exactly its length
+    limits = at_limit["config_short"]
+    check(limits["tRAS"] >= 4 and limits["tRC"] >= 4,
+          f"config_short: {limits['tRAS']} PRE at exactly tRAS, {limits['tRC']} ACT at exactly tRC")
+    total = sum(at_limit.values(), collections.Counter())
+    print("info  commands held by one rule until exactly its limit, all cases: "
+          + ", ".join(f"{rule} {total[rule]}" for rule in ("tRP", "tRC", "tRRD", "tRAS", "tRTP", "tWR")))
+
+    # Timing writes that meet running timers: the next ACT keeps the lengths
+    # that were in force when its PRE (tRP) and its bank's last ACT (tRC) were decided
+    case, result = results["collisions"]
+    for name, rule, kind, length in (("trp", "tRP", km.ROW_PRE, 9), ("trc", "tRC", km.ROW_ACT, 120)):
+        bank, write_at = case.notes[name]
+        rows = [(entry[0], entry[2].kind) for entry in result.model.top.log
+                if entry[1] == "row" and entry[2].kind != km.ROW_PREA and entry[2].bank == bank]
+        before = [cycle for cycle, command in rows if cycle < write_at and command == kind]
+        after = [cycle for cycle, command in rows if cycle > write_at and command == km.ROW_ACT]
+        gap = after[0] - before[-1] if before and after else None
+        check(gap == length, f"collisions: ACT to bank {bank} {gap} cycles after the {rule} that started before the write, {rule} was {length}")
 
     # Core reset: nothing at the pins from one cycle after the reset takes hold
     # until the recovery PREA, which comes recovery cycles after the release

@@ -206,9 +206,9 @@ class Configuration:
             raise UsageError(f"WL = {self.write_latency} is outside 2 to 30")
 
 
-def since(stamp: Optional[int], cycle: int, count: int) -> bool:
-    """Rule "X to Y: count" with X decided in cycle stamp (None: never)."""
-    return stamp is None or cycle >= stamp + count
+def later(deadline: int, cycle: int, count: int) -> int:
+    """A new start of a rule never shortens the wait that an earlier one left."""
+    return max(deadline, cycle + count)
 
 
 # Commands and messages on the cmd_ ports
@@ -270,6 +270,7 @@ class PartitionEvents:
     slot_free: int
     row_done: int
     drain_ready: int
+    fill_ready: int
 
 
 @dataclasses.dataclass
@@ -417,14 +418,19 @@ class Top:
         self.slots = [[Slot() for _ in range(SLOTS)] for _ in range(self.buffers)]
         self.row_pointer = 0
         self.column_pointer = 0
-        self.last_act = [None] * BANKS
-        self.last_pre = [None] * BANKS
-        self.last_rd = [None] * BANKS
-        self.last_wr = [None] * BANKS
-        self.last_act_any: Optional[int] = None
-        self.last_column = [None] * GROUPS
-        self.last_rd_any: Optional[int] = None
-        self.last_wr_any: Optional[int] = None
+        # First decision cycle that each DRAM timing rule allows. The lengths
+        # come from the registers of the cycle in which the starting command
+        # is decided, so a later timing write leaves a running rule alone.
+        self.act_after_pre = [0] * BANKS      # tRP
+        self.act_after_act = [0] * BANKS      # tRC
+        self.act_after_any_act = 0            # tRRD
+        self.pre_after_act = [0] * BANKS      # tRAS
+        self.pre_after_rd = [0] * BANKS       # tRTP
+        self.pre_after_wr = [0] * BANKS       # WL + 4 + tWR
+        self.column_after_act = [0] * BANKS   # tRCD
+        self.column_in_group = [0] * GROUPS   # tCCD_L
+        self.rd_after_rd = 0                  # tCCD_S
+        self.wr_after_wr = 0                  # tCCD_S
         self.booked = [set() for _ in range(self.buffers)]
 
     def wires(self) -> TopWires:
@@ -470,20 +476,20 @@ class Top:
             return False
         bank = job.bank_address
         return (
-            since(self.last_pre[bank], cycle, self.config.trp)
-            and since(self.last_act[bank], cycle, self.config.trc)
-            and since(self.last_act_any, cycle, self.config.trrd)
+            cycle >= self.act_after_pre[bank]
+            and cycle >= self.act_after_act[bank]
+            and cycle >= self.act_after_any_act
         )
 
     def pre_candidate(self, job: Job, cycle: int) -> bool:
         if not job.opened or job.columns < BURSTS_PER_ROW:
             return False
         bank = job.bank_address
-        if not since(self.last_act[bank], cycle, self.config.tras):
+        if cycle < self.pre_after_act[bank]:
             return False
         if job.direction == READ:
-            return since(self.last_rd[bank], cycle, self.config.trtp)
-        return since(self.last_wr[bank], cycle, self.config.write_recovery)
+            return cycle >= self.pre_after_rd[bank]
+        return cycle >= self.pre_after_wr[bank]
 
     def column_cycles(self, write: bool, cycle: int) -> range:
         if write:
@@ -497,15 +503,18 @@ class Top:
         if not job.opened or job.columns >= BURSTS_PER_ROW:
             return False, False
         write = job.direction == RESULT
-        same_kind_last = self.last_wr_any if write else self.last_rd_any
+        same_kind = self.wr_after_wr if write else self.rd_after_rd
         timing = (
-            since(self.last_act[job.bank_address], cycle, self.config.trcd)
-            and since(self.last_column[job.group], cycle, self.config.tccd_l)
-            and since(same_kind_last, cycle, self.config.tccd_s)
+            cycle >= self.column_after_act[job.bank_address]
+            and cycle >= self.column_in_group[job.group]
+            and cycle >= same_kind
         )
-        if write and job.columns == 0:
+        if job.columns == 0:
             bit = 1 << job.buffer
-            timing = timing and all(events[pc].drain_ready & bit for pc in range(PARTITIONS))
+            if write:
+                timing = timing and all(events[pc].drain_ready & bit for pc in range(PARTITIONS))
+            else:
+                timing = timing and all(events[pc].fill_ready & bit for pc in range(PARTITIONS))
         if not timing:
             return False, False
         booked = self.booked[job.buffer]
@@ -515,9 +524,9 @@ class Top:
     def banks_quiet(self, cycle: int) -> bool:
         """Every bank may take a PREA: tRAS, tRTP and write recovery have passed."""
         return all(
-            since(self.last_act[bank], cycle, self.config.tras)
-            and since(self.last_rd[bank], cycle, self.config.trtp)
-            and since(self.last_wr[bank], cycle, self.config.write_recovery)
+            cycle >= self.pre_after_act[bank]
+            and cycle >= self.pre_after_rd[bank]
+            and cycle >= self.pre_after_wr[bank]
             for bank in range(BANKS)
         )
 
@@ -680,7 +689,7 @@ class Top:
         row = decision.row
         if row is not None and row.kind == ROW_PREA:
             for bank in range(BANKS):
-                self.last_pre[bank] = cycle
+                self.act_after_pre[bank] = later(self.act_after_pre[bank], cycle, config.trp)
             # The PREA closes every open row. A head job whose eight columns are
             # decided is finished, and the others open their row again.
             for queue in self.group_queues:
@@ -700,10 +709,12 @@ class Top:
             head = self.group_queues[group][0]
             if row.kind == ROW_ACT:
                 head.opened = True
-                self.last_act[row.bank] = cycle
-                self.last_act_any = cycle
+                self.act_after_act[row.bank] = cycle + config.trc
+                self.act_after_any_act = cycle + config.trrd
+                self.pre_after_act[row.bank] = cycle + config.tras
+                self.column_after_act[row.bank] = cycle + config.trcd
             else:
-                self.last_pre[row.bank] = cycle
+                self.act_after_pre[row.bank] = later(self.act_after_pre[row.bank], cycle, config.trp)
                 self.group_queues[group].popleft()
             self.row_pointer = (group + 1) % GROUPS
         if row is not None:
@@ -715,13 +726,13 @@ class Top:
             group = decision.column_group
             head = self.group_queues[group][0]
             head.columns += 1
-            self.last_column[group] = cycle
+            self.column_in_group[group] = cycle + config.tccd_l
             if column.write:
-                self.last_wr[column.bank] = cycle
-                self.last_wr_any = cycle
+                self.pre_after_wr[column.bank] = cycle + config.write_recovery
+                self.wr_after_wr = cycle + config.tccd_s
             else:
-                self.last_rd[column.bank] = cycle
-                self.last_rd_any = cycle
+                self.pre_after_rd[column.bank] = cycle + config.trtp
+                self.rd_after_rd = cycle + config.tccd_s
             self.booked[head.buffer].update(self.column_cycles(column.write, cycle))
             if column.write and head.columns == BURSTS_PER_ROW:
                 self.slots[head.buffer][head.slot] = Slot()
@@ -797,11 +808,12 @@ class Partition:
         self.slot_free = 0
         self.row_done = 0
         self.drain_ready = 0
+        self.fill_ready = 0
         # Buffer contents for the hazard checks: address -> (job token, read since written)
         self.contents: list[dict[int, tuple[int, bool]]] = [dict() for _ in range(self.buffers)]
 
     def events(self) -> PartitionEvents:
-        return PartitionEvents(self.slot_free, self.row_done, self.drain_ready)
+        return PartitionEvents(self.slot_free, self.row_done, self.drain_ready, self.fill_ready)
 
     @property
     def operand_valid(self) -> bool:
@@ -838,6 +850,23 @@ class Partition:
                 ready |= 1 << buffer
             elif not first_uses and not second_uses:
                 ready |= 1 << buffer
+        return ready
+
+    def fill_ready_next(self, read_latency: int) -> int:
+        """evt_fill_ready from the operand jobs as they stand at the end of the cycle."""
+        ready = (1 << self.buffers) - 1
+        for buffer in range(self.buffers):
+            # A filled row behind a row of the same buffer that still waits for
+            # its fill is read after that fill, so it holds back nothing.
+            waiting_ahead = False
+            for index, job in enumerate(self.operand_jobs):
+                if job.discard or job.buffer != buffer:
+                    continue
+                filled = self.fills[buffer][job.slot] == BEATS_PER_ROW
+                if not filled:
+                    waiting_ahead = True
+                elif not waiting_ahead and (index > 0 or BEATS_PER_ROW - job.beats > read_latency + 7):
+                    ready &= ~(1 << buffer)
         return ready
 
     def step(self, cycle: int, wires: TopWires, operand_ready: int, result_valid: int) -> tuple[bool, bool]:
@@ -931,6 +960,7 @@ class Partition:
         self.slot_free = slot_free
         self.row_done = row_done
         self.drain_ready = self.drain_ready_next(wires.write_latency)
+        self.fill_ready = self.fill_ready_next(wires.read_latency)
 
         # Command register and DRAM pins. The command register books the buffer
         # port cycles of its burst, which may start in the next cycle when WL is 2.

@@ -234,6 +234,17 @@ def after_ack_low(delay: int) -> Callable:
     return trigger
 
 
+def idle_after_prea(cycles: int) -> Callable:
+    """Idle block out of recovery, the last PREA at the pins this many cycles ago."""
+    def trigger(cycle, model, records, driver) -> bool:
+        top = model.top
+        if top.mode != km.MODE_NORMAL or not top.idle() or not top.banks_quiet(cycle + 1):
+            return False
+        decided = [entry[0] for entry in top.log if entry[1] == "row" and entry[2].kind == km.ROW_PREA]
+        return bool(decided) and cycle >= decided[-1] + 3 + cycles
+    return trigger
+
+
 def quiet_for(cycles: int) -> Callable:
     def trigger(cycle, model, records, driver) -> bool:
         recent = records[-cycles:]
@@ -259,8 +270,20 @@ def case_workload(buffers: int) -> Case:
 def case_host(buffers: int) -> Case:
     case = Case("host", SEED + 2, buffers)
     case.start()
-    case.words(RESET_RELEASE, case.sustained(56))
-    driver = HostDriver([
+
+    # Two requests on the idle block before the traffic: two cycles after the
+    # recovery PREA (its tRP still running) and well after the next one
+    idle = [
+        ("idle_after_reset", idle_after_prea(2)),
+        ("idle_after_host", idle_after_prea(40)),
+    ]
+    probe_driver = HostDriver(list(idle))
+    probe = km.run(case.sorted_records() + [km.Record(2000, km.KIND_END, 0, 0)], buffers, probe_driver)
+    if probe_driver.triggers:
+        raise RuntimeError("host: idle requests never fired")
+    traffic = max(cycle for _, cycle in probe_driver.requests) + 10
+    case.words(traffic, case.sustained(56))
+    driver = HostDriver(idle + [
         ("act_to_rd_gap", decided_last_cycle("row", is_read_act)),
         ("mid_burst", decided_last_cycle("column", lambda c, m: not c.write and c.burst == 2)),
         ("write_drain", decided_last_cycle("column", lambda c, m: c.write and c.burst == 3)),
@@ -281,6 +304,7 @@ def case_host(buffers: int) -> Case:
     case.records.extend(r for r in probe.stimulus if r.kind == km.KIND_HOST_REQUEST and r.cycle > 0)
     case.add(end, km.KIND_END, 0)
     case.notes.update(dict(driver.requests))
+    case.notes["idle_requests"] = [cycle for name, cycle in driver.requests if name.startswith("idle") or name == "no_timing_pending"]
     return case
 
 
@@ -550,8 +574,42 @@ def case_collisions(buffers: int) -> Case:
     ack_rise = next(r.cycle for r in result.records if r.cycle > request and r.host_ack)
     case.add(ack_rise + 20, km.KIND_HOST_REQUEST, 0)
     case.words(ack_rise + 30, case.sustained(8, first_bank=2))
+    case.notes["idle_requests"] = [request]
+
+    # Timing writes that meet running timers. The first lengthens tRP just
+    # after a PRE, the second shortens tRC after a row whose tRC still runs.
+    # The next ACT to the bank keeps the lengths of the commands before them.
+    trials = [
+        ("trp", 1 * km.BANKS_PER_GROUP + 2, timing0(10, 9, 28, 38), timing0(10, 40, 28, 38)),
+        ("trc", 3 * km.BANKS_PER_GROUP + 1, timing0(10, 40, 28, 120), timing0(10, 9, 28, 38)),
+    ]
+    for name, bank, before, after in trials:
+        probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+        idle_at = last_activity(probe) + 40
+        group, bank_in_group = divmod(bank, km.BANKS_PER_GROUP)
+        case.words(idle_at, [packet(km.TIMING0, before), descriptor(km.RESULT, group, bank_in_group, case.row())])
+        probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+        precharge = max(entry[0] for entry in decisions(probe, "row")
+                        if entry[2].kind == km.ROW_PRE and entry[2].bank == bank)
+        write_at = earliest_timing_write(case, precharge)
+        case.words(write_at, [packet(km.TIMING0, after), descriptor(km.READ, group, bank_in_group, case.row())])
+        case.notes[name] = (bank, write_at)
     finish(case)
     return case
+
+
+def earliest_timing_write(case: Case, after: int) -> int:
+    """First cycle after `after` in which a timing packet presented to the
+    block breaks no usage rule."""
+    for cycle in range(after + 1, after + 64):
+        trial = Case(case.name, case.seed, case.buffers, list(case.records))
+        trial.add(cycle, km.KIND_DESCRIPTOR, packet(km.TIMING0, 0x20180808))
+        try:
+            run(trial, cycle + 20)
+        except km.UsageError:
+            continue
+        return cycle
+    raise RuntimeError("no cycle for a timing register write")
 
 
 def case_config_short(buffers: int) -> Case:
@@ -563,6 +621,25 @@ def case_config_short(buffers: int) -> Case:
     ]
     values += case.sustained(60)
     case.words(RESET_RELEASE, values)
+
+    # A host request on the idle block: PREA at the pins four cycles later
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    request = last_activity(probe) + 30
+    case.add(request, km.KIND_HOST_REQUEST, 1)
+    result = run(case, request + 1000)
+    ack_rise = next(r.cycle for r in result.records if r.cycle > request and r.host_ack)
+    case.add(ack_rise + 20, km.KIND_HOST_REQUEST, 0)
+    case.notes["idle_requests"] = [request]
+
+    # Long tRAS and tRC with short tRCD and tRP: every row closes at tRAS and
+    # the next row to the same bank opens at tRC
+    start = ack_rise + 20 + km.Configuration().recovery + 40
+    values = [packet(km.TIMING0, timing0(2, 2, 72, 96))]
+    bank = case.random.randrange(km.BANKS_PER_GROUP)
+    for index in range(4):
+        values.append(descriptor(km.READ, 0, bank, case.row()))
+        values.append(descriptor(km.RESULT, 2, bank, case.row()))
+    case.words(start, values)
     finish(case)
     return case
 
