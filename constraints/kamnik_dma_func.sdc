@@ -57,16 +57,17 @@ set_output_delay {*}$outside_wrck -max 9000 [get_ports wsp_so]
 set_output_delay {*}$outside_wrck -min 0 [get_ports wsp_so]
 
 # Scan chains: bits 7:0 pass to the partitions, 9:8 are the top's clk chains and 10 its wrck chain.
-# With scan_en at 0 no chain shifts: scan_in only reaches scan inputs that are not selected, and the
-# tester reads scan_out in shift mode alone. The ports carry no data here, so each counts as
-# settled at the clock edge and gets the whole cycle, which keeps every path constrained.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$outside_wrck -max 0 [get_ports {scan_in[10]}]
+# With scan_en at 0 no chain shifts, so these ports carry no data here. They keep the shift-mode
+# budget (the host port's) so that every path stays constrained.
+set scan_in_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set scan_out_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$outside -max 680 $scan_in_clk
+set_input_delay {*}$outside -min 0 $scan_in_clk
+set_output_delay {*}$outside -max 680 $scan_out_clk
+set_output_delay {*}$outside -min 0 $scan_out_clk
+set_input_delay {*}$outside_wrck -max 680 [get_ports {scan_in[10]}]
 set_input_delay {*}$outside_wrck -min 0 [get_ports {scan_in[10]}]
-set_output_delay {*}$outside_wrck -max 0 [get_ports {scan_out[10]}]
+set_output_delay {*}$outside_wrck -max 680 [get_ports {scan_out[10]}]
 set_output_delay {*}$outside_wrck -min 0 [get_ports {scan_out[10]}]
 
 # Asynchronous resets
