@@ -320,6 +320,15 @@ operation, or fewer than four buffers): otherwise read rows can hold both slots
 while the result stream waits for one, and the SIMD units, which stop taking
 operands when they cannot deliver results, hang the block.
 
+BUFFER_SPLIT alone is not enough when reads run far ahead of their results in
+one bank group. With R0, R1, R2, W3, W4 and W5 in place in one group (Wn takes
+the results of Rn-3), R1 holds the read slot while its results wait for W4, W4
+waits for the result slot that W3 frees only at its eighth WR, and W3 waits in
+the group queue behind R2, which waits for the read slot. So in a bank group
+that carries both directions, at most two read descriptors may stand ahead of
+the result descriptor that takes the first one's results. The protocol model
+(``formal/``) shows the hang with three and none with two.
+
 Command decision
 ~~~~~~~~~~~~~~~~
 
@@ -451,6 +460,11 @@ Jobs whose rows were open keep their progress. Each opens its row again with
 ACT and continues with its next column command. The streams, reservations and
 events go on in host mode. The host must hold ``host_mode_req`` high until it
 sees ``host_mode_ack`` high, and low until it sees it low.
+
+A core reset ends host mode: ``host_mode_ack`` falls with core reset. The host
+must stop issuing DRAM commands when ``host_mode_ack`` falls, because the
+block's recovery PREA follows. It may keep its request high, and the block then
+returns to host mode after that PREA, as *Recovery* says.
 
 Recovery
 ~~~~~~~~

@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan of Kamnik-DMA was reviewed before any design work, against the
+requirements, by working concrete cases through it. Rows 1 to 16 are the faults
+found then, and rows 17 to 21 a second set of cases whose fixes are in the
+specification. Each row gives the failing case, its severity, the fix now in the specification (or
+why there is none) and the run that checks it.
+
+Runs are named as follows: a top-level testbench run by its case name (for
+example ``inplace``), a Murphi run as ``protocol`` or ``issue_pipeline`` with
+its configuration (see ``formal/README.rst``), and the timing checks by what
+they time. A row names the check that covers its case. The testbench runs,
+flat timing, the scan shift simulation and hold at FF keep their results with
+their own runs, and the Murphi results are in ``formal/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 35 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A result row is drained as soon as it is complete. Its WR goes through
+       three registers, so the drain overlaps the next fill of the same buffer
+       by WL + 1 cycles, and the write rate settles near 64/(65 + WL) of full
+       (23.7 GB/s at WL = 4).
+     - high
+     - A result row waits while the result stream fills the other write
+       buffer and is drained while the stream is back on that buffer, so each
+       write buffer holds one filling and one waiting row. The drain start
+       follows ``evt_drain_ready``.
+     - ``workload`` (FIGURE write_gbps)
+   * - 2
+     - ``simd_op_ready`` low for two cycles pushes the end of an operand drain
+       into the next DRAM fill of the buffer, and decoded read data cannot
+       wait.
+     - medium
+     - The DRAM fill and the write drain always win the buffer port. A SIMD
+       side access that meets them waits and keeps its slot, and a four-beat
+       FIFO on each stream absorbs short stalls.
+     - ``backpressure``
+   * - 3
+     - Credits counted per bank group let a read row into a slot that a result
+       row is filling, when two groups share a buffer (fewer than four
+       buffers) or when a group is used in place.
+     - high with fewer than four buffers, medium with four
+     - Slots are held per buffer and shared by both directions. Every read and
+       every result row reserves a slot before it starts.
+     - ``protocol`` (no slot filled twice or reserved while held)
+   * - 4
+     - A flag computed in cycle t does not see the decision of cycle t. With a
+       slot reserved in t, the flag still reads free in t+1 and the slot is
+       given out twice.
+     - medium
+     - Each flag is computed for both outcomes of the decision, the issue
+       register selects between them in t+1, and the partition events enter
+       as the last terms.
+     - ``issue_pipeline`` (late flags equal the slot states and timers in
+       every cycle)
+   * - 5
+     - The four partitions decode the same beat, so four error reports can
+       arrive in one cycle. One bad lane fills the 32-entry log in 40 ns while
+       the IEEE 1500 port reads about one entry per microsecond, and an
+       uncorrectable report is lost.
+     - medium
+     - One held report per partition, uncorrectable reports written first,
+       repeated corrected reports counted per partition and bank group, and a
+       sticky overflow flag. The collector sits beside the scheduler.
+     - ``errors``
+   * - 6
+     - In the exclusion revision, a bank group excluded in mid-row leaves its
+       row unfilled. Every operand stream stops, the queue fills in 256
+       cycles, and the packet that would clear the exclusion waits behind a
+       full ingress.
+     - high
+     - GROUP_ENABLE takes effect at a row boundary, jobs of a disabled group
+       are retired with a report, and packets are applied at the ingress
+       without waiting behind descriptors.
+     - ``disable``; the exclusion revision's own run is not yet covered
+   * - 7
+     - ``rst_n`` alone leaves rows open in the DRAM while the top takes every
+       bank as idle, so an ACT to an open bank, or a PREA inside tRAS or tWR,
+       follows the release.
+     - high
+     - After core reset, and after host mode, every bank is taken as possibly
+       open. The top waits ``recovery`` cycles, issues PREA and no ACT before
+       tRP.
+     - ``core_reset``
+   * - 8
+     - Resetting one side of the error log alone moves its Gray pointer by
+       several bits in one edge (5 to 0), so the reader sees a wrong count.
+       ``wrstn`` alone after a wrap makes old entries look new.
+     - high
+     - Each reset is synchronized into the other domain and clears both
+       pointers, and the collector writes only while both sides are out of
+       reset.
+     - ``wrck_reset``
+   * - 9
+     - With fewer than four buffers, slots are overbooked as in row 3, and two
+       single-port buffers cannot carry both directions at full rate.
+     - high if fewer than four buffers are built
+     - Slots per buffer as in row 3. The specification states the reachable
+       rate for each buffer count, and four buffers are planned.
+     - ``protocol`` shared-buffer run for the overbooking; the rate with fewer
+       than four buffers is not yet covered
+   * - 10
+     - A precomputed host request and a separate broadcast register put the
+       PREA at the DRAM pins six cycles after the request, one more than
+       allowed.
+     - medium
+     - The issue register drives the broadcast and the registered request is
+       a late term of the decision, so the PREA is at the pins in cycle h+4.
+     - ``host`` (bound of five cycles)
+   * - 11
+     - The partition's port budgets left no room for a difference between the
+       top's and the partition's clock arrival. The top path missed by about
+       80 ps, and ``evt_`` at 900 ps left the partition 25 ps.
+     - medium to high
+     - The top's clock tree brings its registers to the partitions' arrival.
+       Partition budgets are the top's, less the top wire and 65 ps of
+       cross-level skew, and the ``evt_`` budget comes from the loop table.
+     - flat timing of the issue loop
+   * - 12
+     - Clocking the SRAMs early to meet 60 to 65 ps of hold at FF costs 50 to
+       70 ps at SS and takes the skew to 150 ps.
+     - medium
+     - SRAM clocks stay balanced with the flops. Delay cells go on the short
+       SRAM inputs only (at most 1,056 per partition, in the cell estimate).
+     - hold at FF
+   * - 13
+     - The loop table took 50 ps of skew against the 100 ps budget, no clock
+       OCV, and 300 um of wire where pc0 needs about 340 um.
+     - low
+     - The table totals 880 ps, which leaves 370 ps for the exclusion
+       revision.
+     - flat timing of the issue loop
+   * - 14
+     - The error reports of pc0 and pc2 ended in the west region, across the
+       busiest channel from the scheduler that the exclusion revision
+       changes.
+     - low
+     - The error collector and log sit in the centre beside the scheduler, so
+       the reports cross the channel in the base design already.
+     - not yet covered (the exclusion revision's comparison with the frozen
+       design and its cell count)
+   * - 15
+     - The only ASAP7 flop with an asynchronous clear has no scan version, so
+       asynchronous reset synchronizers would leave the chains or need a
+       hand-built scan mux.
+     - low
+     - Each reset is sampled by two ordinary scan flops, synchronous on both
+       edges, and the minimum reset lengths count their cycles.
+     - scan shift simulation
+   * - 16
+     - The loop table took 60 ps for the event flop's clock to output, where
+       SDFHx1 (LVT) gives 86 ps at SS into 5.8 fF.
+     - low
+     - The table uses 90 ps, for 880 ps in all.
+     - flat timing of the issue loop
+   * - 17
+     - With four buffers, RL = 20 and WL = 8, a RD at the pins in cycle 0
+       writes its buffer in cycles 24 to 27, and a WR of the same buffer at
+       the pins in cycle 19 reads it in 25 to 28. The single-port SRAM cannot
+       serve both.
+     - high
+     - The top books each buffer's port per cycle (RD from t+RL+7 to t+RL+10,
+       WR from t+WL+1 to t+WL+4), and a column command whose cycles are booked
+       is not a candidate.
+     - ``issue_pipeline`` (no write drain meets a DRAM fill)
+   * - 18
+     - Retiring a disabled group's job skipped its row in the partitions'
+       streams, so later rows were sent with the wrong data, and the slot of a
+       retired result row was never drained and stayed held.
+     - high
+     - Retired jobs go to the partitions as discard jobs. A discarded read
+       sends 32 zero beats, a discarded result takes 32 beats and drops them,
+       and either frees its slot with ``evt_slot_free``.
+     - ``disable``
+   * - 19
+     - Read rows can hold both slots of a buffer whose result rows wait for
+       one. The SIMD units stop taking operands while they cannot deliver
+       results, so the block hangs.
+     - high
+     - BUFFER_SPLIT per buffer, and read and result reservations wait
+       independently. This is not enough in every case: a bank group that
+       carries both directions still hangs when its read rows run three ahead
+       of their results (open, see ``formal/README.rst``).
+     - ``protocol`` (the hang without BUFFER_SPLIT, no hang with it at two
+       rows ahead, the hang at three)
+   * - 20
+     - A read row could reach the DRAM before an earlier result row to the same
+       row and return the old data.
+     - high
+     - Rows of one bank group go to the DRAM in descriptor order.
+     - ``protocol`` (a read sees the last result written before it)
+   * - 21
+     - A write buffer had no spare slot to cover the delay of the credit
+       events, so result rows lost rate.
+     - medium
+     - The top frees a result slot at the decision of its eighth WR without
+       waiting for an event, and the drain start follows ``evt_drain_ready``.
+       With WL = 31 the next row then wrote beat 0 one cycle before the drain
+       read it, so WL is legal up to 30.
+     - ``issue_pipeline`` (no beat overwritten before it is drained, at WL =
+       30 and with the counterexample at 31)
