@@ -91,12 +91,88 @@ $(CHANNEL)/8_placed_timing.stamp: $(CHANNEL)/8_placed.odb FORCE
 $(CHANNEL)/8_placed_timing.txt: $(CHANNEL)/8_placed_timing.stamp
 	$(call pnr_stage,report_timing,$(CHANNEL)/8_placed.odb,$@)
 
+# From the clock tree on, every stage times both modes at the slow and the fast corner.
+CHANNEL_SHIFT_SDC = constraints/kamnik_channel_shift.sdc
+RCX_FILE = $(PLATFORM_DIR)/rcx_patterns.rules
+$(CHANNEL)/%: SHIFT_SDC_FILE = $(CHANNEL_SHIFT_SDC)
+
+SCENE_COMMON = flow/open_scenes.tcl flow/stage_summary.tcl flow/save.tcl
+SCENE_INPUTS = $(SCENE_COMMON) $(SETTINGS) $(SDC_FILE) $(CHANNEL_SHIFT_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+SCENE_VALUES = $(LAYOUT_VALUES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(RCX_FILE)
+
+# Clock tree, global route, detailed route, fill
+$(CHANNEL)/9_cts.stamp: $(CHANNEL)/8_placed.odb FORCE
+	$(call stamp,flow/clock_tree.tcl $(SCENE_INPUTS) $<,$(SCENE_VALUES))
+$(CHANNEL)/9_cts.odb: $(CHANNEL)/9_cts.stamp
+	$(call pnr_stage,clock_tree,$(CHANNEL)/8_placed.odb,$@)
+
+$(CHANNEL)/10_grt.stamp: $(CHANNEL)/9_cts.odb FORCE
+	$(call stamp,flow/global_route.tcl $(SCENE_INPUTS) $<,$(SCENE_VALUES))
+$(CHANNEL)/10_grt.odb: $(CHANNEL)/10_grt.stamp
+	$(call pnr_stage,global_route,$(CHANNEL)/9_cts.odb,$@)
+
+$(CHANNEL)/11_route.stamp: $(CHANNEL)/10_grt.odb FORCE
+	$(call stamp,flow/detail_route.tcl $(SCENE_INPUTS) $<,$(SCENE_VALUES))
+$(CHANNEL)/11_route.odb: $(CHANNEL)/11_route.stamp
+	$(call pnr_stage,detail_route,$(CHANNEL)/10_grt.odb,$@)
+
+$(CHANNEL)/12_final.stamp: $(CHANNEL)/11_route.odb FORCE
+	$(call stamp,flow/finish.tcl $(SCENE_INPUTS) $<,$(SCENE_VALUES))
+$(CHANNEL)/12_final.odb: $(CHANNEL)/12_final.stamp
+	$(call pnr_stage,finish,$(CHANNEL)/11_route.odb,$@,$(CHANNEL)/12_final.def)
+$(CHANNEL)/12_final.def: $(CHANNEL)/12_final.odb
+
+# GDS: the routed DEF with the cells' layouts merged in. The staging SRAM has no layout in the
+# platform, so its cell stays empty and signoff takes it as a black box by its LEF.
+# The DEF has no recipe of its own, and make missed its change once: the database is named too.
+CHANNEL_GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(CHANNEL)/12_final.gds: $(CHANNEL)/12_final.def $(CHANNEL)/12_final.odb flow/merge_gds.py
+	env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$< GDS_FILES="$(CHANNEL_GDS_CELLS)" \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" TOP_CELL=kamnik_channel \
+	  EMPTY_CELLS="$(notdir $(basename $(MACRO_LEF_FILES)))" GDS_FILE=$@ \
+	  klayout -zz -r flow/merge_gds.py > $(basename $@)_gds.log 2>&1 || { tail -20 $(basename $@)_gds.log; rm -f $@; exit 1; }
+
+# Pictures of the routed partition, drawn by OpenROAD from the DEF (its display settings need the GUI, offscreen)
+$(CHANNEL)/12_final.png: $(CHANNEL)/12_final.def $(CHANNEL)/12_final.odb flow/channel_images.tcl
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(MACRO_LEF_FILES)" \
+	  DEF_FILE=$< IMAGE_PREFIX=$(basename $@) \
+	  openroad -gui -no_init flow/channel_images.tcl > $(basename $@)_images.log 2>&1 \
+	  || { tail -20 $(basename $@)_images.log; exit 1; }
+
+# Views for the top
+# The partition's LEF, and a Liberty view for each corner, each written in a session with that
+# corner alone, from the constraints without the driving cells (which the writer would count into
+# every arc).
+VIEWS = $(CHANNEL)/views
+VIEWS_SDC = $(VIEWS)/kamnik_channel_views.sdc
+VIEW_CORNERS = ss ff tt
+$(VIEWS)/%: private SDC_FILE = $(VIEWS_SDC)
+$(VIEWS)/kamnik_channel_ff.lib $(VIEWS)/kamnik_channel_ff.stamp: private SLOW_LIB_FILES = $(FAST_LIB_FILES)
+$(VIEWS)/kamnik_channel_tt.lib $(VIEWS)/kamnik_channel_tt.stamp: private SLOW_LIB_FILES = $(TYPICAL_LIB_FILES)
+
+$(VIEWS_SDC): $(CHANNEL_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kamnik_channel_$(corner).stamp)
+$(VIEWS)/kamnik_channel_%.stamp: $(VIEWS_SDC) $(CHANNEL)/12_final.odb FORCE
+	$(call stamp,flow/views.tcl $(SCENE_INPUTS) $(VIEWS_SDC) $(CHANNEL)/12_final.odb,$(SCENE_VALUES) $(SLOW_LIB_FILES))
+$(VIEWS)/kamnik_channel.lef: $(VIEWS)/kamnik_channel_lef.stamp
+	$(call pnr_stage,views,$(CHANNEL)/12_final.odb,$@)
+$(VIEWS)/kamnik_channel_%.lib: $(VIEWS)/kamnik_channel_%.stamp
+	$(call pnr_stage,views,$(CHANNEL)/12_final.odb,$@)
+
 .PHONY: channel-synth channel-floorplan channel-place channel-timing channel-check channel-early
+.PHONY: channel-cts channel-route channel-final channel-views
 channel-synth: $(CHANNEL)/1_synth.v
 channel-floorplan: $(CHANNEL)/5_grid.odb
 channel-place: $(CHANNEL)/8_placed.def
 channel-timing: $(CHANNEL)/8_placed_timing.txt
 	@cat $<
+channel-cts: $(CHANNEL)/9_cts.odb
+channel-route: $(CHANNEL)/11_route.odb
+channel-final: $(CHANNEL)/12_final.def $(CHANNEL)/12_final.gds $(CHANNEL)/12_final.png
+channel-views: $(VIEWS)/kamnik_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kamnik_channel_$(corner).lib)
 
 # Floorplan, pin, macro and scan targets on the placed partition
 channel-check: $(CHANNEL)/8_placed.def
@@ -107,3 +183,38 @@ channel-check: $(CHANNEL)/8_placed.def
 channel-early: $(CHANNEL)/8_placed.def
 	signoff run signoff/kamnik_channel.toml --early $<
 include flow/top.mk
+
+# The checks that stop a layout stage count among the inputs of every stage.
+LAYOUT_COMMON += flow/check_stage.tcl
+
+# Continuous integration
+# Every signoff run writes to a folder of its own under build/ci/. The function checks grow with the
+# design: mutants from the first landing whose bench passes, coverage from RTL freeze on.
+CI_OUT ?= build/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+include tools/equivalence.mk
+include tools/ci.mk
+
+.PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
+ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \
+  channel-equivalence ci-early-channel channel-check ci-early-top top-check
+
+ci-cases:
+	python3 model/make_cases.py --check
+
+ci-model:
+	python3 model/check_model.py
+
+ci-function-channel:
+	signoff run signoff/kamnik_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/kamnik_channel
+
+ci-function-top:
+	signoff run signoff/kamnik_dma.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/kamnik_dma
+
+# Constraints and taps before routing: the partition as placed, the top as synthesized
+ci-early-channel: $(CHANNEL)/8_placed.def
+	signoff run signoff/kamnik_channel.toml --early $< -j $(NUM_CORES) --out $(CI_OUT)/kamnik_channel.early
+
+ci-early-top: $(TOP_LAYOUT)/1_synth.v
+	signoff run signoff/kamnik_dma.toml --early $< -j $(NUM_CORES) --out $(CI_OUT)/kamnik_dma.early

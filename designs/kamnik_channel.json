@@ -30,10 +30,64 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "kamnik_dma_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/bank_timers.sv",
+      "rtl/top/command_scheduler.sv",
+      "rtl/top/config_registers.sv",
+      "rtl/top/countdown_timer.sv",
+      "rtl/top/descriptor_queue.sv",
+      "rtl/top/descriptor_ram.sv",
+      "rtl/top/error_collector.sv",
+      "rtl/top/error_log.sv",
+      "rtl/top/error_log_ram.sv",
+      "rtl/top/group_queue.sv",
+      "rtl/top/host_control.sv",
+      "rtl/top/job_engine.sv",
+      "rtl/top/kamnik_dma.sv",
+      "rtl/top/port_booking.sv",
+      "rtl/top/reservation_queue.sv",
+      "rtl/top/reset_control.sv",
+      "rtl/top/slot_tracker.sv",
+      "rtl/top/wrapper_1500.sv",
+      "tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "tb/kamnik_bench_pkg.sv",
+      "tb/config_tracker.sv",
+      "tb/dram_model.sv",
+      "tb/stream_checker.sv",
+      "tb/trace_checker.sv",
+      "tb/wsp_driver.sv",
+      "tb/error_log_checker.sv",
+      "tb/kamnik_dma_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=host",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=inplace",
+      "+test=disable",
+      "+test=core_reset",
+      "+test=wrck_reset",
+      "+test=both_resets",
+      "+test=collisions",
+      "+test=config_short"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/kamnik_channel_settings.tcl",

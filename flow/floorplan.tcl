@@ -1,6 +1,11 @@
 # Die, core, rows, tracks and routing layers, sized from the synthesized netlist
 
+source [file join [file dirname [info script]] check_stage.tcl]
 source [file join [file dirname [info script]] open.tcl]
+
+# The synthesized netlist against its constraints
+check_sdc
+check_constrained
 
 # Area to place
 # Flip-flops count at the size of their scan twins, which replace them before placement.

@@ -1,6 +1,10 @@
 # Global placement: a first pass orders the scan chains, then a timing-driven pass places the stitched netlist
 
+source [file join [file dirname [info script]] check_stage.tcl]
 source [file join [file dirname [info script]] open.tcl]
+
+# Supplies as the earlier stages left them, before new buffers join
+check_supplies
 
 # First pass
 global_placement -density $place_density
@@ -17,6 +21,15 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+
+# The stitch step's buffer trees are new instances, whose supply pins the grid's rules connect.
+global_connect
+
+# The stitched netlist against its constraints, the macros and the supplies
+check_sdc
+check_constrained
+check_macros
+check_supplies
 
 set report [open $env(STAGE_REPORT) w]
 puts $report "instances [llength [$block getInsts]]"

@@ -1,5 +1,6 @@
 # Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6 for the top to land on
 
+source [file join [file dirname [info script]] check_stage.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -28,8 +29,8 @@ add_pdn_connect -grid staging_ram -layers {M4 M5}
 
 pdngen
 
-# Every supply net, the SRAMs' pins included, must hang together.
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Every supply pin must be on its net, and every supply net, the SRAMs' pins included, must hang together.
+check_supplies
+check_grid
 
 source [file join [file dirname [info script]] save.tcl]

@@ -28,7 +28,9 @@ set west_pins_from 0.55
 
 # Power grid
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 straps every 2.7 um: the M1 and M2 rails are 18 nm wide (about 46 ohm/um), so the clock root,
+# which draws the most of any cell, dropped 0.68% at 5.4 um from the nearest strap.
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Scan
@@ -47,6 +49,41 @@ set synchronizer_first_stages {*first_stage*}
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Of the 35 ps of skew allowed inside the partition, 5 ps are kept for routing.
+set clock_max_skew 30
+set clock_max_slew 60
+set sram_clock_pin clk
+# The SRAM's leaf drives one 25 fF pin at the macro's edge; the largest buffer brings it closest to
+# the flip-flops' leaves.
+set sram_clock_buffer BUFx24_ASAP7_75t_L
+
+# Timing repair
+set setup_margin 10
+# Flat timing across the hierarchy reads hold inside a block a few ps worse than the block alone.
+set hold_margin 8
+# Every input port and SRAM input needs hold delay: the inputs' 0 ps at the mean clock arrival leaves
+# them the clock's derates, uncertainty and hold time to cover, and the SRAMs want 50 ps of hold.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 30
+# On the routes only the ends that miss this smaller margin are padded again. Padding every end up to
+# the full margin took about 1,000 buffers more at the global route.
+set route_hold_margin 3
+
+# Routing
+set clock_layers M4-M6
+set routing_adjustment 0.25
+set congestion_iterations 100
+# Detailed routing starts only from a global route that is close to timing.
+set route_setup_floor -25
+set route_hold_floor -10
+set route_rounds 3
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Reports
 set report_path_count 20

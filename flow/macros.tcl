@@ -1,5 +1,6 @@
 # Staging SRAMs in two columns facing a central data path column, then rows cut round them and taps
 
+source [file join [file dirname [info script]] check_stage.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
 # Staging SRAMs, found by master
@@ -58,5 +59,7 @@ close $report
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+check_macros
 
 source [file join [file dirname [info script]] save.tcl]

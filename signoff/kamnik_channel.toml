@@ -3,7 +3,8 @@ design = "designs/kamnik_channel.json"
 
 [files]
 synth = "build/channel/1_synth.v"
-def = "build/channel/8_placed.def"
+def = "build/channel/12_final.def"
+gds = "build/channel/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,15 +14,33 @@ sdc = ["constraints/kamnik_channel_func.sdc"]
 name = "shift"
 sdc = ["constraints/kamnik_channel_shift.sdc"]
 
+# Staging SRAM. The platform ships its LEF and a typical Liberty view but no layout, so it has no
+# gds here and stays a black box, known by its LEF pins, in the GDS and in the decks.
 [[macro]]
 name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# The top's memories, which the top's testbench needs around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement"
+
+# Power: each staging SRAM's 5 mW comes from the limits. The supply is taken at the partition's M6
+# pins, where the top's M6 to M9 via stacks land on every strap.
+[power]
+workload = "test=workload"
 
 # Port budgets: the top's, less its wire beyond the pin (60 ps) and the cross-level skew (65 ps)
 [[timing.port]]

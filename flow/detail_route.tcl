@@ -1,0 +1,48 @@
+# Detailed route from a global route that is close to timing, repair on extracted wires, and the checks
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open_scenes.tcl]
+source [file join [file dirname [info script]] stage_summary.tcl]
+
+set_routing_layers -clock $clock_layers
+unset_dont_use $hold_cells
+
+# Start only from a global route that is close to timing
+estimate_parasitics -global_routing
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  set setup [worst_slack -max -scene $name]
+  set hold [worst_slack -min -scene $name]
+  if {$setup < $route_setup_floor || $hold < $route_hold_floor} {
+    error [format "%s: setup %.1f ps, hold %.1f ps on the global routes; route again after repair" $name $setup $hold]
+  }
+}
+
+set drc [file rootname $env(STAGE_REPORT)]_drc.rpt
+detailed_route -output_drc $drc -verbose 1
+
+# Repair on extracted wires
+# Each round repairs, routes the changed nets again and extracts; a round that loses is undone.
+repair_routed_timing -rounds $route_rounds -setup_margin 0 -hold_margin $route_hold_margin \
+  -extract_args [list -ext_model_file $env(RCX_FILE)] \
+  -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent] -route_args [list -output_drc $drc]
+
+# Checks
+detailed_route -check_only -output_drc $drc
+set markers [open $drc]
+set violations [regexp -all {violation type:} [read $markers]]
+close $markers
+set report [open [file rootname $env(STAGE_REPORT)]_checks.txt w]
+puts $report "router violations $violations"
+puts $report "antenna violations [check_antennas -report_file [file rootname $env(STAGE_REPORT)]_antenna.rpt]"
+puts $report "wiring faults [check_wiring]"
+close $report
+
+write_summary $env(STAGE_REPORT) $sram_clock_pin
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > [file rootname $env(STAGE_REPORT)]_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> [file rootname $env(STAGE_REPORT)]_paths.txt
+run_hook detail_route
+
+source [file join [file dirname [info script]] save.tcl]
