@@ -3,10 +3,11 @@
 SYNTH_TOOL = gatesyn
 SYNTH_EFFORT ?= medium
 
-# synthesize(netlist, top, rtl files, sdc): runs tools/synthesize.tcl; reports land beside the netlist
+# synthesize(netlist, top, rtl files, sdc): runs tools/synthesize.tcl; reports and the inner stages
+# for the equivalence check land beside the netlist
 define synthesize
-	@mkdir -p $(dir $(1)) && rm -f $(1)
-	env DESIGN=$(2) NETLIST=$(1) REPORT_PREFIX=$(basename $(1)) NUM_CORES=$(NUM_CORES) \
+	@mkdir -p $(dir $(1)) && rm -rf $(1) $(basename $(1))_stages
+	env DESIGN=$(2) NETLIST=$(1) REPORT_PREFIX=$(basename $(1)) STAGES_DIR=$(basename $(1))_stages NUM_CORES=$(NUM_CORES) \
 	  LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF_FILES="$(SC_LEF_FILES)" MACRO_LEF_FILES="$(MACRO_LEF_FILES)" \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" RTL_FILES="$(3)" RESET_PORT=rst_n \

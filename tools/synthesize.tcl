@@ -27,7 +27,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $env(SDC_DIR) $env(SDC_FILE)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(STAGES_DIR)
 
 report_results > ${prefix}_results.txt
 report_cell_usage > ${prefix}_cells.txt
