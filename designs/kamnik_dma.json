@@ -99,7 +99,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_32x46",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "kamnik_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -3,8 +3,8 @@
 // Everything that the last decision changed arrives here as registered flags already selected by
 // the issue register, so each group's candidate is an early AND of flags. The partitions' events
 // and the host request enter last: row complete (AND over the partitions, OR with the sticky
-// flag, from the slot tracker), drain ready (AND over the partitions), then the rotation's pick
-// over four groups, into the issue register. Each bus has its own rotation pointer.
+// flag, from the slot tracker), drain ready and fill ready (AND over the partitions), then the
+// rotation's pick over four groups, into the issue register. Each bus has its own rotation pointer.
 module command_scheduler #(
   parameter int STAGING_BUFFERS = 4
 ) (
@@ -33,6 +33,7 @@ module command_scheduler #(
   input  logic                         host_request,
   input  logic [2*STAGING_BUFFERS-1:0] row_complete,
   input  logic [3:0][3:0]              drain_ready_events,
+  input  logic [3:0][3:0]              fill_ready_events,
   output logic                         row_valid,
   output logic [1:0]                   row_command,
   output logic [3:0]                   row_bank,
@@ -65,11 +66,13 @@ module command_scheduler #(
     return winner;
   endfunction
 
-  // Drain start, every partition agreeing
+  // Drain and fill start, every partition agreeing
   logic [STAGING_BUFFERS-1:0] drain_ready;
+  logic [STAGING_BUFFERS-1:0] fill_ready;
 
-  for (genvar b = 0; b < STAGING_BUFFERS; b++) begin : g_drain
+  for (genvar b = 0; b < STAGING_BUFFERS; b++) begin : g_start
     assign drain_ready[b] = drain_ready_events[0][b] & drain_ready_events[1][b] & drain_ready_events[2][b] & drain_ready_events[3][b];
+    assign fill_ready[b] = fill_ready_events[0][b] & fill_ready_events[1][b] & fill_ready_events[2][b] & fill_ready_events[3][b];
   end
 
   // Candidates per group
@@ -77,8 +80,9 @@ module command_scheduler #(
   logic [3:0] precharge_early;
   logic [3:0] column_early;
   logic [3:0] first_write;
+  logic [3:0] first_read;
   logic [3:0] complete;
-  logic [3:0] drain_allowed;
+  logic [3:0] start_allowed;
   logic [3:0] row_candidate;
   logic [3:0] column_candidate;
   logic [3:0] column_started;
@@ -94,6 +98,7 @@ module command_scheduler #(
     assign bus_ready = head_write[g] ? write_column_ready : read_column_ready;
     assign port_free = head_write[g] ? write_free[BUFFER] : read_free[BUFFER];
     assign first_write[g] = head_write[g] & (head_columns[g] == 4'd0);
+    assign first_read[g] = !head_write[g] & (head_columns[g] == 4'd0);
     assign column_started[g] = head_columns[g] != 4'd0;
 
     assign activate_early[g] = commands_allowed & head_valid[g] & !head_opened[g] & head_has_slot[g]
@@ -105,9 +110,9 @@ module command_scheduler #(
 
     // Late terms
     assign complete[g] = !head_write[g] | (head_slot[g] ? row_complete[2*BUFFER+1] : row_complete[2*BUFFER]);
-    assign drain_allowed[g] = !first_write[g] | drain_ready[BUFFER];
+    assign start_allowed[g] = (!first_write[g] | drain_ready[BUFFER]) & (!first_read[g] | fill_ready[BUFFER]);
     assign row_candidate[g] = !host_request & (precharge_early[g] | (activate_early[g] & complete[g]));
-    assign column_candidate[g] = !host_request & column_early[g] & drain_allowed[g];
+    assign column_candidate[g] = !host_request & column_early[g] & start_allowed[g];
   end
 
   // Rotation

@@ -46,6 +46,10 @@ module job_engine #(
   input  logic [3:0]  evt_drain_ready_pc1,
   input  logic [3:0]  evt_drain_ready_pc2,
   input  logic [3:0]  evt_drain_ready_pc3,
+  input  logic [3:0]  evt_fill_ready_pc0,
+  input  logic [3:0]  evt_fill_ready_pc1,
+  input  logic [3:0]  evt_fill_ready_pc2,
+  input  logic [3:0]  evt_fill_ready_pc3,
   output logic        cmd_row_valid,
   output logic [1:0]  cmd_row_cmd,
   output logic [3:0]  cmd_row_bank,
@@ -190,6 +194,7 @@ module job_engine #(
   logic [3:0][7:0]               slot_free_events;
   logic [3:0][7:0]               row_done_events;
   logic [3:0][3:0]               drain_ready_events;
+  logic [3:0][3:0]               fill_ready_events;
   logic [1:0]                    read_buffer;
   logic [1:0]                    result_buffer;
   logic                          read_grant;
@@ -201,6 +206,7 @@ module job_engine #(
   assign slot_free_events = {evt_slot_free_pc3, evt_slot_free_pc2, evt_slot_free_pc1, evt_slot_free_pc0};
   assign row_done_events = {evt_row_done_pc3, evt_row_done_pc2, evt_row_done_pc1, evt_row_done_pc0};
   assign drain_ready_events = {evt_drain_ready_pc3, evt_drain_ready_pc2, evt_drain_ready_pc1, evt_drain_ready_pc0};
+  assign fill_ready_events = {evt_fill_ready_pc3, evt_fill_ready_pc2, evt_fill_ready_pc1, evt_fill_ready_pc0};
   assign read_buffer = buffer_of(read_head_group);
   assign result_buffer = buffer_of(result_head_group);
 
@@ -350,6 +356,7 @@ module job_engine #(
     .host_request          (host_request),
     .row_complete          (row_complete),
     .drain_ready_events    (drain_ready_events),
+    .fill_ready_events     (fill_ready_events),
     .row_valid             (row_valid),
     .row_command           (row_command),
     .row_bank              (row_bank),

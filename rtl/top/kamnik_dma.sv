@@ -151,6 +151,10 @@ module kamnik_dma (
   logic [3:0]  evt_drain_ready_pc1;
   logic [3:0]  evt_drain_ready_pc2;
   logic [3:0]  evt_drain_ready_pc3;
+  logic [3:0]  evt_fill_ready_pc0;
+  logic [3:0]  evt_fill_ready_pc1;
+  logic [3:0]  evt_fill_ready_pc2;
+  logic [3:0]  evt_fill_ready_pc3;
 
   logic        retired_valid;
   logic [3:0]  retired_bank;
@@ -272,6 +276,10 @@ module kamnik_dma (
     .evt_drain_ready_pc1(evt_drain_ready_pc1),
     .evt_drain_ready_pc2(evt_drain_ready_pc2),
     .evt_drain_ready_pc3(evt_drain_ready_pc3),
+    .evt_fill_ready_pc0 (evt_fill_ready_pc0),
+    .evt_fill_ready_pc1 (evt_fill_ready_pc1),
+    .evt_fill_ready_pc2 (evt_fill_ready_pc2),
+    .evt_fill_ready_pc3 (evt_fill_ready_pc3),
     .cmd_row_valid      (cmd_row_valid),
     .cmd_row_cmd        (cmd_row_cmd),
     .cmd_row_bank       (cmd_row_bank),
@@ -325,6 +333,7 @@ module kamnik_dma (
     .evt_slot_free    (evt_slot_free_pc0),
     .evt_row_done     (evt_row_done_pc0),
     .evt_drain_ready  (evt_drain_ready_pc0),
+    .evt_fill_ready   (evt_fill_ready_pc0),
     .err_valid        (err_valid[0]),
     .err_uncorrectable(err_uncorrectable[0]),
     .err_bank         (err_bank[0]),
@@ -379,6 +388,7 @@ module kamnik_dma (
     .evt_slot_free    (evt_slot_free_pc1),
     .evt_row_done     (evt_row_done_pc1),
     .evt_drain_ready  (evt_drain_ready_pc1),
+    .evt_fill_ready   (evt_fill_ready_pc1),
     .err_valid        (err_valid[1]),
     .err_uncorrectable(err_uncorrectable[1]),
     .err_bank         (err_bank[1]),
@@ -433,6 +443,7 @@ module kamnik_dma (
     .evt_slot_free    (evt_slot_free_pc2),
     .evt_row_done     (evt_row_done_pc2),
     .evt_drain_ready  (evt_drain_ready_pc2),
+    .evt_fill_ready   (evt_fill_ready_pc2),
     .err_valid        (err_valid[2]),
     .err_uncorrectable(err_uncorrectable[2]),
     .err_bank         (err_bank[2]),
@@ -487,6 +498,7 @@ module kamnik_dma (
     .evt_slot_free    (evt_slot_free_pc3),
     .evt_row_done     (evt_row_done_pc3),
     .evt_drain_ready  (evt_drain_ready_pc3),
+    .evt_fill_ready   (evt_fill_ready_pc3),
     .err_valid        (err_valid[3]),
     .err_uncorrectable(err_uncorrectable[3]),
     .err_bank         (err_bank[3]),

@@ -89,6 +89,7 @@ module job_engine_tb;
   logic [3:0][7:0] slot_free [UNITS];
   logic [3:0][7:0] row_done [UNITS];
   logic [3:0][3:0] drain_ready [UNITS];
+  logic [3:0][3:0] fill_ready [UNITS];
   logic            host_mode_ack [UNITS];
   logic            cmd_row_valid [UNITS];
   logic [1:0]      cmd_row_cmd [UNITS];
@@ -150,6 +151,10 @@ module job_engine_tb;
       .evt_drain_ready_pc1(drain_ready[u][1]),
       .evt_drain_ready_pc2(drain_ready[u][2]),
       .evt_drain_ready_pc3(drain_ready[u][3]),
+      .evt_fill_ready_pc0 (fill_ready[u][0]),
+      .evt_fill_ready_pc1 (fill_ready[u][1]),
+      .evt_fill_ready_pc2 (fill_ready[u][2]),
+      .evt_fill_ready_pc3 (fill_ready[u][3]),
       .cmd_row_valid      (cmd_row_valid[u]),
       .cmd_row_cmd        (cmd_row_cmd[u]),
       .cmd_row_bank       (cmd_row_bank[u]),
@@ -208,6 +213,7 @@ module job_engine_tb;
   int              ack_rises [UNITS][$];
   int              ack_falls [UNITS][$];
   logic [3:0][3:0] drain_level [UNITS];
+  logic [3:0][3:0] fill_level [UNITS];
   logic            last_ack [UNITS];
 
   // Independent check of the DRAM rules on every decided command
@@ -380,10 +386,11 @@ module job_engine_tb;
       if (!rst_n[u] && (cmd_row_valid[u] || cmd_col_valid[u] || cmd_op_valid[u] || cmd_res_valid[u] || host_mode_ack[u]))
         fail($sformatf("unit %0d: output active in reset", u));
 
-      // Events are one-cycle pulses, drain ready is a level.
+      // Events are one-cycle pulses, drain ready and fill ready are levels.
       slot_free[u] = '0;
       row_done[u] = '0;
       drain_ready[u] = drain_level[u];
+      fill_ready[u] = fill_level[u];
       head_valid[u] = pending[u].size() != 0;
       head_descriptor[u] = (pending[u].size() != 0) ? pending[u][0] : 64'd0;
     end
@@ -843,6 +850,95 @@ module job_engine_tb;
     drain_level[1] = '0;
   endtask
 
+  // Sets the fill level of one buffer in every partition, from this cycle on
+  task automatic set_fill(input int u, input int buffer, input logic [3:0] partitions);
+    for (int p = 0; p < 4; p++) begin
+      fill_level[u][p][buffer] = partitions[p];
+      fill_ready[u][p][buffer] = partitions[p];
+    end
+  endtask
+
+  // Fill ready: a read row's first RD waits until every partition shows the level for the
+  // buffer of its group; the later RDs and a result row's first WR do not look at it.
+  task automatic test_fill_ready();
+    int first;
+    int precharge;
+    int activate;
+    int read;
+    int read0;
+    int close;
+    int event_cycle;
+    int write0;
+
+    // Four buffers: group 3 reads through buffer 3. Drain ready and the other buffers' fill levels
+    // stay low.
+    reset_unit(0, SPACING_SETTINGS, first);
+    fill_level[0] = '0;
+    fill_ready[0] = '0;
+    drain_level[0] = '0;
+    set_fill(0, 3, 4'b1110);
+    push(0, descriptor(0, 3, 0, 60));
+    wait_row(0, PREA, 0, first, precharge);
+    wait_row(0, ACT, 12, precharge, activate);
+    run(20);
+    expect_true("first RD without pc0's fill ready", find_column(0, 1'b0, 12, 0, activate) < 0);
+    for (int p = 1; p < 4; p++) begin
+      set_fill(0, 3, ~(4'b0001 << p));
+      run(3);
+      expect_true($sformatf("first RD without pc%0d's fill ready", p), find_column(0, 1'b0, 12, 0, activate) < 0);
+    end
+    set_fill(0, 0, 4'b1111);
+    set_fill(0, 1, 4'b1111);
+    set_fill(0, 2, 4'b1111);
+    set_fill(0, 3, 4'b0111);
+    run(3);
+    expect_true("first RD while only the other buffers are fill ready", find_column(0, 1'b0, 12, 0, activate) < 0);
+    set_fill(0, 3, 4'b1111);
+    event_cycle = cycle;
+    wait_column(0, 1'b0, 12, 0, activate, read0);
+    expect_cycle("first RD in the cycle the last fill ready rises", read0, event_cycle);
+
+    // The level falls again: the row's other RDs go on at tCCD_L
+    fill_level[0] = '0;
+    fill_ready[0] = '0;
+    for (int k = 1; k < 8; k++) begin
+      wait_column(0, 1'b0, 12, k, read0, read);
+      expect_cycle($sformatf("RD %0d without fill ready", k), read, read0 + 6 * k);
+    end
+    wait_row(0, PRE, 12, read0, close);
+
+    // A result row's first WR needs drain ready alone
+    drain_level[0] = '1;
+    push(0, descriptor(1, 2, 1, 61));
+    run(4);
+    for (int p = 0; p < 4; p++)
+      row_done[0][p][4] = 1'b1;
+    wait_row(0, ACT, 9, close, activate);
+    wait_column(0, 1'b1, 9, 0, activate, write0);
+    expect_cycle("first WR tRCD after its ACT, fill ready low", write0, activate + 8);
+    wait_row(0, PRE, 9, write0, close);
+    run(10);
+    drain_level[0] = '0;
+    fill_level[0] = '1;
+
+    // Two buffers: group 2 reads through buffer 0
+    reset_unit(1, SPACING_SETTINGS, first);
+    fill_level[1] = '1;
+    fill_ready[1] = '1;
+    set_fill(1, 0, 4'b0111);
+    push(1, descriptor(0, 2, 1, 62));
+    wait_row(1, PREA, 0, first, precharge);
+    wait_row(1, ACT, 9, precharge, activate);
+    run(20);
+    expect_true("first RD of group 2 without pc3's fill ready on buffer 0", find_column(1, 1'b0, 9, 0, activate) < 0);
+    set_fill(1, 0, 4'b1111);
+    event_cycle = cycle;
+    wait_column(1, 1'b0, 9, 0, activate, read0);
+    expect_cycle("first RD of group 2 in the cycle buffer 0's fill ready rises", read0, event_cycle);
+    wait_row(1, PRE, 9, read0, close);
+    run(10);
+  endtask
+
   initial begin
     for (int u = 0; u < UNITS; u++) begin
       rst_n[u] = 1'b0;
@@ -854,6 +950,8 @@ module job_engine_tb;
       row_done[u] = '0;
       drain_ready[u] = '0;
       drain_level[u] = '0;
+      fill_ready[u] = '1;
+      fill_level[u] = '1;
       last_ack[u] = 1'b0;
       last_act_any[u] = NEVER;
       last_read_any[u] = NEVER;
@@ -886,6 +984,7 @@ module job_engine_tb;
     test_host();
     test_retire_and_limits();
     test_booking();
+    test_fill_ready();
 
     $display("%0d checks, %0d failures", checked, failures);
     if (failures != 0)
