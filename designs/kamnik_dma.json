@@ -91,7 +91,8 @@
       "+test=wrck_reset",
       "+test=both_resets",
       "+test=collisions",
-      "+test=config_short"
+      "+test=config_short",
+      "+test=error_log"
     ]
   },
   "spec": "doc/specification.rst",

@@ -235,7 +235,8 @@ def main() -> int:
           f"workload with 2 buffers: {operand:.3f} operand and {beats:.3f} result beats per cycle, {len(problems)} DRAM rules broken")
 
     # Every row of every case moves its 32 beats in each partition
-    for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short"):
+    for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short",
+                 "error_log"):
         case, result = results[name]
         words = [r.value for r in result.stimulus if r.kind == km.KIND_DESCRIPTOR and not r.value >> 63]
         reads = sum(1 for w in words if not (w >> 62) & 1)
@@ -247,7 +248,7 @@ def main() -> int:
               f"{name}: {model.result_beats[0]} result beats for {results_count} result rows")
 
     # Rows of one bank group open in descriptor order
-    for name in ("workload", "inplace", "disable", "collisions"):
+    for name in ("workload", "inplace", "disable", "collisions", "error_log"):
         case, result = results[name]
         order = {g: [] for g in range(km.GROUPS)}
         for entry in result.model.top.log:
@@ -327,6 +328,23 @@ def main() -> int:
     retired = [entry[2] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard]
     directions = {job.direction for job in retired}
     check(directions == {km.READ, km.RESULT}, f"disable: {len(retired)} retired jobs, directions {sorted(directions)}")
+
+    # Error log: pc0 holds a job for every slot before it takes an operand,
+    # TIMING2 is written with bit 0 of its data set, pc2 alone stalls later,
+    # and retired jobs of both directions follow
+    case, result = results["error_log"]
+    low, release = case.notes["stall"]
+    reserved = [entry[0] for entry in result.model.top.log if entry[1] == "reserve" and entry[0] < release]
+    taken = [r.cycle for r in result.records if r.operand[0] and r.cycle < release]
+    check(len(reserved) == 8 and not taken,
+          f"error_log: {len(reserved)} rows reserved while pc0 takes no operand, {len(taken)} beats taken")
+    writes = [entry for entry in result.model.top.log if entry[1] == "packet" and entry[2] == km.TIMING2]
+    check(len(writes) == 1 and writes[0][3] & 1, f"error_log: TIMING2 written once with bit 0 set")
+    stalls = {(r.pc, r.cycle) for r in result.stimulus if r.kind == km.KIND_OPERAND_READY and r.value == 0}
+    check({pc for pc, cycle in stalls if cycle > release} == {2}, "error_log: the later operand stall is on pc2 alone")
+    retired = [entry[2] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard]
+    check({job.direction for job in retired} == {km.READ, km.RESULT},
+          f"error_log: {len(retired)} retired jobs in both directions")
 
     # Usage rules: a timing register written with a job in flight, and WL = 31
     for name, late in (("timing write while busy", 400), ("WL = 31", None)):

@@ -24,6 +24,9 @@ WRCK_CYCLES = 16            # clk cycles in one wrck period
 WRCK_RESET_LOW = 4 * WRCK_CYCLES
 CORE_RESET_LOW = 64
 LOG_READ_SPACING = 1200     # a LOG_READ takes about 55 wrck cycles
+LOG_READ_BACK_TO_BACK = 840
+RETIRE_AFTER = 16000        # error_log: the log holds at most 12 entries by then
+LOG_CASE_HORIZON = 80000
 ROWS_PER_BANK = 1 << 14
 
 
@@ -644,6 +647,129 @@ def case_config_short(buffers: int) -> Case:
     return case
 
 
+def case_error_log(buffers: int) -> Case:
+    case = Case("error_log", SEED + 12, buffers)
+    case.start()
+
+    # pc0 takes no operand until every slot holds one of its read rows
+    case.add(1, km.KIND_OPERAND_READY, 0, 0)
+    first = [descriptor(km.READ, index % km.GROUPS, (index // km.GROUPS + 1) % km.BANKS_PER_GROUP, case.row())
+             for index in range(12)]
+    case.words(RESET_RELEASE, first)
+
+    # A corrected error in every pc and bank group, and a second one that only counts
+    rows = read_rows(first)
+    injections = []
+    for pc in range(km.PARTITIONS):
+        for group in range(km.GROUPS):
+            bank, row = rows[group]
+            injections.append((pc, error_value(bank, row, 8 * pc + group, (7 * pc + group) % 36, 0x21 + pc)))
+            bank, row = rows[group + km.GROUPS]
+            injections.append((pc, error_value(bank, row, 8 * pc + 3, 32 + group, 0x90 | pc)))
+    probe = run(case, 4000)
+    reserved = [entry[0] for entry in probe.model.top.log if entry[1] == "reserve"]
+    if len(reserved) < 8 or reserved[7] > 1000:
+        raise RuntimeError("error_log: the eight slots are not reserved while pc0 waits")
+    case.add(reserved[7] + 150, km.KIND_OPERAND_READY, 1, 0)
+    case.notes["stall"] = (1, reserved[7] + 150)
+
+    # Idle: RL 2 with WL 20, and an odd tRTP, which also sets bit 0 of the
+    # packet's data
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    idle_at = last_activity(probe) + 40
+    split = case.split | 0b1100
+    second = [packet(km.TIMING2, timing2(5, 2, 20)), packet(km.BUFFER_SPLIT, split)]
+    for index in range(16):
+        group = index % km.GROUPS
+        second.append(descriptor(km.READ, group, (index // km.GROUPS + 2) % km.BANKS_PER_GROUP, case.row()))
+        second.append(descriptor(km.RESULT, 3 if index % 2 else 2, index // 2 % km.BANKS_PER_GROUP, case.row()))
+    case.words(idle_at, second)
+    case.notes["timing2"] = idle_at
+
+    # Uncorrectable errors in every pc and bank group, one of them on pc0 bank 6
+    # late in its row; corrected errors that follow the first ones of their
+    # counters, so they count and are not offered
+    rows = read_rows(second)
+    for pc in range(km.PARTITIONS):
+        for group in range(km.GROUPS):
+            bank, row = rows[group]
+            beat = 31 if (pc, group) == (0, 1) else 8 * pc + 2 * group
+            injections.append((pc, error_value(bank, row, beat, pc + group, 0x3C, 20 + group, 0xA5)))
+            bank, row = rows[group + km.GROUPS]
+            injections.append((pc, error_value(bank, row, 8 * pc + 5, 9 + group, 0x44 + pc)))
+    if rows[1][0] != 6:
+        raise RuntimeError("error_log: the pc0 bank 6 error is not on bank 6")
+
+    # pc2 alone stalls its operands while the in-place rows run
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    stall = idle_at + 400
+    case.add(stall, km.KIND_OPERAND_READY, 0, 2)
+    case.add(stall + 90, km.KIND_OPERAND_READY, 1, 2)
+
+    # Retired jobs of both directions, then the groups back on. They come once
+    # the reads have emptied most of the log, because the bench does not count
+    # retired-job entries towards a full log. The first read of group 1 is
+    # dispatched before the packet acts, so the retired reads of group 1 take
+    # slot 1 of its buffer.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    idle_at = max(last_activity(probe) + 40, RETIRE_AFTER)
+    third = [descriptor(km.READ, 1, 0, case.row()), packet(km.GROUP_ENABLE, 0b1001)]
+    for index in range(3):
+        third.append(descriptor(km.READ, 2, index, case.row()))
+        third.append(descriptor(km.RESULT, 2, index + 1, case.row()))
+        third.append(descriptor(km.READ, 0, index, case.row()))
+        third.append(descriptor(km.RESULT, 3, index, case.row()))
+        third.append(descriptor(km.READ, 1, index + 1, case.row()))
+    third.append(packet(km.GROUP_ENABLE, 0b1111))
+    third += [descriptor(km.READ, 1, index, case.row()) for index in range(2)]
+    case.words(idle_at, third)
+
+    # Uncorrectable errors again once the read pointer has passed 32, so the
+    # log holds many entries while both pointers are in their upper half
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    idle_at = max(last_activity(probe) + 40, 400 + 37 * LOG_READ_BACK_TO_BACK)
+    fourth = [descriptor(km.READ, 1, index % km.BANKS_PER_GROUP, case.row()) for index in range(8)]
+    case.words(idle_at, fourth)
+    for row_index, (bank, row) in enumerate(read_rows(fourth)[:6]):
+        for pc in range(km.PARTITIONS):
+            injections.append((pc, error_value(bank, row, 8 * pc + row_index, 2 + pc, 0x66, 30 - row_index, 0x18)))
+
+    # Corrected errors that only count, behind the first of these, so the
+    # later entries carry counts from 10 up
+    bank, row = read_rows(fourth)[0]
+    for pc in range(km.PARTITIONS):
+        for beat in range(8 * pc + 1, 8 * pc + 8):
+            injections.append((pc, error_value(bank, row, beat, beat % 32, 0x0B)))
+
+    # pc2 stops near the end of a row of slot 1 of group 1's buffer. Its fill
+    # event stays high, so the next row fills slot 0 and the one after it
+    # waits for slot 1 as head of its group queue.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    reads_reserved = [entry for entry in probe.model.top.log if entry[1] == "reserve" and entry[2].direction == km.READ]
+    index = next(number for number, entry in enumerate(reads_reserved)
+                 if entry[0] > idle_at and entry[2].slot == 1)
+    beats = 0
+    for record in probe.records:
+        beats += record.operand[0]
+        if beats == 32 * index + 26:
+            break
+    case.add(record.cycle, km.KIND_OPERAND_READY, 0, 2)
+    case.add(record.cycle + 80, km.KIND_OPERAND_READY, 1, 2)
+
+    for number, (pc, value) in enumerate(injections):
+        case.add(70 + number // 8, km.KIND_ERROR, value, pc)
+
+    # Enough log reads to take every entry and wrap both log pointers, back
+    # to back, and a few more that find the log empty
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
+    reads = 72
+    for number in range(reads):
+        case.add(400 + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    end = max(last_activity(probe) + 64, 400 + reads * LOG_READ_BACK_TO_BACK + 200)
+    case.add(end, km.KIND_END, 0)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "host": case_host,
@@ -656,6 +782,7 @@ CASES = {
     "both_resets": case_both_resets,
     "collisions": case_collisions,
     "config_short": case_config_short,
+    "error_log": case_error_log,
 }
 
 
