@@ -191,7 +191,7 @@ LAYOUT_COMMON += flow/check_stage.tcl
 # Every signoff run writes to a folder of its own under build/ci/. The function checks grow with the
 # design: mutants from the first landing whose bench passes, coverage from RTL freeze on.
 CI_OUT ?= build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 include tools/equivalence.mk
 include tools/ci.mk
@@ -218,3 +218,21 @@ ci-early-channel: $(CHANNEL)/8_placed.def
 
 ci-early-top: $(TOP_LAYOUT)/1_synth.v
 	signoff run signoff/kamnik_dma.toml --early $< -j $(NUM_CORES) --out $(CI_OUT)/kamnik_dma.early
+
+# Test cases from the reference model, and the protocol models (outside CI)
+.PHONY: cases model
+cases:
+	python3 model/make_cases.py
+
+model:
+	$(MAKE) -C formal model
+
+# Sign-off: every level from RTL to GDS, then the sign-off command on the partition and on the top,
+# in that order (the top's levels check reads the partition's run). Both run even if the first
+# fails, and the target fails if either does.
+.PHONY: signoff
+signoff: channel-final channel-views top-final
+	status=0; \
+	signoff run signoff/kamnik_channel.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/kamnik_dma.toml -j $(NUM_CORES) || status=1; \
+	exit $$status

@@ -44,9 +44,12 @@ set pin_south_prefixes {dram_}
 set pin_north_prefixes {simd_}
 set pin_west_prefixes {host_ desc_ wsp_ clk wrck rst_n wrstn test_mode scan_}
 set pin_vertical_layers {M5 M7}
-set pin_horizontal_layers {M4 M6}
+# The west pins keep off M6, whose straps run out to the die edge every 2.7 um.
+set pin_horizontal_layers {M4}
 # The west pins take the middle of the west edge, round the channel's height.
 set west_pins_span {80.0 212.0}
+# M7 ports keep this far from the M9 straps' edges, under which via stacks close M7 over the partitions
+set m7_strap_clearance 0.1
 
 # Power grid
 set rail_width 0.018
@@ -83,6 +86,46 @@ set port_buffer BUFx4_ASAP7_75t_L
 # The issue loop: the engine's logic, held at the south end of the centre region
 set issue_loop_instances {u_engine.*}
 set issue_loop_region {328.0 152.0 450.0 212.0}
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The limit binds the top's registers and the partitions' register arrival (clk pin and view insertion)
+# together. At 50 ps the two columns of partitions drifted 26 ps apart; at 25 they stay within 15 ps
+# of the top's registers, well inside the 65 ps allowed across the levels.
+set clock_max_skew 25
+set cross_level_skew 65
+set clock_max_slew 60
+# SRAM clock pins on clk; the error log's read clock (rclk) is on wrck
+set sram_clock_pins {fakeram_256x64 clk fakeregfile_32x46 wclk}
+set sram_clock_buffer BUFx24_ASAP7_75t_L
+# Buffer stages ahead of the top's register branches, so that the partitions' registers come earlier
+# than the top's at both corners (about 13 ps a stage at FF, 21 at SS); see flow/top_clock_tree.tcl.
+set top_register_delay_stages 2
+
+# Timing repair
+set setup_margin 10
+set hold_margin 8
+# Hold repair may use the kit's delay cells, which the platform bars with its other small sizes.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 30
+set route_hold_margin 3
+
+# Routing
+set clock_layers M4-M7
+# No reserve on the global routing grid. The top's cells cover under 2% of the die, and the crowded
+# gcells are wires only: in the channel and under the M9 straps. With 0.25, as in the partition, the
+# router left 4,091 tracks of overflow, and with 0.1 still 426 (before the M7 ports shared their
+# tracks), all on edges that had free tracks.
+set routing_adjustment 0.0
+set congestion_iterations 100
+# Detailed routing starts only from a global route that is close to timing.
+set route_setup_floor -25
+set route_hold_floor -10
+set route_rounds 3
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Reports
 set report_path_count 20

@@ -1,4 +1,4 @@
-# Top (kamnik_dma): the partition's abstract, then the top from synthesis to detailed placement
+# Top (kamnik_dma): the partition's views, then the top from synthesis to the routed GDS
 
 TOP_LAYOUT ?= build/top_layout
 ABSTRACT ?= build/channel_abstract
@@ -45,10 +45,35 @@ $(ABSTRACT_FAST_LIB): $(ABSTRACT)/kamnik_channel_ff.stamp
 .PHONY: channel-abstract
 channel-abstract: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
 
+# Partition views for the top
+# By default the top reads the views and GDS that the partition flow writes from its routed database
+# (make channel-views channel-final). They are hashed into the top's stamps but are no make
+# prerequisites, so a top run never starts the partition's stages; a missing view stops the first
+# stage that reads it.
+# PARTITION_VIEWS = abstract lets the top start from the early abstract before the partition is routed.
+PARTITION_VIEWS ?= final
+ifeq ($(PARTITION_VIEWS),abstract)
+PARTITION_LEF = $(ABSTRACT_LEF)
+PARTITION_SLOW_LIB = $(ABSTRACT_SLOW_LIB)
+PARTITION_FAST_LIB = $(ABSTRACT_FAST_LIB)
+PARTITION_GDS =
+PARTITION_PREREQUISITES = $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB)
+else ifeq ($(PARTITION_VIEWS),final)
+PARTITION_LEF = $(VIEWS)/kamnik_channel.lef
+PARTITION_SLOW_LIB = $(VIEWS)/kamnik_channel_ss.lib
+PARTITION_FAST_LIB = $(VIEWS)/kamnik_channel_ff.lib
+PARTITION_GDS = $(CHANNEL)/12_final.gds
+PARTITION_PREREQUISITES =
+else
+$(error PARTITION_VIEWS is final or abstract, not $(PARTITION_VIEWS))
+endif
+
 # Top views
 # The partition and the top's two SRAMs are black boxes, known by their LEF and slow Liberty.
-TOP_MACRO_LEF_FILES = $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_32x46.lef $(ABSTRACT_LEF)
-TOP_MACRO_LIB_FILES = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_32x46.lib $(ABSTRACT_SLOW_LIB)
+TOP_SRAM_LEF_FILES = $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_32x46.lef
+TOP_SRAM_LIB_FILES = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_32x46.lib
+TOP_MACRO_LEF_FILES = $(TOP_SRAM_LEF_FILES) $(PARTITION_LEF)
+TOP_MACRO_LIB_FILES = $(TOP_SRAM_LIB_FILES) $(PARTITION_SLOW_LIB)
 
 $(TOP_LAYOUT)/%: private DESIGN = kamnik_dma
 $(TOP_LAYOUT)/%: private SETTINGS = $(TOP_SETTINGS)
@@ -60,7 +85,7 @@ TOP_LAYOUT_INPUTS = $(LAYOUT_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(wildcard $(PNR
   $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES)
 
 # Synthesis
-$(TOP_LAYOUT)/1_synth.stamp: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) FORCE
+$(TOP_LAYOUT)/1_synth.stamp: $(PARTITION_PREREQUISITES) FORCE
 	$(call stamp,tools/synthesize.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES), \
 	  $(SYNTH_VERSION) $(SYNTH_EFFORT) $(NUM_CORES) $(SLOW_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(TOP_RTL))
 
@@ -90,6 +115,57 @@ $(TOP_LAYOUT)/8_placed_timing.stamp: $(TOP_LAYOUT)/8_placed.odb FORCE
 	$(call stamp,flow/top_report_timing.tcl flow/report_timing.tcl $(TOP_LAYOUT_INPUTS) $<,$(LAYOUT_VALUES))
 $(TOP_LAYOUT)/8_placed_timing.txt: $(TOP_LAYOUT)/8_placed_timing.stamp
 	$(call pnr_stage,top_report_timing,$(TOP_LAYOUT)/8_placed.odb,$@)
+
+# From the clock tree on, every stage times both modes at the slow and the fast corner, each corner
+# with the partition's own Liberty view.
+TOP_SHIFT_SDC = constraints/kamnik_dma_shift.sdc
+$(TOP_LAYOUT)/%: private SHIFT_SDC_FILE = $(TOP_SHIFT_SDC)
+$(TOP_LAYOUT)/%: export PARTITION_SLOW_LIB := $(PARTITION_SLOW_LIB)
+$(TOP_LAYOUT)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
+
+TOP_SCENE_INPUTS = flow/top_open_scenes.tcl flow/top_summary.tcl $(SCENE_COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
+  $(TOP_SHIFT_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES) $(PARTITION_FAST_LIB)
+
+# top_scene_stage(stage, script, input odb[, def]): as top_stage, for the stages that time every scene
+define top_scene_stage
+$(TOP_LAYOUT)/$(1).stamp: $(3) FORCE
+	$$(call stamp,flow/$(2).tcl $$(TOP_SCENE_INPUTS) $(3),$$(SCENE_VALUES))
+$(TOP_LAYOUT)/$(1).odb: $(TOP_LAYOUT)/$(1).stamp
+	$$(call pnr_stage,$(2),$(3),$$@,$(4))
+endef
+
+# Clock tree, global route, detailed route, fill
+$(eval $(call top_scene_stage,9_cts,top_clock_tree,$(TOP_LAYOUT)/8_placed.odb))
+$(eval $(call top_scene_stage,10_grt,top_global_route,$(TOP_LAYOUT)/9_cts.odb))
+$(eval $(call top_scene_stage,11_route,top_detail_route,$(TOP_LAYOUT)/10_grt.odb))
+$(eval $(call top_scene_stage,12_final,top_finish,$(TOP_LAYOUT)/11_route.odb,$(TOP_LAYOUT)/12_final.def))
+$(TOP_LAYOUT)/12_final.def: $(TOP_LAYOUT)/12_final.odb
+
+# GDS: the routed DEF with the partition's GDS and the cells' layouts merged in. The top's SRAMs
+# have no layout in the platform, and neither has the partition's staging SRAM, so those cells stay
+# empty and signoff takes them as black boxes by their LEF.
+TOP_GDS_CELLS = $(PARTITION_GDS) $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+# The partition's SRAM is the platform's macro list, read before the top's stages override it.
+CHANNEL_SRAM_LEF_FILES := $(MACRO_LEF_FILES)
+TOP_EMPTY_CELLS = $(notdir $(basename $(TOP_SRAM_LEF_FILES) $(CHANNEL_SRAM_LEF_FILES)))
+# The DEF has no recipe of its own, so both depend on the database too, which tells make of a new DEF.
+$(TOP_LAYOUT)/12_final.gds: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.odb flow/merge_gds.py
+	env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$< GDS_FILES="$(TOP_GDS_CELLS)" \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" TOP_CELL=kamnik_dma \
+	  EMPTY_CELLS="$(TOP_EMPTY_CELLS)" GDS_FILE=$@ \
+	  klayout -zz -r flow/merge_gds.py > $(basename $@)_gds.log 2>&1 || { tail -20 $(basename $@)_gds.log; rm -f $@; exit 1; }
+
+# Pictures of the routed top, drawn by OpenROAD from the DEF
+$(TOP_LAYOUT)/12_final_cells.png: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.odb flow/top_images.tcl
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" \
+	  DEF_FILE=$< IMAGE_PREFIX=$(TOP_LAYOUT)/12_final \
+	  openroad -gui -no_init flow/top_images.tcl > $(TOP_LAYOUT)/12_final_images.log 2>&1 \
+	  || { tail -20 $(TOP_LAYOUT)/12_final_images.log; exit 1; }
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_LAYOUT)/9_cts.odb
+top-route: $(TOP_LAYOUT)/11_route.odb
+top-final: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.gds $(TOP_LAYOUT)/12_final_cells.png
 
 # Supply bump list for sign-off, written by the grid stage
 flow/kamnik_dma_sources.toml: $(TOP_LAYOUT)/5_grid.odb

@@ -67,6 +67,46 @@ dict for {pc inst} $partitions {
     [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]]
 }
 
+# M6 tracks on the partitions' pins
+# The partition's M6 pins lie on its own M6 tracks, 64 nm apart. Its corner steps by 2.16 um, which is
+# no multiple of 64 nm, so at 151.2 and 4.32 um those pins fell half a track off the top's M6 grid.
+# The top's M6 grid takes the partitions' phase instead, which all four must share.
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_pitch [lindex [$m6_grid getGridY] 1]
+set m6_pitch [expr {$m6_pitch - [lindex [$m6_grid getGridY] 0]}]
+set pin_phase ""
+foreach mterm [[[lindex [dict values $partitions] 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $m6} continue
+      set phase [expr {(([$box yMin] + [$box yMax]) / 2) % $m6_pitch}]
+      if {$pin_phase ne "" && $phase != $pin_phase} {
+        error "partition M6 pins lie on two track phases ($pin_phase and $phase nm)"
+      }
+      set pin_phase $phase
+    }
+  }
+}
+if {$pin_phase ne ""} {
+  set phases {}
+  dict for {pc inst} $partitions {
+    dict set phases [expr {([lindex [$inst getOrigin] 1] + $pin_phase) % $m6_pitch}] [$inst getName]
+  }
+  if {[dict size $phases] != 1} {
+    error "partitions put their M6 pins on different track phases: $phases"
+  }
+  set m6_offset [lindex [dict keys $phases] 0]
+  set m6_x_offset [lindex [$m6_grid getGridX] 0]
+  set m6_x_pitch [expr {[lindex [$m6_grid getGridX] 1] - $m6_x_offset}]
+  odb::dbTrackGrid_destroy $m6_grid
+  make_tracks M6 -x_offset [to_microns $m6_x_offset] -x_pitch [to_microns $m6_x_pitch] \
+    -y_offset [to_microns $m6_offset] -y_pitch [to_microns $m6_pitch]
+  puts $report [format "M6 tracks from %.3f um, every %.3f um, on the partitions' pins" \
+    [to_microns $m6_offset] [to_microns $m6_pitch]]
+}
+
 # TSV keep-out
 # No cell may stand there and nothing may route below M6, so its rows are cut away (leaving no
 # rails either), a placement blockage covers it, and each layer up to M5 gets a routing blockage.

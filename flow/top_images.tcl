@@ -1,4 +1,5 @@
-# Pictures of a top layout from its DEF: the cells and blockages, the power grid, and the centre region
+# Pictures of a top layout from its DEF: the cells and blockages, the power grid, the signal wires and
+# the centre region
 
 read_lef $env(TECH_LEF)
 foreach lef $env(LEF_FILES) { read_lef $lef }
@@ -18,6 +19,12 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 save_image -area $die -resolution 0.25 ${prefix}_grid.png
+
+# Signal wires, all layers
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $die -resolution 0.25 ${prefix}_wires.png
 
 # Centre region and the partitions' inner corners, cells only
 gui::set_display_controls "Nets/*" visible false

@@ -26,7 +26,8 @@ set die [$block getDieArea]
 # South and north
 # Every DRAM and SIMD port joins one partition pin straight. The port sits on the die edge under that
 # pin: on the pin's own layer where nothing lies between them, and on the top's layer above the
-# partitions where the other row does. Pins keep the partition's order, two tracks apart at least.
+# partitions where the other row does. Pins keep the partition's order, two tracks apart on the pin's
+# own layer.
 set requests {}
 foreach edge {south north} {
   foreach bterm [dict get $edges $edge] {
@@ -60,30 +61,98 @@ foreach edge {south north} {
   }
 }
 
-set report [open $env(STAGE_REPORT) w]
-dict for {key wanted} $requests {
-  lassign $key edge layer_name
-  set layer [$tech findLayer $layer_name]
-  set tracks [[$block findTrackGrid $layer] getGridX]
-  set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
-  set last -2
-  set moved 0.0
-  foreach request [lsort -integer -index 0 $wanted] {
-    lassign $request x name owner
-    set index [expr {int(round(double($x - [lindex $tracks 0]) / ([lindex $tracks 1] - [lindex $tracks 0])))}]
-    if {$index < $last + 2} { set index [expr {$last + 2}] }
-    set track_x [lindex $tracks $index]
-    set box [$owner getBBox]
-    if {$track_x eq "" || $track_x > [$box xMax]} {
-      error "port $name finds no free $layer_name track under [$owner getName]"
+# A bus that crosses the other row on M7 meets, in the channel, the bus of the other row's partition
+# that goes the other way, and over the partitions M7 is the only layer, so each such wire keeps one
+# M7 column from its partition pin to its port. The M7 ports of both edges therefore share one
+# occupancy of tracks, one track apart at least, and keep clear of the M6 to M9 via stacks under the
+# M9 straps, which close M7 over the partitions. Each group is then centred on its pins, so the jogs
+# in the channel run both ways and stay short.
+proc m9_straps {die_x2} {
+  set ranges {}
+  set width [dict get $::strap_m9 width]
+  set pitch [dict get $::strap_m9 pitch]
+  foreach first [list [dict get $::strap_m9 offset] \
+      [expr {[dict get $::strap_m9 offset] + $width + [dict get $::strap_m9 spacing]}]] {
+    for {set centre $first} {$centre < $die_x2} {set centre [expr {$centre + $pitch}]} {
+      lappend ranges [list [expr {$centre - $width / 2 - $::m7_strap_clearance}] \
+        [expr {$centre + $width / 2 + $::m7_strap_clearance}]]
     }
-    set moved [expr {max($moved, double($track_x - $x) / $dbu)}]
-    place_pin -pin_name $name -layer $layer_name \
-      -location [list [expr {double($track_x) / $dbu}] [expr {double($y) / $dbu}]] -force_to_die_boundary
+  }
+  return $ranges
+}
+
+proc under_strap {x ranges} {
+  foreach range $ranges {
+    if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} { return 1 }
+  }
+  return 0
+}
+
+# Track indices for a group of {x name} requests in pin order, from each pin shifted by offset, from
+# the track at x_min on
+proc assign_tracks {group tracks pitch step offset blocked x_min} {
+  set last [expr {int(ceil(double($x_min - [lindex $tracks 0]) / $pitch)) - $step}]
+  set indices {}
+  foreach request $group {
+    set x [expr {[lindex $request 0] - $offset}]
+    set index [expr {max(int(round(double($x - [lindex $tracks 0]) / $pitch)), $last + $step)}]
+    while {$index < [llength $tracks] && $blocked ne "" &&
+        [under_strap [expr {double([lindex $tracks $index]) / $::dbu}] $blocked]} { incr index }
+    lappend indices $index
     set last $index
   }
-  puts $report [format "%s %s: %d pins, at most %.3f um from their partition pin" $edge $layer_name \
-    [llength $wanted] $moved]
+  return $indices
+}
+
+set report [open $env(STAGE_REPORT) w]
+set m7_blocked [m9_straps [expr {double([$die xMax]) / $dbu}]]
+set columns {}
+dict for {key wanted} $requests {
+  lassign $key edge layer_name
+  foreach request $wanted {
+    lassign $request x name owner
+    if {$layer_name eq $top_routing_layer} {
+      dict lappend columns [list [[$owner getBBox] xMin] $layer_name] [list $x $name $owner $edge]
+    } else {
+      dict lappend columns [list $edge $owner $layer_name] [list $x $name $owner $edge]
+    }
+  }
+}
+set moved {}
+dict for {column group} $columns {
+  set layer_name [lindex $column end]
+  set crossing [expr {$layer_name eq $top_routing_layer}]
+  set tracks [[$block findTrackGrid [$tech findLayer $layer_name]] getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set group [lsort -integer -index 0 $group]
+  set x_min [[[lindex $group 0 2] getBBox] xMin]
+  if {$crossing} {
+    set first [assign_tracks $group $tracks $pitch 1 0 $m7_blocked $x_min]
+    set drift 0.0
+    foreach request $group index $first { set drift [expr {$drift + [lindex $tracks $index] - [lindex $request 0]}] }
+    set indices [assign_tracks $group $tracks $pitch 1 [expr {$drift / [llength $group]}] $m7_blocked $x_min]
+  } else {
+    set indices [assign_tracks $group $tracks $pitch 2 0 {} $x_min]
+  }
+  foreach request $group index $indices {
+    lassign $request x name owner edge
+    set box [$owner getBBox]
+    set track_x [lindex $tracks $index]
+    if {$track_x eq "" || $track_x > [$box xMax] || $track_x < [$box xMin]} {
+      error "port $name finds no free $layer_name track under [$owner getName]"
+    }
+    set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
+    place_pin -pin_name $name -layer $layer_name \
+      -location [list [expr {double($track_x) / $dbu}] [expr {double($y) / $dbu}]] -force_to_die_boundary
+    set key "$edge $layer_name"
+    set distance [expr {abs(double($track_x - $x)) / $dbu}]
+    if {![dict exists $moved $key]} { dict set moved $key [list 0 0.0] }
+    lassign [dict get $moved $key] count worst
+    dict set moved $key [list [incr count] [expr {max($worst, $distance)}]]
+  }
+}
+dict for {key figures} $moved {
+  puts $report [format "%s: %d pins, at most %.3f um from their partition pin" $key {*}$figures]
 }
 
 # West

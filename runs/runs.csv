@@ -5,3 +5,9 @@ channel_route_1,kamnik_channel,6bdff65 (rtl/channel untracked),GDS,96.9,0,6.7,12
 channel_route_2,kamnik_channel,78876ee (rtl sha256 392f63b9),GDS,89.2,0,4.5,18,4,3551.0,0.545,signoff slack and clocks; whole run failed on net names
 channel_route_3,kamnik_channel,f579f4b (rtl sha256 f131288f),GDS,93.5,0,4.1,20,4,3544.6,0.545,whole run: IR drop 0.68% over 0.5%
 channel_route_4,kamnik_channel,f579f4b (rtl sha256 f131288f),GDS,103.0,0,4.4,37,4,3527.9,0.544,M5 straps at 2.7 um; IR drop 0.23%
+top_route_1a,kamnik_dma,working tree (rtl sha256 b6c542eb),global route,,,,2276,,,,M7 ports pushed east and sharing columns; reserve 0.25; stopped on overflow
+top_route_1b,kamnik_dma,working tree (rtl sha256 b6c542eb),global route,33.9,0,-14.0,2507,,,,south and north M7 ports on separate parities; reserve 0.25; stopped on overflow
+top_route_1c,kamnik_dma,working tree (rtl sha256 b6c542eb),global route,34.4,0,-14.2,426,,,,reserve 0.1; stopped on overflow
+top_route_1d,kamnik_dma,working tree (rtl sha256 b6c542eb),detailed route,53.2,0,-9.2,0,8,1519.4,0.450,shared M7 tracks off the M9 straps; reserve 0; west M6 pins on the M6 straps
+top_route_1,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,112.8,0,-22.1,0,0,1525.9,0.450,west pins on M4; signoff so1: hold and slew fail
+top_route_2,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,50.9,0,3.1,0,0,1514.9,0.450,two buffer stages ahead of the top's register branch

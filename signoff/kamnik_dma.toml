@@ -1,5 +1,11 @@
-include = "signoff/kamnik_dma.limits.toml"
+# The supply bumps come from the grid stage (flow/top_grid.tcl, copied by make top-sources).
+include = ["signoff/kamnik_dma.limits.toml", "flow/kamnik_dma_sources.toml"]
 design = "designs/kamnik_dma.json"
+
+[files]
+synth = "build/top_layout/1_synth.v"
+def = "build/top_layout/12_final.def"
+gds = "build/top_layout/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +32,30 @@ name = "kamnik_channel"
 lef = "build/channel/views/kamnik_channel.lef"
 gds = "build/channel/12_final.gds"
 lib = { slow = "build/channel/views/kamnik_channel_ss.lib", typical = "build/channel/views/kamnik_channel_tt.lib", fast = "build/channel/views/kamnik_channel_ff.lib" }
+
+# Crossings between clk and wrck, and the two reset pins, each into a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "wrstn"]
+modes = ["func"]
+reason = "reset pins, sampled as data by u_reset.u_core_sync and u_reset.u_wrck_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_reset_n", "u_reset.u_wrck_sync.q"]
+reason = "each domain's reset into the other, through u_reset.u_core_reset_to_wrck and u_reset.u_wrck_reset_to_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_log.write_gray", "u_log.read_gray"]
+gated_by = ["u_reset.core_reset_n", "u_reset.u_wrck_sync.q", "u_reset.u_core_reset_to_wrck.q", "u_reset.u_wrck_reset_to_clk.q"]
+reason = "error log pointers, Gray coded, into u_log.u_write_pointer_sync and u_log.u_read_pointer_sync; cleared by the log resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_collector.overflow"]
+gated_by = ["u_reset.u_wrck_sync.q", "u_reset.u_core_reset_to_wrck.q"]
+reason = "sticky overflow flag, held until cleared, into u_log.u_overflow_sync; cleared by the wrck log reset"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,66 @@
+# Global route of the top with its congestion report, timing repair on the routes, and the routes
+# brought up to date
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] top_open_scenes.tcl]
+source [file join [file dirname [info script]] top_summary.tcl]
+
+# Signals up to M7; the keep-out's M1 to M5 blockages and the partitions' obstructions stand in the
+# database, so the router keeps out of both.
+set_routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-$top_routing_layer $routing_adjustment
+unset_dont_use $hold_cells
+
+# Global route
+# The router writes its congestion report only where overflow is left, and then goes on, so the report
+# of an earlier run is removed first and this stage stops on a report it finds. The overflow file tells
+# the detailed route what was found.
+set congestion [file rootname $env(STAGE_REPORT)]_congestion.rpt
+set overflow_file [file rootname $env(STAGE_OUTPUT)]_overflow.txt
+file delete -force $congestion $overflow_file
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion -verbose
+proc congested_edges {file} {
+  if {![file exists $file]} { return 0 }
+  set handle [open $file]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set overflow [congested_edges $congestion]
+
+estimate_parasitics -global_routing
+write_top_summary [file rootname $env(STAGE_REPORT)]_routed.txt
+write_slews [file rootname $env(STAGE_REPORT)]_routed_slews.txt
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# The incremental route writes no report, so the repaired netlist is routed once more in full, and
+# that report counts too.
+set final_congestion [file rootname $env(STAGE_REPORT)]_final_congestion.rpt
+file delete -force $final_congestion
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $final_congestion
+incr overflow [congested_edges $final_congestion]
+set report [open $overflow_file w]
+puts $report "congested gcell edges $overflow"
+close $report
+if {$overflow} { error "global route left $overflow congested gcell edges ($congestion)" }
+
+estimate_parasitics -global_routing
+write_top_summary $env(STAGE_REPORT)
+write_cross_level [file rootname $env(STAGE_REPORT)]_levels.txt
+write_slews [file rootname $env(STAGE_REPORT)]_slews.txt
+write_misses [file rootname $env(STAGE_REPORT)]_misses.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > [file rootname $env(STAGE_REPORT)]_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> [file rootname $env(STAGE_REPORT)]_paths.txt
+run_hook top_global_route
+
+source [file join [file dirname [info script]] save.tcl]
