@@ -233,6 +233,8 @@ model:
 .PHONY: signoff
 signoff: channel-final channel-views top-final
 	status=0; \
+	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT)/12_final.def --settings $(TOP_SETTINGS) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES) || status=1; \
 	signoff run signoff/kamnik_channel.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/kamnik_dma.toml -j $(NUM_CORES) || status=1; \
 	exit $$status

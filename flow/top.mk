@@ -190,3 +190,9 @@ top-images: $(TOP_LAYOUT)/8_placed.def
 	  DEF_FILE=$< IMAGE_PREFIX=$(TOP_LAYOUT)/8_placed \
 	  openroad -gui -no_init flow/top_images.tcl > $(TOP_LAYOUT)/8_placed_images.log 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT)/8_placed_images.log; exit 1; }
+
+# The same floorplan check on the routed top, whose wires must keep out of the keep-out below M6
+.PHONY: top-check-final
+top-check-final: $(TOP_LAYOUT)/12_final.def
+	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)

@@ -268,7 +268,7 @@ def wire_shapes(statement, scale, vias, unknown):
             if len(numbers) == 4:
                 x, y = last
                 shapes.append((layer, (x + numbers[0] / scale, y + numbers[1] / scale, x + numbers[2] / scale, y + numbers[3] / scale)))
-            index += 1
+            index = tokens.index(")", index) + 1
             continue
         if token == "POLYGON" and index + 1 < len(tokens):
             polygon_layer = tokens[index + 1]
