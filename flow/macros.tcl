@@ -36,11 +36,15 @@ set east_x [snap [expr {[$core xMax] - $ram_width}] $step_x down]
 set free_height [expr {[$core dy] - 2 * $ram_height}]
 set bottom_y [snap [expr {[$core yMin] + $south_band_share * $free_height}] $step_y down]
 
+# The upper SRAM of a column sits one grid step clear of the lower one. Abutted, the upper one's
+# lowest pin lay 48 nm from the lower one's M4 obstruction, where wide metal needs 72 nm.
+set upper_y [snap [expr {$bottom_y + $ram_height + 1}] $step_y up]
+
 set slots [list \
   [list $west_x $bottom_y MY] \
-  [list $west_x [expr {$bottom_y + $ram_height}] MY] \
+  [list $west_x $upper_y MY] \
   [list $east_x $bottom_y R0] \
-  [list $east_x [expr {$bottom_y + $ram_height}] R0]]
+  [list $east_x $upper_y R0]]
 
 set report [open $env(STAGE_REPORT) w]
 foreach inst $rams slot $slots {

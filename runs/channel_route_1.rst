@@ -166,3 +166,32 @@ What failed or was not checked
   every corner; their tables are the corner's own.
 * The static drop feeds the supply over all 25 M6 pins of each net. The top lands on them
   with M6 to M9 stacks every 27.5 um along each strap, which was not modelled.
+
+Route 5: a gap between the stacked SRAMs
+----------------------------------------
+
+Route 4's whole sign-off run (on commit 069912f, RTL of 297ccce, with the
+error_log case) left only routing open, on four markers at the stacked SRAMs::
+
+   fail rules/Metal_Spacing/M4: 3 ... VSS and _05367_ at 42.684 70.620 um ...
+   fail rules/Short/M4: 1 ... _05367_ and inst:u_buffers.g_buffer[1].u_ram.u_macro at 42.714 70.620 um
+
+Every other check of that run passed, coverage and mutants included (verdict
+OPEN, with the two routing rows on the pending list). The upper SRAM of each
+column abutted the lower one, so its lowest pin (``rd_out[0]``) lay 48 nm from
+the lower SRAM's M4 obstruction, where wide metal needs 72 nm. The macro stage
+now places the upper SRAM on the next 2.16 um grid step above the lower one
+(0.72 um clear). Built into a scratch folder (``make channel-final
+CHANNEL=build/channel_gap``), the router reports no violation:
+
+==================  =============  ============================
+figure              route 4        route 5 (flow figures)
+==================  =============  ============================
+router violations   4              0
+setup, func SS      +103.0 ps      +92.0 ps
+hold, func FF       +4.4 ps        +3.8 ps
+utilization         54.4%          54.8%
+==================  =============  ============================
+
+Route 5's figures are the flow's own. A whole sign-off run on it has not been
+made yet, and the top has not been rebuilt on it.

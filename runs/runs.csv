@@ -11,3 +11,4 @@ top_route_1c,kamnik_dma,working tree (rtl sha256 b6c542eb),global route,34.4,0,-
 top_route_1d,kamnik_dma,working tree (rtl sha256 b6c542eb),detailed route,53.2,0,-9.2,0,8,1519.4,0.450,shared M7 tracks off the M9 straps; reserve 0; west M6 pins on the M6 straps
 top_route_1,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,112.8,0,-22.1,0,0,1525.9,0.450,west pins on M4; signoff so1: hold and slew fail
 top_route_2,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,50.9,0,3.1,0,0,1514.9,0.450,two buffer stages ahead of the top's register branch
+channel_route_5,kamnik_channel,f3d456f + SRAM gap (rtl as 297ccce),GDS,92.0,0,3.8,,0,3594.4,0.548,flow figures only: upper SRAMs one 2.16 um step clear of the lower ones; router violations 4 -> 0; built in build/channel_gap; whole sign-off not yet rerun
