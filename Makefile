@@ -182,6 +182,10 @@ channel-check: $(CHANNEL)/8_placed.def
 # Constraints and taps before routing
 channel-early: $(CHANNEL)/8_placed.def
 	signoff run signoff/kamnik_channel.toml --early $<
+# CI takes the partition only through placement, so its top starts from the early abstract.
+ifneq ($(filter ci ci-%,$(MAKECMDGOALS)),)
+PARTITION_VIEWS ?= abstract
+endif
 include flow/top.mk
 
 # The checks that stop a layout stage count among the inputs of every stage.
