@@ -61,6 +61,9 @@ set strap_m9 {width 1.6 spacing 12.15 pitch 27.5 offset 6.0}
 # straps, where 45 nm are needed, and M8 to M9 arrays fail the wire checks.
 set cut_pitch_m6_m9 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
+# M7 is upright, and the deck allows its shapes at most 640 nm across. The M7 pad of a stack under a
+# 1.6 um M9 strap took four columns of cuts (1.39 um), so the stacks keep to two.
+set m6_m9_columns 2
 # Supply bumps: each rail on every other M9 strap of its own, about 55 um apart both ways
 set bump_pitch 55.0
 
@@ -104,6 +107,11 @@ set sram_clock_buffer BUFx24_ASAP7_75t_L
 # Buffer stages ahead of the top's register branches, so that the partitions' registers come earlier
 # than the top's at both corners (about 13 ps a stage at FF, 21 at SS); see flow/top_clock_tree.tcl.
 set top_register_delay_stages 2
+# Partition clock pins: buffer stages until each partition's registers lie near the target, in ps
+# from the top's registers at SS (a BUFx12 stage is about 21 ps there)
+set partition_register_target -20
+set partition_delay_step 21
+set partition_delay_rounds 24
 
 # Timing repair
 set setup_margin 10
@@ -121,6 +129,9 @@ set clock_layers M4-M7
 # tracks), all on edges that had free tracks.
 set routing_adjustment 0.0
 set congestion_iterations 100
+# The global router's sideways steps over a partition (see flow/top_global_route.tcl) that detailed
+# routing may take over; it must then end clean
+set max_partition_steps 8
 # Detailed routing starts only from a global route that is close to timing.
 set route_setup_floor -25
 set route_hold_floor -10

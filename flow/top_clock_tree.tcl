@@ -189,6 +189,15 @@ check_placement
 read_modes
 estimate_parasitics -placement
 write_top_summary [file rootname $env(STAGE_REPORT)]_tree.txt
+write_cross_level [file rootname $env(STAGE_REPORT)]_tree_levels.txt
+
+# Partition clock pins
+# The builder balances the partitions' clk pins by their views' insertion delay, but keeps back a
+# margin of its own, and left the partitions' registers 65 to 102 ps ahead of the top's at SS.
+balance_partitions func_slow {estimate_parasitics -placement} [file rootname $env(STAGE_REPORT)]_balance.txt
+detailed_placement
+check_placement
+estimate_parasitics -placement
 write_cross_level [file rootname $env(STAGE_REPORT)]_levels.txt
 
 # Static test trees

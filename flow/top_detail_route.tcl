@@ -47,6 +47,7 @@ puts $report "router violations $violations"
 puts $report "antenna violations [check_antennas -report_file [file rootname $env(STAGE_REPORT)]_antenna.rpt]"
 puts $report "wiring faults [check_wiring]"
 close $report
+if {$violations} { error "detailed routing left $violations violations ($drc)" }
 
 write_top_summary $env(STAGE_REPORT)
 write_cross_level [file rootname $env(STAGE_REPORT)]_levels.txt

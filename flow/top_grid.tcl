@@ -23,12 +23,12 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_columns $m6_m9_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Partitions: their M6 supply pins join the M9 straps above them
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_columns $m6_m9_columns
 
 # SRAMs: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $descriptor_ram_master $error_log_ram_master] \
@@ -63,6 +63,29 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 if {$intruders} { error "$intruders supply shapes below M6 lie in the keep-out" }
+
+# M7 under the M9 straps over the partitions
+# There the via stacks down to the partitions' M6 pins close M7 every 2.7 um, and the partitions leave
+# no horizontal layer to step round them, so the router keeps to the M7 tracks beside the straps.
+set m7 [$tech findLayer M7]
+set closed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+        if {[$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax]} continue
+        set clearance [expr {round($m7_strap_clearance * $dbu)}]
+        odb::dbObstruction_create $block $m7 [expr {max([$sbox xMin] - $clearance, [$box xMin])}] [$box yMin] \
+          [expr {min([$sbox xMax] + $clearance, [$box xMax])}] [$box yMax]
+        incr closed
+      }
+    }
+  }
+}
+if {!$closed} { error "no M9 strap crosses a partition" }
 
 # Drops to the partitions
 # Every partition must be fed from above, so its M6 pins must carry vias of both nets.

@@ -62,6 +62,60 @@ proc cross_level {scene} {
   list $mean $found
 }
 
+# Buffer stages on the partitions' clk pins, one at a time to whichever partition lies furthest from
+# the target against the top's registers at the scene: a stage is added where the partition is early
+# and its last one taken out where it is late, until every partition is within half a stage of the
+# target, each partition moving one way only. The target keeps them a little ahead, since their DRAM and SIMD inputs are timed from 0 ps at
+# their own register arrival. A partition that is late with no stage left is reported and left.
+proc balance_partitions {scene update file} {
+  set report [open $file w]
+  set half [expr {$::partition_delay_step / 2.0}]
+  set moved {}
+  for {set round 0} {$round < $::partition_delay_rounds} {incr round} {
+    lassign [cross_level $scene] mean partitions
+    set furthest ""
+    dict for {name figures} $partitions {
+      set gap [expr {[lindex $figures 2] - $mean}]
+      set off [expr {$gap - $::partition_register_target}]
+      puts $report [format "%s %+.1f ps from the top's registers at %s" $name $gap $scene]
+      set stages [lsearch -all -inline -glob [lmap inst [$::block getInsts] { $inst getName }] clkdelay_${name}_*]
+      if {$off > $half && ![llength $stages]} {
+        puts $report "$name: late with no stage to take out"
+        continue
+      }
+      # A partition moves one way only in a call, or a stage a little over the nominal would swing it.
+      set way [expr {$off < 0 ? "add" : "remove"}]
+      if {[dict exists $moved $name] && [dict get $moved $name] ne $way} continue
+      if {abs($off) > $half && ($furthest eq "" || abs($off) > abs([lindex $furthest 1]))} {
+        set furthest [list $name $off $stages]
+      }
+    }
+    if {$furthest eq ""} break
+    lassign $furthest name off stages
+    dict set moved $name [expr {$off < 0 ? "add" : "remove"}]
+    set pin [[$::block findInst $name] findITerm clk]
+    if {$off < 0} {
+      set box [$pin getBBox]
+      set x [expr {double([$box xMin]) / $::dbu - 2.0}]
+      set y [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $::clock_buffers 0] -location [list $x $y] \
+        -buffer_name clkdelay_${name}_[llength $stages] -net_name clknet_delay_${name}_[llength $stages]
+      puts $report "$name: stage [expr {[llength $stages] + 1}] added"
+    } else {
+      set last ""
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $stages} { set last [[$iterm getInst] getName] }
+      }
+      if {$last eq ""} { error "$name/clk is not driven by one of its delay stages" }
+      remove_buffers [get_cells $last]
+      puts $report "$name: stage $last taken out"
+    }
+    uplevel #0 $update
+  }
+  close $report
+  if {$round == $::partition_delay_rounds} { error "partition clock pins not balanced after $round stages" }
+}
+
 proc write_cross_level {file} {
   set report [open $file w]
   set worst 0.0
