@@ -199,6 +199,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 include tools/equivalence.mk
 include tools/ci.mk
+include tools/own_checks.mk
+include tools/sim_checks.mk
 
 .PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
 ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \
@@ -232,13 +234,31 @@ model:
 	$(MAKE) -C formal model
 
 # Sign-off: every level from RTL to GDS, then the sign-off command on the partition and on the top,
-# in that order (the top's levels check reads the partition's run). Both run even if the first
-# fails, and the target fails if either does.
-.PHONY: signoff
+# in that order (the top's levels check reads the partition's run), then the project's own checks of
+# what the command does not measure. Everything runs even if a part fails, and the target fails if
+# any does.
+.PHONY: signoff own-checks floorplan-final vt-share ir-sum
 signoff: channel-final channel-views top-final
 	status=0; \
-	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT)/12_final.def --settings $(TOP_SETTINGS) \
-	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES) || status=1; \
 	signoff run signoff/kamnik_channel.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/kamnik_dma.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum
+
+# Floorplan, pin, macro and scan targets on both routed levels
+floorplan-final:
+	python3 scripts/check_floorplan.py --def $(CHANNEL)/12_final.def --settings flow/kamnik_channel_settings.tcl \
+	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT)/12_final.def --settings $(TOP_SETTINGS) \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)
+
+# SLVT share over the whole block, each partition counted once a copy
+vt-share:
+	python3 scripts/check_vt_share.py --top $(TOP_LAYOUT)/12_final.def --block kamnik_channel=$(CHANNEL)/12_final.def
+
+# Static IR drop of both levels together, from their sign-off reports
+SIGNOFF_REPORTS = build/signoff/kamnik_channel/report.json build/signoff/kamnik_dma/report.json
+ir-sum:
+	python3 scripts/check_ir_sum.py $(SIGNOFF_REPORTS)

@@ -145,6 +145,9 @@ def check_area(design, masters, settings, failures):
         width, height = master["size"]
         if component["orientation"] in ("E", "W", "FE", "FW"):
             width, height = height, width
+        # Fill covers what is left of the rows, so a routed DEF is counted without it.
+        if component["master"].startswith("FILLER"):
+            continue
         cell_area += width * height
         if master["class"] == "BLOCK":
             x, y = component["at"]
