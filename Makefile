@@ -195,7 +195,7 @@ LAYOUT_COMMON += flow/check_stage.tcl
 # Every signoff run writes to a folder of its own under build/ci/. The function checks grow with the
 # design: mutants from the first landing whose bench passes, coverage from RTL freeze on.
 CI_OUT ?= build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 include tools/equivalence.mk
 include tools/ci.mk

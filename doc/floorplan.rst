@@ -87,18 +87,35 @@ runs in the channel or the centre region. The issue loop's logic sits at the
 south end of the centre region, at the middle of the four partitions, with the
 error collector beside it.
 
+Every DRAM and SIMD port has a buffer (BUFx4) of its own in the rows between
+its die edge and the partitions: 12 rows (3.2 um) on the south edge and 11 on
+the north edge, which hold the 2,424 and 2,064 buffers at about a third of
+their area. Each buffer stands within 0.25 um of its port. The near row's wire
+from the buffer to its partition pin is short and may take hold buffers in the
+same rows. The far row's wire crosses the other row on M7 unbuffered, up to
+150 um and 44 fF, so the partition's DRAM and SIMD outputs are sized for a
+50 fF load and its budgets count that wire (below).
+
 The top routes signals up to M7 and carries power on M8 and M9, dropped to the
 partitions' M6 pins and to its own M6 straps. The supply enters at M9 pads that
-stand for the microbumps, about 55 um apart for each rail.
+stand for the microbumps, about 55 um apart for each rail. The via stacks
+from M6 to M9 keep to two columns of cuts, since M7 is upright and its shapes
+may be at most 640 nm wide. Over a partition these stacks close M7 under every
+M9 strap, so the router keeps to the M7 tracks beside the straps there.
 
 Clocking
 --------
 
 ``clk`` enters on the west edge. The top's tree reaches the four partitions'
 ``clk`` pins and its own registers. Each partition's own tree has its
-insertion delay, and the top's tree brings its own registers to the same
-arrival as the partitions' registers: the latency to a partition's clock pin
-plus that partition's insertion delay.
+insertion delay, so a partition's registers see the latency to its clock pin
+plus that insertion delay. The top's register branches start two buffer
+stages late, and each partition's clock pin then gets buffer stages of its
+own until its registers lie about 20 ps ahead of the top's at SS (within half
+a stage, about 10 ps). The partitions' DRAM and SIMD inputs are timed from 0 ps
+at their own register arrival, so a partition a little ahead keeps their hold.
+The balance is made after the tree on estimated wires and again on the global
+routes, which put the partitions about 20 ps later.
 
 The skew limit within ``clk`` is 100 ps across the hierarchy, split as 35 ps
 inside a partition and 65 ps between the top's registers and the partitions'

@@ -228,8 +228,8 @@ Issue pipeline
 The top decides in each cycle at most one row command (ACT, PRE, PREA) and at
 most one column command (RD, WR), and at most one job message for each stream
 direction. The decisions are loaded into the issue register and broadcast on
-the partitions' ``cmd_`` ports. Each partition registers them at its pins and
-again in its DRAM pin register:
+the partitions' ``cmd_`` ports. Each partition registers the row and column
+commands at its pins and again in its DRAM pin register:
 
 ==============================  ============
 stage                           cycle
@@ -239,6 +239,14 @@ decision in the top             t
 partition command register      t + 2
 DRAM command pins (``dram_``)   t + 3
 ==============================  ============
+
+A job message has no register of its own at the pins. It is written into its
+stream's job queue at the end of the cycle in which it reaches the pins, the
+cycle of the command register, and the event logic reads the queue's next
+state in that same cycle, so the message is counted in the event flops of
+cycle t + 2. Its path from the issue register therefore runs through the
+queue's push logic and the drain and fill conditions into those flops (timed
+flat as part of the issue loop, ``doc/signoff_checks.rst``).
 
 Because every command takes the same path, command spacing at the pins equals
 spacing between decision cycles, and all DRAM timing rules are applied between

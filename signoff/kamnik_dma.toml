@@ -57,6 +57,12 @@ from = ["u_collector.overflow"]
 gated_by = ["u_reset.u_wrck_sync.q", "u_reset.u_core_reset_to_wrck.q"]
 reason = "sticky overflow flag, held until cleared, into u_log.u_overflow_sync; cleared by the wrck log reset"
 
+# Descriptor word bits that neither format reads (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]"]
+reason = "bits 61:40 of the descriptor port are ignored in a descriptor (61:20) and in a configuration packet (62:40)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
