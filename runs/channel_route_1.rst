@@ -195,3 +195,46 @@ utilization         54.4%          54.8%
 
 Route 5's figures are the flow's own. A whole sign-off run on it has not been
 made yet, and the top has not been rebuilt on it.
+
+Route 6: outputs sized for the far row's crossing
+-------------------------------------------------
+
+The top's sign-off found 21 far-row partition outputs over the 320 ps slew
+limit, each driving up to 44 fF of the top's M7 wire across the other row
+while the partition had sized them for 6 fF. Both of the partition's SDCs (and
+the sign-off port loads) now give the DRAM and SIMD outputs 50 fF. Route 6 is
+route 5's floorplan with that load, built in ``build/channel`` (commit
+2dd4d92, RTL of 297ccce). Its whole sign-off run (``signoff run
+signoff/kamnik_channel.toml --record``) passed every check.
+
+.. image:: images/channel_route_6.png
+   :width: 400
+   :alt: partition route 6: four staging SRAMs in two facing columns, logic between them
+
+::
+
+   SIGNOFF PASS kamnik_channel: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.11821 hold_slack_ns=0.004389 cell_area_um2=3583.2
+   wire_length_um=2.6098e+05 power_mw=35.948 bench_read_gbps=102.4 bench_write_gbps=102.4
+
+==================  =============  ============================
+figure              route 4        route 6 (sign-off)
+==================  =============  ============================
+setup, SS           +103.0 ps      +118.2 ps
+hold, FF            +4.4 ps        +4.4 ps
+clock skew          23.5 ps        18.1 ps
+clock slew          36.8 ps        32.0 ps
+IR drop             0.23%          0.26%
+cell area           3,527.9 um2    3,583.2 um2
+routing             4 markers      0
+verdict             OPEN           PASS
+==================  =============  ============================
+
+The run wrote its figures to ``runs/signoff.csv``. The DRC ran on 40 of the
+die's 196 windows of 10 um, as the command does at this size; its 28,111
+markers in the deck's stock rules are not judged.
+
+The partition was built again from a clean ``build/`` with ``make
+channel-final channel-views`` on 8 threads, and a second whole sign-off run on
+that build gave the same figures to the last digit.

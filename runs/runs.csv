@@ -12,3 +12,4 @@ top_route_1d,kamnik_dma,working tree (rtl sha256 b6c542eb),detailed route,53.2,0
 top_route_1,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,112.8,0,-22.1,0,0,1525.9,0.450,west pins on M4; signoff so1: hold and slew fail
 top_route_2,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,50.9,0,3.1,0,0,1514.9,0.450,two buffer stages ahead of the top's register branch
 channel_route_5,kamnik_channel,f3d456f + SRAM gap (rtl as 297ccce),GDS,92.0,0,3.8,,0,3594.4,0.548,flow figures only: upper SRAMs one 2.16 um step clear of the lower ones; router violations 4 -> 0; built in build/channel_gap; whole sign-off not yet rerun
+channel_route_6,kamnik_channel,2dd4d92 (rtl as 297ccce),GDS,118.2,0,4.4,0,0,3583.2,0.547,signoff PASS; DRAM and SIMD outputs loaded with 50 fF
