@@ -39,7 +39,9 @@ west       M4, M6  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``cmd_*``, ``c
 =========  ======  ================================================================
 
 The grid has followpin rails on M1 and M2, straps on M5 and M6 and power pins
-on M6, where the top joins it from above.
+on M6, where the top joins it from above. The M6 straps are 0.576 um wide, in
+VSS and VDD pairs every 5.4 um, so that each via stack of the top gets two
+rows of cuts more than a minimum strap would give it.
 
 Top
 ---
@@ -98,10 +100,29 @@ same rows. The far row's wire crosses the other row on M7 unbuffered, up to
 
 The top routes signals up to M7 and carries power on M8 and M9, dropped to the
 partitions' M6 pins and to its own M6 straps. The supply enters at M9 pads that
-stand for the microbumps, about 55 um apart for each rail. The via stacks
-from M6 to M9 keep to two columns of cuts, since M7 is upright and its shapes
-may be at most 640 nm wide. Over a partition these stacks close M7 under every
-M9 strap, so the router keeps to the M7 tracks beside the straps there.
+stand for the microbumps. The via stacks from M6 to M9 keep to two columns of
+cuts, since M7 is upright and its shapes may be at most 640 nm wide. Over a
+partition these stacks close M7 under every M9 strap, so the router keeps to
+the M7 tracks beside the straps there.
+
+The grid above M6 is laid out for the partitions' current, which is most of
+the block's:
+
+* M9 runs upright in VSS and VDD pairs, 1.6 um straps 1.0 um apart, every
+  25.877 um. A pair straddles the middle of each partition column, where the
+  drop analysis feeds the partition's pins, so the stacks there carry the
+  current straight down.
+* M8 runs across, 2.0 um wide, in the 4.7 um gaps between the M6 strap pairs,
+  both in the top and over the partitions. A via stack cannot stand within
+  about 1 um of an M8 strap, so M8 at any other pitch takes stacks away: at
+  11.8 um, two thirds of the top's crossings and every crossing in the rows
+  along the south and north edges had none.
+* Each rail has a bump on every other M9 strap of its own and every 55 um
+  upwards, the two rails half a pitch apart in both directions (51.75 um
+  across). Each bump is a 16 um pad over its strap, on the layer above M9 that
+  the kit does not draw, so the sign-off sources are points 2 um apart along
+  the strap under the pad (``flow/kamnik_dma_sources.toml``, written by the
+  grid stage).
 
 Clocking
 --------

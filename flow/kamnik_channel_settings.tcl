@@ -31,7 +31,10 @@ set rail_width 0.018
 # M5 straps every 2.7 um: the M1 and M2 rails are 18 nm wide (about 46 ohm/um), so the clock root,
 # which draws the most of any cell, dropped 0.68% at 5.4 um from the nearest strap.
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The M6 straps are the partition's supply pins, and the top reaches each through one via stack under
+# each of its M9 straps. At 0.288 um a stack took two rows of cuts and about 3 ohm, which alone
+# dropped 1.3% at the top; 0.576 um takes twice the cuts.
+set strap_m6 {width 0.576 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Scan
 set scan_twins {

@@ -55,8 +55,15 @@ set m7_strap_clearance 0.1
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.6 spacing 4.3 pitch 11.8 offset 2.0}
-set strap_m9 {width 1.6 spacing 12.15 pitch 27.5 offset 6.0}
+# M8 runs between the M6 strap pairs (VSS at 0.369 um and VDD at 0.753 um, every 5.4 um), centred in
+# each 4.7 um gap. An M8 strap nearer than about 1 um to an M6 strap leaves no via stack on it: with
+# M8 at an unrelated pitch, two thirds of the crossings had none, and the edge rows none at all.
+set strap_m8 {width 2.0 spacing 3.4 pitch 10.8 offset 3.405}
+# Over a partition the same, between its pin pairs (flow/top_grid.tcl finds them in its LEF)
+# The top's drop analysis feeds a partition at the middle of each of its M6 pins (x 259.578 um and
+# 518.346 um for the two columns). A VSS and VDD pair of M9 straps straddles each middle, 1.3 um to
+# either side, and the pairs repeat every tenth of the distance between the two columns.
+set strap_m9 {width 1.6 spacing 1.0 pitch 25.877 offset 25.386}
 # Above M6 the default via arrays break the cut spacing rules: V6 cuts stand 34 nm apart across the
 # straps, where 45 nm are needed, and M8 to M9 arrays fail the wire checks.
 set cut_pitch_m6_m9 {0.34 0.08}
@@ -64,8 +71,15 @@ set cut_pitch_m8_m9 0.114
 # M7 is upright, and the deck allows its shapes at most 640 nm across. The M7 pad of a stack under a
 # 1.6 um M9 strap took four columns of cuts (1.39 um), so the stacks keep to two.
 set m6_m9_columns 2
-# Supply bumps: each rail on every other M9 strap of its own, about 55 um apart both ways
+# Supply bumps: each rail on every other M9 strap of its own, 51.75 um apart across and 55 um upwards
 set bump_pitch 55.0
+# The first strap of each rail that takes bumps (0 or 1), then every other one: the pairs over the
+# partitions' middles are the tenth and twentieth, so the odd ones
+set bump_strap_parity 1
+# A bump lands on a pad of this width over its strap, in the layer above M9, which the kit does not
+# draw; its current enters the strap along the pad, at points this far apart.
+set bump_pad 16.0
+set bump_pad_step 2.0
 
 # Scan
 set scan_twins {

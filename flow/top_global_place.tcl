@@ -175,7 +175,8 @@ repair_design
 
 # The timing-driven pass takes out a port buffer that drives a single register beside the port
 # (wrstn into its synchronizer), so any port that reaches logic straight gets its buffer again here,
-# by the port, for detailed placement to make legal.
+# by the port, for detailed placement to make legal. The clock tree stage's repair took that buffer
+# out too, so it is kept untouched.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -189,8 +190,9 @@ foreach bterm [$block getBTerms] {
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr {min(max([$pin_box xMin], [$die xMin] + $dbu), [$die xMax] - $dbu) / double($dbu)}]
   set y [expr {min(max([$pin_box yMin], [$die yMin] + $dbu), [$die yMax] - $dbu) / double($dbu)}]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
   lappend edge_report "buffer added on port [$bterm getName]"
 }
 

@@ -27,8 +27,27 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_colu
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Partitions: their M6 supply pins join the M9 straps above them
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+# The partition's grid carries M8 too, so that the M9 straps over it share their current, centred
+# between its pin pairs from the partition's origin, since an M8 strap nearer than about 1 um to a
+# pin takes that pin's via stacks away.
+set pin_boxes {}
+foreach mterm [[[ord::get_db] findMaster $partition_master] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} { lappend pin_boxes [list [$box yMin] [$box yMax]] }
+    }
+  }
+}
+set pin_boxes [lsort -integer -index 0 $pin_boxes]
+set pair_top [lindex $pin_boxes 1 1]
+set next_pair [lindex $pin_boxes 2 0]
+set partition_m8_offset [expr {($pair_top + $next_pair) / 2.0 / $dbu}]
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -grid_over_boundary
+add_pdn_stripe -grid partition -layer M8 -width [dict get $strap_m8 width] -spacing [dict get $strap_m8 spacing] \
+  -pitch [dict get $strap_m8 pitch] -offset $partition_m8_offset
 add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_columns $m6_m9_columns
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAMs: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $descriptor_ram_master $error_log_ram_master] \
@@ -114,6 +133,7 @@ foreach inst [$block getInsts] {
 # Each rail gets a bump on every other M9 strap of its own and every bump pitch upwards, the two rails
 # staggered by half a pitch both ways, so that each lies about one bump pitch from the next of its rail.
 set die [$block getDieArea]
+set bumps {VDD {} VSS {}}
 set points {VDD {} VSS {}}
 foreach name {VDD VSS} {
   set straps {}
@@ -124,18 +144,25 @@ foreach name {VDD VSS} {
     }
   }
   set straps [lsort -integer -unique $straps]
-  set first [expr {$name eq "VDD" ? 0 : 1}]
+  set first $bump_strap_parity
   set y_start [expr {$name eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
   foreach x [lrange $straps $first end] {
     if {([lsearch $straps $x] - $first) % 2} continue
     for {set y [expr {[$die yMin] + $y_start * $dbu}]} {$y < [$die yMax]} {set y [expr {$y + $bump_pitch * $dbu}]} {
-      dict lappend points $name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict lappend bumps $name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      # The bump's pad touches its strap along the pad's width: feed points along that length
+      for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0 + 1e-6} {set step [expr {$step + $bump_pad_step}]} {
+        set point_y [expr {double($y) / $dbu + $step}]
+        if {$point_y <= [$die yMin] / double($dbu) || $point_y >= [$die yMax] / double($dbu)} continue
+        dict lappend points $name [list [expr {double($x) / $dbu}] $point_y]
+      }
     }
   }
 }
 
 set sources [open [file rootname $env(STAGE_OUTPUT)]_sources.toml w]
-puts $sources "# Supply bumps of kamnik_dma on its M9 straps, written by flow/top_grid.tcl from the power grid"
+puts $sources "# Supply bumps of kamnik_dma on its M9 straps, written by flow/top_grid.tcl from the power grid:"
+puts $sources "# each bump's pad is $bump_pad um across and feeds its strap at points $bump_pad_step um apart under it"
 puts $sources "\[power\]"
 foreach name {VDD VSS} {
   set entries [lmap point [dict get $points $name] { format {["M9", %.3f, %.3f]} {*}$point }]
@@ -146,7 +173,7 @@ close $sources
 set report [open $env(STAGE_REPORT) w]
 puts $report [join $drops \n]
 foreach name {VDD VSS} {
-  puts $report "$name bumps [llength [dict get $points $name]]"
+  puts $report "$name bumps [llength [dict get $bumps $name]] feed points [llength [dict get $points $name]]"
 }
 close $report
 
