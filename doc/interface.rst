@@ -240,6 +240,7 @@ log write and LOG_READ capture              an entry is visible to a capture abo
 host request during a burst                 no further ACT, RD or WR; PREA once tRAS, tRTP and write
                                             recovery allow; the interrupted row reopens after host mode
                                             and continues at its next column (*Host mode*)
-host request during recovery                the recovery PREA goes out, then host mode
+host request during recovery                the recovery PREA goes out, then host mode (after core reset,
+                                            ``host_mode_ack`` 255 cycles after that PREA)
 a reset of one domain during a transfer     as *Reset behaviour, one domain alone*
 ==========================================  ===================================================================

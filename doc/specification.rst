@@ -118,8 +118,12 @@ wrstn     4 ``wrck`` cycles                       covers 64 ``clk`` cycles
 A reset shorter than its minimum is not supported.
 
 A core reset does not reset the DRAM dies. After core reset every bank is taken
-as possibly open. The scheduler waits ``recovery`` cycles (see *Recovery*),
-issues PREA, and issues no ACT before ``tRP`` has passed.
+as possibly open, and the DRAM may still be busy with timings that were
+configured before the reset (a refresh of a long tRFC, say), while the timing
+registers hold their reset values again. The scheduler therefore waits the
+largest recovery that the registers can describe, issues PREA, and waits the
+largest tRP before the next ACT (see *Recovery*). After core reset the user
+writes the device's timings again before the first descriptor or host request.
 
 While the logic behind a port is in reset, the port accepts no transfer:
 ``desc_ready``, ``simd_res_ready`` and ``simd_op_valid`` are low, every DRAM
@@ -482,11 +486,20 @@ as possibly open. The top decides nothing for ``recovery`` cycles, with
 
     recovery = max(tRAS, tRTP, WL + 4 + tWR, tRFC)
 
-from the current registers (104 cycles at reset values), then decides PREA. ACT
-follows no earlier than tRP after that PREA. After core reset the count starts
-in the first cycle out of reset; after host mode in cycle x. If the registered
-host request is high when the recovery PREA is decided, the block goes back to
-host mode and raises ``host_mode_ack`` tRP after the PREA as above.
+from the current registers after host mode, then decides PREA. ACT follows no
+earlier than tRP after that PREA. After host mode the count starts in cycle x.
+
+After core reset the count starts in the first cycle out of reset, and the
+terms are the largest that their registers hold, whatever the registers say:
+recovery is 1023 cycles (tRFC is 10 bits; tRAS, tRTP and WL + 4 + tWR stay
+below it), and the tRP that follows the recovery PREA is 255 cycles (8 bits).
+With the PREA decided in cycle p, the first ACT is decided no earlier than
+cycle p + 255. A host request that rises in that wait is taken when the wait
+ends, as in normal operation.
+
+If the registered host request is high when the recovery PREA is decided, the
+block goes back to host mode and raises ``host_mode_ack`` tRP after the PREA as
+above (255 cycles for the PREA after core reset).
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -649,8 +662,8 @@ The rules above leave some points open. The reference model
   enters the prefetch buffer.
 * The bypass and read rules of the queue count the prefetch entries at the
   start of the cycle, before its dispatch.
-* The recovery count is compared in each cycle with ``recovery`` from the
-  registers of that cycle.
+* The recovery count after host mode is compared in each cycle with
+  ``recovery`` from the registers of that cycle; after core reset with 1023.
 * A PREA closes every open row, and a head job whose eight column commands
   are decided leaves its group queue with it.
 * A job message at the partition pins in cycle c is in the partition's job
@@ -670,4 +683,4 @@ The rules above leave some points open. The reference model
 These rules give exactly one beat per cycle each way in every partition in
 the steady window of the sustained workload, and in the backpressure case from
 400 cycles after its last stall until 400 cycles before its last operand beat
-(cycles 3956 to 5368), both checked by ``python3 model/check_model.py``.
+(cycles 5122 to 6534), both checked by ``python3 model/check_model.py``.
