@@ -3,8 +3,8 @@ Design review
 
 The plan of Kamnik-DMA was reviewed before any design work, against the
 requirements, by working concrete cases through it. Rows 1 to 16 are the faults
-found then, and rows 17 to 21 a second set of cases whose fixes are in the
-specification. Each row gives the failing case, its severity, the fix now in the specification (or
+found then, rows 17 to 21 a second set of cases whose fixes are in the
+specification, and row 22 a later case of the same kind. Each row gives the failing case, its severity, the fix now in the specification (or
 why there is none) and the run that checks it.
 
 Runs are named as follows: a top-level testbench run by its case name (for
@@ -207,3 +207,23 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        read it, so WL is legal up to 30.
      - ``issue_pipeline`` (no beat overwritten before it is drained, at WL =
        30 and with the counterexample at 31)
+   * - 22
+     - A core reset leaves the DRAM as it was but returns the timing
+       registers to their reset values. After the host refreshes with
+       tRFC = 280 and hands the DRAM back, a core reset a few cycles later
+       gave a recovery of 104 cycles from the reset values, so the recovery
+       PREA reached the DRAM inside the refresh (198 cycles after it in the
+       ``core_reset`` case). Until the timings are written again, the tRP
+       after that PREA and the ``host_mode_ack`` delay, when the host asks
+       again during the recovery, were the reset value's 8 cycles as well.
+     - high
+     - After core reset the recovery is 1023 cycles and its PREA is followed
+       by a tRP of 255 cycles, the largest values the registers can hold,
+       whatever they hold. Nothing is decided in that wait, and a host request
+       that rises in it is taken when it ends. With the request high at the
+       recovery PREA, ``host_mode_ack`` rises 255 cycles after the PREA. The
+       user writes the device's timings again before the first descriptor or
+       host request.
+     - ``core_reset`` (the DRAM model checks every command against the
+       device's tRFC after the host's refresh, across the reset), ``host``
+       (request in the wait)

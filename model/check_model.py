@@ -36,9 +36,10 @@ def decode(registers: dict) -> dict:
     return limits
 
 
-def timing_by_cycle(result: km.RunResult) -> list[dict]:
+def timing_by_cycle(result: km.RunResult, device: bool = False) -> list[dict]:
     """The timing registers in force in each decision cycle, from the packets
-    accepted at the pins (they act two cycles later) and the core resets."""
+    accepted at the pins (they act two cycles later) and the core resets. With
+    device, the DRAM's own timings instead, which core reset leaves as they were."""
     words = accepted_words(result)
     registers = dict(km.REGISTER_RESET)
     pending = []
@@ -54,7 +55,8 @@ def timing_by_cycle(result: km.RunResult) -> list[dict]:
         if word is not None and word >> 63:
             pending.append((now + 2, (word >> 32) & 0xFF, word & 0xFFFFFFFF))
         if record.core_reset:
-            registers = dict(km.REGISTER_RESET)
+            if not device:
+                registers = dict(km.REGISTER_RESET)
             pending = []
     return table
 
@@ -65,12 +67,16 @@ def dram_violations(result: km.RunResult) -> list[str]:
 
 def walk_trace(result: km.RunResult) -> tuple[list[str], collections.Counter]:
     """Checks the pc0 command trace as a DRAM would, from the pins alone. Each
-    rule's length comes from the registers of the decision cycle of the
-    command that starts it, the recovery from those of the PREA's. Also counts,
-    per rule, the ACT and PRE commands that it alone held back until its limit."""
+    rule's length comes from the device's timings in the decision cycle of the
+    command that starts it, the recovery from those of the PREA's, and no
+    command comes within tRFC of a refresh from the host. Also counts, per
+    rule, the ACT and PRE commands that it alone held back until its limit."""
     problems = []
     at_limit = collections.Counter()
-    timing = timing_by_cycle(result)
+    timing = timing_by_cycle(result, device=True)
+    refreshes = {r.cycle for r in result.stimulus if r.kind == km.KIND_REFRESH}
+    refresh_end = None
+    last_refresh = None
     open_row = {}
     unknown = True              # after core reset or host mode every bank may be open
     # First pin cycle that each rule allows, per bank, group or bus
@@ -103,6 +109,11 @@ def walk_trace(result: km.RunResult) -> tuple[list[str], collections.Counter]:
             quiet_from = now - 1
         previous_reset = record.core_reset
         previous_ack = record.host_ack
+        if now in refreshes:
+            if open_row or unknown:
+                problems.append(f"{now}: refresh with a bank open")
+            last_refresh = now
+            refresh_end = now + timing[now]["tRFC"]
 
         commands = []
         if record.row is not None:
@@ -111,6 +122,9 @@ def walk_trace(result: km.RunResult) -> tuple[list[str], collections.Counter]:
             commands.append(("column", record.column))
         if commands and record.host_ack:
             problems.append(f"{now}: command while host_mode_ack is high")
+        if commands and refresh_end is not None and now < refresh_end:
+            problems.append(f"{now}: command {now - last_refresh} cycles after the refresh of cycle {last_refresh}, "
+                            f"tRFC is {refresh_end - last_refresh}")
         for bus, command in commands:
             def fail(text: str) -> None:
                 problems.append(f"{now}: {text}")
@@ -282,6 +296,23 @@ def main() -> int:
             check(rise in ack and rise - 1 not in ack, f"{name}: host_mode_ack rises tRP after that PREA")
     check(idle_count >= 4, f"{idle_count} host requests on an idle block out of recovery")
 
+    # A request in the tRP wait after the recovery PREA of core reset is taken
+    # when the wait ends, and the host refreshes in every host-mode period
+    case, result = results["host"]
+    request = case.notes["reset_wait"]
+    prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
+    reset_prea = make_cases.RESET_RELEASE + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    after = min((p for p in prea if p > request), default=None)
+    check(reset_prea in prea and reset_prea < request and after == reset_prea + km.RESET_PRECHARGE,
+          f"host: request of cycle {request} in the wait after the reset PREA, its PREA at the pins in cycle {after}")
+    refreshes = [r.cycle for r in result.stimulus if r.kind == km.KIND_REFRESH]
+    check(len(refreshes) == len(rises), f"host: {len(refreshes)} refreshes in {len(rises)} host-mode periods")
+    longest = run = 0
+    for record in result.records:
+        run = run + 1 if record.host_ack else 0
+        longest = max(longest, run)
+    check(longest > km.RESET_RECOVERY + 1, f"host: host_mode_ack high for {longest} cycles in one period")
+
     # tRAS and tRC reached at their limits: a PRE held by tRAS alone and an ACT
     # held by tRC alone, each until exactly its length
     limits = at_limit["config_short"]
@@ -304,17 +335,51 @@ def main() -> int:
         check(gap == length, f"collisions: ACT to bank {bank} {gap} cycles after the {rule} that started before the write, {rule} was {length}")
 
     # Core reset: nothing at the pins from one cycle after the reset takes hold
-    # until the recovery PREA, which comes recovery cycles after the release
-    for name in ("core_reset", "both_resets"):
+    # until the recovery PREA, which comes 1023 cycles after the release whatever
+    # the registers say, and nothing in the 255 cycles of tRP after it
+    resets = [(name, key) for name in ("core_reset", "both_resets") for key in ("reset", "refresh_reset")
+              if key in results[name][0].notes]
+    for name, key in resets:
         case, result = results[name]
-        low, high = case.notes["reset"]
-        silent = [r.cycle for r in result.records[low + 5:high + 4 + 104 + 3] if r.row or r.column]
-        check(not silent, f"{name}: no command between the reset and the recovery PREA")
-        record = result.records[high + 4 + 104 + 3]
+        low, high = case.notes[key]
+        prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+        silent = [r.cycle for r in result.records[low + 5:prea] if r.row or r.column]
+        check(not silent, f"{name}: no command between the reset of cycle {low} and the recovery PREA")
+        record = result.records[prea]
         check(record.row is not None and record.row.kind == km.ROW_PREA,
-              f"{name}: recovery PREA at the pins in cycle {high + 4 + 104 + 3}")
-        ready = [r.cycle for r in result.records[low:] if r.desc_accepted]
-        check(ready and ready[0] == high + 5, f"{name}: first word after the reset accepted in cycle {ready[0] if ready else None}")
+              f"{name}: recovery PREA at the pins in cycle {prea}")
+        silent = [r.cycle for r in result.records[prea + 1:prea + km.RESET_PRECHARGE] if r.row or r.column]
+        check(not silent, f"{name}: no command in the tRP wait after that PREA")
+        if key == "reset":
+            ready = [r.cycle for r in result.records[low:] if r.desc_accepted]
+            check(ready and ready[0] == high + 5, f"{name}: first word after the reset accepted in cycle {ready[0] if ready else None}")
+
+    # A host request in the recovery after core reset: host mode after the
+    # recovery PREA, host_mode_ack 255 cycles after it, then the recovery from
+    # the registers once the host hands the DRAM back
+    case, result = results["core_reset"]
+    low, high = case.notes["reset"]
+    request, handed_back = case.notes["host_in_recovery"]
+    prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    rise = next((r.cycle for r in result.records[prea:] if r.host_ack), None)
+    check(request < prea and rise == prea + km.RESET_PRECHARGE,
+          f"core_reset: host_mode_ack {rise - prea if rise else None} cycles after the recovery PREA, request in cycle {request}")
+    after = next((r.cycle for r in result.records[handed_back:] if r.row is not None), None)
+    recovery = km.Configuration().recovery
+    check(after == handed_back + 1 + recovery + PIPELINE,
+          f"core_reset: PREA at the pins {after - handed_back - 1 - PIPELINE if after else None} cycles into the "
+          f"recovery after host mode, the registers give {recovery}")
+
+    # The long refresh before core reset: the case needs the reset to cut the
+    # recovery after host mode short, and a recovery from the registers of
+    # reset would meet the refresh
+    low, high = case.notes["refresh_reset"]
+    refresh = max(r.cycle for r in result.stimulus if r.kind == km.KIND_REFRESH and r.cycle < low)
+    prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    register_prea = high + km.RESET_STAGES + recovery + PIPELINE
+    check(low < refresh + 280 and register_prea < refresh + 280 <= prea,
+          f"core_reset: refresh of tRFC 280 in cycle {refresh}, reset in cycle {low}, recovery PREA at the pins in "
+          f"cycle {prea}, {register_prea} with the registers of reset")
 
     # Collisions: the port booking held back a column command at least once
     case, result = results["collisions"]

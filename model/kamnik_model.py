@@ -43,6 +43,12 @@ SLOT_HELD_FOR_DRAIN = "held for a write drain"
 MODE_NORMAL = "normal"
 MODE_HOST = "host"
 MODE_RECOVERY = "recovery"
+MODE_SETTLE = "settle"
+
+# After core reset the DRAM may still need the timings configured before it, so the
+# recovery and the tRP after its PREA are the largest the registers can hold
+RESET_RECOVERY = 1023
+RESET_PRECHARGE = 255
 
 # Stimulus kinds of tests/cases/README.rst
 KIND_DESCRIPTOR = 1
@@ -54,6 +60,7 @@ KIND_WRCK_RESET = 6
 KIND_ERROR = 7
 KIND_LOG_READ = 8
 KIND_END = 9
+KIND_REFRESH = 10
 
 
 class UsageError(Exception):
@@ -411,6 +418,7 @@ class Top:
         self.host_ack = False
         self.mode = MODE_RECOVERY
         self.recovery_elapsed = 0
+        self.after_reset = True
         self.prea_cycle: Optional[int] = None
         self.issue = IDLE_ISSUE
         self.group_queues = [collections.deque() for _ in range(GROUPS)]
@@ -582,8 +590,10 @@ class Top:
             return decision
         if self.mode == MODE_RECOVERY:
             # Compared with the registers of this cycle, so a packet during the recovery counts
-            if self.recovery_elapsed >= config.recovery:
+            if self.recovery_elapsed >= self.recovery_length():
                 decision.row = RowCommand(ROW_PREA)
+            return decision
+        if self.mode == MODE_SETTLE:
             return decision
         if self.host_request:
             if self.banks_quiet(cycle):
@@ -624,6 +634,13 @@ class Top:
             decision.column = column_candidates[group]
             decision.column_group = group
         return decision
+
+    def recovery_length(self) -> int:
+        return RESET_RECOVERY if self.after_reset else self.config.recovery
+
+    def precharge_length(self) -> int:
+        """tRP after the PREA that ends a recovery, and the host_mode_ack delay."""
+        return RESET_PRECHARGE if self.after_reset else self.config.trp
 
     def step(self, cycle: int, pins: Pins, accepted: bool, events: list[PartitionEvents],
              partitions_idle: bool, check_usage: bool = True) -> Decision:
@@ -688,8 +705,9 @@ class Top:
         # Row command
         row = decision.row
         if row is not None and row.kind == ROW_PREA:
+            precharge = self.precharge_length()
             for bank in range(BANKS):
-                self.act_after_pre[bank] = later(self.act_after_pre[bank], cycle, config.trp)
+                self.act_after_pre[bank] = later(self.act_after_pre[bank], cycle, precharge)
             # The PREA closes every open row. A head job whose eight columns are
             # decided is finished, and the others open their row again.
             for queue in self.group_queues:
@@ -700,10 +718,10 @@ class Top:
                     else:
                         head.opened = False
             if self.mode == MODE_RECOVERY and not self.host_request:
-                self.mode = MODE_NORMAL
+                self.mode = MODE_SETTLE if self.after_reset else MODE_NORMAL
             else:
                 self.mode = MODE_HOST
-                self.prea_cycle = cycle
+            self.prea_cycle = cycle
         elif row is not None:
             group = decision.row_group
             head = self.group_queues[group][0]
@@ -743,15 +761,21 @@ class Top:
 
         # Host mode and recovery
         if self.mode == MODE_RECOVERY and row is None:
-            # Elapsed count saturates above the largest recovery (tRFC is 10 bits)
-            self.recovery_elapsed = min(self.recovery_elapsed + 1, 1023)
+            # Elapsed count saturates at the largest recovery (tRFC is 10 bits)
+            self.recovery_elapsed = min(self.recovery_elapsed + 1, RESET_RECOVERY)
+        elif self.mode == MODE_SETTLE and row is None:
+            # Nothing is decided until tRP of the reset PREA has passed, a host request included
+            if cycle + 1 >= self.prea_cycle + RESET_PRECHARGE:
+                self.mode = MODE_NORMAL
+                self.after_reset = False
         elif self.mode == MODE_HOST and row is None and not self.host_request:
             if check_usage and not self.host_ack:
                 raise UsageError(f"cycle {cycle}: host request fell before host_mode_ack rose")
             self.mode = MODE_RECOVERY
             self.recovery_elapsed = 1
+            self.after_reset = False
             self.prea_cycle = None
-        self.host_ack = self.mode == MODE_HOST and cycle + 1 >= self.prea_cycle + 3 + config.trp
+        self.host_ack = self.mode == MODE_HOST and cycle + 1 >= self.prea_cycle + 3 + self.precharge_length()
         self.host_request = pins.host_mode_req
 
         self.issue = IssueRegister(row, column, operand_message, result_message)
@@ -1153,6 +1177,7 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
             for record in added:
                 require(record.cycle == cycle, "driver record for another cycle")
             now.extend(added)
+        refresh = False
         for record in now:
             used.append(record)
             if record.kind == KIND_DESCRIPTOR:
@@ -1167,6 +1192,8 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
                 pins.rst_n = record.value & 1
             elif record.kind == KIND_END:
                 end_cycle = cycle
+            elif record.kind == KIND_REFRESH:
+                refresh = True
             elif record.kind not in (KIND_WRCK_RESET, KIND_ERROR, KIND_LOG_READ):
                 raise ValueError(f"unknown stimulus kind {record.kind}")
 
@@ -1179,6 +1206,8 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
         pins.desc_data = words[0][1] if pins.desc_valid else 0
         record = model.step(pins)
         records.append(record)
+        if refresh and not record.host_ack:
+            raise UsageError(f"cycle {cycle}: host refresh while host_mode_ack is low")
         previous_ack = record.host_ack
         if record.desc_accepted:
             words.popleft()

@@ -25,9 +25,19 @@ WRCK_RESET_LOW = 4 * WRCK_CYCLES
 CORE_RESET_LOW = 64
 LOG_READ_SPACING = 1200     # a LOG_READ takes about 55 wrck cycles
 LOG_READ_BACK_TO_BACK = 840
-RETIRE_AFTER = 16000        # error_log: the log holds at most 12 entries by then
 LOG_CASE_HORIZON = 80000
+LONG_HOLD = 1100            # host: longer than the 10-bit count of the host-mode logic
 ROWS_PER_BANK = 1 << 14
+
+
+def recovered(release: int) -> int:
+    """First cycle that may decide an ACT after rst_n rises in cycle `release`."""
+    return release + km.RESET_STAGES + km.RESET_RECOVERY + km.RESET_PRECHARGE
+
+
+FIRST_ACT = recovered(RESET_RELEASE)
+LOG_READS_FROM = FIRST_ACT + 220    # error_log: back-to-back reads from here
+RETIRE_AFTER = FIRST_ACT + 15820    # error_log: the log holds at most 12 entries by then
 
 
 def descriptor(direction: int, group: int, bank: int, row: int) -> int:
@@ -176,11 +186,13 @@ def read_rows(values: list[int]) -> list[tuple[int, int]]:
 # Host requests, driven from what the model shows
 
 class HostDriver:
-    """Raises host_mode_req when a trigger fires and hands the DRAM back after a hold time."""
+    """Raises host_mode_req when a trigger fires, refreshes the DRAM once it owns it and
+    hands the DRAM back after a hold time (the default, or the one named for the trigger)."""
 
-    def __init__(self, triggers: list, hold: int = 24) -> None:
+    def __init__(self, triggers: list, hold: int = 24, holds: Optional[dict] = None) -> None:
         self.triggers = list(triggers)
         self.hold = hold
+        self.holds = dict(holds or {})
         self.state = "idle"
         self.release_at = None
         self.requests: list[tuple[str, int]] = []
@@ -198,7 +210,8 @@ class HostDriver:
                 out.append(km.Record(cycle, km.KIND_HOST_REQUEST, 0, 1))
         elif self.state == "requesting" and ack:
             self.state = "holding"
-            self.release_at = cycle + self.hold
+            self.release_at = cycle + self.holds.get(self.requests[-1][0], self.hold)
+            out.append(km.Record(cycle, km.KIND_REFRESH, 0, 0))
         elif self.state == "holding" and cycle >= self.release_at:
             self.state = "releasing"
             out.append(km.Record(cycle, km.KIND_HOST_REQUEST, 0, 0))
@@ -248,6 +261,26 @@ def idle_after_prea(cycles: int) -> Callable:
     return trigger
 
 
+def in_reset_wait(cycles: int) -> Callable:
+    """In the tRP wait after the recovery PREA of core reset, this many cycles after that PREA at the pins."""
+    def trigger(cycle, model, records, driver) -> bool:
+        top = model.top
+        return top.mode == km.MODE_SETTLE and cycle >= top.prea_cycle + 3 + cycles
+    return trigger
+
+
+def host_period(case: Case, request: int, hold: int) -> int:
+    """The host takes the DRAM in cycle `request`, refreshes it in the cycle after it sees
+    host_mode_ack and hands it back `hold` cycles after the ack rose. Returns the cycle in
+    which the request falls."""
+    case.add(request, km.KIND_HOST_REQUEST, 1)
+    probe = run(case, request + 2000)
+    ack_rise = next(r.cycle for r in probe.records if r.cycle > request and r.host_ack)
+    case.add(ack_rise + 1, km.KIND_REFRESH, 0)
+    case.add(ack_rise + hold, km.KIND_HOST_REQUEST, 0)
+    return ack_rise + hold
+
+
 def quiet_for(cycles: int) -> Callable:
     def trigger(cycle, model, records, driver) -> bool:
         recent = records[-cycles:]
@@ -275,13 +308,13 @@ def case_host(buffers: int) -> Case:
     case.start()
 
     # Two requests on the idle block before the traffic: two cycles after the
-    # recovery PREA (its tRP still running) and well after the next one
+    # recovery PREA of core reset, in its tRP wait, and well after the next PREA
     idle = [
-        ("idle_after_reset", idle_after_prea(2)),
+        ("reset_wait", in_reset_wait(2)),
         ("idle_after_host", idle_after_prea(40)),
     ]
     probe_driver = HostDriver(list(idle))
-    probe = km.run(case.sorted_records() + [km.Record(2000, km.KIND_END, 0, 0)], buffers, probe_driver)
+    probe = km.run(case.sorted_records() + [km.Record(FIRST_ACT + 1000, km.KIND_END, 0, 0)], buffers, probe_driver)
     if probe_driver.triggers:
         raise RuntimeError("host: idle requests never fired")
     traffic = max(cycle for _, cycle in probe_driver.requests) + 10
@@ -294,17 +327,17 @@ def case_host(buffers: int) -> Case:
         ("back_to_back", after_ack_low(0)),
         ("mid_burst_late", decided_last_cycle("column", lambda c, m: not c.write and c.burst == 5)),
         ("no_timing_pending", quiet_for(200)),
-    ])
+    ], holds={"no_timing_pending": LONG_HOLD})
     case.driver = driver
     probe = run(case, 20000)
     if driver.triggers:
         raise RuntimeError(f"host: triggers never fired: {[name for name, _ in driver.triggers]}")
     last_request = max(cycle for _, cycle in driver.requests)
-    end = max(last_activity(probe), last_request + 400)
+    end = max(last_activity(probe) + 64, last_request + 400)
 
     # Keep the requests that the driver made as plain records
     case.driver = None
-    case.records.extend(r for r in probe.stimulus if r.kind == km.KIND_HOST_REQUEST and r.cycle > 0)
+    case.records.extend(r for r in probe.stimulus if r.kind in (km.KIND_HOST_REQUEST, km.KIND_REFRESH) and r.cycle > 0)
     case.add(end, km.KIND_END, 0)
     case.notes.update(dict(driver.requests))
     case.notes["idle_requests"] = [cycle for name, cycle in driver.requests if name.startswith("idle") or name == "no_timing_pending"]
@@ -351,7 +384,7 @@ def case_errors(buffers: int) -> Case:
     probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
     end = probe.end_cycle
 
-    for cycle in range(600, end - 900, LOG_READ_SPACING):
+    for cycle in range(FIRST_ACT + 420, end - 900, LOG_READ_SPACING):
         case.add(cycle, km.KIND_LOG_READ, 0)
     clear_counters = packet(km.ERROR_CLEAR, 1)
     clear_overflow = packet(km.ERROR_CLEAR, 2)
@@ -366,7 +399,7 @@ def case_backpressure(buffers: int) -> Case:
     case.start()
     case.words(RESET_RELEASE, case.sustained(150))
     stalled = 1
-    cycle = 700
+    cycle = FIRST_ACT + 520
     for length in (1, 2, 3, 5, 1, 8, 60, 2, 300, 4, 1, 40):
         case.add(cycle, km.KIND_OPERAND_READY, 0, stalled)
         case.add(cycle + length, km.KIND_OPERAND_READY, 1, stalled)
@@ -408,12 +441,12 @@ def case_disable(buffers: int) -> Case:
     case = Case("disable", SEED + 6, buffers)
     case.start()
     case.words(RESET_RELEASE, case.sustained(60))
-    case.add(900, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b1110))
-    case.words(900, case.sustained(30, first_bank=2))
-    case.add(1500, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b0110))
-    case.words(1500, case.sustained(30, first_bank=1))
-    case.add(2300, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b1111))
-    case.words(2300, case.sustained(40, first_bank=3))
+    case.add(FIRST_ACT + 720, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b1110))
+    case.words(FIRST_ACT + 720, case.sustained(30, first_bank=2))
+    case.add(FIRST_ACT + 1320, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b0110))
+    case.words(FIRST_ACT + 1320, case.sustained(30, first_bank=1))
+    case.add(FIRST_ACT + 2120, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b1111))
+    case.words(FIRST_ACT + 2120, case.sustained(40, first_bank=3))
     finish(case)
     return case
 
@@ -425,12 +458,12 @@ def case_core_reset(buffers: int) -> Case:
     case.words(RESET_RELEASE, values)
     bank, row = read_rows(values)[3]
     case.add(70, km.KIND_ERROR, error_value(bank, row, 5, 12, 0x33), 1)
-    case.add(700, km.KIND_LOG_READ, 0)
+    case.add(FIRST_ACT + 520, km.KIND_LOG_READ, 0)
 
     # Reset in mid-row, at the second WR of a result row
-    probe = run(case, 4000)
+    probe = run(case, FIRST_ACT + 3820)
     writes = [entry[0] for entry in decisions(probe, "column") if entry[2].write and entry[2].burst == 1]
-    reset_at = next(cycle for cycle in writes if cycle > 2000) + 2
+    reset_at = next(cycle for cycle in writes if cycle > FIRST_ACT + 1820) + 2
     case.add(reset_at, km.KIND_CORE_RESET, 0)
     release = reset_at + CORE_RESET_LOW
     case.add(release, km.KIND_CORE_RESET, 1)
@@ -442,7 +475,29 @@ def case_core_reset(buffers: int) -> Case:
     if case.split:
         case.add(release, km.KIND_DESCRIPTOR, packet(km.BUFFER_SPLIT, case.split))
     case.words(release, case.sustained(60, first_bank=1))
-    case.add(release + 1400, km.KIND_LOG_READ, 0)
+    case.add(recovered(release) + 1290, km.KIND_LOG_READ, 0)
+
+    # A host request during the recovery: host mode follows the recovery PREA, with the
+    # ack 255 cycles after it, and the recovery after host mode is from the registers
+    request = release + 500
+    handed_back = host_period(case, request, 24)
+    case.notes["host_in_recovery"] = (request, handed_back)
+
+    # A long refresh (tRFC 280, tRP 40) from the host, then core reset soon after the host
+    # hands the DRAM back. The registers are at their reset values after it, and the user
+    # writes the device's timings again only once the block has recovered.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    idle_at = last_activity(probe) + 40
+    device = [packet(km.TIMING0, timing0(8, 40, 24, 64)), packet(km.TIMING3, 280)]
+    case.words(idle_at, device)
+    handed_back = host_period(case, idle_at + 20, 16)
+    reset_at = handed_back + 8
+    release = reset_at + CORE_RESET_LOW
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    case.notes["refresh_reset"] = (reset_at, release)
+    again = device + ([packet(km.BUFFER_SPLIT, case.split)] if case.split else [])
+    case.words(recovered(release) + 20, again + case.sustained(20, first_bank=3))
     finish(case)
     return case
 
@@ -509,11 +564,11 @@ def case_both_resets(buffers: int) -> Case:
     case.words(RESET_RELEASE, values)
     bank, row = read_rows(values)[5]
     case.add(70, km.KIND_ERROR, error_value(bank, row, 20, 33, 0x0F), 3)
-    case.add(900, km.KIND_LOG_READ, 0)
+    case.add(FIRST_ACT + 720, km.KIND_LOG_READ, 0)
 
-    probe = run(case, 4000)
+    probe = run(case, FIRST_ACT + 3820)
     reads = [entry[0] for entry in decisions(probe, "column") if not entry[2].write and entry[2].burst == 4]
-    reset_at = next(cycle for cycle in reads if cycle > 2200) + 1
+    reset_at = next(cycle for cycle in reads if cycle > FIRST_ACT + 2020) + 1
     release = reset_at + CORE_RESET_LOW
     case.add(reset_at, km.KIND_CORE_RESET, 0)
     case.add(reset_at, km.KIND_WRCK_RESET, 0)
@@ -525,7 +580,7 @@ def case_both_resets(buffers: int) -> Case:
     if case.split:
         case.add(release, km.KIND_DESCRIPTOR, packet(km.BUFFER_SPLIT, case.split))
     case.words(release, case.sustained(50, first_bank=2))
-    case.add(release + 1500, km.KIND_LOG_READ, 0)
+    case.add(recovered(release) + 1390, km.KIND_LOG_READ, 0)
     finish(case)
     return case
 
@@ -666,12 +721,12 @@ def case_error_log(buffers: int) -> Case:
             injections.append((pc, error_value(bank, row, 8 * pc + group, (7 * pc + group) % 36, 0x21 + pc)))
             bank, row = rows[group + km.GROUPS]
             injections.append((pc, error_value(bank, row, 8 * pc + 3, 32 + group, 0x90 | pc)))
-    probe = run(case, 4000)
+    probe = run(case, FIRST_ACT + 1000)
     reserved = [entry[0] for entry in probe.model.top.log if entry[1] == "reserve"]
-    if len(reserved) < 8 or reserved[7] > 1000:
+    if len(reserved) < 8 or reserved[7] >= FIRST_ACT:
         raise RuntimeError("error_log: the eight slots are not reserved while pc0 waits")
-    case.add(reserved[7] + 150, km.KIND_OPERAND_READY, 1, 0)
-    case.notes["stall"] = (1, reserved[7] + 150)
+    case.add(FIRST_ACT + 50, km.KIND_OPERAND_READY, 1, 0)
+    case.notes["stall"] = (1, FIRST_ACT + 50)
 
     # Idle: RL 2 with WL 20, and an odd tRTP, which also sets bit 0 of the
     # packet's data
@@ -727,7 +782,7 @@ def case_error_log(buffers: int) -> Case:
     # Uncorrectable errors again once the read pointer has passed 32, so the
     # log holds many entries while both pointers are in their upper half
     probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
-    idle_at = max(last_activity(probe) + 40, 400 + 37 * LOG_READ_BACK_TO_BACK)
+    idle_at = max(last_activity(probe) + 40, LOG_READS_FROM + 37 * LOG_READ_BACK_TO_BACK)
     fourth = [descriptor(km.READ, 1, index % km.BANKS_PER_GROUP, case.row()) for index in range(8)]
     case.words(idle_at, fourth)
     for row_index, (bank, row) in enumerate(read_rows(fourth)[:6]):
@@ -764,8 +819,8 @@ def case_error_log(buffers: int) -> Case:
     probe = finish(Case(case.name, case.seed, buffers, list(case.records)), horizon=LOG_CASE_HORIZON)
     reads = 72
     for number in range(reads):
-        case.add(400 + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
-    end = max(last_activity(probe) + 64, 400 + reads * LOG_READ_BACK_TO_BACK + 200)
+        case.add(LOG_READS_FROM + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    end = max(last_activity(probe) + 64, LOG_READS_FROM + reads * LOG_READ_BACK_TO_BACK + 200)
     case.add(end, km.KIND_END, 0)
     return case
 

@@ -6,6 +6,10 @@ module job_engine_tb;
   localparam int TIMEOUT = 3000;
   localparam int NEVER = -100000;
 
+  // After core reset: recovery and the wait after its PREA, whatever the registers say
+  localparam int RESET_RECOVERY = 1023;
+  localparam int RESET_PRECHARGE = 255;
+
   localparam logic [1:0] ACT = 2'd1;
   localparam logic [1:0] PRE = 2'd2;
   localparam logic [1:0] PREA = 2'd3;
@@ -411,6 +415,8 @@ module job_engine_tb;
     rst_n[u] = 1'b0;
     host_request[u] = 1'b0;
     pending[u].delete();
+    ack_rises[u].delete();
+    ack_falls[u].delete();
     head_valid[u] = 1'b0;
     run(3);
     settings[u] = new_settings;
@@ -481,15 +487,72 @@ module job_engine_tb;
       fail($sformatf("unit %0d: no job message after cycle %0d", u, from));
   endtask
 
-  // Recovery after reset: PREA after max(tRAS, tRTP, WL + 4 + tWR, tRFC), nothing before it
+  // Recovery after reset: PREA 1023 cycles out of reset and nothing before it, then nothing for
+  // 255 cycles, whatever the registers say
   task automatic test_recovery();
     int first;
     int precharge;
+    int activate;
+    int request;
+    int host_precharge;
+    int release_cycle;
+    int recovery;
     reset_unit(0, RESET_SETTINGS, first);
     wait_row(0, PREA, 0, first, precharge);
-    expect_cycle("recovery PREA at reset values", precharge, first + 104);
+    expect_cycle("recovery PREA at reset values", precharge, first + RESET_RECOVERY);
     expect_true("a command before the recovery PREA", rows[0][0].cycle == precharge && columns[0].size() == 0);
     run(20);
+
+    // Short registers: a row waiting since the first cycle opens at the end of the wait
+    reset_unit(0, SPACING_SETTINGS, first);
+    push(0, descriptor(0, 0, 1, 'h321));
+    wait_row(0, PREA, 0, first, precharge);
+    expect_cycle("recovery PREA with a recovery of 24 in the registers", precharge, first + RESET_RECOVERY);
+    wait_row(0, ACT, 1, precharge, activate);
+    expect_cycle("first ACT 255 cycles after the reset PREA", activate, precharge + RESET_PRECHARGE);
+    wait_row(0, PRE, 1, activate, recovery);
+    run(10);
+
+    // A host request in the wait is taken when the wait ends
+    reset_unit(0, SPACING_SETTINGS, first);
+    wait_row(0, PREA, 0, first, precharge);
+    run(40);
+    host_request[0] = 1'b1;
+    request = cycle;
+    wait_row(0, PREA, 0, precharge + 1, host_precharge);
+    expect_cycle("host PREA at the end of the wait", host_precharge, precharge + RESET_PRECHARGE);
+    while (ack_rises[0].size() == 0 && cycle < host_precharge + 100)
+      tick();
+    expect_true("ack rises after the host PREA", ack_rises[0].size() == 1);
+    if (ack_rises[0].size() != 0)
+      expect_cycle("ack tRP of the registers after the host PREA", ack_rises[0][0], host_precharge + 3 + 8);
+    host_request[0] = 1'b0;
+    wait_row(0, PREA, 0, host_precharge + 1, recovery);
+    run(10);
+
+    // The registered request is high when the recovery PREA is decided: host mode, with the
+    // ack 255 cycles after that PREA, then the recovery from the registers
+    reset_unit(0, SPACING_SETTINGS, first);
+    run(500);
+    host_request[0] = 1'b1;
+    wait_row(0, PREA, 0, first, precharge);
+    expect_cycle("recovery PREA with the host request high", precharge, first + RESET_RECOVERY);
+    while (ack_rises[0].size() == 0 && cycle < precharge + 400)
+      tick();
+    expect_true("ack rises after the recovery PREA", ack_rises[0].size() == 1);
+    if (ack_rises[0].size() != 0)
+      expect_cycle("ack 255 cycles after the recovery PREA", ack_rises[0][0], precharge + 3 + RESET_PRECHARGE);
+    expect_true("one PREA for host mode", find_row(0, PREA, 0, precharge + 1) < 0);
+    push(0, descriptor(0, 2, 3, 'h222));
+    run(5);
+    host_request[0] = 1'b0;
+    release_cycle = cycle;
+    wait_row(0, PREA, 0, precharge + 1, recovery);
+    expect_cycle("recovery after host mode from the registers", recovery, release_cycle + 24);
+    wait_row(0, ACT, 11, recovery, activate);
+    expect_cycle("ACT tRP of the registers after that PREA", activate, recovery + 8);
+    wait_row(0, PRE, 11, activate, recovery);
+    run(10);
   endtask
 
   // One bank group: tRP after PREA, tRCD, tCCD_L, tRTP, then tRC to the next row of the bank
@@ -515,9 +578,9 @@ module job_engine_tb;
     expect_true("second row takes the other slot", jobs[0][index].slot == 1'b1);
 
     wait_row(0, PREA, 0, first, precharge);
-    expect_cycle("recovery PREA", precharge, first + 24);
+    expect_cycle("recovery PREA", precharge, first + RESET_RECOVERY);
     wait_row(0, ACT, 1, precharge, activate);
-    expect_cycle("ACT tRP after the PREA", activate, precharge + 8);
+    expect_cycle("ACT at the end of the wait after the PREA", activate, precharge + RESET_PRECHARGE);
     expect_true("ACT row address", rows[0][rows[0].size()-1].row == 14'h123);
     for (int k = 0; k < 8; k++) begin
       wait_column(0, 1'b0, 1, k, activate, column);
@@ -547,7 +610,7 @@ module job_engine_tb;
     wait_row(0, PREA, 0, first, precharge);
     wait_row(0, ACT, 0, precharge, activate);
     wait_row(0, ACT, 6, precharge, other);
-    expect_cycle("ACT of group 0, first in rotation", activate, precharge + 8);
+    expect_cycle("ACT of group 0, first in rotation", activate, precharge + RESET_PRECHARGE);
     expect_cycle("ACT of group 1 (tRRD)", other, activate + 2);
     wait_column(0, 1'b0, 0, 0, activate, read0);
     wait_column(0, 1'b0, 6, 0, activate, other_read0);
@@ -684,7 +747,7 @@ module job_engine_tb;
     push(0, descriptor(1, 2, 1, 25));
     push(0, descriptor(1, 2, 2, 26));
     wait_row(0, PREA, 0, first, precharge);
-    run(10);
+    run(RESET_PRECHARGE + 10);
     expect_true("two result rows hold the slots of buffer 2", jobs[0].size() != 0 && find_job(0, 1'b1, first + 3) < 0);
 
     // pc2's row-done event comes last
@@ -734,7 +797,7 @@ module job_engine_tb;
     int reopen;
     reset_unit(0, SPACING_SETTINGS, first);
     wait_row(0, PREA, 0, first, precharge);
-    run(40);
+    run(RESET_PRECHARGE + 40);
 
     // No timer pending: PREA in the first cycle of the registered request
     host_request[0] = 1'b1;
