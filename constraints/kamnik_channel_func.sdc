@@ -24,8 +24,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 6 [all_outputs]
 # The DRAM and SIMD outputs of a partition in the far row cross the other row on M7 to the die
-# edge, up to 44 fF of wire before the top's port buffer, and one view serves all four slots.
-set_load 50 [get_ports {dram_row_* dram_col_* dram_wdata* simd_op_valid simd_op_data* simd_res_ready}]
+# edge, up to 46 fF of wire before the top's port buffer, and one view serves all four slots. The
+# wire's 150 um of M7 also slows the edge at its far end, so the outputs are sized for 60 fF.
+set_load 60 [get_ports {dram_row_* dram_col_* dram_wdata* simd_op_valid simd_op_data* simd_res_ready}]
 
 # Budgets count from the mean clock arrival at the partition's registers. Each is the top's
 # budget made tighter by its wire beyond the partition pin (60 ps) and the cross-level skew (65 ps).

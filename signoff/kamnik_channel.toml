@@ -43,20 +43,20 @@ reason = "the chains are stitched after the first global placement"
 workload = "test=workload"
 
 # Port budgets: the top's, less its wire beyond the pin (60 ps) and the cross-level skew (65 ps).
-# DRAM and SIMD outputs drive up to 44 fF of the top's M7 wire across the other row.
+# DRAM and SIMD outputs drive up to 46 fF of the top's M7 wire across the other row, and are sized for 60 fF.
 [[timing.port]]
 name = ["dram_*"]
 input_ns = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 50
+load_ff = 60
 
 [[timing.port]]
 name = ["simd_*"]
 input_ns = [0.0, 0.685]
 output_ns = [0.0, 0.685]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 50
+load_ff = 60
 
 [[timing.port]]
 name = ["cmd_*", "cfg_*", "rst_n", "scan_in*"]
