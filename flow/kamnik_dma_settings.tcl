@@ -34,7 +34,9 @@ set region_centre {328.0 152.0 450.0 292.0}
 set descriptor_ram_master fakeram_256x64
 set descriptor_ram_place {150.0 110.0 MY}
 set error_log_ram_master fakeregfile_32x46
-set error_log_ram_place {400.0 205.0 R0}
+# Its supply bars draw 3.4 mW at the drop analysis's node in its middle, so it sits under the
+# middle of an M9 pair (VSS 387.66 um, VDD 390.26 um): 10 um away, its M6 runs dropped 3.1%.
+set error_log_ram_place {385.96 205.0 R0}
 # The top's cells route on M1 to M3 and the macros' pins sit on M4 and up, so a narrow halo serves
 # and leaves the channel most of its rows.
 set macro_halo {2.0 1.0}
