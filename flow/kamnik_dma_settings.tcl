@@ -135,7 +135,10 @@ set hold_margin 8
 # Hold repair may use the kit's delay cells, which the platform bars with its other small sizes.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
-set route_hold_margin 3
+# The flat timing of the whole block counts the port budgets from the mean clock arrival of all its
+# registers, the partitions' included, which lies about 10 ps earlier at FF than the top's alone: at
+# a margin of 3 ps the descriptor inputs missed hold flat by up to 6.4 ps.
+set route_hold_margin 12
 
 # Routing
 set clock_layers M4-M7
