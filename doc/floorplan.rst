@@ -152,15 +152,15 @@ Port budgets
 The partition's port budgets are the top's, made tighter by the top's wire
 beyond the partition pin and by the 65 ps of cross-level skew.
 
-===================  ==================  ============================  =============
-ports                top budget (ps)     top wire + skew (ps)          partition (ps)
-===================  ==================  ============================  =============
-``dram_*``           440                 60 + 65                       565
-``simd_*``           560                 60 + 65                       685
-``cmd_*``, ``cfg_*`` -                   issue register, wire, skew    650 (input)
-``evt_*``            -                   issue loop, below             1,000 (output)
-``err_*``            -                   collector                     900 (output)
-===================  ==================  ============================  =============
+=====================  ==================  ============================  =============
+ports                  top budget (ps)     top wire + skew (ps)          partition (ps)
+=====================  ==================  ============================  =============
+``dram_*``             440                 60 + 65                       565
+``simd_*``             560                 60 + 65                       685
+``cmd_*``, ``cfg_*``   -                   issue register, wire, skew    650 (input)
+``evt_*``              -                   issue loop, below             1,000 (output)
+``err_*``              -                   collector                     900 (output)
+=====================  ==================  ============================  =============
 
 The 60 ps of top wire is the unbuffered M7 crossing of the upper row's buses
 over the lower row, about 150 um. It is taken for every partition, so one

@@ -150,20 +150,20 @@ ignored.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ==============  =====================================================  ===========
-address  name            fields                                                 reset
-=======  ==============  =====================================================  ===========
-0x01     TIMING0         [7:0] tRCD, [15:8] tRP, [23:16] tRAS, [31:24] tRC      0x20180808
-0x02     TIMING1         [7:0] tRRD, [15:8] tCCD_S, [23:16] tCCD_L, [31:24] tWR 0x08040402
-0x03     TIMING2         [7:0] tRTP, [12:8] RL, [20:16] WL                      0x00081004
-0x04     TIMING3         [9:0] tRFC                                             0x00000068
-0x05     GROUP_ENABLE    [3:0] bank-group enable mask                           0x0000000F
-0x06     BUFFER_SPLIT    [3:0] per buffer: one slot for each direction          0x00000000
-0x07     ERROR_CLEAR     write 1: [0] clears the corrected-error counters,      -
+=======  ==============  ========================================================  ===========
+address  name            fields                                                    reset
+=======  ==============  ========================================================  ===========
+0x01     TIMING0         [7:0] tRCD, [15:8] tRP, [23:16] tRAS, [31:24] tRC         0x20180808
+0x02     TIMING1         [7:0] tRRD, [15:8] tCCD_S, [23:16] tCCD_L, [31:24] tWR    0x08040402
+0x03     TIMING2         [7:0] tRTP, [12:8] RL, [20:16] WL                         0x00081004
+0x04     TIMING3         [9:0] tRFC                                                0x00000068
+0x05     GROUP_ENABLE    [3:0] bank-group enable mask                              0x0000000F
+0x06     BUFFER_SPLIT    [3:0] per buffer: one slot for each direction             0x00000000
+0x07     ERROR_CLEAR     write 1: [0] clears the corrected-error counters,         -
                          [1] clears the overflow flag
-0x08     reserved        written by the later bank-group exclusion revision;    -
+0x08     reserved        written by the later bank-group exclusion revision;       -
                          ignored here
-=======  ==============  =====================================================  ===========
+=======  ==============  ========================================================  ===========
 
 The reset values give tRCD = 8, tRP = 8, tRAS = 24, tRC = 32, tRRD = 2,
 tCCD_S = 4, tCCD_L = 4, tWR = 8, tRTP = 4, RL = 16, WL = 8 and tRFC = 104, all

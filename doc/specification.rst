@@ -46,12 +46,12 @@ Every statement below about "four buffers" assumes the value 4.
 Clocks, resets and modes
 ------------------------
 
-======  ======  ===========================  =================================================
-clock   port    period                       drives
-======  ======  ===========================  =================================================
+======  ======  =============================  =================================================
+clock   port    period                         drives
+======  ======  =============================  =================================================
 clk     clk     1.25 ns (func), 10 ns (shift)  everything except the IEEE 1500 logic
-wrck    wrck    20 ns (func and shift)       the IEEE 1500 wrapper and the error log read port
-======  ======  ===========================  =================================================
+wrck    wrck    20 ns (func and shift)         the IEEE 1500 wrapper and the error log read port
+======  ======  =============================  =================================================
 
 ``clk`` and ``wrck`` are asynchronous to each other.
 
@@ -378,12 +378,12 @@ Port booking
 
 The top books, per buffer, the cycles in which the DRAM side uses the port:
 
-=========================  ===================================================
+==========================  ===================================================
 command decided in cycle t  buffer port cycles
-=========================  ===================================================
+==========================  ===================================================
 RD                          t + RL + 7 to t + RL + 10 (DRAM fill writes)
 WR                          t + WL + 1 to t + WL + 4 (write drain reads)
-=========================  ===================================================
+==========================  ===================================================
 
 A column command whose cycles meet a booked cycle of its buffer is not a
 candidate.
