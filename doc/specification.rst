@@ -683,4 +683,4 @@ The rules above leave some points open. The reference model
 These rules give exactly one beat per cycle each way in every partition in
 the steady window of the sustained workload, and in the backpressure case from
 400 cycles after its last stall until 400 cycles before its last operand beat
-(cycles 5122 to 6534), both checked by ``python3 model/check_model.py``.
+(cycles 9647 to 12578), both checked by ``python3 model/check_model.py``.

@@ -238,6 +238,28 @@ def main() -> int:
               f"backpressure pc{pc}, cycles {first} to {last}: {operand / length:.4f} operand and "
               f"{beats / length:.4f} result beats per cycle")
 
+    stalled = {r.pc for r in result.stimulus if r.kind == km.KIND_OPERAND_READY and r.value == 0}
+    read_groups = {entry[2].group for entry in result.model.top.log
+                   if entry[1] == "dispatch" and entry[2].direction == km.READ}
+    check(stalled == set(range(km.PARTITIONS)) and read_groups == {0, 1, 3},
+          f"backpressure: operand stalls on pcs {sorted(stalled)}, reads from groups {sorted(read_groups)}")
+
+    # Short tRCD: the third row opens once pc0 has ended the first row, while
+    # the other partitions have ended the second, and its first RD waits for
+    # pc0, not for tRCD
+    case, result = results["config_short"]
+    start, stall = case.notes["short_trcd"]
+    rows = [(entry[0], entry[2].bank) for entry in result.model.top.log
+            if entry[1] == "row" and entry[2].kind == km.ROW_ACT and entry[0] > stall]
+    opened, bank = rows[0]
+    first_read = min(entry[0] for entry in result.model.top.log if entry[1] == "column" and entry[0] > opened
+                     and not entry[2].write and entry[2].bank == bank)
+    trcd = timing_by_cycle(result)[opened]["tRCD"]
+    taken = [sum(r.operand[pc] for r in result.records[start:opened + 1]) for pc in range(km.PARTITIONS)]
+    check(trcd == 1 and first_read - opened >= 8 and taken[0] <= 32 and min(taken[1:]) == 64,
+          f"config_short: first RD {first_read - opened} cycles after the ACT of cycle {opened} at tRCD {trcd}, "
+          f"operand beats by then {taken}")
+
     # Two buffers: at most half rate each way
     case, result = run_case("workload", buffers=2)
     first, last = case.window

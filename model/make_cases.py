@@ -409,6 +409,18 @@ def case_backpressure(buffers: int) -> Case:
         case.add(cycle, km.KIND_RESULT_VALID, 0, stalled)
         case.add(cycle + length, km.KIND_RESULT_VALID, 1, stalled)
         cycle += length + case.random.randrange(20, 200)
+
+    # Reads on bank groups 1 and 3, and long operand stalls of one partition
+    # at a time, so that each of pc2, pc3 and pc0 is in turn the last to free
+    # a slot and the last to let a fill start
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    case.words(start, case.sustained(150, read_groups=(1, 3), result_groups=(0, 2)))
+    cycle = start + 600
+    for stalled, length in ((2, 300), (3, 240), (2, 90), (3, 120), (0, 200)):
+        case.add(cycle, km.KIND_OPERAND_READY, 0, stalled)
+        case.add(cycle + length, km.KIND_OPERAND_READY, 1, stalled)
+        cycle += length + case.random.randrange(100, 200)
     finish(case)
     return case
 
@@ -698,6 +710,23 @@ def case_config_short(buffers: int) -> Case:
         values.append(descriptor(km.READ, 0, bank, case.row()))
         values.append(descriptor(km.RESULT, 2, bank, case.row()))
     case.words(start, values)
+
+    # tRCD of one cycle, with read rows of bank group 0 alone. pc0 stops just
+    # after the second row's fill has begun, so it frees the first row's slot
+    # last, and the third row takes that slot while pc0 has not yet started on
+    # the second. The third row's first RD must then wait for pc0.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    values = [packet(km.TIMING0, timing0(1, 8, 24, 32))]
+    values += [descriptor(km.READ, 0, index % km.BANKS_PER_GROUP, case.row()) for index in range(6)]
+    case.words(start, values)
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    fills = [entry[0] for entry in decisions(probe, "column")
+             if entry[0] > start and not entry[2].write and entry[2].burst == 0]
+    stall = fills[1] + 4
+    case.add(stall, km.KIND_OPERAND_READY, 0, 0)
+    case.add(stall + 150, km.KIND_OPERAND_READY, 1, 0)
+    case.notes["short_trcd"] = (start, stall)
     finish(case)
     return case
 
