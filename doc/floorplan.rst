@@ -198,3 +198,8 @@ Static IR drop
 The limit of 2% per rail is split between the levels, since their drops add:
 0.5% inside a partition and 1.5% in the top. For the analysis each staging SRAM
 draws 5 mW, the descriptor queue 2 mW and the error log 1 mW.
+
+On the current layouts the partition drops 0.22% and the top meets its share
+at the partitions' nodes (0.95 to 1.16%) but not everywhere: VSS reaches 3.78%
+in the south edge rows, which lie 37 um below the first VSS bump row, and VDD
+1.91% at the error log SRAM (``signoff/pending``, ``runs/top_route_4.rst``).

@@ -110,58 +110,64 @@ Results on the current layouts
 ------------------------------
 
 These figures come from ``make flat-timing flat-skew`` on the partition's
-route 6 in ``build/channel`` and the top's route 3 in ``build/top_layout``
-(commit 8270533). Both checks pass.
+route 8 in ``build/channel`` and the top's route 7 in ``build/top_layout``
+(commit 07bee1c). Both checks pass.
 
 =======  ======  =================  ================  ====================
 corner   mode    setup slack (ps)   hold slack (ps)   failing endpoints
 =======  ======  =================  ================  ====================
-SS       func    +72.0              +25.4             0
-SS       shift   +970.6             +25.4             0
-FF       func    +257.4             +1.8              0
-FF       shift   +1,104.3           +1.8              0
+SS       func    +53.5              +20.9             0
+SS       shift   +995.2             +20.9             0
+FF       func    +255.9             +4.4              0
+FF       shift   +1,113.3           +4.4              0
 =======  ======  =================  ================  ====================
 
-Each level alone shows +4.4 ps (partition) and +3.2 ps (top) of hold at FF.
-An earlier top, whose DRAM and SIMD ports reached the partition pins with no
-buffer and whose partitions' registers were clocked up to 100 ps ahead of the
-top's, failed this check on 266 endpoints at FF (worst -6.5 ps, the inputs of
-the partitions next to each edge).
+Each level alone shows +3.6 ps (partition) and +12.0 ps (top, stage report) of
+hold at FF. The top's route 6, repaired after global routing with a 3 ps hold
+margin, failed this check on four descriptor inputs at FF (worst
+``desc_data[12]`` into ``u_queue.ingress_data[12]``, -6.4 ps) while the top
+alone read +3.3 ps: flat, the port budgets count from the mean arrival of all
+the block's registers, which lies about 10 ps earlier than the top's own. The
+top now repairs with a 12 ps margin. An earlier top, whose DRAM and SIMD ports
+reached the partition pins with no buffer and whose partitions' registers were
+clocked up to 100 ps ahead of the top's, failed on 266 endpoints at FF (worst
+-6.5 ps, the inputs of the partitions next to each edge).
 
 The issue loop closes in one cycle at both corners. The worst path of each side:
 
 ======  =======  ================================================================================  ==========  ==============
 corner  side     path                                                                              slack (ps)  data path (ps)
 ======  =======  ================================================================================  ==========  ==============
-SS      command  ``u_engine.cmd_res_buffer[0]`` to ``u_channel0/u_events.evt_drain_ready[1]``      +264.6      856.6
-SS      event    ``u_channel0/u_events.evt_row_done[2]`` to ``u_engine.cmd_row_addr[8]``           +223.4      946.1
-FF      event    hold, ``u_channel1/u_events.evt_row_done[5]`` to ``u_engine.u_slots.seen[21]``    +30.5       86.1
+SS      command  ``u_engine.cmd_op_slot`` to ``u_channel0/u_operand.older_slot[2]``                +276.8      833.4
+SS      event    ``u_channel2/u_events.evt_row_done[5]`` to ``u_engine.cmd_row_addr[4]``           +224.3      950.5
+FF      event    hold, ``u_channel1/u_events.evt_slot_free[7]`` to ``u_engine.u_slots.seen[29]``   +21.3       94.5
 ======  =======  ================================================================================  ==========  ==============
 
-The event side leaves 223 ps of the cycle, against the 370 ps that the loop's
+The event side leaves 224 ps of the cycle, against the 370 ps that the loop's
 table in ``doc/floorplan.rst`` keeps in reserve: the loop's logic sits at the
 west end of the centre region, about 130 um from the eastern partitions' event
 pins. The command side's worst paths are the stream job messages
 (``cmd_op_*``, ``cmd_res_*``), which the partition writes into its job queues
-and counts in its event flops in the cycle they arrive (``doc/specification.rst``,
-*Issue pipeline*).
+in the cycle they arrive (``doc/specification.rst``, *Issue pipeline*).
 
 Clock arrivals at SS and FF, functional mode (shift mode reads the same):
 
 ==================================  ==============  ==============
 sinks                               SS (ps)         FF (ps)
 ==================================  ==============  ==============
-registers                           459.7 to 527.6  283.9 to 335.8
-SRAM clock pins                     470.7 to 545.3  293.4 to 354.0
-registers and SRAM pins, judged     85.6            70.1
-clock gate inputs, shown            396.8 to 479.8  248.7 to 298.0
-worst setup pair, shown             168.7 (128.7)   125.6 (85.6)
+registers                           414.5 to 476.6  254.1 to 293.5
+SRAM clock pins                     422.9 to 475.1  260.1 to 293.8
+registers and SRAM pins, judged     62.1            39.7
+clock gate inputs, shown            357.5 to 437.0  221.1 to 266.8
+worst setup pair, shown             160.9 (121.0)   112.7 (72.7)
 ==================================  ==============  ==============
 
-The latest sink is the descriptor SRAM's clock pin (``u_queue.u_ram``), whose
-leaf buffer hangs on the register tree. The worst pair, with the figure
-without the 40 ps uncertainty in parentheses, runs from ``u_queue.desc_ready``
-to the clock gate ``u_queue.u_ingress_gate``, a gating check.
+The latest register is in the engine's group queues
+(``u_engine.g_group[2].u_queue``), and the latest SRAM pin the descriptor
+SRAM's (``u_queue.u_ram``), whose leaf buffer hangs on the register tree. The
+worst pair, with the figure without the 40 ps uncertainty in parentheses, runs
+from ``u_engine.cmd_op_valid`` to a clock gate of a partition's operand job
+list, a gating check.
 
 Seen to fail
 ------------
@@ -219,6 +225,11 @@ limit 0.4%                                ``VDD drops 0.488 % over both levels, 
 the partition's report alone              ``the sum needs the reports of both levels``
 a report without an ir check              ``... has no ir check``
 ========================================  =============================================
+
+On the partition's route 8 and the top's route 7, ``make vt-share`` passes
+(638 SLVT cells of 109,840, 0.58%) and ``make ir-sum`` fails: VDD 2.13% and VSS
+4.01% over both levels, the top's open drop (``signoff/pending``) plus the
+partition's 0.22%.
 
 What is not judged
 ------------------

@@ -140,27 +140,28 @@ and ``build/reset``.
 Results
 -------
 
-Both checks passed on 2026-12-25 with ``make sim-checks``, on the working
-tree of commit 832f234 with these files added, once with ``CHANNEL`` at
-``build/channel`` (its ``12_final.odb`` of 06:09 that day) and once at
-``build/channel_gap``, with ``TOP_LAYOUT`` at ``build/top_layout`` both times.
+Both checks passed with ``make sim-checks`` on the partition's route 8 in
+``build/channel`` and the top's route 7 in ``build/top_layout`` (commit
+07bee1c).
 
 ==========  ========================  ======  ========  ========  =================================
 level       chains                    clock   length    inverted  buffers and inverters on the chain
 ==========  ========================  ======  ========  ========  =================================
-partition   0 (``build/channel``)     clk     2,299     yes       889 and 46
-partition   1 (``build/channel``)     clk     2,299     yes       1,587 and 30
-partition   0, 1 (``channel_gap``)    clk     2,299     yes       1,111 and 1,555, no inverters
-top         0 to 7 (partitions)       clk     2,299     yes       6 to 12 at the top
-top         8                         clk     906       no        162
-top         9                         clk     907       yes       127
-top         10                        wrck    84        no        48
+partition   0                         clk     2,299     yes       894 and 42
+partition   1                         clk     2,299     yes       1,565 and 16
+top         0 to 7 (partitions)       clk     2,299     yes       6 to 14 at the top
+top         8                         clk     907       yes       317
+top         9                         clk     907       yes       228
+top         10                        wrck    84        no        36
 ==========  ========================  ======  ========  ========  =================================
+
+An earlier run, on the partition of commit 832f234 and on a trial layout of it
+(``build/channel_gap``), passed in the same way.
 
 In every run the measured lengths and inversions equalled the traced ones,
 every bit out from the first one through compared equal (4,983 bits of each
 partition chain, 6,375 to 7,198 of each of the top's own chains), and the
-traced lengths equalled the stitch reports. Every scan flop lies on one chain: 4,598 in the partition and 1,897
+traced lengths equalled the stitch reports. Every scan flop lies on one chain: 4,598 in the partition and 1,898
 in the top.
 
 ======================================  ======================================================
@@ -169,10 +170,11 @@ reset run                               result
 partition RTL                           pass
 top RTL                                 pass
 partition netlist, both folders         pass, 228 registers with a reset all known
-top netlist with four partitions        pass, 2,088 registers with a reset all known in reset
+top netlist with four partitions        pass, 2,089 registers with a reset all known in reset
 ======================================  ======================================================
 
-Two observations stand beside the passes. In the top netlist, 11 registers
+Two observations from the run on commit 832f234 stand beside the passes; the
+latest run was not read for them. In the top netlist, 11 registers
 with a reset are X again at the end of the run: the issue register's
 ``cmd_op_buffer``, ``cmd_op_discard``, ``cmd_res_buffer``, ``cmd_res_discard``,
 ``cmd_res_slot``, ``issued_read_group`` and ``issued_result_group`` in

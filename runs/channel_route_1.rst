@@ -97,25 +97,25 @@ rtl, structure, crossings and parasitics passed from route 3 on.
 Results
 -------
 
-=============================  ===========  ===========  ===========  ===========
-figure                         route 1      route 2      route 3      route 4
-=============================  ===========  ===========  ===========  ===========
-setup slack SS (signoff)       +96.9 ps     +89.2 ps     +93.5 ps     +103.0 ps
-hold slack FF (signoff)        +6.7 ps      +4.5 ps      +4.1 ps      +4.4 ps
-setup SS / hold FF (flow)      +97.9 / 6.4  +74.1 / 3.1  +69.2 / 3.4  +77.5 / 3.1
-clock skew (signoff)           17.7 ps      16.1 ps      18.9 ps      23.5 ps
-clock slew at TT               34.6 ps      35.9 ps      42.5 ps      36.8 ps
-port register skew             11.7 ps      10.0 ps      10.9 ps      12.0 ps
-SRAM clocks from the mean, SS  +4 to +16    0 to +10     -7 to +13    -5 to +11 ps
-cells (no taps, no fill)       24,268       23,100       23,085       22,770
-hold cells                     4,916        3,488        3,605        3,231
-SLVT share                     0.3%         0.3%         0.3%         0.2%
-cell area                      3,607.8 um2  3,551.0 um2  3,544.6 um2  3,527.9 um2
-utilization (cells, taps, SRAMs)  55.0%     54.5%        54.5%        54.4%
-gcell edges over derated cap.  12           18           20           37
-router markers                 4            4            4            4
-static drop (signoff)          -            -            0.68%        0.23%
-=============================  ===========  ===========  ===========  ===========
+=================================  ===========  ===========  ===========  ===========
+figure                             route 1      route 2      route 3      route 4
+=================================  ===========  ===========  ===========  ===========
+setup slack SS (signoff)           +96.9 ps     +89.2 ps     +93.5 ps     +103.0 ps
+hold slack FF (signoff)            +6.7 ps      +4.5 ps      +4.1 ps      +4.4 ps
+setup SS / hold FF (flow)          +97.9 / 6.4  +74.1 / 3.1  +69.2 / 3.4  +77.5 / 3.1
+clock skew (signoff)               17.7 ps      16.1 ps      18.9 ps      23.5 ps
+clock slew at TT                   34.6 ps      35.9 ps      42.5 ps      36.8 ps
+port register skew                 11.7 ps      10.0 ps      10.9 ps      12.0 ps
+SRAM clocks from the mean, SS      +4 to +16    0 to +10     -7 to +13    -5 to +11 ps
+cells (no taps, no fill)           24,268       23,100       23,085       22,770
+hold cells                         4,916        3,488        3,605        3,231
+SLVT share                         0.3%         0.3%         0.3%         0.2%
+cell area                          3,607.8 um2  3,551.0 um2  3,544.6 um2  3,527.9 um2
+utilization (cells, taps, SRAMs)   55.0%        54.5%        54.5%        54.4%
+gcell edges over derated cap.      12           18           20           37
+router markers                     4            4            4            4
+static drop (signoff)              -            -            0.68%        0.23%
+=================================  ===========  ===========  ===========  ===========
 
 Setup and hold are met at SS, TT and FF in func and shift in every run. The slowest
 mode is func; shift keeps over 8.8 ns of setup slack. Global routing ends with some gcell
@@ -238,3 +238,58 @@ markers in the deck's stock rules are not judged.
 The partition was built again from a clean ``build/`` with ``make
 channel-final channel-views`` on 8 threads, and a second whole sign-off run on
 that build gave the same figures to the last digit.
+
+Route 7: supply pins for the top's via stacks
+---------------------------------------------
+
+The top's drop analysis feeds the partition at the middle of each M6 supply
+pin, and each via stack from the top's M9 to a 0.288 um pin took two rows of
+cuts, about 3.1 ohm, which alone dropped 1.3% at the top
+(``runs/top_route_4.rst``). Route 7 widens the partition's M6 straps, which are
+its supply pins, to 0.576 um, and changes nothing else (commit ebfb5a2, RTL of
+297ccce). M6 carried 18% of its tracks in signal wires on route 6, and the
+wider straps take another 11%.
+
+A whole sign-off run on route 7 passed every check but ``record``, whose
+figures had moved from route 6's (power 35.01 mW against 35.95 mW recorded,
+and a longer bench after the recovery change): setup +123.0 ps, hold +5.0 ps,
+IR drop 0.223%, clock skew 28.8 ps.
+
+Route 8: outputs sized for 60 fF
+--------------------------------
+
+The top's fourth route left one far-row wire (``port_net1168``, 46 fF over
+150 um of M7) reaching its port buffer at 342.7 ps against the 320 ps slew
+limit at SS: the wire's resistance slows the edge at its far end beyond what
+the partition's lumped 50 fF load allowed for. Route 8 loads the DRAM and SIMD
+outputs with 60 fF in both SDCs and in the sign-off port loads (commit 130f538,
+RTL of 297ccce), and its output buffers went from BUFx4 (570 of 643) to BUFx5
+(572).
+
+.. image:: images/channel_route_8.png
+   :width: 400
+   :alt: partition route 8
+
+Its whole sign-off run, with ``--record``, passed::
+
+   SIGNOFF PASS kamnik_channel: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.12028 hold_slack_ns=0.003563 cell_area_um2=3587.5
+   wire_length_um=2.6331e+05 power_mw=35.163 bench_cycles=7875
+
+==================  ==================  ==================  ==================
+figure              route 6             route 7             route 8
+==================  ==================  ==================  ==================
+M6 supply straps    0.288 um            0.576 um            0.576 um
+output load         50 fF               50 fF               60 fF
+setup, SS           +118.2 ps           +123.0 ps           +120.3 ps
+hold, FF            +4.4 ps             +5.0 ps             +3.6 ps
+clock skew          18.1 ps             28.8 ps             18.4 ps
+IR drop             0.26%               0.223%              0.223%
+power               35.95 mW            35.01 mW            35.16 mW
+cell area           3,583.2 um2         3,559.9 um2         3,587.5 um2
+verdict             PASS                FAIL (record only)  PASS
+==================  ==================  ==================  ==================
+
+The bench's 7,875 cycles (6,709 before) come from the longer recovery after
+core reset of commit e49cac2, which every case runs through.

@@ -13,3 +13,9 @@ top_route_1,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,112.8,0,-22.1,0,0,
 top_route_2,kamnik_dma,working tree (rtl sha256 b6c542eb),GDS,50.9,0,3.1,0,0,1514.9,0.450,two buffer stages ahead of the top's register branch
 channel_route_5,kamnik_channel,f3d456f + SRAM gap (rtl as 297ccce),GDS,92.0,0,3.8,,0,3594.4,0.548,flow figures only: upper SRAMs one 2.16 um step clear of the lower ones; router violations 4 -> 0; built in build/channel_gap; whole sign-off not yet rerun
 channel_route_6,kamnik_channel,2dd4d92 (rtl as 297ccce),GDS,118.2,0,4.4,0,0,3583.2,0.547,signoff PASS; DRAM and SIMD outputs loaded with 50 fF
+channel_route_7,kamnik_channel,ebfb5a2 (rtl as 297ccce),GDS,123.0,0,5.0,0,0,3559.9,0.546,signoff: all pass but record (figures moved); M6 supply pins 0.576 um
+channel_route_8,kamnik_channel,130f538 (rtl as 297ccce),GDS,120.3,0,3.6,0,0,3587.5,0.548,signoff PASS; DRAM and SIMD outputs loaded with 60 fF
+top_route_4,kamnik_dma,ebfb5a2 (rtl e49cac2),GDS,74.7,0,3.8,0,0,2022.0,0.453,grid for the partitions' current; signoff --only ir electrical slack: IR 3.10% VDD and 2.91% VSS at the error log; one far-row pin at 342.7 ps slew
+top_route_5,kamnik_dma,130f538 (rtl e49cac2),GDS,104.0,0,3.5,0,0,2047.7,0.453,on partition route 8; 2 steps over a partition let through; not signed off
+top_route_6,kamnik_dma,8beb064 (rtl e49cac2),GDS,109.0,0,3.3,0,0,2106.7,0.453,error log SRAM under an M9 pair; flat timing: hold -6.4 ps at FF on desc_data inputs
+top_route_7,kamnik_dma,07bee1c (rtl e49cac2),GDS,30.6,0,10.5,0,0,2124.4,0.453,signoff: 27 pass; ir fails (VDD 1.91% at the error log SRAM; VSS 3.78% at the south edge); own checks pass but ir-sum

@@ -1,16 +1,32 @@
 name,figure,value
-kamnik_channel,bench_cycles,6709
+kamnik_channel,bench_cycles,7875
 kamnik_channel,bench_read_gbps,102.4
 kamnik_channel,bench_write_gbps,102.4
-kamnik_channel,cell_area_um2,3583.18
+kamnik_channel,cell_area_um2,3587.47
 kamnik_channel,core_area_um2,18050.4
 kamnik_channel,die_area_um2,18635.5
 kamnik_channel,excepted_endpoints,0
 kamnik_channel,exceptions,2
-kamnik_channel,hold_slack_ns,0.004389
+kamnik_channel,hold_slack_ns,0.003563
 kamnik_channel,period_ns,1.25
-kamnik_channel,power_mw,35.9478
-kamnik_channel,setup_slack_ns,0.118205
-kamnik_channel,synth_cells,16955
+kamnik_channel,power_mw,35.1628
+kamnik_channel,setup_slack_ns,0.120284
+kamnik_channel,synth_cells,16960
 kamnik_channel,timed_endpoints,21900
-kamnik_channel,wire_length_um,260982
+kamnik_channel,wire_length_um,263307
+kamnik_dma,bench_cycles,7875
+kamnik_dma,bench_read_gbps,102.4
+kamnik_dma,bench_write_gbps,102.4
+kamnik_dma,cell_area_um2,2124.42
+kamnik_dma,core_area_um2,171606
+kamnik_dma,die_area_um2,171696
+kamnik_dma,excepted_endpoints,68
+kamnik_dma,exceptions,14
+kamnik_dma,hold_slack_ns,0.010528
+kamnik_dma,max_delays_ns,1.25
+kamnik_dma,period_ns,1.25
+kamnik_dma,power_mw,151.763
+kamnik_dma,setup_slack_ns,0.030646
+kamnik_dma,synth_cells,7703
+kamnik_dma,timed_endpoints,17246
+kamnik_dma,wire_length_um,549970
