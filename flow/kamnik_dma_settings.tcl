@@ -55,8 +55,13 @@ set m7_strap_clearance 0.1
 
 # Power grid
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 every 2.7 um, as in the partition: the M1 and M2 rails are 18 nm wide (about 46 ohm/um on M2),
+# and at 5.4 um the port buffers packed along the die edges dropped 3.8% on VSS along their rails.
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# Over the top's SRAMs, whose supply bars run across on M4, M5 is dense so that their current need
+# not run along one thin strap
+set strap_m5_sram {width 0.312 spacing 0.288 pitch 1.2 offset 0.3}
 # M8 runs between the M6 strap pairs (VSS at 0.369 um and VDD at 0.753 um, every 5.4 um), centred in
 # each 4.7 um gap. An M8 strap nearer than about 1 um to an M6 strap leaves no via stack on it: with
 # M8 at an unrelated pitch, two thirds of the crossings had none, and the edge rows none at all.
@@ -73,8 +78,10 @@ set cut_pitch_m8_m9 0.114
 # M7 is upright, and the deck allows its shapes at most 640 nm across. The M7 pad of a stack under a
 # 1.6 um M9 strap took four columns of cuts (1.39 um), so the stacks keep to two.
 set m6_m9_columns 2
-# Supply bumps: each rail on every other M9 strap of its own, 51.75 um apart across and 55 um upwards
+# Supply bumps: each rail on every other M9 strap of its own, 51.75 um apart across and 55 um upwards,
+# the rails half a pitch apart
 set bump_pitch 55.0
+set bump_first_row 13.75
 # The first strap of each rail that takes bumps (0 or 1), then every other one: the pairs over the
 # partitions' middles are the tenth and twentieth, so the odd ones
 set bump_strap_parity 1

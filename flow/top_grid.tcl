@@ -52,7 +52,10 @@ add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # SRAMs: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $descriptor_ram_master $error_log_ram_master] \
   -orient {R0 MY} -halo [concat $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_m5_sram width] -spacing [dict get $strap_m5_sram spacing] \
+  -pitch [dict get $strap_m5_sram pitch] -offset [dict get $strap_m5_sram offset]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
@@ -145,7 +148,7 @@ foreach name {VDD VSS} {
   }
   set straps [lsort -integer -unique $straps]
   set first $bump_strap_parity
-  set y_start [expr {$name eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
+  set y_start [expr {$name eq "VDD" ? $bump_first_row : $bump_first_row + $bump_pitch / 2}]
   foreach x [lrange $straps $first end] {
     if {([lsearch $straps $x] - $first) % 2} continue
     for {set y [expr {[$die yMin] + $y_start * $dbu}]} {$y < [$die yMax]} {set y [expr {$y + $bump_pitch * $dbu}]} {
