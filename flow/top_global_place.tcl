@@ -32,8 +32,14 @@ foreach row [$block getRows] {
 }
 # The outermost row at each edge is left out: the grid's M5 straps stop short of the die edge, so the
 # rail there has no via to them, and the port buffers packed into it dropped 2.9% on VSS.
-dict set edge_rows south [lrange [lmap entry [lsort -integer -index 0 [dict get $edge_rows south]] { lindex $entry 1 }] 1 end]
-dict set edge_rows north [lrange [lmap entry [lsort -integer -decreasing -index 0 [dict get $edge_rows north]] { lindex $entry 1 }] 1 end]
+foreach {edge order} {south -increasing north -decreasing} {
+  set entries [lsort -integer $order -index 0 [dict get $edge_rows $edge]]
+  set outermost [lindex $entries 0 0]
+  dict set edge_rows $edge [lmap entry $entries {
+    if {[lindex $entry 0] == $outermost} continue
+    lindex $entry 1
+  }]
+}
 set taken {}
 foreach inst [$block getInsts] {
   if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
