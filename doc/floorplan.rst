@@ -117,6 +117,11 @@ the block's:
   about 1 um of an M8 strap, so M8 at any other pitch takes stacks away: at
   11.8 um, two thirds of the top's crossings and every crossing in the rows
   along the south and north edges had none.
+* Below M6 the top's own area has rails on M1 and M2 and M5 straps every
+  2.7 um, as in the partition, since the rails are 18 nm wide. Over the
+  top's two SRAMs M5 runs every 1.2 um, 0.312 um wide, across their supply
+  bars. The port buffers keep out of the outermost row at each die edge,
+  whose rail lies beyond the M5 straps' ends.
 * Each rail has a bump on every other M9 strap of its own and every 55 um
   upwards, the two rails half a pitch apart in both directions (51.75 um
   across). Each bump is a 16 um pad over its strap, on the layer above M9 that
@@ -199,7 +204,8 @@ The limit of 2% per rail is split between the levels, since their drops add:
 0.5% inside a partition and 1.5% in the top. For the analysis each staging SRAM
 draws 5 mW, the descriptor queue 2 mW and the error log 1 mW.
 
-On the current layouts the partition drops 0.22% and the top meets its share
-at the partitions' nodes (0.95 to 1.16%) but not everywhere: VSS reaches 3.78%
-in the south edge rows, which lie 37 um below the first VSS bump row, and VDD
-1.91% at the error log SRAM (``signoff/pending``, ``runs/top_route_4.rst``).
+On the current layouts (the partition's route 8 and the top's route 10) the
+partition drops 0.22% and the top 1.22% on VDD and 1.20% on VSS, whose worst
+points are the error log SRAM and the port buffers along the south edge. Those
+two places shaped the grid's last changes: M5 every 2.7 um, dense M5 over the
+top's SRAMs, and no port buffer in the outermost rows (``runs/top_route_4.rst``).

@@ -110,16 +110,16 @@ Results on the current layouts
 ------------------------------
 
 These figures come from ``make flat-timing flat-skew`` on the partition's
-route 8 in ``build/channel`` and the top's route 7 in ``build/top_layout``
-(commit 07bee1c). Both checks pass.
+route 8 in ``build/channel`` and the top's route 10 in ``build/top_layout``
+(commit 5ed4325). Both checks pass.
 
 =======  ======  =================  ================  ====================
 corner   mode    setup slack (ps)   hold slack (ps)   failing endpoints
 =======  ======  =================  ================  ====================
-SS       func    +53.5              +20.9             0
-SS       shift   +995.2             +20.9             0
-FF       func    +255.9             +4.4              0
-FF       shift   +1,113.3           +4.4              0
+SS       func    +84.9              +13.1             0
+SS       shift   +937.2             +13.1             0
+FF       func    +268.6             +4.4              0
+FF       shift   +1,087.8           +4.4              0
 =======  ======  =================  ================  ====================
 
 Each level alone shows +3.6 ps (partition) and +12.0 ps (top, stage report) of
@@ -138,12 +138,12 @@ The issue loop closes in one cycle at both corners. The worst path of each side:
 ======  =======  ================================================================================  ==========  ==============
 corner  side     path                                                                              slack (ps)  data path (ps)
 ======  =======  ================================================================================  ==========  ==============
-SS      command  ``u_engine.cmd_op_slot`` to ``u_channel0/u_operand.older_slot[2]``                +276.8      833.4
-SS      event    ``u_channel2/u_events.evt_row_done[5]`` to ``u_engine.cmd_row_addr[4]``           +224.3      950.5
-FF      event    hold, ``u_channel1/u_events.evt_slot_free[7]`` to ``u_engine.u_slots.seen[29]``   +21.3       94.5
+SS      command  ``u_engine.cmd_res_buffer[1]`` to ``u_channel0/u_events.evt_drain_ready[2]``      +243.4      875.6
+SS      event    ``u_channel0/u_events.evt_row_done[5]`` to ``u_engine.cmd_row_addr[6]``           +215.4      962.2
+FF      event    hold, ``u_channel1/u_events.evt_row_done[6]`` to ``u_engine.u_slots.seen[25]``    +32.4       85.8
 ======  =======  ================================================================================  ==========  ==============
 
-The event side leaves 224 ps of the cycle, against the 370 ps that the loop's
+The event side leaves 215 ps of the cycle, against the 370 ps that the loop's
 table in ``doc/floorplan.rst`` keeps in reserve: the loop's logic sits at the
 west end of the centre region, about 130 um from the eastern partitions' event
 pins. The command side's worst paths are the stream job messages
@@ -155,19 +155,19 @@ Clock arrivals at SS and FF, functional mode (shift mode reads the same):
 ==================================  ==============  ==============
 sinks                               SS (ps)         FF (ps)
 ==================================  ==============  ==============
-registers                           414.5 to 476.6  254.1 to 293.5
-SRAM clock pins                     422.9 to 475.1  260.1 to 293.8
-registers and SRAM pins, judged     62.1            39.7
-clock gate inputs, shown            357.5 to 437.0  221.1 to 266.8
-worst setup pair, shown             160.9 (121.0)   112.7 (72.7)
+registers                           402.3 to 451.0  252.1 to 285.4
+SRAM clock pins                     410.7 to 444.3  258.2 to 278.3
+registers and SRAM pins, judged     48.7            33.3
+clock gate inputs, shown            345.3 to 398.8  219.1 to 249.8
+worst setup pair, shown             140.5 (100.5)   100.7 (60.7)
 ==================================  ==============  ==============
 
 The latest register is in the engine's group queues
-(``u_engine.g_group[2].u_queue``), and the latest SRAM pin the descriptor
+(``u_engine.g_group[3].u_queue``), and the latest SRAM pin the descriptor
 SRAM's (``u_queue.u_ram``), whose leaf buffer hangs on the register tree. The
 worst pair, with the figure without the 40 ps uncertainty in parentheses, runs
-from ``u_engine.cmd_op_valid`` to a clock gate of a partition's operand job
-list, a gating check.
+at SS from ``u_queue.desc_ready`` to the clock gate ``u_queue.u_ingress_gate``,
+a gating check.
 
 Seen to fail
 ------------
@@ -226,10 +226,10 @@ the partition's report alone              ``the sum needs the reports of both le
 a report without an ir check              ``... has no ir check``
 ========================================  =============================================
 
-On the partition's route 8 and the top's route 7, ``make vt-share`` passes
-(638 SLVT cells of 109,840, 0.58%) and ``make ir-sum`` fails: VDD 2.13% and VSS
-4.01% over both levels, the top's open drop (``signoff/pending``) plus the
-partition's 0.22%.
+On the partition's route 8 and the top's route 10, ``make vt-share`` passes
+(639 SLVT cells of 109,573, 0.58%), and so does ``make ir-sum`` on their
+sign-off runs: VDD 1.44% and VSS 1.42% over both levels, against 2%. On the
+top's route 7 it failed (VDD 2.13%, VSS 4.01%).
 
 What is not judged
 ------------------

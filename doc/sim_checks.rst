@@ -141,18 +141,18 @@ Results
 -------
 
 Both checks passed with ``make sim-checks`` on the partition's route 8 in
-``build/channel`` and the top's route 7 in ``build/top_layout`` (commit
-07bee1c).
+``build/channel`` and the top's route 10 in ``build/top_layout`` (commit
+5ed4325).
 
 ==========  ========================  ======  ========  ========  =================================
 level       chains                    clock   length    inverted  buffers and inverters on the chain
 ==========  ========================  ======  ========  ========  =================================
 partition   0                         clk     2,299     yes       894 and 42
 partition   1                         clk     2,299     yes       1,565 and 16
-top         0 to 7 (partitions)       clk     2,299     yes       6 to 14 at the top
-top         8                         clk     907       yes       317
-top         9                         clk     907       yes       228
-top         10                        wrck    84        no        36
+top         0 to 7 (partitions)       clk     2,299     yes       6 to 12 at the top
+top         8                         clk     907       yes       432
+top         9                         clk     907       yes       328
+top         10                        wrck    84        no        47
 ==========  ========================  ======  ========  ========  =================================
 
 An earlier run, on the partition of commit 832f234 and on a trial layout of it

@@ -293,3 +293,7 @@ verdict             PASS                FAIL (record only)  PASS
 
 The bench's 7,875 cycles (6,709 before) come from the longer recovery after
 core reset of commit e49cac2, which every case runs through.
+
+A second whole run on route 8, after the bench gained its directed tests for
+surviving mutants (commit 96a8b9b), passed again with the same figures
+(``SIGNOFF PASS kamnik_channel: 27 passed``).

@@ -1,5 +1,5 @@
-Top, routes 4 to 7: a power grid for the partitions' current
-============================================================
+Top, routes 4 to 10: a power grid for the partitions' current
+=============================================================
 
 Route 3 met timing and routed clean, and its sign-off failed on the static
 drop: 9.2% on VDD and 8.2% on VSS, against the top's 1.5%. Route 4 is built
@@ -8,11 +8,11 @@ pins are twice as wide, with ``make top-final`` on 8 threads (commit ebfb5a2,
 RTL of e49cac2, which lengthens the recovery after core reset). Timing below
 is the stage report on extracted wires unless a sign-off run is named.
 
-.. image:: images/top_route_7_grid.png
+.. image:: images/top_route_10_grid.png
    :width: 800
    :alt: the top's grid: M9 pairs over the middle of each partition column, M8 across between the M6 pairs
 
-The picture is route 7's ``build/top_layout/12_final_grid.png`` (the same grid), drawn by
+The picture is route 10's ``build/top_layout/12_final_grid.png`` (the same grid), drawn by
 ``flow/top_images.tcl`` and scaled with ImageMagick.
 
 Cause
@@ -167,3 +167,61 @@ The two pending rows are gone. The partitions read 0.95% (north) and 1.16%
 
 ``make ir-sum`` adds the partition's 0.22% to these (VDD 2.13%, VSS 4.01%,
 against 2%).
+
+Routes 8 to 10: the edge rows and the error log SRAM
+----------------------------------------------------
+
+The drop estimate of the grid stage had left the top's cells out, and it read
+1.18% where sign-off read 3.78%. Run on route 7's routed database with the cell
+powers of the sign-off run, the same estimate read 3.78% at ``port_buffer645``,
+so it served to judge the next steps. The port buffers are packed along the
+die edges, and their current runs along the 18 nm M1 and M2 rails (46 ohm/um
+on M2) and through single-cut stacks to M5 straps every 5.4 um; the rail of the
+outermost row lies below the M5 straps' ends and has no via at all. The error
+log SRAM's supply bars meet one 0.12 um M5 strap across its 6 um width.
+
+* Route 8: M5 every 2.7 um, as in the partition, and M5 straps of 0.312 um
+  every 1.2 um over the top's SRAMs (a macro grid, joined to M6).
+* Route 9: no port buffer in the outermost row at either edge. The stage left
+  out only one row object of several at that height, so the east part of the
+  south row kept its buffers.
+* Route 10: every row object at the outermost height is left out.
+
+======================================  ==========  ==========  ==========
+estimate with sign-off's cell powers    route 7     route 8     route 9
+======================================  ==========  ==========  ==========
+VSS, worst                              3.78%       2.94%       1.87%
+VSS, at                                 south edge  south edge  south edge,
+                                        row 0       row 0       east part
+VDD, worst                              1.91%       1.21%       1.21%
+VDD, at                                 error log   error log   error log
+======================================  ==========  ==========  ==========
+
+Route 7's figures are sign-off's; the estimate matched them on VSS and was not
+run for VDD there.
+
+Sign-off on route 10
+--------------------
+
+The whole run on route 10 (``signoff run signoff/kamnik_dma.toml --record``,
+10 threads) met the drop on both rails::
+
+   PASS  drc          3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           2 of 4 items passed
+           fail pending/drop/VDD: nothing fails under the pending row kamnik_dma:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row kamnik_dma:ir:drop/VSS: remove the row
+
+The drop analyses read 1.22% on VDD and 1.20% on VSS (``Percentage drop`` in
+``ir/VDD.log`` and ``ir/VSS.log``), against 1.5%. The two failing items are
+the pending rows written for route 7, which were in place when the run began;
+they are removed. No whole run of the top has been made with the empty list.
+The run ended::
+
+   SIGNOFF FAIL kamnik_dma (not signed off): 28 passed; failed: ir
+   figures: setup_slack_ns=0.11273 hold_slack_ns=0.009919 power_mw=151.64 cell_area_um2=2060.9
+
+``make ir-sum`` on the two levels' runs reads VDD 1.44% and VSS 1.42%, against
+2%, and the other own checks pass on route 10 (``doc/signoff_checks.rst``,
+``doc/sim_checks.rst``).
