@@ -225,3 +225,29 @@ The run ended::
 ``make ir-sum`` on the two levels' runs reads VDD 1.44% and VSS 1.42%, against
 2%, and the other own checks pass on route 10 (``doc/signoff_checks.rst``,
 ``doc/sim_checks.rst``).
+
+Second whole run on route 10
+----------------------------
+
+With ``signoff/pending`` empty, the partition and then the top were run whole
+again on the same layouts (commit 75b8b15, ``signoff run ... -j 12`` and ``-j
+11``, both with ``--record``). The partition's GDS had been written again by
+the flow with a new time stamp, so its run came first, and ended as on route 8::
+
+   SIGNOFF PASS kamnik_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's run took 63 minutes and passed every check::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.11273 hold_slack_ns=0.009919 power_mw=151.64 cell_area_um2=2060.9
+   SIGNOFF PASS kamnik_dma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``ir/VDD.log`` and ``ir/VSS.log`` read 1.22% and 1.20%. Every figure equals
+the first run's, so ``runs/signoff.csv`` did not change. ``make own-checks``
+on the two runs passed again (flat timing, skew, scan, reset, SLVT share, and
+the summed drop of 1.44% and 1.42%).
