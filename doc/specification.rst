@@ -682,5 +682,6 @@ The rules above leave some points open. The reference model
 
 These rules give exactly one beat per cycle each way in every partition in
 the steady window of the sustained workload, and in the backpressure case from
-400 cycles after its last stall until 400 cycles before its last operand beat
-(cycles 9647 to 12578), both checked by ``python3 model/check_model.py``.
+400 cycles after the last stall until 400 cycles before the last operand beat,
+both before its reads from bank groups 2 and 3 (cycles 9647 to 12578) and at
+its end (cycles 14290 to 16131), all checked by ``python3 model/check_model.py``.

@@ -224,25 +224,41 @@ def main() -> int:
         check(operand == length and beats == length,
               f"workload pc{pc}: {operand / length:.4f} operand and {beats / length:.4f} result beats per cycle")
 
-    # Backpressure: back to one beat per cycle each way after the last stall
+    # Backpressure: back to one beat per cycle each way after the last stall,
+    # both before the reads from bank groups 2 and 3 and at the end
     case, result = results["backpressure"]
-    stalls = [r.cycle for r in result.stimulus if r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)]
-    delivered = [r.cycle for r in result.records if r.operand[0]]
-    first, last = max(stalls) + BACKPRESSURE_SETTLE, delivered[-1] - BACKPRESSURE_SETTLE
-    length = last - first + 1
-    check(length >= 1000, f"backpressure: {length} cycles between the settling time after the last stall and the tail")
-    for pc in range(km.PARTITIONS):
-        operand = sum(r.operand[pc] for r in result.records[first:last + 1])
-        beats = sum(r.result[pc] for r in result.records[first:last + 1])
-        check(operand == length and beats == length,
-              f"backpressure pc{pc}, cycles {first} to {last}: {operand / length:.4f} operand and "
-              f"{beats / length:.4f} result beats per cycle")
+    fill_phase = case.notes["fill_phase"]
+    for low, high in ((0, fill_phase), (fill_phase, len(result.records))):
+        stalls = [r.cycle for r in result.stimulus
+                  if r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID) and low <= r.cycle < high]
+        delivered = [r.cycle for r in result.records[low:high] if r.operand[0]]
+        first, last = max(stalls) + BACKPRESSURE_SETTLE, delivered[-1] - BACKPRESSURE_SETTLE
+        length = last - first + 1
+        check(length >= 1000, f"backpressure: {length} cycles between the settling time after the last stall "
+              f"before cycle {high} and the tail")
+        for pc in range(km.PARTITIONS):
+            operand = sum(r.operand[pc] for r in result.records[first:last + 1])
+            beats = sum(r.result[pc] for r in result.records[first:last + 1])
+            check(operand == length and beats == length,
+                  f"backpressure pc{pc}, cycles {first} to {last}: {operand / length:.4f} operand and "
+                  f"{beats / length:.4f} result beats per cycle")
 
     stalled = {r.pc for r in result.stimulus if r.kind == km.KIND_OPERAND_READY and r.value == 0}
     read_groups = {entry[2].group for entry in result.model.top.log
                    if entry[1] == "dispatch" and entry[2].direction == km.READ}
-    check(stalled == set(range(km.PARTITIONS)) and read_groups == {0, 1, 3},
+    check(stalled == set(range(km.PARTITIONS)) and read_groups == set(range(km.GROUPS)),
           f"backpressure: operand stalls on pcs {sorted(stalled)}, reads from groups {sorted(read_groups)}")
+
+    # The last part stalls pc1 in rows of both slots of group 2's buffer
+    late = [r.cycle for r in result.stimulus
+            if r.kind == km.KIND_OPERAND_READY and r.value == 0 and r.cycle > fill_phase]
+    reads = [entry for entry in result.model.top.log
+             if entry[1] == "reserve" and entry[2].direction == km.READ and entry[0] > fill_phase]
+    beats = [sum(r.operand[1] for r in result.records[fill_phase:cycle]) for cycle in late]
+    slots = [(reads[n // 32][2].group, reads[n // 32][2].slot, n % 32) for n in beats]
+    check({(group, slot) for group, slot, _ in slots} == {(2, 0), (2, 1)} and
+          {r.pc for r in result.stimulus if r.kind == km.KIND_OPERAND_READY and r.cycle > fill_phase} == {1},
+          f"backpressure: pc1 stalls at (group, slot, beat) {slots} of the reads from groups 2 and 3")
 
     # Short tRCD: the third row opens once pc0 has ended the first row, while
     # the other partitions have ended the second, and its first RD waits for
@@ -259,6 +275,19 @@ def main() -> int:
     check(trcd == 1 and first_read - opened >= 8 and taken[0] <= 32 and min(taken[1:]) == 64,
           f"config_short: first RD {first_read - opened} cycles after the ACT of cycle {opened} at tRCD {trcd}, "
           f"operand beats by then {taken}")
+
+    # Longest WL: result rows alone hold all eight slots before the first WR,
+    # and WRs four cycles apart keep eight bursts between the pins and the
+    # last buffer read (WL + 2 cycles)
+    start = case.notes["long_write_latency"]
+    reserved = [entry[0] for entry in result.model.top.log if entry[1] == "reserve" and entry[0] > start]
+    writes = [entry[0] for entry in result.model.top.log
+              if entry[1] == "column" and entry[0] > start and entry[2].write]
+    latency = timing_by_cycle(result)[writes[0]]["WL"]
+    in_flight = max(sum(1 for other in writes if cycle <= other < cycle + latency + 2) for cycle in writes)
+    check(latency == 30 and len(reserved) >= 8 and reserved[7] < writes[0] and in_flight == 8,
+          f"config_short: WL {latency}, {len(reserved)} result rows reserved, the eighth before the first WR, "
+          f"{in_flight} bursts in flight")
 
     # Two buffers: at most half rate each way
     case, result = run_case("workload", buffers=2)

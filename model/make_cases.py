@@ -421,6 +421,34 @@ def case_backpressure(buffers: int) -> Case:
         case.add(cycle, km.KIND_OPERAND_READY, 0, stalled)
         case.add(cycle + length, km.KIND_OPERAND_READY, 1, stalled)
         cycle += length + case.random.randrange(100, 200)
+
+    # Reads on bank groups 2 and 3, and operand stalls of pc1 for 20 cycles
+    # from beat 3 or beat 11 of rows in each slot of group 2's buffer. After a
+    # stall, rows of both buffers are open before their fill may start, so
+    # their first RDs wait for evt_fill_ready alone.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    case.notes["fill_phase"] = start
+    case.words(start, case.sustained(100, read_groups=(2, 3), result_groups=(0, 1)))
+    buffer = km.buffer_of_group(2, buffers)
+    stalled = 1
+    row = 4
+    for slot, beat in ((0, 3), (0, 11), (1, 3), (1, 11)):
+        probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+        reads = [entry[2] for entry in probe.model.top.log
+                 if entry[1] == "reserve" and entry[2].direction == km.READ and entry[0] > start]
+        row = next(number for number, job in enumerate(reads)
+                   if number >= row and job.buffer == buffer and job.slot == slot)
+        target = sum(record.operand[stalled] for record in probe.records[:start]) + 32 * row + beat + 1
+        # Ready falls in the cycle in which the probe takes that beat
+        taken = 0
+        for record in probe.records:
+            taken += record.operand[stalled]
+            if taken == target:
+                break
+        case.add(record.cycle, km.KIND_OPERAND_READY, 0, stalled)
+        case.add(record.cycle + 20, km.KIND_OPERAND_READY, 1, stalled)
+        row += 3
     finish(case)
     return case
 
@@ -727,6 +755,17 @@ def case_config_short(buffers: int) -> Case:
     case.add(stall, km.KIND_OPERAND_READY, 0, 0)
     case.add(stall + 150, km.KIND_OPERAND_READY, 1, 0)
     case.notes["short_trcd"] = (start, stall)
+
+    # WL = 30, the longest legal, with result rows alone to all four bank
+    # groups. Every slot is reserved for a result row in eight successive
+    # cycles, and WRs every four cycles keep eight bursts in each partition's
+    # write path.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    values = [packet(km.TIMING2, timing2(4, 2, 30))]
+    values += [descriptor(km.RESULT, index % km.GROUPS, index // km.GROUPS, case.row()) for index in range(16)]
+    case.words(start, values)
+    case.notes["long_write_latency"] = start
     finish(case)
     return case
 
