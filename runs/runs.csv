@@ -23,3 +23,4 @@ top_route_8,kamnik_dma,24f2884 without the row change (rtl e49cac2),GDS,67.3,0,1
 top_route_9,kamnik_dma,24f2884 (rtl e49cac2),GDS,121.3,0,12.0,0,0,,0.453,port buffers off one outermost row object; estimate VSS 1.87% VDD 1.21%; whole sign-off stopped after 12 minutes; cell area not read
 top_route_10,kamnik_dma,5ed4325 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,port buffers off every outermost row; signoff: 28 pass (setup 112.7 ps hold 9.9 ps IR VDD 1.22% VSS 1.20%); ir fails only on two stale pending rows; ir-sum 1.44%/1.42% passes
 top_route_10,kamnik_dma,75b8b15 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,second whole run with pending empty: SIGNOFF PASS (29 pass; setup 112.7 ps hold 9.9 ps IR VDD 1.22% VSS 1.20%); own checks pass
+top_route_10,kamnik_dma,4fea850 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,whole runs of both levels with the new mutant tests: SIGNOFF PASS; partition survivors 7 -> 2

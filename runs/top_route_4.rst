@@ -251,3 +251,22 @@ The top's run took 63 minutes and passed every check::
 the first run's, so ``runs/signoff.csv`` did not change. ``make own-checks``
 on the two runs passed again (flat timing, skew, scan, reset, SLVT share, and
 the summed drop of 1.44% and 1.42%).
+
+Whole runs with the new mutant tests
+------------------------------------
+
+Commit 4fea850 added the last parts of ``backpressure`` and ``config_short``,
+which catch five mutants of the partition's draw. The layouts did not change.
+Both levels were run whole once more, partition first (``-j 12``,
+``--record``)::
+
+   kamnik_channel  PASS  mutants  2 of 2 items passed
+                     note: survivor 11 (all): rtl/channel/write_path.sv:98 ...
+                     note: survivor 106 (control): rtl/channel/read_path.sv:151 ...
+   SIGNOFF PASS kamnik_channel: 27 passed
+   kamnik_dma      PASS  mutants  2 of 2 items passed
+                     note: survivor 8 (all), 23 (all), 95 (control)
+   SIGNOFF PASS kamnik_dma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's draw went from seven survivors to two. The top's run took 61
+minutes, and every figure in ``runs/signoff.csv`` stayed as before.
