@@ -52,7 +52,11 @@ def main():
     if errors:
         return 1
 
-    merged.write(os.environ["GDS_FILE"])
+    # No time stamps, so that the same DEF always gives the same GDS, and a rebuild leaves a
+    # sign-off run's record of its inputs valid.
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(os.environ["GDS_FILE"], save_options)
     print(f"wrote {os.environ['GDS_FILE']}: {sum(1 for _ in merged.each_cell())} cells")
     return 0
 
