@@ -170,7 +170,9 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - The top books each buffer's port per cycle (RD from t+RL+7 to t+RL+10,
        WR from t+WL+1 to t+WL+4), and a column command whose cycles are booked
        is not a candidate.
-     - ``issue_pipeline`` (no write drain meets a DRAM fill)
+     - ``issue_pipeline`` (no write drain meets a DRAM fill), ``collisions``
+       (fills and drains on one buffer at RL = 20, with column commands held
+       back by the booking)
    * - 18
      - Retiring a disabled group's job skipped its row in the partitions'
        streams, so later rows were sent with the wrong data, and the slot of a
@@ -190,13 +192,15 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        carries both directions still hangs when its read rows run three ahead
        of their results (open, see ``formal/README.rst``).
      - ``protocol`` (the hang without BUFFER_SPLIT, no hang with it at two
-       rows ahead, the hang at three)
+       rows ahead, the hang at three), ``inplace`` (both hangs on the RTL,
+       expected and ended by core reset)
    * - 20
      - A read row could reach the DRAM before an earlier result row to the same
        row and return the old data.
      - high
      - Rows of one bank group go to the DRAM in descriptor order.
-     - ``protocol`` (a read sees the last result written before it)
+     - ``protocol`` (a read sees the last result written before it),
+       ``inplace`` (a result row, then a read of the same bank and row)
    * - 21
      - A write buffer had no spare slot to cover the delay of the credit
        events, so result rows lost rate.
@@ -206,7 +210,8 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        With WL = 31 the next row then wrote beat 0 one cycle before the drain
        read it, so WL is legal up to 30.
      - ``issue_pipeline`` (no beat overwritten before it is drained, at WL =
-       30 and with the counterexample at 31)
+       30 and with the counterexample at 31), ``config_short`` (result rows on
+       one buffer at WL = 30)
    * - 22
      - A core reset leaves the DRAM as it was but returns the timing
        registers to their reset values. After the host refreshes with
@@ -225,5 +230,5 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        user writes the device's timings again before the first descriptor or
        host request.
      - ``core_reset`` (the DRAM model checks every command against the
-       device's tRFC after the host's refresh, across the reset), ``host``
-       (request in the wait)
+       device's tRFC after the host's refresh, across the reset, and a reset
+       in host mode with the request held), ``host`` (request in the wait)

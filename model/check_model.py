@@ -186,6 +186,40 @@ def run_case(name: str, buffers: int = 4):
     return make_cases.build(name, buffers)
 
 
+def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]]:
+    """The hang of one inplace part: no command and no beat for HANG_CYCLES before the
+    core reset while jobs wait on buffer 0, in the state of the protocol model's trace,
+    then the recovery PREA and traffic again."""
+    start, last, reset_at, release = case.notes[key]
+    acting = reset_at + km.RESET_STAGES + 1
+    busy = [r.cycle for r in result.records[start:acting] if r.row or r.column or any(r.operand) or any(r.result)]
+    quiet = acting - busy[-1] - 1 if busy else 0
+    columns = [r.cycle for r in result.records[start:acting] if r.column]
+    findings = [(quiet >= make_cases.HANG_CYCLES and len(columns) >= km.BURSTS_PER_ROW,
+                 f"inplace {key}: {len(columns)} column commands, then {quiet} cycles without a command or beat "
+                 f"before the core reset of cycle {reset_at}")]
+
+    held = make_cases.run(make_cases.Case(case.name, case.seed, case.buffers, list(case.records)), reset_at - 1).model.top
+    owners = [slot.owner.direction if slot.owner is not None else None for slot in held.slots[0]]
+    group = [job.direction for job in held.group_queues[0]]
+    waiting = [job.direction for job in held.reservation_queues[km.RESULT]]
+    if key == "nosplit":
+        state = owners == [km.READ, km.READ] and waiting[:1] == [km.RESULT]
+        text = "R0 and R2 hold both slots of buffer 0, W1 waits for one"
+    else:
+        state = owners == [km.READ, km.RESULT] and group == [km.READ] + [km.RESULT] * 3 and waiting[:1] == [km.RESULT]
+        text = "R1 holds the read slot, W3 the result slot, R2 W3 W4 W5 in the group queue, W4 waits for a slot"
+    findings.append((state, f"inplace {key}: {text} (slots {owners}, group queue {group}, result reservations {waiting})"))
+
+    prea = release + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    record = result.records[prea]
+    resumed = [r.cycle for r in result.records[prea + 1:] if r.column]
+    findings.append((record.row is not None and record.row.kind == km.ROW_PREA and bool(resumed),
+                     f"inplace {key}: recovery PREA at the pins in cycle {prea}, next column command in cycle "
+                     f"{resumed[0] if resumed else None}"))
+    return findings
+
+
 def host_requests(result: km.RunResult) -> list[int]:
     level = 0
     rises = []
@@ -289,6 +323,20 @@ def main() -> int:
           f"config_short: WL {latency}, {len(reserved)} result rows reserved, the eighth before the first WR, "
           f"{in_flight} bursts in flight")
 
+    # WL = 30 on one buffer: each result row after the first enters the partitions'
+    # job lists in the cycle in which the drain of the row before it reads beat 0
+    start = case.notes["one_buffer_write_latency"]
+    log = result.model.top.log
+    reserved = [(entry[0], entry[2].token) for entry in log if entry[1] == "reserve" and entry[0] > start]
+    first_writes = {entry[2].token: entry[0] for entry in log
+                    if entry[1] == "column" and entry[0] > start and entry[2].write and entry[2].burst == 0}
+    latency = timing_by_cycle(result)[start + 200]["WL"]
+    meets = [cycle for (_, before), (cycle, _) in zip(reserved, reserved[1:])
+             if cycle + 2 == first_writes[before] + PIPELINE + latency - 2]
+    check(latency == 30 and len(reserved) == 6 and len(meets) == 5,
+          f"config_short: WL {latency}, {len(meets)} of {len(reserved) - 1} result rows on one buffer start their "
+          f"fill in the cycle of the drain of beat 0 before them")
+
     # Two buffers: at most half rate each way
     case, result = run_case("workload", buffers=2)
     first, last = case.window
@@ -299,29 +347,40 @@ def main() -> int:
     check(not problems and operand <= 0.5 and beats <= 0.5,
           f"workload with 2 buffers: {operand:.3f} operand and {beats:.3f} result beats per cycle, {len(problems)} DRAM rules broken")
 
-    # Every row of every case moves its 32 beats in each partition
+    # Every row of every case moves its 32 beats in each partition. The inplace
+    # case loses the rows of its hangs to core reset, so it is counted before the
+    # first hang and after the last.
+    def windows(name: str, case, result) -> list[tuple[int, int]]:
+        if name == "inplace":
+            return [(0, case.notes["nosplit"][0]), (case.notes["after_hangs"], result.end_cycle + 1)]
+        return [(0, result.end_cycle + 1)]
+
     for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short",
                  "error_log"):
         case, result = results[name]
-        words = [r.value for r in result.stimulus if r.kind == km.KIND_DESCRIPTOR and not r.value >> 63]
-        reads = sum(1 for w in words if not (w >> 62) & 1)
-        results_count = len(words) - reads
-        model = result.model
-        check(all(n == 32 * reads for n in model.operand_beats),
-              f"{name}: {model.operand_beats[0]} operand beats for {reads} read rows")
-        check(all(32 * results_count <= n <= 32 * results_count + 4 for n in model.result_beats),
-              f"{name}: {model.result_beats[0]} result beats for {results_count} result rows")
+        for first, last in windows(name, case, result):
+            words = [r.value for r in result.stimulus
+                     if r.kind == km.KIND_DESCRIPTOR and not r.value >> 63 and first <= r.cycle < last]
+            reads = sum(1 for w in words if not (w >> 62) & 1)
+            results_count = len(words) - reads
+            operand = [sum(r.operand[pc] for r in result.records[first:last]) for pc in range(km.PARTITIONS)]
+            beats = [sum(r.result[pc] for r in result.records[first:last]) for pc in range(km.PARTITIONS)]
+            span = "" if (first, last) == (0, result.end_cycle + 1) else f" in cycles {first} to {last - 1}"
+            check(all(n == 32 * reads for n in operand), f"{name}: {operand[0]} operand beats for {reads} read rows{span}")
+            check(all(32 * results_count <= n <= 32 * results_count + 4 for n in beats),
+                  f"{name}: {beats[0]} result beats for {results_count} result rows{span}")
 
     # Rows of one bank group open in descriptor order
     for name in ("workload", "inplace", "disable", "collisions", "error_log"):
         case, result = results[name]
+        spans = windows(name, case, result)
         order = {g: [] for g in range(km.GROUPS)}
         for entry in result.model.top.log:
-            if entry[1] == "dispatch" and not entry[2].discard:
+            if entry[1] == "dispatch" and not entry[2].discard and any(a <= entry[0] < b for a, b in spans):
                 order[entry[2].group].append((entry[2].bank_address, entry[2].row))
         opened = {g: [] for g in range(km.GROUPS)}
         for record in result.records:
-            if record.row is not None and record.row.kind == km.ROW_ACT:
+            if record.row is not None and record.row.kind == km.ROW_ACT and any(a <= record.cycle < b for a, b in spans):
                 opened[record.row.bank // km.BANKS_PER_GROUP].append((record.row.bank, record.row.row))
         check(all(opened[g] == order[g] for g in range(km.GROUPS)), f"{name}: rows of each group open in descriptor order")
 
@@ -431,6 +490,42 @@ def main() -> int:
     check(low < refresh + 280 and register_prea < refresh + 280 <= prea,
           f"core_reset: refresh of tRFC 280 in cycle {refresh}, reset in cycle {low}, recovery PREA at the pins in "
           f"cycle {prea}, {register_prea} with the registers of reset")
+
+    # Core reset in host mode with the request held: host_mode_ack falls with the
+    # reset, the recovery PREA is the only command, and host_mode_ack rises 255
+    # cycles after it; traffic resumes once the host drops its request
+    request, ack_rise, low, high, ack_again, dropped = case.notes["host_reset"]
+    prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    commands = [(r.cycle, r.row.kind if r.row else None, r.column) for r in result.records[ack_rise:dropped + 1]
+                if r.row or r.column]
+    fall = next(r.cycle for r in result.records[ack_rise:] if not r.host_ack)
+    held = [r for r in result.stimulus if r.kind == km.KIND_HOST_REQUEST and request < r.cycle < dropped]
+    check(commands == [(prea, km.ROW_PREA, None)] and fall == low + km.RESET_STAGES + 1 and not held
+          and ack_again == prea + km.RESET_PRECHARGE,
+          f"core_reset: host_mode_ack falls in cycle {fall} with the reset of cycle {low}, request held, commands "
+          f"{[(cycle, kind) for cycle, kind, _ in commands]}, host_mode_ack again {ack_again - prea} cycles after the PREA")
+    resumed = [r.cycle for r in result.records[dropped:] if r.column]
+    check(bool(resumed), f"core_reset: traffic after the host hands back, first column command in cycle "
+          f"{resumed[0] if resumed else None}")
+
+    # The two hangs of the inplace case, and the same stimulus with SIMD units
+    # that hold a whole row, on which the lead3 part does not hang
+    case, result = results["inplace"]
+    for key in ("nosplit", "lead3"):
+        for condition, text in hang_findings(case, result, key):
+            check(condition, text)
+    yields = result.model.partitions[0].fill_over_drain
+    check(bool(yields) and yields[0] < case.notes["nosplit"][0],
+          f"inplace: a result fill takes the port from a complete operand row in {len(yields)} cycles of pc0, "
+          f"the first in cycle {yields[0] if yields else None}")
+    start, last, reset_at, release = case.notes["lead3"]
+    records = [r for r in case.records if not (r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)
+                                               and start <= r.cycle < reset_at)]
+    variant = make_cases.Case(case.name, case.seed, case.buffers, records, notes=dict(case.notes))
+    variant.driver = make_cases.SimdDriver(start, reset_at - 1, limit=2 * km.BEATS_PER_ROW)
+    findings = hang_findings(variant, make_cases.run(variant), "lead3")
+    check(not findings[0][0] and not findings[1][0],
+          f"inplace lead3 with SIMD units holding a row: the hang check fails ({findings[0][1]})")
 
     # Collisions: the port booking held back a column command at least once
     case, result = results["collisions"]

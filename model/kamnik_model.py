@@ -815,6 +815,8 @@ class Partition:
     def __init__(self, pc: int, buffers: int) -> None:
         self.pc = pc
         self.buffers = buffers
+        # Cycles in which a result fill took the port from a complete operand row
+        self.fill_over_drain: list[int] = []
         self.reset()
 
     def reset(self) -> None:
@@ -920,6 +922,8 @@ class Partition:
             )
             room = self.operand_fifo + self.operand_read_in_flight < OPERAND_FIFO_DEPTH
             operand_read = complete and port_free and room
+            if complete and room and not port_free and dram_use[buffer] is None:
+                self.fill_over_drain.append(cycle)
 
         operand_transfer = self.operand_valid and bool(operand_ready)
         result_transfer = bool(result_valid) and self.result_ready

@@ -27,6 +27,9 @@ LOG_READ_SPACING = 1200     # a LOG_READ takes about 55 wrck cycles
 LOG_READ_BACK_TO_BACK = 840
 LOG_CASE_HORIZON = 80000
 LONG_HOLD = 1100            # host: longer than the 10-bit count of the host-mode logic
+HANG_CYCLES = 1000          # inplace: cycles without a command or beat before the core reset that ends a hang
+HANG_HORIZON = 4000
+SIMD_HELD_LIMIT = 10        # result beats a SIMD unit holds before it stops taking operands
 ROWS_PER_BANK = 1 << 14
 
 
@@ -225,6 +228,39 @@ class HostDriver:
                     self.requests.append((name, cycle))
                     self.state = "requesting"
                     out.append(km.Record(cycle, km.KIND_HOST_REQUEST, 0, 1))
+        return out
+
+
+class SimdDriver:
+    """SIMD units that take an operand beat only while they hold fewer than `limit`
+    result beats not yet delivered, and offer one result beat for each operand beat
+    taken, from cycle `first` to cycle `last`."""
+
+    def __init__(self, first: int, last: int, limit: int = SIMD_HELD_LIMIT) -> None:
+        self.first = first
+        self.last = last
+        self.limit = limit
+        self.counted = first
+        self.held = [0] * km.PARTITIONS
+        self.levels: dict[tuple[int, int], int] = {}
+        self.emitted: list = []
+
+    def __call__(self, cycle: int, model: km.KamnikModel, records: list) -> list:
+        if cycle < self.first or cycle > self.last:
+            return []
+        for record in records[self.counted:cycle]:
+            for pc in range(km.PARTITIONS):
+                self.held[pc] += record.operand[pc] - record.result[pc]
+        self.counted = cycle
+        out = []
+        for pc in range(km.PARTITIONS):
+            levels = {km.KIND_OPERAND_READY: int(self.held[pc] < self.limit),
+                      km.KIND_RESULT_VALID: int(self.held[pc] > 0)}
+            for kind, level in levels.items():
+                if self.levels.get((kind, pc)) != level:
+                    self.levels[(kind, pc)] = level
+                    out.append(km.Record(cycle, kind, pc, level))
+        self.emitted.extend(out)
         return out
 
 
@@ -473,8 +509,73 @@ def case_inplace(buffers: int) -> Case:
     values.append(descriptor(km.READ, 1, 1, case.row()))
     values.append(descriptor(km.RESULT, 1, 2, case.row()))
     case.words(RESET_RELEASE, values)
+
+    # The two hangs of the protocol model, each ended by a core reset
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    own = 1 << km.buffer_of_group(0, buffers)
+    release = hang(case, "nosplit", start, [packet(km.BUFFER_SPLIT, case.split & ~own)] + nosplit_rows(case))
+    start = recovered(release) + 20
+    release = hang(case, "lead3", start, device_registers(case.split | own) + lead3_rows(case))
+
+    # In place again with the registers written back
+    values = device_registers(split)
+    for index in range(6):
+        bank = index % km.BANKS_PER_GROUP
+        row = case.row()
+        values.append(descriptor(km.READ, index % 2, bank, row))
+        values.append(descriptor(km.RESULT, index % 2, bank, row))
+    case.words(recovered(release) + 20, values)
+    case.notes["after_hangs"] = recovered(release) + 20
     finish(case)
     return case
+
+
+def nosplit_rows(case: Case) -> list[int]:
+    """R0, W1, R2 and W3 in place on one bank of group 0, behind a lead-in read of
+    group 0 whose results go to group 1. The lead-in holds slot 0 until R2 and W1 both
+    wait for it, and the read direction wins, so R0 and R2 hold both slots."""
+    row = case.row()
+    lead_in = [descriptor(km.READ, 0, 1, case.row()), descriptor(km.RESULT, 1, 1, case.row())]
+    return lead_in + [descriptor(km.READ, 0, 0, row), descriptor(km.RESULT, 0, 0, row),
+                      descriptor(km.READ, 0, 0, row), descriptor(km.RESULT, 0, 0, row)]
+
+
+def lead3_rows(case: Case) -> list[int]:
+    """R0, R1 and R2, then W3, W4 and W5 writing back to the rows just read."""
+    rows = [case.row() for _ in range(3)]
+    return ([descriptor(km.READ, 0, 2, row) for row in rows]
+            + [descriptor(km.RESULT, 0, 2, row) for row in rows])
+
+
+def device_registers(split: int) -> list[int]:
+    """The device's timings (the reset values in this case) and BUFFER_SPLIT."""
+    return [packet(address, km.REGISTER_RESET[address]) for address in km.TIMING_REGISTERS] + [
+        packet(km.BUFFER_SPLIT, split)]
+
+
+def hang(case: Case, name: str, start: int, values: list[int]) -> int:
+    """Presents the words with the SIMD driver in charge from `start`, lets the block
+    sit hung for HANG_CYCLES after its last command or beat, and ends the hang with a core
+    reset. The SIMD units drop what they hold with the reset and are ready and valid
+    again from the release. Returns the cycle in which rst_n rises."""
+    case.words(start, values)
+    driver = SimdDriver(start, start + HANG_HORIZON)
+    probe = km.run(case.sorted_records() + [km.Record(start + HANG_HORIZON, km.KIND_END, 0, 0)],
+                   case.buffers, driver)
+    last = last_activity(probe)
+    reset_at = last + HANG_CYCLES
+    if reset_at >= start + HANG_HORIZON - 1:
+        raise RuntimeError(f"inplace: the {name} part does not hang")
+    case.records.extend(record for record in driver.emitted if record.cycle < reset_at)
+    release = reset_at + CORE_RESET_LOW
+    for pc in range(km.PARTITIONS):
+        case.add(release, km.KIND_OPERAND_READY, 1, pc)
+        case.add(release, km.KIND_RESULT_VALID, 1, pc)
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    case.notes[name] = (start, last, reset_at, release)
+    return release
 
 
 def case_disable(buffers: int) -> Case:
@@ -538,6 +639,27 @@ def case_core_reset(buffers: int) -> Case:
     case.notes["refresh_reset"] = (reset_at, release)
     again = device + ([packet(km.BUFFER_SPLIT, case.split)] if case.split else [])
     case.words(recovered(release) + 20, again + case.sustained(20, first_bank=3))
+
+    # Core reset in host mode with the request held high. The block takes the DRAM back
+    # with its recovery PREA and returns to host mode 255 cycles after it. The host
+    # refreshes once before the reset and issues nothing after ack falls. It writes the
+    # device's timings again in host mode, before it hands the DRAM back.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    request = last_activity(probe) + 40
+    case.add(request, km.KIND_HOST_REQUEST, 1)
+    probe = run(case, request + 2000)
+    ack_rise = next(r.cycle for r in probe.records if r.cycle > request and r.host_ack)
+    case.add(ack_rise + 1, km.KIND_REFRESH, 0)
+    reset_at = ack_rise + 8
+    release = reset_at + CORE_RESET_LOW
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    probe = run(case, recovered(release) + 2000)
+    ack_again = next(r.cycle for r in probe.records if r.cycle > release and r.host_ack)
+    case.words(ack_again + 4, again)
+    case.add(ack_again + 24, km.KIND_HOST_REQUEST, 0)
+    case.notes["host_reset"] = (request, ack_rise, reset_at, release, ack_again, ack_again + 24)
+    case.words(ack_again + 60, case.sustained(12, first_bank=2))
     finish(case)
     return case
 
@@ -766,6 +888,16 @@ def case_config_short(buffers: int) -> Case:
     values += [descriptor(km.RESULT, index % km.GROUPS, index // km.GROUPS, case.row()) for index in range(16)]
     case.words(start, values)
     case.notes["long_write_latency"] = start
+
+    # Still at WL = 30, result rows of bank group 0 alone, all on slot 1 of its buffer
+    # under BUFFER_SPLIT. The result stream waits for each row's slot, and the fill of
+    # its beat 0 meets the drain of the first burst of the row before it.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    start = last_activity(probe) + 40
+    values = [packet(km.BUFFER_SPLIT, case.split | 1 << km.buffer_of_group(0, buffers))]
+    values += [descriptor(km.RESULT, 0, index % km.BANKS_PER_GROUP, case.row()) for index in range(6)]
+    case.words(start, values)
+    case.notes["one_buffer_write_latency"] = start
     finish(case)
     return case
 
