@@ -24,3 +24,4 @@ top_route_9,kamnik_dma,24f2884 (rtl e49cac2),GDS,121.3,0,12.0,0,0,,0.453,port bu
 top_route_10,kamnik_dma,5ed4325 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,port buffers off every outermost row; signoff: 28 pass (setup 112.7 ps hold 9.9 ps IR VDD 1.22% VSS 1.20%); ir fails only on two stale pending rows; ir-sum 1.44%/1.42% passes
 top_route_10,kamnik_dma,75b8b15 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,second whole run with pending empty: SIGNOFF PASS (29 pass; setup 112.7 ps hold 9.9 ps IR VDD 1.22% VSS 1.20%); own checks pass
 top_route_10,kamnik_dma,4fea850 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,whole runs of both levels with the new mutant tests: SIGNOFF PASS; partition survivors 7 -> 2
+top_route_10,kamnik_dma,6278b3c (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,GDS without time stamps and the counterexample cases: both levels SIGNOFF PASS; own checks pass

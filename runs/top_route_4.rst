@@ -270,3 +270,23 @@ Both levels were run whole once more, partition first (``-j 12``,
 
 The partition's draw went from seven survivors to two. The top's run took 61
 minutes, and every figure in ``runs/signoff.csv`` stayed as before.
+
+Whole runs with the counterexample cases
+----------------------------------------
+
+Commit fb273ed stopped the GDS merge from writing time stamps, so both levels'
+GDS files changed in their headers only, and commit 6278b3c added the bench
+parts that carry the Murphi counterexamples (the two hangs in ``inplace``, a
+core reset in host mode in ``core_reset``, result rows on one buffer at WL =
+30 in ``config_short``). Both levels were run whole once more (``-j 12``,
+``--record``)::
+
+   SIGNOFF PASS kamnik_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  mutants      2 of 2 items passed
+           note: survivor 11 (all) ... survivor 106 (control)
+   SIGNOFF PASS kamnik_dma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  mutants      2 of 2 items passed
+           note: survivor 8 (all) ... survivor 23 (all) ... survivor 95 (control)
+
+The figures stayed as before (setup +112.7 ps, hold +9.9 ps, 151.64 mW), and
+``make own-checks`` passed again on these runs.
