@@ -217,8 +217,10 @@ GROUP_ENABLE cleared with jobs queued       jobs already dispatched to the group
                                             the slot freed (*Dispatch*)
 a timing register written while busy        not allowed (*Legal ranges* above); a rule already started
                                             keeps the length it started with
-read and result rows on one bank group      DRAM order is descriptor order, so a read after a result row
-                                            to the same row returns the new data
+read and result rows on one bank group      DRAM order is descriptor order, except that a complete result
+                                            row passes reads of other rows that wait for their slot
+                                            (*Group queue order*); a read after a result row to the same
+                                            row returns the new data
 rows of different bank groups               order free: the rotation decides (*Command decision*)
 operand and result rows                     each stream keeps descriptor order of its own direction; the
                                             order between the two directions is free

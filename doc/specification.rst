@@ -188,8 +188,10 @@ the other cycles. The top never books one buffer for a DRAM fill and a write
 drain in the same cycle (see *Port booking*).
 
 Operand rows leave, and result rows are taken, in descriptor order of their
-own direction. Rows of one bank group go to the DRAM in descriptor order, so
-a read that follows a result row to the same bank group sees the new data.
+own direction. Rows of one bank group go to the DRAM in descriptor order, except
+that a complete result row can pass reads that still wait for their slot (see
+*Group queue order*). Rows to the same bank and row always keep descriptor
+order, so a read that follows a result row to the same row sees the new data.
 Rows of different bank groups can go in any order.
 
 Full rate in both directions needs all four buffers busy in every cycle: the
@@ -334,12 +336,38 @@ operands when they cannot deliver results, hang the block.
 
 BUFFER_SPLIT alone is not enough when reads run far ahead of their results in
 one bank group. With R0, R1, R2, W3, W4 and W5 in place in one group (Wn takes
-the results of Rn-3), R1 holds the read slot while its results wait for W4, W4
-waits for the result slot that W3 frees only at its eighth WR, and W3 waits in
-the group queue behind R2, which waits for the read slot. So in a bank group
-that carries both directions, at most two read descriptors may stand ahead of
-the result descriptor that takes the first one's results. The protocol model
-(``formal/``) shows the hang with three and none with two.
+the results of Rn-3), R1 holds the read slot while its results wait for W4, and
+W4 waits for the result slot until W3 has decided its eighth WR. W3 stands
+behind R2 in the group queue, and R2 waits for the read slot that R1 holds.
+The group queue therefore lets W3 pass R2 once its row is complete (below).
+Reads can still run too far ahead for the group queue: with five reads ahead,
+R0 to R3 fill it, R4 takes R0's place, and W5 cannot be dispatched before R0
+has drained, which needs W5's slot. A read to the row that W3 writes cannot
+be passed either, since it must see the old data. So in a bank group that
+carries both directions, at most four read descriptors may stand ahead of the
+result descriptor that takes the first one's results, and the third and
+fourth of them must not read the row that this result descriptor writes. The
+protocol model (``formal/``) shows the hang with five and none with four.
+
+Group queue order
+~~~~~~~~~~~~~~~~~
+
+Jobs leave a group queue in descriptor order, with one exception. Take the
+group queue as the decision of cycle c sees it. If its head has no slot, let J
+be the oldest job behind it that has a slot. J moves to the head at the end of
+cycle c, and the jobs it passes move one place back, when
+
+* BUFFER_SPLIT is set for the group's buffer,
+* J is a result job, and ``evt_row_done`` for J's slot was high in an earlier
+  cycle since the slot was reserved, for every partition (the events of cycle c
+  do not count), and
+* no job ahead of J has the same bank and row.
+
+The head of cycle c+1 is then J. The head of cycle c has no slot, so no command
+of its group was decided in cycle c. Under BUFFER_SPLIT, J holds the buffer's
+only result slot, so ``evt_drain_ready`` of its buffer stays high and J needs
+nothing but its own ACT, WR and PRE. Passing cannot hang the block. The jobs
+passed are reads, because each direction takes its slots in descriptor order.
 
 Command decision
 ~~~~~~~~~~~~~~~~

@@ -473,6 +473,31 @@ class Top:
         bit = 1 << slot_index(job.buffer, job.slot)
         return all(bool(events[pc].row_done & bit) or entry.done_in[pc] for pc in range(PARTITIONS))
 
+    def promotion(self, group: int) -> Optional[Job]:
+        """The result job that moves to the head of its group queue at the end of this cycle.
+
+        Taken from the state at the start of the cycle: under BUFFER_SPLIT, the oldest job with a
+        slot behind a head without one, if it is a result job whose row done events have been seen
+        from every partition in earlier cycles and no job ahead of it has its bank and row.
+        """
+        queue = self.group_queues[group]
+        if not queue or queue[0].slot is not None:
+            return None
+        for index in range(1, len(queue)):
+            job = queue[index]
+            if job.slot is None:
+                continue
+            if job.direction != RESULT or not (self.config.buffer_split >> job.buffer) & 1:
+                return None
+            entry = self.slots[job.buffer][job.slot]
+            if entry.state != SLOT_HELD_FOR_DRAIN or entry.owner is not job or not all(entry.done_in):
+                return None
+            ahead = list(queue)[:index]
+            if any(other.bank == job.bank and other.row == job.row for other in ahead):
+                return None
+            return job
+        return None
+
     # Candidates of the command decision
 
     def act_candidate(self, job: Job, cycle: int, events: list[PartitionEvents]) -> bool:
@@ -649,6 +674,7 @@ class Top:
         if check_usage and ingress is not None and ingress >> 63 and field(ingress, 32, 8) in TIMING_REGISTERS:
             if not (partitions_idle and self.idle()):
                 raise UsageError(f"cycle {cycle}: timing register written while a job is in flight")
+        promoted = [self.promotion(group) for group in range(GROUPS)]
         decision = self.decide(cycle, events)
         reserved = {(job.buffer, slot): job for job, slot in decision.reservations}
 
@@ -758,6 +784,15 @@ class Top:
             self.log.append((cycle, "column", column))
         for booked in self.booked:
             booked.discard(cycle)
+
+        # Complete result rows move to the head, past reads that wait for their slot
+        for group, job in enumerate(promoted):
+            if job is not None:
+                queue = self.group_queues[group]
+                require(not queue[0].opened, "promotion past an open row")
+                queue.remove(job)
+                queue.appendleft(job)
+                self.log.append((cycle, "promote", job))
 
         # Host mode and recovery
         if self.mode == MODE_RECOVERY and row is None:
@@ -1255,6 +1290,8 @@ def describe(entry: tuple) -> str:
         if kind == "reserve":
             text += f" slot {job.buffer}.{job.slot}"
         return text + (" discard" if job.discard else "")
+    if kind == "promote":
+        return f"promote job {entry[2].token} to the head of group {entry[2].group}"
     if kind == "row":
         names = {ROW_ACT: "ACT", ROW_PRE: "PRE", ROW_PREA: "PREA"}
         return f"{names[entry[2].kind]} bank {entry[2].bank}" + (f" row {entry[2].row}" if entry[2].kind == ROW_ACT else "")

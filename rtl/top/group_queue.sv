@@ -4,7 +4,8 @@
 // beside the queue. Every decision reaches the queue one cycle late, through the issue register:
 // a PRE removes the head, an ACT or a column command advances it, and a reservation gives its slot
 // to the oldest job of that direction without one. A PREA closes the head's row, and a head with
-// all eight columns decided needs no PRE after it, so it leaves.
+// all eight columns decided needs no PRE after it, so it leaves. A complete result row moves to the
+// head, one cycle after it qualifies, past read jobs that still wait for their slot.
 module group_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +22,8 @@ module group_queue (
   input  logic        issued_read_slot,
   input  logic        issued_result_slot_given,
   input  logic        issued_result_slot,
+  input  logic        buffer_split,
+  input  logic [1:0]  row_done_seen,
   output logic        full,
   output logic        head_valid,
   output logic        head_write,
@@ -52,6 +55,11 @@ module group_queue (
   logic [3:0]       has_slot_recorded;
   logic [3:0]       slot_recorded;
   logic [3:0]       push_here;
+  logic [3:1]       first_with_slot;
+  logic [3:1]       same_row;
+  logic [3:0]       promote;
+  logic             reorder;
+  logic [3:0][1:0]  source;
   logic             opened_now;
   logic [3:0]       columns_now;
   logic             finished;
@@ -84,6 +92,38 @@ module group_queue (
   assign has_slot_recorded = has_slot_now | read_target | result_target;
   assign slot_recorded = (read_target & {4{issued_read_slot}}) | (result_target & {4{issued_result_slot}}) | (~read_target & ~result_target & slot_now);
 
+  // Promotion of a complete result row
+  //
+  // Under BUFFER_SPLIT a complete result row needs nothing but its own WRs, so it may pass reads
+  // that still wait for their slot. Its row done flags are the sticky ones, without this cycle's
+  // events, which keeps the events out of this path. A read of the same bank and row is not passed.
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    first_with_slot = '0;
+    for (int i = 1; i < 4; i++) begin
+      first_with_slot[i] = !found & valid_now[i] & has_slot_recorded[i];
+      found = found | (valid_now[i] & has_slot_recorded[i]);
+    end
+  end
+
+  always_comb begin
+    same_row = '0;
+    for (int i = 1; i < 4; i++)
+      for (int k = 0; k < i; k++)
+        same_row[i] = same_row[i] | ({bank_now[k], row_now[k]} == {bank_now[i], row_now[i]});
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_promote
+    if (i == 0) begin : g_head
+      assign promote[i] = 1'b0;
+    end else begin : g_later
+      assign promote[i] = first_with_slot[i] & write_now[i] & !same_row[i] & row_done_seen[slot_recorded[i]];
+    end
+  end
+
+  assign reorder = buffer_split & valid_now[0] & !has_slot_recorded[0] & (|promote);
+
   // Head job and its progress
   assign opened_now = !issued_precharge & !issued_precharge_all & (opened | issued_activate);
   assign columns_now = finished ? 4'd0 : columns + {3'd0, issued_column};
@@ -113,26 +153,40 @@ module group_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    has_slot <= has_slot_recorded & ~push_here;
-    slot <= slot_recorded;
+  // Entry order for next cycle: the promoted job first, the jobs it passed one place later
+
+  always_comb begin
+    source[0] = 2'd0;
+    for (int k = 1; k < 4; k++) begin
+      if (reorder & promote[k])
+        source[0] = 2'(k);
+    end
+    for (int i = 1; i < 4; i++)
+      source[i] = (reorder & (|(promote >> i))) ? 2'(i - 1) : 2'(i);
   end
 
-  // Job fields change only on a push or a pop.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      has_slot[i] <= has_slot_recorded[source[i]] & !push_here[i];
+      slot[i] <= slot_recorded[source[i]];
+    end
+  end
+
+  // Job fields change only on a push, a pop or a promotion.
   logic payload_clk;
 
   clock_gate u_payload_gate (
     .clk        (clk),
-    .enable     (push | finished),
+    .enable     (push | finished | reorder),
     .test_enable(test_mode),
     .gated_clk  (payload_clk)
   );
 
   always_ff @(posedge payload_clk) begin
     for (int i = 0; i < 4; i++) begin
-      write[i] <= push_here[i] ? push_write : write_now[i];
-      bank[i] <= push_here[i] ? push_bank : bank_now[i];
-      row[i] <= push_here[i] ? push_row : row_now[i];
+      write[i] <= push_here[i] ? push_write : write_now[source[i]];
+      bank[i] <= push_here[i] ? push_bank : bank_now[source[i]];
+      row[i] <= push_here[i] ? push_row : row_now[source[i]];
     end
   end
 

@@ -140,6 +140,7 @@ module job_engine #(
   );
 
   // Group queues
+  logic [2*STAGING_BUFFERS-1:0] row_done_seen;
   logic [3:0]       group_full;
   logic [3:0]       job_valid;
   logic [3:0]       job_write;
@@ -167,6 +168,8 @@ module job_engine #(
       .issued_read_slot        (cmd_op_slot),
       .issued_result_slot_given(cmd_res_valid & !cmd_res_discard & (issued_result_group == 2'(g))),
       .issued_result_slot      (cmd_res_slot),
+      .buffer_split            (cfg_buffer_split[buffer_of(2'(g))]),
+      .row_done_seen           (row_done_seen[2*buffer_of(2'(g)) +: 2]),
       .full                    (group_full[g]),
       .head_valid              (job_valid[g]),
       .head_write              (job_write[g]),
@@ -236,7 +239,8 @@ module job_engine #(
     .read_slot            (read_slot),
     .result_grant         (result_grant),
     .result_slot          (result_slot),
-    .row_complete         (row_complete)
+    .row_complete         (row_complete),
+    .row_done_seen        (row_done_seen)
   );
 
   // Timers and bookings

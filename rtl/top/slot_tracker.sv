@@ -31,7 +31,8 @@ module slot_tracker #(
   output logic                         read_slot,
   output logic                         result_grant,
   output logic                         result_slot,
-  output logic [2*STAGING_BUFFERS-1:0] row_complete
+  output logic [2*STAGING_BUFFERS-1:0] row_complete,
+  output logic [2*STAGING_BUFFERS-1:0] row_done_seen
 );
 
   localparam int SLOTS = 2 * STAGING_BUFFERS;
@@ -80,6 +81,7 @@ module slot_tracker #(
 
     assign free[s] = (!partitions_now[s] & !drain_now[s]) | (partitions_now[s] & (&freed));
     assign row_complete[s] = drain_now[s] & (&done);
+    assign row_done_seen[s] = drain_now[s] & (&seen_now[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
