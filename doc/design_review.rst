@@ -188,12 +188,15 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        results, so the block hangs.
      - high
      - BUFFER_SPLIT per buffer, and read and result reservations wait
-       independently. This is not enough in every case: a bank group that
-       carries both directions still hangs when its read rows run three ahead
-       of their results (open, see ``formal/README.rst``).
-     - ``protocol`` (the hang without BUFFER_SPLIT, no hang with it at two
-       rows ahead, the hang at three), ``inplace`` (both hangs on the RTL,
-       expected and ended by core reset)
+       independently. With reads three ahead in one bank group a result row
+       still waited behind a read without a slot, so a complete result row now
+       passes such reads (*Group queue order*). The four-deep group queue
+       bounds the lead at four reads, which the specification states as a
+       usage rule.
+     - ``protocol`` (the hang without BUFFER_SPLIT, no hang at four rows
+       ahead, the hang at five), ``issue_pipeline``, ``inplace`` (reads four
+       ahead finish, both hangs on the RTL expected and ended by core reset),
+       ``job_engine_tb``
    * - 20
      - A read row could reach the DRAM before an earlier result row to the same
        row and return the old data.

@@ -207,8 +207,10 @@ def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]
         state = owners == [km.READ, km.READ] and waiting[:1] == [km.RESULT]
         text = "R0 and R2 hold both slots of buffer 0, W1 waits for one"
     else:
-        state = owners == [km.READ, km.RESULT] and group == [km.READ] + [km.RESULT] * 3 and waiting[:1] == [km.RESULT]
-        text = "R1 holds the read slot, W3 the result slot, R2 W3 W4 W5 in the group queue, W4 waits for a slot"
+        head = held.queue.head
+        state = (owners == [km.READ, None] and group == [km.READ] * 4 and not waiting
+                 and head is not None and (head >> 62) & 1 == km.RESULT)
+        text = "R0 holds the read slot, R1 to R4 fill the group queue, W5 waits at the head of the descriptor queue"
     findings.append((state, f"inplace {key}: {text} (slots {owners}, group queue {group}, result reservations {waiting})"))
 
     prea = release + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
@@ -217,6 +219,42 @@ def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]
     findings.append((record.row is not None and record.row.kind == km.ROW_PREA and bool(resumed),
                      f"inplace {key}: recovery PREA at the pins in cycle {prea}, next column command in cycle "
                      f"{resumed[0] if resumed else None}"))
+    return findings
+
+
+def lead4_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
+    """The inplace part with reads four ahead: every row moves, complete result rows pass
+    waiting reads, and a result row never passes a read of its own row."""
+    start, last = case.notes["lead4"]
+    end = case.notes["lead5"][0]
+    log = result.model.top.log
+    jobs = {entry[2].token: entry[2] for entry in log if entry[1] == "dispatch" and start <= entry[0] < end}
+    activates = [entry for entry in log if entry[1] == "row" and entry[2].kind == km.ROW_ACT and start <= entry[0] < end]
+    columns = [entry for entry in log if entry[1] == "column" and start <= entry[0] < end]
+    promoted = [entry[2].token for entry in log if entry[1] == "promote" and start <= entry[0] < end]
+    findings = [(len(jobs) == 22 and len(activates) == 22 and len(columns) == 22 * km.BURSTS_PER_ROW,
+                 f"inplace lead4: {len(jobs)} jobs, {len(activates)} ACT and {len(columns)} column commands")]
+    findings.append((len(promoted) > 0 and all(jobs[token].direction == km.RESULT for token in promoted),
+                     f"inplace lead4: {len(promoted)} result rows passed waiting reads"))
+
+    # The last six jobs: R0 and R1 of one row, the result to that row, then two more
+    tail = sorted(jobs)[-6:]
+    first_read, second_read, result_job = tail[0], tail[1], tail[2]
+    first_column = {}
+    for entry in columns:
+        first_column.setdefault(entry[2].token, entry[0])
+    same = jobs[first_read].row == jobs[second_read].row == jobs[result_job].row
+    ordered = first_column[first_read] < first_column[second_read] < first_column[result_job]
+    reserved = next(entry[0] for entry in log if entry[1] == "reserve" and entry[2].token == second_read)
+    held = make_cases.run(make_cases.Case(case.name, case.seed, case.buffers, list(case.records)), reserved - 1).model.top
+    queue = [job.token for job in held.group_queues[0]]
+    waiting = next((job for job in held.group_queues[0] if job.token == result_job), None)
+    complete = (waiting is not None and waiting.slot is not None
+                and all(held.slots[waiting.buffer][waiting.slot].done_in))
+    findings.append((same and ordered and queue[:1] == [second_read] and complete and result_job not in promoted,
+                     f"inplace lead4: a complete result row waits behind a read of its row (rows "
+                     f"{[jobs[t].row for t in tail[:3]]}, first columns {[first_column.get(t) for t in tail[:3]]}, "
+                     f"group queue {queue} before the read's slot, result complete {complete})"))
     return findings
 
 
@@ -352,7 +390,8 @@ def main() -> int:
     # first hang and after the last.
     def windows(name: str, case, result) -> list[tuple[int, int]]:
         if name == "inplace":
-            return [(0, case.notes["nosplit"][0]), (case.notes["after_hangs"], result.end_cycle + 1)]
+            return [(0, case.notes["nosplit"][0]), (case.notes["lead4"][0], case.notes["lead5"][0]),
+                    (case.notes["after_hangs"], result.end_cycle + 1)]
         return [(0, result.end_cycle + 1)]
 
     for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short",
@@ -370,19 +409,38 @@ def main() -> int:
             check(all(32 * results_count <= n <= 32 * results_count + 4 for n in beats),
                   f"{name}: {beats[0]} result beats for {results_count} result rows{span}")
 
-    # Rows of one bank group open in descriptor order
+    # Rows of one bank group go to the DRAM in descriptor order, except that a
+    # promoted result row may pass reads of other rows
     for name in ("workload", "inplace", "disable", "collisions", "error_log"):
         case, result = results[name]
         spans = windows(name, case, result)
-        order = {g: [] for g in range(km.GROUPS)}
+        jobs = {}
+        promoted = set()
+        started = {}
         for entry in result.model.top.log:
-            if entry[1] == "dispatch" and not entry[2].discard and any(a <= entry[0] < b for a, b in spans):
-                order[entry[2].group].append((entry[2].bank_address, entry[2].row))
-        opened = {g: [] for g in range(km.GROUPS)}
-        for record in result.records:
-            if record.row is not None and record.row.kind == km.ROW_ACT and any(a <= record.cycle < b for a, b in spans):
-                opened[record.row.bank // km.BANKS_PER_GROUP].append((record.row.bank, record.row.row))
-        check(all(opened[g] == order[g] for g in range(km.GROUPS)), f"{name}: rows of each group open in descriptor order")
+            if not any(a <= entry[0] < b for a, b in spans):
+                continue
+            if entry[1] == "dispatch" and not entry[2].discard:
+                jobs[entry[2].token] = entry[2]
+            elif entry[1] == "promote":
+                promoted.add(entry[2].token)
+            elif entry[1] == "column":
+                started.setdefault(entry[2].token, entry[0])
+        wrong = []
+        for earlier in jobs.values():
+            for later in jobs.values():
+                if earlier.group != later.group or earlier.token >= later.token:
+                    continue
+                if started.get(earlier.token) is None or started.get(later.token) is None:
+                    wrong.append((earlier.token, later.token, "not started"))
+                elif started[later.token] < started[earlier.token]:
+                    allowed = (later.token in promoted and later.direction == km.RESULT and earlier.direction == km.READ
+                               and (earlier.bank, earlier.row) != (later.bank, later.row))
+                    if not allowed:
+                        wrong.append((earlier.token, later.token, "passed"))
+        check(bool(jobs) and not wrong,
+              f"{name}: rows of each group in descriptor order but for {len(promoted)} promoted result rows "
+              f"({len(jobs)} jobs, out of order {wrong[:3]})")
 
     # Host mode: every request answered, and on an idle block out of recovery
     # PREA at the pins 4 cycles after the request and host_mode_ack tRP after it
@@ -509,23 +567,25 @@ def main() -> int:
           f"{resumed[0] if resumed else None}")
 
     # The two hangs of the inplace case, and the same stimulus with SIMD units
-    # that hold a whole row, on which the lead3 part does not hang
+    # that hold a whole row, on which the lead5 part does not hang
     case, result = results["inplace"]
-    for key in ("nosplit", "lead3"):
+    for key in ("nosplit", "lead5"):
         for condition, text in hang_findings(case, result, key):
             check(condition, text)
     yields = result.model.partitions[0].fill_over_drain
     check(bool(yields) and yields[0] < case.notes["nosplit"][0],
           f"inplace: a result fill takes the port from a complete operand row in {len(yields)} cycles of pc0, "
           f"the first in cycle {yields[0] if yields else None}")
-    start, last, reset_at, release = case.notes["lead3"]
+    start, last, reset_at, release = case.notes["lead5"]
     records = [r for r in case.records if not (r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)
                                                and start <= r.cycle < reset_at)]
     variant = make_cases.Case(case.name, case.seed, case.buffers, records, notes=dict(case.notes))
     variant.driver = make_cases.SimdDriver(start, reset_at - 1, limit=2 * km.BEATS_PER_ROW)
-    findings = hang_findings(variant, make_cases.run(variant), "lead3")
+    findings = hang_findings(variant, make_cases.run(variant), "lead5")
     check(not findings[0][0] and not findings[1][0],
-          f"inplace lead3 with SIMD units holding a row: the hang check fails ({findings[0][1]})")
+          f"inplace lead5 with SIMD units holding a row: the hang check fails ({findings[0][1]})")
+    for condition, text in lead4_findings(case, result):
+        check(condition, text)
 
     # Collisions: the port booking held back a column command at least once
     case, result = results["collisions"]

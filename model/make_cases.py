@@ -510,13 +510,16 @@ def case_inplace(buffers: int) -> Case:
     values.append(descriptor(km.RESULT, 1, 2, case.row()))
     case.words(RESET_RELEASE, values)
 
-    # The two hangs of the protocol model, each ended by a core reset
+    # The hang without BUFFER_SPLIT, ended by a core reset, then reads four ahead,
+    # which finish, and five ahead, which hang like the protocol model
     probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
     start = last_activity(probe) + 40
     own = 1 << km.buffer_of_group(0, buffers)
     release = hang(case, "nosplit", start, [packet(km.BUFFER_SPLIT, case.split & ~own)] + nosplit_rows(case))
     start = recovered(release) + 20
-    release = hang(case, "lead3", start, device_registers(case.split | own) + lead3_rows(case))
+    end = driven(case, "lead4", start, device_registers(case.split | own) + lead_rows(case, 4, 8)
+                 + same_row_rows(case))
+    release = hang(case, "lead5", end + 20, lead_rows(case, 5, 6))
 
     # In place again with the registers written back
     values = device_registers(split)
@@ -541,17 +544,52 @@ def nosplit_rows(case: Case) -> list[int]:
                       descriptor(km.READ, 0, 0, row), descriptor(km.RESULT, 0, 0, row)]
 
 
-def lead3_rows(case: Case) -> list[int]:
-    """R0, R1 and R2, then W3, W4 and W5 writing back to the rows just read."""
+def lead_rows(case: Case, lead: int, count: int) -> list[int]:
+    """In place on one bank of group 0: `count` reads, each result written back to the row
+    it was read from, with the reads running `lead` descriptors ahead of their results."""
+    rows = [case.row() for _ in range(count)]
+    reads = [descriptor(km.READ, 0, 2, row) for row in rows]
+    results = [descriptor(km.RESULT, 0, 2, row) for row in rows]
+    values = reads[:lead]
+    for index in range(count):
+        values.append(results[index])
+        if index + lead < count:
+            values.append(reads[index + lead])
+    return values
+
+
+def same_row_rows(case: Case) -> list[int]:
+    """Reads two ahead on bank 3 of group 0, where the second read is of the row that the
+    first result writes. That result may not pass it, so it waits for its turn."""
     rows = [case.row() for _ in range(3)]
-    return ([descriptor(km.READ, 0, 2, row) for row in rows]
-            + [descriptor(km.RESULT, 0, 2, row) for row in rows])
+    read = [descriptor(km.READ, 0, 3, row) for row in (rows[0], rows[0], rows[1])]
+    result = [descriptor(km.RESULT, 0, 3, row) for row in rows]
+    return [read[0], read[1], result[0], read[2], result[1], result[2]]
 
 
 def device_registers(split: int) -> list[int]:
     """The device's timings (the reset values in this case) and BUFFER_SPLIT."""
     return [packet(address, km.REGISTER_RESET[address]) for address in km.TIMING_REGISTERS] + [
         packet(km.BUFFER_SPLIT, split)]
+
+
+def driven(case: Case, name: str, start: int, values: list[int]) -> int:
+    """Presents the words with the SIMD driver in charge from `start` until the work is done,
+    then the SIMD units are ready and valid again. Returns the cycle after the part."""
+    case.words(start, values)
+    driver = SimdDriver(start, start + HANG_HORIZON)
+    probe = km.run(case.sorted_records() + [km.Record(start + HANG_HORIZON, km.KIND_END, 0, 0)],
+                   case.buffers, driver)
+    last = last_activity(probe)
+    if last + HANG_CYCLES >= start + HANG_HORIZON - 1 or not probe.model.top.idle():
+        raise RuntimeError(f"inplace: the {name} part does not finish")
+    end = last + 20
+    case.records.extend(record for record in driver.emitted if record.cycle < end)
+    for pc in range(km.PARTITIONS):
+        case.add(end, km.KIND_OPERAND_READY, 1, pc)
+        case.add(end, km.KIND_RESULT_VALID, 1, pc)
+    case.notes[name] = (start, last)
+    return end
 
 
 def hang(case: Case, name: str, start: int, values: list[int]) -> int:
