@@ -357,17 +357,19 @@ group queue as the decision of cycle c sees it. If its head has no slot, let J
 be the oldest job behind it that has a slot. J moves to the head at the end of
 cycle c, and the jobs it passes move one place back, when
 
-* BUFFER_SPLIT is set for the group's buffer,
-* J is a result job, and ``evt_row_done`` for J's slot was high in an earlier
-  cycle since the slot was reserved, for every partition (the events of cycle c
-  do not count), and
+* BUFFER_SPLIT is set for the group's buffer in cycle c,
+* J is a result job, and for every partition ``evt_row_done`` for J's slot was
+  high in a cycle from r+1 to c-1, where r is the cycle that decided J's
+  reservation (the events of cycle c do not count), and
 * no job ahead of J has the same bank and row.
 
 The head of cycle c+1 is then J. The head of cycle c has no slot, so no command
-of its group was decided in cycle c. Under BUFFER_SPLIT, J holds the buffer's
-only result slot, so ``evt_drain_ready`` of its buffer stays high and J needs
-nothing but its own ACT, WR and PRE. Passing cannot hang the block. The jobs
-passed are reads, because each direction takes its slots in descriptor order.
+of its group was decided in cycle c. When BUFFER_SPLIT was set before the
+buffer's jobs were written, as the rule above asks, J holds the buffer's only
+result slot, so ``evt_drain_ready`` of its buffer stays high and J needs
+nothing but its own ACT, WR and PRE. Passing then cannot hang the block. The
+jobs passed are reads, because each direction takes its slots in descriptor
+order.
 
 Command decision
 ~~~~~~~~~~~~~~~~

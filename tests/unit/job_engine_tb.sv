@@ -52,6 +52,14 @@ module job_engine_tb;
     group_enable: 4'hf, buffer_split: 4'h3
   };
 
+  // Buffer 0 split and RL of 8, so that the bursts of a result row opened two cycles after a read
+  // row's PRE clear the port booking of that row's last RD
+  localparam settings_t ORDER_SETTINGS = '{
+    trcd: 8'd8, trp: 8'd8, tras: 8'd24, trc: 8'd32, trrd: 8'd2, tccd_s: 8'd4, tccd_l: 8'd4,
+    twr: 8'd8, trtp: 8'd4, read_latency: 5'd8, write_latency: 5'd8, trfc: 10'd1,
+    group_enable: 4'hf, buffer_split: 4'h1
+  };
+
   typedef struct {
     int         cycle;
     logic [1:0] command;
@@ -1002,6 +1010,428 @@ module job_engine_tb;
     run(10);
   endtask
 
+  // Group queue order
+
+  // Core reset, then the recovery and its wait, so that no DRAM rule is pending
+  task automatic start_idle(input int u, input settings_t new_settings, output int start);
+    int first;
+    int precharge;
+    reset_unit(u, new_settings, first);
+    wait_row(u, PREA, 0, first, precharge);
+    while (cycle < precharge + RESET_PRECHARGE)
+      tick();
+    drain_level[u] = '1;
+    fill_level[u] = '1;
+    start = cycle;
+  endtask
+
+  task automatic send_row_done(input int u, input int index, input logic [3:0] partitions);
+    for (int p = 0; p < 4; p++)
+      if (partitions[p])
+        row_done[u][p][index] = 1'b1;
+  endtask
+
+  task automatic send_slot_free(input int u, input int index, input logic [3:0] partitions);
+    for (int p = 0; p < 4; p++)
+      if (partitions[p])
+        slot_free[u][p][index] = 1'b1;
+  endtask
+
+  function automatic int activates_of_group(input int u, input int group, input int from, input int to);
+    int count = 0;
+    for (int i = 0; i < rows[u].size(); i++)
+      if (rows[u][i].cycle >= from && rows[u][i].cycle <= to && rows[u][i].command == ACT
+          && rows[u][i].bank[3:2] == 2'(group))
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [13:0] row_address_at(input int u, input int at);
+    for (int i = 0; i < rows[u].size(); i++)
+      if (rows[u][i].cycle == at)
+        return rows[u][i].row;
+    return 'x;
+  endfunction
+
+  function automatic logic column_slot_at(input int u, input int at);
+    for (int i = 0; i < columns[u].size(); i++)
+      if (columns[u][i].cycle == at)
+        return columns[u][i].slot;
+    return 1'bx;
+  endfunction
+
+  // First ACT of a bank from a given cycle on, and its row
+  task automatic expect_activate(input int u, input int bank, input int row, input int from, input int wanted,
+                                 output int at);
+    wait_row(u, ACT, bank, from, at);
+    expect_cycle($sformatf("unit %0d: ACT of bank %0d row 0x%0h", u, bank, row), at, wanted);
+    expect_true($sformatf("unit %0d: ACT of bank %0d opens row 0x%0h", u, bank, row),
+                at >= 0 && row_address_at(u, at) === 14'(row));
+  endtask
+
+  // Eight bursts from tRCD after the ACT at tCCD_L, then the PRE. The callers leave no port
+  // booking and no other group in the way.
+  task automatic expect_bursts(input int u, input logic write, input int bank, input logic slot, input int activate,
+                               output int close);
+    settings_t s;
+    string     kind;
+    int        column;
+    int        last;
+    int        wanted;
+    s = settings[u];
+    kind = write ? "WR" : "RD";
+    for (int k = 0; k < 8; k++) begin
+      wait_column(u, write, bank, k, activate, column);
+      expect_cycle($sformatf("unit %0d: %s %0d of bank %0d", u, kind, k, bank), column,
+                   activate + int'(s.trcd) + k * int'(s.tccd_l));
+      expect_true($sformatf("unit %0d: %s %0d of bank %0d in slot %0d", u, kind, k, bank, slot),
+                  column >= 0 && column_slot_at(u, column) === slot);
+    end
+    last = activate + int'(s.trcd) + 7 * int'(s.tccd_l);
+    wanted = last + (write ? int'(s.write_latency) + 4 + int'(s.twr) : int'(s.trtp));
+    if (wanted < activate + int'(s.tras))
+      wanted = activate + int'(s.tras);
+    wait_row(u, PRE, bank, activate, close);
+    expect_cycle($sformatf("unit %0d: PRE of bank %0d", u, bank), close, wanted);
+  endtask
+
+  task automatic expect_slot_given(input int u, input logic result, input int from, input int wanted, input int buffer,
+                                   input logic slot);
+    int    index;
+    string kind;
+    kind = result ? "result" : "read";
+    wait_job(u, result, from, index);
+    if (index < 0)
+      return;
+    expect_cycle($sformatf("unit %0d: %s slot", u, kind), jobs[u][index].cycle, wanted);
+    expect_true($sformatf("unit %0d: %s row gets slot %0d of buffer %0d", u, kind, slot, buffer),
+                jobs[u][index].buffer == 2'(buffer) && jobs[u][index].slot == slot && !jobs[u][index].discard);
+  endtask
+
+  // Reads R0 (bank 0) and R1 (bank 1) and result W2 (bank 2). R1 waits for the read slot that R0
+  // holds, so R0's PRE leaves it at the head without a slot. W2's row done comes from the
+  // partitions named before that PRE, and BUFFER_SPLIT changes to split once W2 has its slot.
+  task automatic start_three_rows(input int u, input int group, input int row, input logic [3:0] partitions,
+                                  input logic [3:0] split, output int close);
+    int start;
+    int buffer;
+    buffer = group % buffers_of(u);
+    start_idle(u, ORDER_SETTINGS, start);
+    push(u, descriptor(0, group, 0, row));
+    push(u, descriptor(0, group, 1, row + 1));
+    push(u, descriptor(1, group, 2, row + 2));
+    expect_slot_given(u, 1'b0, start, start + 1, buffer, 1'b0);
+    expect_slot_given(u, 1'b1, start, start + 3, buffer, 1'b1);
+    settings[u].buffer_split = split;
+    run(2);
+    send_row_done(u, 2 * buffer + 1, partitions);
+    wait_row(u, PRE, 4 * group, start, close);
+    expect_true($sformatf("unit %0d: R0's PRE seen in the cycle after it", u), cycle == close + 1);
+    expect_true($sformatf("unit %0d: R1 got a slot that R0 holds", u), find_job(u, 1'b0, start + 2) < 0);
+  endtask
+
+  // The passed read gets its slot during the result row and opens its row in the cycle after that
+  // PRE, or after the PRE and opens it in the cycle after the slot
+  task automatic finish_passed_read(input int u, input int group, input int row, input int passing, input int close,
+                                    input bit late_slot);
+    int buffer;
+    int freed;
+    int result_close;
+    int activate;
+    int read_close;
+    buffer = group % buffers_of(u);
+    if (late_slot) begin
+      expect_bursts(u, 1'b1, 4 * group + 2, 1'b1, passing, result_close);
+      run(5);
+    end else begin
+      run(10);
+    end
+    send_slot_free(u, 2 * buffer, 4'b1111);
+    freed = cycle;
+    expect_slot_given(u, 1'b0, close, freed, buffer, 1'b0);
+    if (!late_slot)
+      expect_bursts(u, 1'b1, 4 * group + 2, 1'b1, passing, result_close);
+    expect_activate(u, 4 * group + 1, row + 1, close, late_slot ? freed + 1 : result_close + 1, activate);
+    expect_bursts(u, 1'b0, 4 * group + 1, 1'b0, activate, read_close);
+    run(10);
+  endtask
+
+  // Every partition's row done came before R0's PRE: W2 is head two cycles after that PRE
+  task automatic test_promotion(input int u, input int group, input bit late_slot);
+    int close;
+    int passing;
+    start_three_rows(u, group, 'h100, 4'b1111, 4'b0001, close);
+    expect_activate(u, 4 * group + 2, 'h102, close, close + 2, passing);
+    finish_passed_read(u, group, 'h100, passing, close, late_slot);
+    drain_level[u] = '0;
+  endtask
+
+  // pc3's row done comes in the first cycle without a slot at the head. That cycle's events do
+  // not count for the order, so W2 opens its row one cycle later than above.
+  task automatic test_promotion_late_event();
+    int close;
+    int passing;
+    start_three_rows(0, 0, 'h200, 4'b0111, 4'b0001, close);
+    send_row_done(0, 1, 4'b1000);
+    expect_activate(0, 2, 'h202, close, close + 3, passing);
+    finish_passed_read(0, 0, 'h200, passing, close, 1'b0);
+    drain_level[0] = '0;
+  endtask
+
+  // After W2's PRE, W3 takes the result slot that W2 left while R1 still waits at the head. The
+  // row done events that W2's slot saw do not count for W3.
+  task automatic test_promotion_new_owner();
+    int close;
+    int passing;
+    int result_close;
+    int pushed;
+    int done_cycle;
+    int activate;
+    int freed;
+    int later_close;
+    int read_activate;
+    int read_close;
+    start_three_rows(0, 0, 'h600, 4'b1111, 4'b0001, close);
+    expect_activate(0, 2, 'h602, close, close + 2, passing);
+    expect_bursts(0, 1'b1, 2, 1'b1, passing, result_close);
+    push(0, descriptor(1, 0, 3, 'h603));
+    pushed = cycle;
+    expect_slot_given(0, 1'b1, pushed, pushed + 1, 0, 1'b1);
+    run(20);
+    expect_true("ACT of W3 before its own row done", activates_of_group(0, 0, result_close + 1, cycle - 1) == 0);
+
+    send_row_done(0, 1, 4'b1111);
+    done_cycle = cycle;
+    expect_activate(0, 3, 'h603, result_close, done_cycle + 2, activate);
+    run(10);
+    send_slot_free(0, 0, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, close, freed, 0, 1'b0);
+    expect_bursts(0, 1'b1, 3, 1'b1, activate, later_close);
+    expect_activate(0, 1, 'h601, close, later_close + 1, read_activate);
+    expect_bursts(0, 1'b0, 1, 1'b0, read_activate, read_close);
+    run(10);
+    drain_level[0] = '0;
+  endtask
+
+  // BUFFER_SPLIT of the group's buffer cleared after the slots are given, with the other bits
+  // set (on unit 1 also bit 2, the group's own number). W2 waits for R1.
+  task automatic test_no_promotion_unsplit(input int u, input int group);
+    int buffer;
+    int close;
+    int freed;
+    int activate;
+    int read_close;
+    int result_activate;
+    int result_close;
+    buffer = group % buffers_of(u);
+    start_three_rows(u, group, 'h400, 4'b1111, ~(4'b0001 << buffer), close);
+    run(20);
+    expect_true($sformatf("unit %0d: ACT in group %0d while its head waits without BUFFER_SPLIT", u, group),
+                activates_of_group(u, group, close + 1, cycle - 1) == 0);
+    send_slot_free(u, 2 * buffer, 4'b1111);
+    freed = cycle;
+    expect_slot_given(u, 1'b0, close, freed, buffer, 1'b0);
+    expect_activate(u, 4 * group + 1, 'h401, close, freed + 1, activate);
+    expect_bursts(u, 1'b0, 4 * group + 1, 1'b0, activate, read_close);
+    expect_activate(u, 4 * group + 2, 'h402, close, read_close + 1, result_activate);
+    expect_bursts(u, 1'b1, 4 * group + 2, 1'b1, result_activate, result_close);
+    run(10);
+    drain_level[u] = '0;
+  endtask
+
+  // Two buffers, so that groups 0 and 2 share buffer 0. W0 of group 2 holds the result slot and
+  // W1 waits for it at the head of group 0, with R2 behind it holding the read slot. R2 is a
+  // read, so it stays behind W1.
+  task automatic test_no_promotion_of_read();
+    int start;
+    int done_cycle;
+    int other_activate;
+    int other_close;
+    int activate;
+    int result_close;
+    int read_activate;
+    int read_close;
+    start_idle(1, ORDER_SETTINGS, start);
+    push(1, descriptor(1, 2, 0, 'h800));
+    push(1, descriptor(1, 0, 1, 'h801));
+    push(1, descriptor(0, 0, 2, 'h802));
+    expect_slot_given(1, 1'b1, start, start + 1, 0, 1'b1);
+    expect_slot_given(1, 1'b0, start, start + 3, 0, 1'b0);
+    run(20);
+    expect_true("ACT of a read that waits behind a result row without a slot", find_row(1, ACT, 2, start) < 0);
+
+    send_row_done(1, 1, 4'b1111);
+    done_cycle = cycle;
+    expect_activate(1, 8, 'h800, start, done_cycle, other_activate);
+    expect_slot_given(1, 1'b1, start + 2,
+                      other_activate + int'(ORDER_SETTINGS.trcd) + 7 * int'(ORDER_SETTINGS.tccd_l) + 1, 0, 1'b1);
+    run(2);
+    send_row_done(1, 1, 4'b1111);
+    done_cycle = cycle;
+    expect_activate(1, 1, 'h801, start, done_cycle, activate);
+    expect_bursts(1, 1'b1, 8, 1'b1, other_activate, other_close);
+    expect_bursts(1, 1'b1, 1, 1'b1, activate, result_close);
+    expect_activate(1, 2, 'h802, start, result_close + 1, read_activate);
+    expect_bursts(1, 1'b0, 2, 1'b0, read_activate, read_close);
+    run(10);
+    drain_level[1] = '0;
+  endtask
+
+  // R1 (bank 1) and R2 (bank 2) wait behind R0, and W3 writes R2's bank and row, so W3 stays
+  // behind R2 whether R1 or R2 is the head
+  task automatic test_no_promotion_same_row();
+    int start;
+    int close;
+    int freed;
+    int activate;
+    int read_close;
+    int same_activate;
+    int same_close;
+    int result_activate;
+    int result_close;
+    start_idle(0, ORDER_SETTINGS, start);
+    push(0, descriptor(0, 0, 0, 'h300));
+    push(0, descriptor(0, 0, 1, 'h301));
+    push(0, descriptor(0, 0, 2, 'h302));
+    push(0, descriptor(1, 0, 2, 'h302));
+    expect_slot_given(0, 1'b0, start, start + 1, 0, 1'b0);
+    expect_slot_given(0, 1'b1, start, start + 4, 0, 1'b1);
+    run(2);
+    send_row_done(0, 1, 4'b1111);
+    wait_row(0, PRE, 0, start, close);
+    run(20);
+    expect_true("ACT while R2 ahead of W3 has its bank and row",
+                activates_of_group(0, 0, close + 1, cycle - 1) == 0);
+
+    send_slot_free(0, 0, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, close, freed, 0, 1'b0);
+    expect_activate(0, 1, 'h301, close, freed + 1, activate);
+    expect_bursts(0, 1'b0, 1, 1'b0, activate, read_close);
+    run(20);
+    expect_true("ACT while the head has W3's bank and row", activates_of_group(0, 0, read_close + 1, cycle - 1) == 0);
+
+    send_slot_free(0, 0, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, read_close, freed, 0, 1'b0);
+    expect_activate(0, 2, 'h302, read_close, freed + 1, same_activate);
+    expect_bursts(0, 1'b0, 2, 1'b0, same_activate, same_close);
+    expect_activate(0, 2, 'h302, same_close, same_close + int'(ORDER_SETTINGS.trp), result_activate);
+    expect_bursts(0, 1'b1, 2, 1'b1, result_activate, result_close);
+    run(10);
+    drain_level[0] = '0;
+  endtask
+
+  // R0 to R2 of group 1 hold both slots of buffer 1 and keep R3 of group 0 behind them in the
+  // read reservation queue, and W4 and W5 of group 0 take both slots of buffer 0 while
+  // BUFFER_SPLIT is clear. Once it is set, W5's row done alone moves nothing, because W4 is the
+  // oldest job behind the head with a slot.
+  task automatic test_oldest_with_slot();
+    settings_t s;
+    int        start;
+    int        close;
+    int        done_cycle;
+    int        first_passing;
+    int        first_close;
+    int        second_passing;
+    int        second_close;
+    int        freed;
+    int        other_activate;
+    int        activate;
+    s = ORDER_SETTINGS;
+    s.buffer_split = 4'b0000;
+    start_idle(0, s, start);
+    push(0, descriptor(0, 1, 0, 'h700));
+    push(0, descriptor(0, 1, 1, 'h701));
+    push(0, descriptor(0, 1, 2, 'h702));
+    push(0, descriptor(0, 0, 0, 'h710));
+    push(0, descriptor(1, 0, 1, 'h711));
+    push(0, descriptor(1, 0, 2, 'h712));
+    expect_slot_given(0, 1'b1, start, start + 5, 0, 1'b0);
+    expect_slot_given(0, 1'b1, start + 6, start + 6, 0, 1'b1);
+    settings[0].buffer_split = 4'b0001;
+    run(2);
+    send_row_done(0, 1, 4'b1111);
+    wait_row(0, PRE, 5, start, close);
+    run(10);
+    expect_true("ACT in group 0 with W4's row not done", activates_of_group(0, 0, start, cycle - 1) == 0);
+
+    send_row_done(0, 0, 4'b1111);
+    done_cycle = cycle;
+    expect_activate(0, 1, 'h711, start, done_cycle + 2, first_passing);
+    expect_bursts(0, 1'b1, 1, 1'b0, first_passing, first_close);
+    expect_activate(0, 2, 'h712, start, first_close + 2, second_passing);
+    expect_bursts(0, 1'b1, 2, 1'b1, second_passing, second_close);
+
+    // R2 takes its slot first, then R3 the one W4 left, one tRRD apart
+    run(3);
+    send_slot_free(0, 2, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, close, freed, 1, 1'b0);
+    expect_slot_given(0, 1'b0, freed + 1, freed + 1, 0, 1'b0);
+    expect_activate(0, 6, 'h702, close, freed + 1, other_activate);
+    expect_activate(0, 0, 'h710, start, other_activate + int'(s.trrd), activate);
+    run(10);
+    drain_level[0] = '0;
+  endtask
+
+  // W3 passes R1 (bank 1) and R2 (bank 2) with R1's row number in bank 3. R1 gets the read slot
+  // during W3's row and follows it. W4 then passes R2 alone with another row of R2's bank. W4
+  // takes the result slot after W3's eighth WR, and its row done comes only once R2 is the head.
+  task automatic test_passed_order();
+    int start;
+    int close;
+    int first_passing;
+    int first_close;
+    int freed;
+    int activate;
+    int read_close;
+    int done_cycle;
+    int second_passing;
+    int second_close;
+    int later_activate;
+    int later_close;
+    start_idle(0, ORDER_SETTINGS, start);
+    push(0, descriptor(0, 0, 0, 'h500));
+    push(0, descriptor(0, 0, 1, 'h501));
+    push(0, descriptor(0, 0, 2, 'h502));
+    push(0, descriptor(1, 0, 3, 'h501));
+    push(0, descriptor(1, 0, 2, 'h504));
+    expect_slot_given(0, 1'b0, start, start + 1, 0, 1'b0);
+    expect_slot_given(0, 1'b1, start, start + 4, 0, 1'b1);
+    run(2);
+    send_row_done(0, 1, 4'b1111);
+    wait_row(0, PRE, 0, start, close);
+    expect_true("W4 waits for room in the group queue", dispatches[0][dispatches[0].size()-1] == start + 3);
+    expect_activate(0, 3, 'h501, close, close + 2, first_passing);
+    expect_true("W4 dispatched in the cycle after R0's PRE", dispatches[0][dispatches[0].size()-1] == close + 1);
+
+    run(10);
+    send_slot_free(0, 0, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, close, freed, 0, 1'b0);
+    expect_slot_given(0, 1'b1, close, first_passing + int'(ORDER_SETTINGS.trcd) + 7 * int'(ORDER_SETTINGS.tccd_l) + 1,
+                      0, 1'b1);
+    expect_bursts(0, 1'b1, 3, 1'b1, first_passing, first_close);
+    expect_activate(0, 1, 'h501, close, first_close + 1, activate);
+    expect_bursts(0, 1'b0, 1, 1'b0, activate, read_close);
+
+    run(4);
+    send_row_done(0, 1, 4'b1111);
+    done_cycle = cycle;
+    expect_activate(0, 2, 'h504, close, done_cycle + 2, second_passing);
+    run(10);
+    send_slot_free(0, 0, 4'b1111);
+    freed = cycle;
+    expect_slot_given(0, 1'b0, read_close, freed, 0, 1'b0);
+    expect_bursts(0, 1'b1, 2, 1'b1, second_passing, second_close);
+    expect_activate(0, 2, 'h502, second_close, second_close + int'(ORDER_SETTINGS.trp), later_activate);
+    expect_bursts(0, 1'b0, 2, 1'b0, later_activate, later_close);
+    run(10);
+    drain_level[0] = '0;
+  endtask
+
   initial begin
     for (int u = 0; u < UNITS; u++) begin
       rst_n[u] = 1'b0;
@@ -1048,6 +1478,16 @@ module job_engine_tb;
     test_retire_and_limits();
     test_booking();
     test_fill_ready();
+    test_promotion(0, 0, 1'b0);
+    test_promotion(1, 2, 1'b1);
+    test_promotion_late_event();
+    test_promotion_new_owner();
+    test_no_promotion_same_row();
+    test_no_promotion_of_read();
+    test_no_promotion_unsplit(0, 0);
+    test_no_promotion_unsplit(1, 2);
+    test_passed_order();
+    test_oldest_with_slot();
 
     $display("%0d checks, %0d failures", checked, failures);
     if (failures != 0)
