@@ -28,6 +28,9 @@ const
   STALLS: 1;
   HOST_MODE: 0;
 
+  -- 1 in the runs that must reach a promotion
+  SHOW_PROMOTION: 0;
+
   -- SIMD side of one buffer port: 0 both may access, 1 the operand drain wins,
   -- 2 the result fill wins
   PORT_RULE: 2;
@@ -38,7 +41,7 @@ const
   -- seeded faults for the self-test, 0 in every real run: 1 the late form
   -- ignores the reservation in the issue register, 2 no port booking, 3 a
   -- result slot is freed at its first WR, 4 a slot is freed on the first
-  -- partition's event
+  -- partition's event, 5 a result row is promoted past a read of its own row
   FAULT: 0;
 
   WATCHDOG: 255;
@@ -147,6 +150,7 @@ var
   next_descriptor: job_count_t;
   job: array [job_t] of job_r;
   slots: array [buffer_t] of array [slot_t] of slot_r;
+  promoted: array [group_t] of job_count_t;
 
   since_act: array [group_t] of since_t;
   since_pre: array [group_t] of since_t;
@@ -186,7 +190,7 @@ var
 
 function job_dir(j: job_t): dir_t;
 begin
-  if WORKLOAD = 3 then
+  if WORKLOAD = 3 | WORKLOAD >= 5 then
     return (j < 2) ? READ : RESULT;
   end;
   return (j % 2 = 0) ? READ : RESULT;
@@ -194,7 +198,7 @@ end;
 
 function job_group(j: job_t): group_t;
 begin
-  if WORKLOAD = 1 then
+  if WORKLOAD = 1 | WORKLOAD >= 5 then
     return 0;
   end;
   if WORKLOAD = 2 then
@@ -206,6 +210,16 @@ end;
 function job_discard(j: job_t): boolean;
 begin
   return WORKLOAD = 4 & (j = 0 | j = 3);
+end;
+
+-- Each descriptor has a row of its own, except that with WORKLOAD 6 the
+-- first result writes the row of the second read.
+function job_row(j: job_t): job_t;
+begin
+  if WORKLOAD = 6 & j = 2 then
+    return 1;
+  end;
+  return j;
 end;
 
 function buffer_of(g: group_t): buffer_t;
@@ -336,6 +350,19 @@ begin
   return true;
 end;
 
+function late_row_done_seen(b: buffer_t; s: slot_t): boolean;
+begin
+  if late_slot_state(b, s) != DRAIN_HOLD then
+    return false;
+  end;
+  for p: part_t do
+    if !late_seen(b, s, p) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function late_row_complete(b: buffer_t; s: slot_t): boolean;
 begin
   if late_slot_state(b, s) != DRAIN_HOLD then
@@ -427,13 +454,65 @@ end;
 
 -- Top: command candidates
 
+function in_queue(j: job_t; g: group_t): boolean;
+begin
+  return job[j].phase != PENDING & job[j].phase != DONE & job[j].in_group & job_group(j) = g;
+end;
+
+-- A promoted result row stays the head until its PRE.
 function group_head(g: group_t): job_count_t;
 begin
+  if promoted[g] < DESCRIPTORS then
+    return promoted[g];
+  end;
   for j: job_t do
-    if job[j].phase != PENDING & job[j].phase != DONE then
-      if job[j].in_group & job_group(j) = g then
-        return j;
+    if in_queue(j, g) then
+      return j;
+    end;
+  end;
+  return DESCRIPTORS;
+end;
+
+-- Row done events seen from every partition in earlier cycles
+function row_done_seen(b: buffer_t; s: slot_t): boolean;
+begin
+  if slots[b][s].state != DRAIN_HOLD then
+    return false;
+  end;
+  for p: part_t do
+    if !slots[b][s].seen[p] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Result job that moves to the head of group g at the end of this cycle,
+-- DESCRIPTORS for none
+function promotion(g: group_t): job_count_t;
+var h: job_count_t;
+begin
+  h := group_head(g);
+  if h = DESCRIPTORS | SPLIT = 0 then
+    return DESCRIPTORS;
+  end;
+  if job[h].phase != WAITING then
+    return DESCRIPTORS;
+  end;
+  for j: job_t do
+    if j > h & in_queue(j, g) & job[j].phase = RESERVED then
+      if job_dir(j) != RESULT | !row_done_seen(job_buffer(j), job[j].slot) then
+        return DESCRIPTORS;
       end;
+      if slots[job_buffer(j)][job[j].slot].job != j then
+        return DESCRIPTORS;
+      end;
+      for i: job_t do
+        if i < j & in_queue(i, g) & job_row(i) = job_row(j) & FAULT != 5 then
+          return DESCRIPTORS;
+        end;
+      end;
+      return j;
     end;
   end;
   return DESCRIPTORS;
@@ -655,6 +734,9 @@ begin
   end;
   row_pointer := 0;
   column_pointer := 0;
+  for g: group_t do
+    promoted[g] := DESCRIPTORS;
+  end;
   quiet_cycles := 0;
   for g: group_t do
     dram_open[g] := false;
@@ -871,6 +953,7 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
     op_read: array [part_t] of boolean;
     res_write: array [part_t] of boolean;
     res_take: array [part_t] of boolean;
+    promote: array [group_t] of job_count_t;
   begin
     -- inputs of this cycle
     for p: part_t do
@@ -887,11 +970,17 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
       host_done := true;
     end;
 
+    -- promotions, from the group queues as this cycle's decision sees them
+    for g: group_t do
+      promote[g] := promotion(g);
+    end;
+
     -- late form against the straightforward state
     for bb: buffer_t do
       for ss: slot_t do
         free_now[bb][ss] := slot_free(bb, ss);
         assert late_slot_free(bb, ss) = free_now[bb][ss] "late slot-free flag differs from the slot state";
+        assert late_row_done_seen(bb, ss) = row_done_seen(bb, ss) "late row-done-seen flag differs";
         if slots[bb][ss].state = DRAIN_HOLD then
           assert late_row_complete(bb, ss) = row_complete(slots[bb][ss].job) "late row-complete flag differs";
         else
@@ -1218,6 +1307,9 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
           if job[jj].phase = WAITING | job[jj].phase = RESERVED then
             if job[jj].in_group then
               if job[jj].columns = COLUMNS then
+                if promoted[job_group(jj)] = jj then
+                  promoted[job_group(jj)] := DESCRIPTORS;
+                end;
                 job[jj].in_group := false;
                 undefine job[jj].opened;
                 undefine job[jj].columns;
@@ -1237,6 +1329,9 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
           job[j].opened := true;
         else
           since_pre[decision.row_group] := 1;
+          if promoted[decision.row_group] = j then
+            promoted[decision.row_group] := DESCRIPTORS;
+          end;
           job[j].in_group := false;
           undefine job[j].opened;
           undefine job[j].columns;
@@ -1272,6 +1367,13 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
         undefine slots[b][decision.col_slot].seen;
         job[j].freed := true;
         finish(j);
+      end;
+    end;
+
+    -- top registers: a complete result row passes reads that wait for their slot
+    for g: group_t do
+      if promote[g] < DESCRIPTORS then
+        promoted[g] := promote[g];
       end;
     end;
 
@@ -1446,3 +1548,11 @@ ruleset op_low: 0..3; res_low: 0..3; raise: boolean do
 end;
 
 
+cover "a result row moves to the head of its group"
+  SHOW_PROMOTION = 0 | exists g: group_t do promoted[g] < DESCRIPTORS endexists;
+
+invariant "promoted row ahead of a job of its own row"
+  forall g: group_t do
+    promoted[g] = DESCRIPTORS
+    | forall i: job_t do !(i < promoted[g] & in_queue(i, g) & job_row(i) = job_row(promoted[g])) endforall
+  endforall;

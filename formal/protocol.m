@@ -15,9 +15,12 @@ const
   -- their results, result parts a SIMD unit holds, BUFFER_SPLIT of every
   -- buffer, and whether the host stops at a fall of host_mode_ack that it did
   -- not ask for (ACK_LOSS 1) or takes it as an error (0); with APART 1 reads
-  -- go to even and results to odd bank groups, so no buffer serves both
+  -- go to even and results to odd bank groups, so no buffer serves both;
+  -- with ROW_RULE 0 the third and later reads ahead of a result descriptor
+  -- may read the row that it writes
   LEAD: 2;
   APART: 0;
+  ROW_RULE: 1;
   SIMD_UNITS: 1;
   SPLIT: 1;
   ENABLE_WRITES: 0;
@@ -25,9 +28,13 @@ const
   HOST_MODE: 0;
   ACK_LOSS: 0;
 
+  -- 1 in the runs that must reach a promotion
+  SHOW_PROMOTION: 0;
+
   -- seeded faults for the self-test, 0 in every real run: 1 reservations out
   -- of order, 2 a result slot is freed at its first WR, 3 a read may pass an
-  -- earlier result row of its group
+  -- earlier result row of its group, 4 a result row is promoted past a read
+  -- of its own row, 5 a result row is promoted before it is complete
   FAULT: 0;
 
 type
@@ -35,12 +42,13 @@ type
   group_t: 0..GROUPS-1;
   buffer_t: 0..BUFFERS-1;
   slot_t: 0..1;
-  row_t: 0..ROWS-1;
+  row_t: scalarset(ROWS);
   column_t: 0..COLUMNS-1;
   column_count_t: 0..COLUMNS;
   unit_t: 0..UNITS;
   job_t: 0..JOBS-1;
   count_t: 0..JOBS;
+  lead_t: 0..LEAD-1;
   -- number of the result job that wrote a row, JOBS for a row never written
   token_t: 0..JOBS;
   dir_t: enum { READ, RESULT };
@@ -88,16 +96,25 @@ type
     row: row_t;
   end;
 
+  place_r: record
+    grp: group_t;
+    row: row_t;
+  end;
+
 var
   job: array [job_t] of job_r;
   written: count_t;
   reads: count_t;
   results: count_t;
+  -- bank and row of each read whose result descriptor is not written yet,
+  -- by its place ahead of that descriptor, kept from the third place on
+  ahead: array [lead_t] of place_r;
 
   enable: array [group_t] of boolean;
   split: boolean;
 
   slots: array [buffer_t] of array [slot_t] of slot_r;
+  promoted: array [group_t] of count_t;
   messages: array [dir_t] of array [job_t] of job_t;
   message_count: array [dir_t] of count_t;
   part: array [part_t] of part_r;
@@ -170,10 +187,19 @@ begin
   return n;
 end;
 
+function in_queue(j: job_t; g: group_t): boolean;
+begin
+  return (job[j].phase = WAITING | job[j].phase = RESERVED) & job[j].in_group & job[j].grp = g;
+end;
+
+-- A promoted result row stays the head until its PRE.
 function group_head(g: group_t): count_t;
 begin
+  if promoted[g] < JOBS then
+    return promoted[g];
+  end;
   for j: job_t do
-    if (job[j].phase = WAITING | job[j].phase = RESERVED) & job[j].in_group & job[j].grp = g then
+    if in_queue(j, g) then
       return j;
     end;
   end;
@@ -224,6 +250,37 @@ begin
     end;
   end;
   return true;
+end;
+
+-- Result job that moves to the head of group g, JOBS for none. A job's slot
+-- counts from its reservation on, even after the slot is freed again.
+function promotion(g: group_t): count_t;
+var h: count_t;
+begin
+  h := group_head(g);
+  if h = JOBS | !split then
+    return JOBS;
+  end;
+  if job[h].phase != WAITING then
+    return JOBS;
+  end;
+  for j: job_t do
+    if j > h & in_queue(j, g) & job[j].phase = RESERVED then
+      if job[j].dir != RESULT then
+        return JOBS;
+      end;
+      if FAULT != 5 & !row_complete(j) then
+        return JOBS;
+      end;
+      for i: job_t do
+        if i < j & in_queue(i, g) & job[i].row = job[j].row & FAULT != 4 then
+          return JOBS;
+        end;
+      end;
+      return j;
+    end;
+  end;
+  return JOBS;
 end;
 
 -- Result job that the stream of p fills now (k = 0) or next (k = 1)
@@ -446,6 +503,9 @@ begin
   for j: job_t do
     if (job[j].phase = WAITING | job[j].phase = RESERVED) & job[j].in_group then
       if job[j].columns = COLUMNS then
+        if promoted[job[j].grp] = j then
+          promoted[job[j].grp] := JOBS;
+        end;
         job[j].in_group := false;
         undefine job[j].opened;
         undefine job[j].columns;
@@ -477,8 +537,10 @@ begin
   written := 0;
   reads := 0;
   results := 0;
+  undefine ahead;
   for g: group_t do
     enable[g] := true;
+    promoted[g] := JOBS;
   end;
   split := split_wanted();
   for b: buffer_t do
@@ -519,14 +581,44 @@ end;
 
 -- Host: descriptors and configuration packets
 
+-- Whether a read from the third place on ahead of the next result
+-- descriptor reads row r of group g
+function read_ahead(g: group_t; r: row_t): boolean;
+begin
+  for i: lead_t do
+    if i >= 2 & i < reads - results then
+      if ahead[i].grp = g & ahead[i].row = r then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Whether the next result descriptor still has a row to write once a read of
+-- row r of group g joins the reads ahead of it
+function result_row_left(g: group_t; r: row_t): boolean;
+begin
+  return exists h: group_t do exists q: row_t do
+    !read_ahead(h, q) & !(h = g & q = r)
+  endexists endexists;
+end;
+
 -- Results never run ahead of reads, reads run at most LEAD rows ahead, and
--- every run can still end with as many results as reads.
+-- every run can still end with as many results as reads. A result descriptor
+-- writes no row that the third or a later read ahead of it reads (with APART
+-- no bank group carries both directions, so the rule has nothing to keep).
 ruleset g: group_t; r: row_t do
   rule "host writes read descriptor"
     written < JOBS & split = split_wanted() & reads - results < LEAD & written + 1 + (reads + 1 - results) <= JOBS
     & (APART = 0 | g % 2 = 0)
+    & (ROW_RULE = 0 | APART = 1 | reads - results < 2 | result_row_left(g, r))
   ==>
   begin
+    if ROW_RULE = 1 & APART = 0 & reads - results >= 2 then
+      ahead[reads - results].grp := g;
+      ahead[reads - results].row := r;
+    end;
     job[written].phase := QUEUED;
     job[written].dir := READ;
     job[written].grp := g;
@@ -537,8 +629,19 @@ ruleset g: group_t; r: row_t do
 
   rule "host writes result descriptor"
     written < JOBS & split = split_wanted() & results < reads & (APART = 0 | g % 2 = 1)
+    & (ROW_RULE = 0 | APART = 1 | !read_ahead(g, r))
   ==>
   begin
+    for i: lead_t do
+      if i >= 2 & i + 1 < LEAD then
+        if isundefined(ahead[i + 1].grp) then
+          undefine ahead[i];
+        else
+          ahead[i] := ahead[i + 1];
+        end;
+      end;
+    end;
+    undefine ahead[LEAD - 1];
     job[written].phase := QUEUED;
     job[written].dir := RESULT;
     job[written].grp := g;
@@ -791,6 +894,11 @@ ruleset g: group_t do
   begin
     j := group_actor(g);
     block_command();
+    for i: job_t do
+      if i < j & in_queue(i, g) then
+        assert job[j].dir = RESULT & job[i].dir = READ "row opened ahead of an earlier row of its group";
+      end;
+    end;
     assert !dram[g].open "ACT to an open bank";
     dram[g].open := true;
     dram[g].row := job[j].row;
@@ -851,10 +959,24 @@ ruleset g: group_t do
     dram[g].open := false;
     undefine dram[g].row;
     bank[g] := CLOSED;
+    if promoted[g] = j then
+      promoted[g] := JOBS;
+    end;
     job[j].in_group := false;
     undefine job[j].opened;
     undefine job[j].columns;
     finish(j);
+  end;
+end;
+
+
+-- A complete result row passes reads that wait for their slot.
+ruleset g: group_t do
+  rule "result row moves to the head of its group"
+    promotion(g) < JOBS
+  ==>
+  begin
+    promoted[g] := promotion(g);
   end;
 end;
 
@@ -973,9 +1095,11 @@ begin
   end;
   reads := 0;
   results := 0;
+  undefine ahead;
   for g: group_t do
     enable[g] := true;
     bank[g] := MAYBE_OPEN;
+    promoted[g] := JOBS;
   end;
   split := false;
   for b: buffer_t do
@@ -1015,6 +1139,9 @@ invariant "host_mode_ack falls while the host owns the DRAM"
 
 liveness "every job completes"
   quiet();
+
+cover "a result row moves to the head of its group"
+  SHOW_PROMOTION = 0 | exists g: group_t do promoted[g] < JOBS endexists;
 
 ruleset b: buffer_t; s: slot_t do
   liveness "every reserved slot is freed"

@@ -71,6 +71,11 @@ if grep -q "No error found" "$out/$name.log"; then
 elif grep -q "error(s) found" "$out/$name.log"; then
   found=$(sed -n '/The following is the error trace/{n;n;p;q}' "$out/$name.log" | sed 's/^[[:space:]]*//')
   [ -n "$found" ] || found=$(grep -m 1 "violated" "$out/$name.log" | sed 's/^[[:space:]]*//')
+  [ -n "$found" ] || found=$(grep -m 1 "^[[:space:]]*cover .* not hit" "$out/$name.log" | sed 's/^[[:space:]]*//')
+  if [ -z "$found" ]; then
+    echo "$name: FAIL, the verifier found an error that this script cannot name" | tee "$out/$name.result"
+    exit 1
+  fi
 else
   echo "$name: FAIL, unreadable verifier output (exit $status)" | tee "$out/$name.result"
   exit 1
