@@ -143,9 +143,9 @@ set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 # The flat timing of the whole block counts the port budgets from the mean clock arrival of all its
-# registers, the partitions' included, which lies about 10 ps earlier at FF than the top's alone: at
-# a margin of 3 ps the descriptor inputs missed hold flat by up to 6.4 ps.
-set route_hold_margin 12
+# registers, the partitions' included, which lies 10 to 14 ps earlier at FF than the top's alone: at
+# a margin of 3 ps the descriptor inputs missed hold flat by up to 6.4 ps, and at 12 ps by 1.6 ps.
+set route_hold_margin 16
 
 # Routing
 set clock_layers M4-M7
