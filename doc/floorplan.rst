@@ -204,8 +204,8 @@ The limit of 2% per rail is split between the levels, since their drops add:
 0.5% inside a partition and 1.5% in the top. For the analysis each staging SRAM
 draws 5 mW, the descriptor queue 2 mW and the error log 1 mW.
 
-On the current layouts (the partition's route 8 and the top's route 10) the
-partition drops 0.22% and the top 1.22% on VDD and 1.20% on VSS, whose worst
+On the current layouts (the partition's route 8 and the top's route 12) the
+partition drops 0.22% and the top 1.22% on VDD and 1.19% on VSS, whose worst
 points are the error log SRAM and the port buffers along the south edge. Those
 two places shaped the grid's last changes: M5 every 2.7 um, dense M5 over the
 top's SRAMs, and no port buffer in the outermost rows (``runs/top_route_4.rst``).

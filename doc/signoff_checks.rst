@@ -110,64 +110,72 @@ Results on the current layouts
 ------------------------------
 
 These figures come from ``make flat-timing flat-skew`` on the partition's
-route 8 in ``build/channel`` and the top's route 10 in ``build/top_layout``
-(commit 5ed4325). Both checks pass.
+route 8 in ``build/channel`` and the top's route 12 in ``build/top_layout``
+(the RTL of commit 09d82a3, repaired after routing with a 16 ps hold margin).
+Both checks pass.
 
 =======  ======  =================  ================  ====================
 corner   mode    setup slack (ps)   hold slack (ps)   failing endpoints
 =======  ======  =================  ================  ====================
-SS       func    +84.9              +13.1             0
-SS       shift   +937.2             +13.1             0
-FF       func    +268.6             +4.4              0
-FF       shift   +1,087.8           +4.4              0
+SS       func    +44.3              +20.9             0
+SS       shift   +989.9             +20.9             0
+FF       func    +255.2             +2.5              0
+FF       shift   +1,114.1           +2.5              0
 =======  ======  =================  ================  ====================
 
-Each level alone shows +3.6 ps (partition) and +12.0 ps (top, stage report) of
-hold at FF. The top's route 6, repaired after global routing with a 3 ps hold
-margin, failed this check on four descriptor inputs at FF (worst
-``desc_data[12]`` into ``u_queue.ingress_data[12]``, -6.4 ps) while the top
-alone read +3.3 ps: flat, the port budgets count from the mean arrival of all
-the block's registers, which lies about 10 ps earlier than the top's own. The
-top now repairs with a 12 ps margin. An earlier top, whose DRAM and SIMD ports
-reached the partition pins with no buffer and whose partitions' registers were
-clocked up to 100 ps ahead of the top's, failed on 266 endpoints at FF (worst
--6.5 ps, the inputs of the partitions next to each edge).
+The worst setup path at SS runs from a partition's last scan flop to
+``scan_out[0]``, and the worst hold path at FF from ``desc_data[18]`` into
+``u_queue.ingress_data[18]``. Each level alone shows +3.6 ps (partition) and
++16.0 ps (top, stage report) of hold at FF. Flat, the port budgets count from
+the mean arrival of all the block's registers, which lies 10 to 14 ps earlier
+at FF than the top's own, so the descriptor inputs lose that much hold. The
+top's route 6, repaired after global routing with a 3 ps hold margin, failed
+this check on four descriptor inputs (worst ``desc_data[12]``, -6.4 ps) while
+the top alone read +3.3 ps. Route 11, with a 12 ps margin, failed on
+``desc_data[34]`` by 1.6 ps after its engine grew and its registers came
+later. The top now repairs with a 16 ps margin. An earlier top, whose DRAM and
+SIMD ports reached the partition pins with no buffer and whose partitions'
+registers were clocked up to 100 ps ahead of the top's, failed on 266
+endpoints at FF (worst -6.5 ps, the inputs of the partitions next to each
+edge).
 
 The issue loop closes in one cycle at both corners. The worst path of each side:
 
 ======  =======  ================================================================================  ==========  ==============
 corner  side     path                                                                              slack (ps)  data path (ps)
 ======  =======  ================================================================================  ==========  ==============
-SS      command  ``u_engine.cmd_res_buffer[1]`` to ``u_channel0/u_events.evt_drain_ready[2]``      +243.4      875.6
-SS      event    ``u_channel0/u_events.evt_row_done[5]`` to ``u_engine.cmd_row_addr[6]``           +215.4      962.2
-FF      event    hold, ``u_channel1/u_events.evt_row_done[6]`` to ``u_engine.u_slots.seen[25]``    +32.4       85.8
+SS      command  ``u_engine.cmd_res_buffer[1]`` to ``u_channel0/u_events.evt_drain_ready[2]``      +280.2      843.1
+SS      event    ``u_channel0/u_events.evt_drain_ready[2]`` to ``u_engine.cmd_col_write``           +226.2      927.4
+FF      event    hold, ``u_channel1/u_events.evt_row_done[7]`` to ``u_engine.u_slots.seen[29]``    +34.2       83.8
 ======  =======  ================================================================================  ==========  ==============
 
-The event side leaves 215 ps of the cycle, against the 370 ps that the loop's
+The event side leaves 226 ps of the cycle, against the 370 ps that the loop's
 table in ``doc/floorplan.rst`` keeps in reserve: the loop's logic sits at the
 west end of the centre region, about 130 um from the eastern partitions' event
 pins. The command side's worst paths are the stream job messages
 (``cmd_op_*``, ``cmd_res_*``), which the partition writes into its job queues
-in the cycle they arrive (``doc/specification.rst``, *Issue pipeline*).
+in the cycle they arrive (``doc/specification.rst``, *Issue pipeline*). The
+group queues' promotion is not on the loop: it starts at the queue registers
+and the issue register and ends at the queue registers.
 
 Clock arrivals at SS and FF, functional mode (shift mode reads the same):
 
 ==================================  ==============  ==============
 sinks                               SS (ps)         FF (ps)
 ==================================  ==============  ==============
-registers                           402.3 to 451.0  252.1 to 285.4
-SRAM clock pins                     410.7 to 444.3  258.2 to 278.3
-registers and SRAM pins, judged     48.7            33.3
-clock gate inputs, shown            345.3 to 398.8  219.1 to 249.8
-worst setup pair, shown             140.5 (100.5)   100.7 (60.7)
+registers                           431.5 to 485.7  264.2 to 303.9
+SRAM clock pins                     439.9 to 467.8  270.2 to 293.0
+registers and SRAM pins, judged     54.2            39.7
+clock gate inputs, shown            374.5 to 443.6  231.2 to 278.8
+worst setup pair, shown             142.4 (102.4)   104.6 (64.6)
 ==================================  ==============  ==============
 
 The latest register is in the engine's group queues
-(``u_engine.g_group[3].u_queue``), and the latest SRAM pin the descriptor
+(``u_engine.g_group[2].u_queue``), and the latest SRAM pin the descriptor
 SRAM's (``u_queue.u_ram``), whose leaf buffer hangs on the register tree. The
 worst pair, with the figure without the 40 ps uncertainty in parentheses, runs
-at SS from ``u_queue.desc_ready`` to the clock gate ``u_queue.u_ingress_gate``,
-a gating check.
+at SS from the error collector's counter ``u_collector.g_counters[3]`` to the
+clock gate ``u_collector.g_held[3].u_held_gate``, a gating check.
 
 Seen to fail
 ------------
@@ -226,9 +234,9 @@ the partition's report alone              ``the sum needs the reports of both le
 a report without an ir check              ``... has no ir check``
 ========================================  =============================================
 
-On the partition's route 8 and the top's route 10, ``make vt-share`` passes
-(639 SLVT cells of 109,573, 0.58%), and so does ``make ir-sum`` on their
-sign-off runs: VDD 1.44% and VSS 1.42% over both levels, against 2%. On the
+On the partition's route 8 and the top's route 12, ``make vt-share`` passes
+(741 SLVT cells of 110,849, 0.67%), and so does ``make ir-sum`` on their
+sign-off runs: VDD 1.44% and VSS 1.41% over both levels, against 2%. On the
 top's route 7 it failed (VDD 2.13%, VSS 4.01%).
 
 What is not judged

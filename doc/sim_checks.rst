@@ -141,18 +141,18 @@ Results
 -------
 
 Both checks passed with ``make sim-checks`` on the partition's route 8 in
-``build/channel`` and the top's route 10 in ``build/top_layout`` (commit
-5ed4325).
+``build/channel`` and the top's route 12 in ``build/top_layout`` (the RTL of
+commit 09d82a3).
 
 ==========  ========================  ======  ========  ========  =================================
 level       chains                    clock   length    inverted  buffers and inverters on the chain
 ==========  ========================  ======  ========  ========  =================================
 partition   0                         clk     2,299     yes       894 and 42
 partition   1                         clk     2,299     yes       1,565 and 16
-top         0 to 7 (partitions)       clk     2,299     yes       6 to 12 at the top
-top         8                         clk     907       yes       432
-top         9                         clk     907       yes       328
-top         10                        wrck    84        no        47
+top         0 to 7 (partitions)       clk     2,299     yes       6 to 15 at the top
+top         8                         clk     907       yes       641
+top         9                         clk     907       yes       594
+top         10                        wrck    84        no        91
 ==========  ========================  ======  ========  ========  =================================
 
 An earlier run, on the partition of commit 832f234 and on a trial layout of it
@@ -173,9 +173,10 @@ partition netlist, both folders         pass, 228 registers with a reset all kno
 top netlist with four partitions        pass, 2,089 registers with a reset all known in reset
 ======================================  ======================================================
 
-Two observations from the run on commit 832f234 stand beside the passes; the
-latest run was not read for them. In the top netlist, 11 registers
-with a reset are X again at the end of the run: the issue register's
+Two observations from the run on commit 832f234 stand beside the passes. The
+run on route 12 was read for the first only, and shows the same 11 registers.
+In the top netlist, 11 registers with a reset are X again at the end of the
+run: the issue register's
 ``cmd_op_buffer``, ``cmd_op_discard``, ``cmd_res_buffer``, ``cmd_res_discard``,
 ``cmd_res_slot``, ``issued_read_group`` and ``issued_result_group`` in
 ``u_engine``. After the release they load the heads of the read and result

@@ -25,3 +25,5 @@ top_route_10,kamnik_dma,5ed4325 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,p
 top_route_10,kamnik_dma,75b8b15 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,second whole run with pending empty: SIGNOFF PASS (29 pass; setup 112.7 ps hold 9.9 ps IR VDD 1.22% VSS 1.20%); own checks pass
 top_route_10,kamnik_dma,4fea850 (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,whole runs of both levels with the new mutant tests: SIGNOFF PASS; partition survivors 7 -> 2
 top_route_10,kamnik_dma,6278b3c (rtl e49cac2),GDS,96.3,0,12.0,0,0,2060.9,0.453,GDS without time stamps and the counterexample cases: both levels SIGNOFF PASS; own checks pass
+top_route_11,kamnik_dma,7acac73 (rtl 09d82a3),GDS,62.7,0,12.0,0,0,2182.3,0.453,complete result rows pass waiting reads; partition run PASS; flat hold -1.6 ps at FF on desc_data[34]; top sign-off fails hold FF by 1.0 ps on that path and was stopped after 25 checks
+top_route_12,kamnik_dma,0629bec + hold margin 16 ps (rtl 09d82a3),GDS,62.3,0,16.0,0,0,2222.4,0.454,hold repaired after routing with 16 ps: SIGNOFF PASS (29 pass; setup 85.5 ps hold 4.8 ps IR VDD 1.22% VSS 1.19%); own checks pass (flat hold 2.5 ps)

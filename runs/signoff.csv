@@ -17,16 +17,16 @@ kamnik_channel,wire_length_um,263307
 kamnik_dma,bench_cycles,7875
 kamnik_dma,bench_read_gbps,102.4
 kamnik_dma,bench_write_gbps,102.4
-kamnik_dma,cell_area_um2,2060.87
+kamnik_dma,cell_area_um2,2222.39
 kamnik_dma,core_area_um2,171606
 kamnik_dma,die_area_um2,171696
 kamnik_dma,excepted_endpoints,68
 kamnik_dma,exceptions,14
-kamnik_dma,hold_slack_ns,0.009919
+kamnik_dma,hold_slack_ns,0.004818
 kamnik_dma,max_delays_ns,1.25
 kamnik_dma,period_ns,1.25
-kamnik_dma,power_mw,151.635
-kamnik_dma,setup_slack_ns,0.112734
-kamnik_dma,synth_cells,7703
+kamnik_dma,power_mw,151.763
+kamnik_dma,setup_slack_ns,0.08554
+kamnik_dma,synth_cells,8392
 kamnik_dma,timed_endpoints,17246
-kamnik_dma,wire_length_um,547645
+kamnik_dma,wire_length_um,558404
