@@ -197,6 +197,16 @@ The remaining 370 ps keep room for the bank-group exclusion revision's mask
 and for a longer route. The partition's ``evt_*`` output budget of 1,000 ps
 leaves it 210 ps for the event flop's clock to output and its pin wire.
 
+That revision adds four flops and under 100 gates beside the scheduler, and
+they must fit without moving the cells around them. The placement therefore
+leaves room there: in a 20 um square centred on the issue register and the
+rotation pointers, cells (taps included, fill not) cover at most 65% of the
+area, which leaves about 140 um2, ten times what 100 small gates take.
+``scripts/check_top_floorplan.py`` holds the placed and the routed top to
+this. On route 12 the cells cover 58.6% of the window as placed and 62.4% as
+routed. A copy of route 12's DEF with 400 cells moved into the window failed
+the check at 71.1%.
+
 Static IR drop
 --------------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed top to its floorplan: outline, slots, channels, keep-out, pins and macros."""
+"""Holds a placed top to its floorplan: outline, slots, channels, keep-out, pins, macros and the room
+left around the issue loop."""
 
 import argparse
 import re
@@ -11,6 +12,11 @@ EDGE_TOLERANCE = 0.5
 # Partition corners snap to the 0.432 x 2.16 um grid of the rows and M4 tracks.
 SLOT_TOLERANCE = 2.2
 KEEP_OUT_LEVELS = range(1, 6)
+# Room for the functional ECO beside the scheduler: cells (taps included, fill not) may cover at most
+# this share of a square window centred on the issue register and the rotation pointers.
+LOOP_REGISTERS = ("u_engine.cmd_", "u_engine.issued_", "u_engine.u_scheduler.")
+LOOP_WINDOW = 20.0
+LOOP_DENSITY = 0.65
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 
 
@@ -493,6 +499,38 @@ def check_macros(design, masters, settings, failures):
         failures.append("%d SRAM macros, expected %d" % (found, len(places)))
 
 
+def check_loop_room(design, masters, settings, failures):
+    fill = set(tcl_words(settings.get("fill_cells", "")))
+    centres = []
+    for name, component in design["components"].items():
+        if name.startswith(LOOP_REGISTERS) and component["master"] in masters:
+            x1, y1, x2, y2 = component_box(component, masters)
+            centres.append(((x1 + x2) / 2, (y1 + y2) / 2))
+    if not centres:
+        failures.append("no issue loop register (%s) found" % ", ".join(LOOP_REGISTERS))
+        return
+    x = sum(centre[0] for centre in centres) / len(centres)
+    y = sum(centre[1] for centre in centres) / len(centres)
+    half = LOOP_WINDOW / 2
+    window = (x - half, y - half, x + half, y + half)
+
+    covered = 0.0
+    for component in design["components"].values():
+        if component["master"] in fill or component["master"] not in masters:
+            continue
+        x1, y1, x2, y2 = component_box(component, masters)
+        width = min(x2, window[2]) - max(x1, window[0])
+        height = min(y2, window[3]) - max(y1, window[1])
+        if width > 0 and height > 0:
+            covered += width * height
+    density = covered / (LOOP_WINDOW * LOOP_WINDOW)
+    print("issue loop: %d registers about (%.1f, %.1f), cells cover %.1f%% of the %.0f um window" %
+          (len(centres), x, y, 100 * density, LOOP_WINDOW))
+    if density > LOOP_DENSITY:
+        failures.append("cells cover %.1f%% of the window around the issue loop, over %.0f%%" %
+                        (100 * density, 100 * LOOP_DENSITY))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -516,6 +554,7 @@ def main():
         check_keep_out(design, masters, settings, failures)
         check_pins(design, boxes, settings, failures)
         check_macros(design, masters, settings, failures)
+        check_loop_room(design, masters, settings, failures)
     except (OSError, ValueError, KeyError, IndexError) as error:
         failures.append("cannot check: %s" % error)
 
