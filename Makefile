@@ -201,6 +201,7 @@ include tools/equivalence.mk
 include tools/ci.mk
 include tools/own_checks.mk
 include tools/sim_checks.mk
+include flow/handoff.mk
 
 .PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
 ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \

@@ -4,8 +4,9 @@ Design review
 The plan of Kamnik-DMA was reviewed before any design work, against the
 requirements, by working concrete cases through it. Rows 1 to 16 are the faults
 found then, rows 17 to 21 a second set of cases whose fixes are in the
-specification, and row 22 a later case of the same kind. Each row gives the failing case, its severity, the fix now in the specification (or
-why there is none) and the run that checks it.
+specification, and row 22 a later case of the same kind. Each row gives the
+failing case, its severity, the fix now in the specification (or why there is
+none) and the run that checks it.
 
 Runs are named as follows: a top-level testbench run by its case name (for
 example ``inplace``), a Murphi run as ``protocol`` or ``issue_pipeline`` with

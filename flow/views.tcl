@@ -2,8 +2,12 @@
 
 set output $env(STAGE_OUTPUT)
 set ::clock_tree_built 1
+# The view takes its units and slew thresholds from the first library read and its nominal voltage
+# and temperature from the last, so a library of the cells stands at both ends.
 if {[file extension $output] eq ".lib"} {
-  set corner_libs [dict create view $env(LIB_FILES)]
+  set cell_libs $env(LIB_FILES)
+  set corner_libs [dict create view [concat [lrange $cell_libs 0 end-1] $env(MACRO_LIB_FILES) [lindex $cell_libs end]]]
+  set env(MACRO_LIB_FILES) {}
   set mode_sdc [dict create func $env(SDC_FILE)]
 }
 source [file join [file dirname [info script]] open_scenes.tcl]
