@@ -72,6 +72,7 @@
       "tb/trace_checker.sv",
       "tb/wsp_driver.sv",
       "tb/error_log_checker.sv",
+      "tb/model_checker.sv",
       "tb/kamnik_dma_tb.sv"
     ],
     "inc": [],

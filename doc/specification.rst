@@ -99,8 +99,9 @@ released on the fourth rising edge after ``rst_n`` rises. In the same way,
 Each reset is also synchronized into the other domain (two flops), because the
 two pointers of the error log must be cleared together:
 
-* the log's write pointer, its overflow flag and the collector are cleared
-  while either core reset or the synchronized ``wrck`` reset is asserted;
+* the log's write pointer and its overflow flag are cleared while either core
+  reset or the synchronized ``wrck`` reset is asserted, and the collector's
+  counters and held reports while core reset is;
 * the log's read pointer and the IEEE 1500 data register are cleared while
   either ``wrck reset`` or the synchronized core reset is asserted.
 
@@ -709,6 +710,24 @@ The rules above leave some points open. The reference model
 * For timing register writes, no job is in flight when no descriptor, job,
   held slot, command or port cycle is pending and the operand FIFO is empty
   (the result FIFO may hold beats).
+* A read beat makes no error report if core reset is asserted in any cycle
+  from its RD at the DRAM pins to its report. A write beat leaves an
+  undefined word in the DRAM if core reset is asserted in any cycle from its
+  WR at the pins to the cycle before the beat is at ``dram_wdata``.
+* A retired job offers its report in the cycle in which it is dispatched.
+* The log's write pointer crosses from a Gray register that follows the
+  binary pointer one cycle later. An entry written in cycle w is therefore
+  covered at the synchronizer's input from cycle w + 2. The read pointer
+  crosses from the register that the capture edge loads. The full flag
+  compares the binary write pointer with the read pointer's synchronizer
+  output, and LOG_READ bit 46 is the overflow synchronizer's output at the
+  capture edge, with no register in between.
+* Only core reset clears the corrected-error counters and the held reports.
+  The synchronized ``wrck`` reset clears the write pointer and the overflow
+  flag and stops log writes, while the held reports wait, as the table of
+  one-domain resets says. A report offered while the synchronized ``wrck``
+  reset is asserted is held or lost as at any other time, and its loss leaves
+  the flag clear.
 
 These rules give exactly one beat per cycle each way in every partition in
 the steady window of the sustained workload, and in the backpressure case from

@@ -269,6 +269,153 @@ def host_requests(result: km.RunResult) -> list[int]:
     return rises
 
 
+# Stream handshakes and the error log, from the records of streams.hex and log.hex
+
+WRCK_CYCLES = 2 * km.BENCH_WRCK_HALF_PS // km.BENCH_CLK_PS
+RESET_DROP = 200        # cycles after a reset record in which an unread entry may be lost to it
+
+
+def stimulus_levels(stimulus: list, kind: int, pc: int = 0) -> list[tuple[int, int]]:
+    """(cycle, level) of one stimulus input, low until a record sets it."""
+    return [(0, 0)] + [(r.cycle, r.value & 1) for r in stimulus if r.kind == kind and r.pc == pc]
+
+
+def level_at(changes: list[tuple[int, int]], cycle: int) -> int:
+    level = 0
+    for start, value in changes:
+        if start > cycle:
+            break
+        level = value
+    return level
+
+
+def stream_problems(stimulus: list, records: list[int], summary: list[int], end_cycle: int) -> list[str]:
+    """The handshakes of streams.hex against the stimulus and summary.hex: a beat moves
+    exactly when valid and ready are both high, no port takes a transfer while its logic
+    is in reset, and the beats add up to the counts."""
+    problems = []
+    changes = collections.defaultdict(list)
+    for value in records:
+        cycle, kind, pc, level = value >> 32, value >> 24 & 0xFF, value >> 16 & 0xFF, value & 0xFFFF
+        changes[(kind, pc)].append((cycle, level))
+    kinds = (km.STREAM_OPERAND_VALID, km.STREAM_OPERAND_MOVED, km.STREAM_RESULT_READY, km.STREAM_RESULT_TAKEN)
+    for key in [(kind, pc) for kind in kinds for pc in range(km.PARTITIONS)]:
+        if not changes[key] or changes[key][0][0] != km.STREAMS_FROM:
+            problems.append(f"streams.hex: kind {key[0]} of pc{key[1]} has no level in cycle {km.STREAMS_FROM}")
+    if problems:
+        return problems
+
+    rst_n = stimulus_levels(stimulus, km.KIND_CORE_RESET)
+    moved = [0] * km.PARTITIONS
+    taken = [0] * km.PARTITIONS
+    for pc in range(km.PARTITIONS):
+        ready = stimulus_levels(stimulus, km.KIND_OPERAND_READY, pc)
+        valid = stimulus_levels(stimulus, km.KIND_RESULT_VALID, pc)
+        streams = [iter(changes[(kind, pc)] + [(end_cycle + 1, 0)]) for kind in kinds]
+        current = [next(stream) for stream in streams]
+        upcoming = [next(stream) for stream in streams]
+        inputs = [iter(ready[1:] + [(end_cycle + 1, 0)]), iter(valid[1:] + [(end_cycle + 1, 0)]),
+                  iter(rst_n[1:] + [(end_cycle + 1, 0)])]
+        levels = [0, 0, 0]
+        pending = [next(stream) for stream in inputs]
+        # rst_n in this cycle and the five before it, since ports close five cycles after rst_n falls
+        resets = collections.deque([1] * (km.RESET_STAGES + 2), maxlen=km.RESET_STAGES + 2)
+        for cycle in range(km.STREAMS_FROM - km.RESET_STAGES - 1, end_cycle + 1):
+            for index, stream in enumerate(inputs):
+                while pending[index][0] <= cycle:
+                    levels[index] = pending[index][1]
+                    pending[index] = next(stream)
+            resets.appendleft(levels[2])
+            if cycle < km.STREAMS_FROM:
+                continue
+            for index, stream in enumerate(streams):
+                while upcoming[index][0] <= cycle:
+                    current[index] = upcoming[index]
+                    upcoming[index] = next(stream)
+            op_valid, op_moved, res_ready, res_taken = (entry[1] for entry in current)
+            ports_reset = not resets[-1]
+            if op_moved != (op_valid and levels[0]) or res_taken != (res_ready and levels[1]):
+                problems.append(f"cycle {cycle} pc{pc}: operand valid {op_valid} ready {levels[0]} moved {op_moved}, "
+                                f"result ready {res_ready} valid {levels[1]} taken {res_taken}")
+            if ports_reset and (op_valid or res_ready):
+                problems.append(f"cycle {cycle} pc{pc}: a stream port is open in reset")
+            moved[pc] += op_moved
+            taken[pc] += res_taken
+            if len(problems) > 3:
+                return problems
+    if moved + taken != summary[:2 * km.PARTITIONS]:
+        problems.append(f"streams.hex moves {moved} operand and takes {taken} result beats, "
+                        f"summary.hex gives {summary[:2 * km.PARTITIONS]}")
+    return problems
+
+
+def log_problems(stimulus: list, records: list[tuple[int, int, int, int]]) -> list[str]:
+    """log.hex against itself and the stimulus: one record for each LOG_READ, captures in
+    order; a read returns the oldest unread entry, each entry at most once, and passes
+    over entries only after a reset; a read finds the log empty only while its oldest
+    entry may still be crossing; the overflow bit is set only after a report was lost
+    and not cleared since."""
+    problems = []
+    requests = [r.cycle for r in stimulus if r.kind == km.KIND_LOG_READ]
+    resets = [r.cycle for r in stimulus if r.kind in (km.KIND_CORE_RESET, km.KIND_WRCK_RESET) and not r.value & 1]
+    reads = [(cycle, flags, value) for cycle, kind, flags, value in records if kind == km.LOG_READ_VALUE]
+    if len(reads) != len(requests):
+        return [f"log.hex has {len(reads)} reads for {len(requests)} LOG_READ records"]
+    for request, (capture, _, _) in zip(requests, reads):
+        if capture < request:
+            problems.append(f"the LOG_READ of cycle {request} captures in cycle {capture}")
+    if [read[0] for read in reads] != sorted(read[0] for read in reads):
+        problems.append("log.hex reads out of cycle order")
+
+    def dropped(written: int, capture: int) -> bool:
+        return any(written < reset + RESET_DROP and reset < capture for reset in resets)
+
+    entries = collections.deque((cycle, value) for cycle, kind, _, value in records if kind == km.LOG_WRITTEN)
+    waiting = collections.deque()
+    flag = [(cycle + 1, 1) for cycle, kind, flags, _ in records if kind == km.LOG_LOST and flags]
+    flag += [(cycle + 1, 0) for cycle, kind, _, _ in records if kind == km.LOG_FLAG_CLEARED]
+    flag.sort()
+    for capture, compared, value in reads:
+        while entries and entries[0][0] < capture:
+            waiting.append(entries.popleft())
+        valid = value >> 47 & 1
+        entry = value & (1 << 46) - 1
+        if valid:
+            while waiting and waiting[0][1] != entry:
+                written, skipped = waiting.popleft()
+                if not dropped(written, capture):
+                    problems.append(f"the read captured in cycle {capture} passes over the entry {skipped:012x} "
+                                    f"written in cycle {written}")
+            if not waiting:
+                problems.append(f"the read captured in cycle {capture} returns {entry:012x}, which is not waiting")
+                continue
+            written, _ = waiting.popleft()
+            if capture - written <= WRCK_CYCLES:
+                problems.append(f"the read captured in cycle {capture} returns the entry written in cycle "
+                                f"{written}, before its pointer can cross")
+        elif compared:
+            while waiting and dropped(waiting[0][0], capture):
+                waiting.popleft()
+            if waiting and capture - waiting[0][0] > 4 * WRCK_CYCLES:
+                problems.append(f"the read captured in cycle {capture} finds the log empty, but the entry "
+                                f"written in cycle {waiting[0][0]} waits")
+        if compared:
+            seen = {level_at(flag, cycle) for cycle in range(capture - 4 * WRCK_CYCLES, capture - WRCK_CYCLES)}
+            if len(seen) == 1 and (value >> 46 & 1) not in seen:
+                problems.append(f"the read captured in cycle {capture} shows overflow {value >> 46 & 1}, "
+                                f"the flag was {seen.pop()}")
+            if value >> 46 & 1 and not any(start < capture and level for start, level in flag):
+                problems.append(f"the read captured in cycle {capture} shows overflow with no report lost")
+        if len(problems) > 3:
+            break
+    return problems
+
+
+def parse_log(lines: list[str]) -> list[tuple[int, int, int, int]]:
+    values = [int(line, 16) for line in lines[:-1]]
+    return [(value >> 64, value >> 56 & 0xFF, value >> 48 & 0xFF, value & (1 << 48) - 1) for value in values]
+
+
 def main() -> int:
     failures = []
 
@@ -616,6 +763,69 @@ def main() -> int:
     retired = [entry[2] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard]
     check({job.direction for job in retired} == {km.READ, km.RESULT},
           f"error_log: {len(retired)} retired jobs in both directions")
+
+    # Stream handshakes and the error log of every case, from the records of streams.hex and log.hex
+    logs = {}
+    for name, (case, result) in results.items():
+        streams = [int(line, 16) for line in result.stream_lines()[:-1]]
+        problems = stream_problems(result.stimulus, streams, km.summary_values(result, case.window), result.end_cycle)
+        check(not problems, f"{name}: streams.hex moves a beat exactly when valid and ready are high, opens no port "
+              f"in reset and adds up to summary.hex ({len(streams)} records{': ' + problems[0] if problems else ''})")
+        logs[name] = parse_log(result.log_lines())
+        reads = [record for record in logs[name] if record[1] == km.LOG_READ_VALUE]
+        problems = log_problems(result.stimulus, logs[name])
+        check(not problems, f"{name}: log.hex reads take the waiting entries in write order, overflow only after a "
+              f"loss ({len(reads)} reads, {sum(1 for r in reads if r[2])} compared"
+              f"{': ' + problems[0] if problems else ''})")
+
+    # error_log writes retired-job entries between the others and reads them back. Some of
+    # its reads find an entry within one wrck period of the last one its capture can see
+    # (written in cycle capture - 34), so a crossing one wrck edge faster or slower than the
+    # model's would change what they return.
+    records = logs["error_log"]
+    kinds = [value >> 44 for cycle, kind, _, value in records if kind == km.LOG_WRITTEN]
+    placed = [index for index, kind in enumerate(kinds) if kind == km.ENTRY_RETIRED
+              and any(other != km.ENTRY_RETIRED for other in kinds[:index])
+              and any(other != km.ENTRY_RETIRED for other in kinds[index + 1:])]
+    retired_read = [value for _, kind, compared, value in records
+                    if kind == km.LOG_READ_VALUE and compared and value >> 47 and (value >> 44) & 3 == km.ENTRY_RETIRED]
+    check(bool(placed) and len(retired_read) == kinds.count(km.ENTRY_RETIRED),
+          f"error_log: {kinds.count(km.ENTRY_RETIRED)} retired-job entries written between others, "
+          f"{len(retired_read)} read back")
+    near = 0
+    written = [cycle for cycle, kind, _, _ in records if kind == km.LOG_WRITTEN]
+    for capture, kind, compared, _ in records:
+        if kind == km.LOG_READ_VALUE and compared:
+            bound = capture - 34
+            near += any(bound - WRCK_CYCLES < cycle <= bound + WRCK_CYCLES for cycle in written)
+    print(f"info  error_log: {near} compared reads with an entry written within one wrck period of the crossing bound")
+
+    # Each of these checks fails on a bad input: a streams.hex without one rise of
+    # an operand beat, a summary count one higher, and log.hex reads swapped, with
+    # the overflow bit set, and with an entry missing
+    case, result = results["workload"]
+    streams = [int(line, 16) for line in result.stream_lines()[:-1]]
+    summary = km.summary_values(result, case.window)
+    rise = next(index for index, value in enumerate(streams) if value >> 32 > km.STREAMS_FROM
+                and value >> 24 & 0xFF == km.STREAM_OPERAND_MOVED and value & 1)
+    bad = [(streams[:rise] + streams[rise + 1:], summary), (streams, [summary[0] + 1] + summary[1:])]
+    for records, counts in bad:
+        problems = stream_problems(result.stimulus, records, counts, result.end_cycle)
+        check(bool(problems), f"workload: the stream check fails on a bad input ({problems[0] if problems else 'passed'})")
+    case, result = results["error_log"]
+    records = logs["error_log"]
+    valid = [index for index, record in enumerate(records)
+             if record[1] == km.LOG_READ_VALUE and record[2] and record[3] >> 47]
+    first, second = valid[10], valid[11]
+    swapped = list(records)
+    swapped[first], swapped[second] = ((records[first][:3] + records[second][3:]), (records[second][:3] + records[first][3:]))
+    overflow = list(records)
+    overflow[first] = records[first][:3] + (records[first][3] | 1 << 46,)
+    empty = list(records)
+    empty[first] = records[first][:3] + (0,)
+    for name, bad in (("swapped", swapped), ("overflow", overflow), ("empty", empty)):
+        problems = log_problems(result.stimulus, bad)
+        check(bool(problems), f"error_log: the log check fails on reads {name} ({problems[0] if problems else 'passed'})")
 
     # Usage rules: a timing register written with a job in flight, and WL = 31
     for name, late in (("timing write while busy", 400), ("WL = 31", None)):

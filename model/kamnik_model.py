@@ -5,10 +5,13 @@ from __future__ import annotations
 
 import argparse
 import collections
+import copy
 import dataclasses
 import pathlib
 import sys
 from typing import Callable, Iterable, Optional
+
+import rs_code
 
 
 PARTITIONS = 4
@@ -234,6 +237,7 @@ class ColumnCommand:
     burst: int
     slot: int
     token: int  # model only: the job, for the buffer content checks
+    latency: int = 0  # model only: RL or WL of the decision, for the DRAM's data beats
 
 
 @dataclasses.dataclass(frozen=True)
@@ -284,6 +288,7 @@ class PartitionEvents:
 class Pins:
     """Levels at the top's input pins in one cycle."""
     rst_n: int = 0
+    wrstn: int = 0
     host_mode_req: int = 0
     desc_valid: int = 0
     desc_data: int = 0
@@ -421,6 +426,7 @@ class Top:
         self.after_reset = True
         self.prea_cycle: Optional[int] = None
         self.issue = IDLE_ISSUE
+        self.error_clear = 0
         self.group_queues = [collections.deque() for _ in range(GROUPS)]
         self.reservation_queues = [collections.deque(), collections.deque()]
         self.slots = [[Slot() for _ in range(SLOTS)] for _ in range(self.buffers)]
@@ -637,8 +643,10 @@ class Top:
                 row_candidates[group] = RowCommand(ROW_PRE, job.bank_address)
             candidate, blocked = self.column_candidate(job, cycle, events)
             if candidate:
+                write = job.direction == RESULT
                 column_candidates[group] = ColumnCommand(
-                    job.direction == RESULT, job.bank_address, job.columns, job.slot, job.token
+                    write, job.bank_address, job.columns, job.slot, job.token,
+                    config.write_latency if write else config.read_latency,
                 )
             elif blocked:
                 decision.booking_blocked.append(group)
@@ -818,8 +826,11 @@ class Top:
         # Ingress, queue and configuration packets
         word = pins.desc_data if accepted else None
         packet = self.queue.step(word, decision.dispatch is not None)
+        self.error_clear = 0
         if packet is not None:
             address = field(packet, 32, 8)
+            if address == ERROR_CLEAR:
+                self.error_clear = field(packet, 0, 2)
             config.write(address, field(packet, 0, 32))
             if check_usage:
                 config.check_legal()
@@ -1046,6 +1057,390 @@ class Partition:
         return operand_transfer, result_transfer
 
 
+# DRAM contents as far as the error reports need them
+
+@dataclasses.dataclass(frozen=True)
+class Report:
+    pc: int
+    uncorrectable: bool
+    bank: int
+    row: int
+    beat: int
+    symbol: int
+
+
+class DramErrors:
+    """Error patterns of one pseudo-channel's stored beats, as the testbench's DRAM model
+    keeps them: every injection XORs into the stored codeword until a write replaces it.
+    The code is linear, so the decoder's outcome depends on the pattern alone."""
+
+    def __init__(self, pc: int) -> None:
+        self.pc = pc
+        self.patterns: dict[tuple[int, int, int], int] = {}
+        # Beats last written by a burst that core reset cut short hold no defined word
+        self.undefined: set[tuple[int, int, int]] = set()
+
+    def inject(self, value: int) -> None:
+        key = (field(value, 47, 4), field(value, 33, 14), field(value, 28, 5))
+        symbols = (field(value, 22, 6), field(value, 16, 6))
+        if max(symbols) >= rs_code.WORD_SYMBOLS:
+            raise UsageError(f"pc{self.pc} error injection names symbol {max(symbols)}")
+        pattern = self.patterns.get(key, 0)
+        pattern ^= field(value, 8, 8) << (rs_code.SYMBOL_BITS * symbols[0])
+        pattern ^= field(value, 0, 8) << (rs_code.SYMBOL_BITS * symbols[1])
+        self.patterns[key] = pattern
+
+    def write(self, key: tuple[int, int, int], defined: bool) -> None:
+        self.patterns.pop(key, None)
+        if defined:
+            self.undefined.discard(key)
+        else:
+            self.undefined.add(key)
+
+    def read(self, key: tuple[int, int, int], cycle: int) -> Optional[Report]:
+        if key in self.undefined:
+            raise UsageError(f"cycle {cycle}: pc{self.pc} reads bank {key[0]} row {key[1]} beat {key[2]}, "
+                             f"whose write core reset cut short")
+        pattern = self.patterns.get(key, 0)
+        if not pattern:
+            return None
+        decoded = rs_code.decode(pattern)
+        return Report(self.pc, decoded.uncorrectable, key[0], key[1], key[2], decoded.symbol)
+
+
+# Error collector and the clk side of the log
+
+LOG_ENTRIES = 32
+LOG_POINTER_MASK = 2 * LOG_ENTRIES - 1
+COUNTER_MAX = (1 << 13) - 1
+
+ENTRY_CORRECTED = 0
+ENTRY_UNCORRECTABLE = 1
+ENTRY_RETIRED = 2
+
+CLEARED_BY_PACKET = 1
+CLEARED_BY_CORE_RESET = 2
+CLEARED_BY_WRCK_RESET = 3
+
+
+def entry_bits(kind: int, pc: int, bank: int, row: int, beat: int, symbol: int, count: int) -> int:
+    return kind << 44 | pc << 42 | bank << 38 | row << 24 | beat << 19 | symbol << 13 | count
+
+
+@dataclasses.dataclass(frozen=True)
+class RetiredReport:
+    bank: int
+    row: int
+    direction: int
+
+
+class ErrorCollector:
+    def __init__(self) -> None:
+        self.storage = [0] * LOG_ENTRIES
+        self.entries: list[tuple[int, int]] = []     # (cycle, entry) in write order
+        self.losses: list[tuple[int, int, bool]] = []  # (cycle, sources, flag set)
+        self.clears: list[tuple[int, int]] = []      # (cycle, cause) of a set flag
+        # Each domain's reset seen through the other's synchronizer starts asserted
+        self.wrck_reset_seen = [True, True]
+        self.read_pointer_seen = [0, 0]
+        self.reset()
+
+    def reset(self) -> None:
+        self.counters = [[0] * GROUPS for _ in range(PARTITIONS)]
+        self.held: list[Optional[Report]] = [None] * PARTITIONS
+        self.retired_held: Optional[RetiredReport] = None
+        self.clear_log()
+
+    def clear_log(self) -> None:
+        self.overflow = False
+        self.write_pointer = 0
+        self.write_gray = 0   # binary value of the Gray register that crosses to wrck
+
+    def full(self) -> bool:
+        return (self.write_pointer - self.read_pointer_seen[1]) & LOG_POINTER_MASK == LOG_ENTRIES
+
+    def step(self, cycle: int, reports: list[Optional[Report]], retired: Optional[RetiredReport],
+             error_clear: int, core_reset: bool, read_pointer: int, wrck_reset: bool) -> None:
+        """One cycle. read_pointer and wrck_reset are the wrck side's registers at the end of
+        the cycle, which the synchronizers take in."""
+        log_reset = core_reset or self.wrck_reset_seen[1]
+
+        offered = [report is not None and (report.uncorrectable or self.counters[pc][report.bank >> 2] == 0)
+                   for pc, report in enumerate(reports)]
+
+        # Log write: uncorrectable pc0 to pc3, retired job, corrected pc0 to pc3
+        writer = None
+        if not log_reset and not self.full():
+            order = [pc for pc in range(PARTITIONS) if self.held[pc] is not None and self.held[pc].uncorrectable]
+            if self.retired_held is not None:
+                order.append("retired")
+            order += [pc for pc in range(PARTITIONS) if self.held[pc] is not None and not self.held[pc].uncorrectable]
+            writer = order[0] if order else None
+        if writer == "retired":
+            held = self.retired_held
+            entry = entry_bits(ENTRY_RETIRED, 0, held.bank, held.row, held.direction, 0, 0)
+        elif writer is not None:
+            held = self.held[writer]
+            kind = ENTRY_UNCORRECTABLE if held.uncorrectable else ENTRY_CORRECTED
+            entry = entry_bits(kind, writer, held.bank, held.row, held.beat, 0 if held.uncorrectable else held.symbol,
+                               self.counters[writer][held.bank >> 2])
+        if writer is not None:
+            self.storage[self.write_pointer % LOG_ENTRIES] = entry
+            self.entries.append((cycle, entry))
+
+        # Held registers take an offer when empty or written now. Otherwise it is lost.
+        lost = 0
+        for pc in range(PARTITIONS):
+            if offered[pc] and self.held[pc] is not None and writer != pc:
+                lost |= 1 << pc
+            elif offered[pc]:
+                self.held[pc] = reports[pc]
+            elif writer == pc:
+                self.held[pc] = None
+        if retired is not None and self.retired_held is not None and writer != "retired":
+            lost |= 1 << PARTITIONS
+        elif retired is not None:
+            self.retired_held = retired
+        elif writer == "retired":
+            self.retired_held = None
+
+        # Counters, then ERROR_CLEAR. A flag clear loses to a loss in the same cycle.
+        for pc, report in enumerate(reports):
+            if report is not None and not report.uncorrectable:
+                group = report.bank >> 2
+                self.counters[pc][group] = min(self.counters[pc][group] + 1, COUNTER_MAX)
+        if error_clear & 1:
+            self.counters = [[0] * GROUPS for _ in range(PARTITIONS)]
+        if lost:
+            self.losses.append((cycle, lost, not log_reset))
+        was_set = self.overflow
+        cause = CLEARED_BY_PACKET
+        if log_reset:
+            cause = CLEARED_BY_CORE_RESET if core_reset else CLEARED_BY_WRCK_RESET
+            self.overflow = False
+        elif lost:
+            self.overflow = True
+        elif error_clear & 2:
+            self.overflow = False
+        if was_set and not self.overflow:
+            self.clears.append((cycle, cause))
+
+        # The Gray pointer follows the binary one a cycle later, so an entry is in the
+        # log before the pointer that covers it moves
+        self.write_gray = self.write_pointer
+        if writer is not None:
+            self.write_pointer = (self.write_pointer + 1) & LOG_POINTER_MASK
+
+        if log_reset:
+            self.clear_log()
+        if core_reset:
+            self.reset()
+        self.read_pointer_seen = [read_pointer, self.read_pointer_seen[0]]
+        self.wrck_reset_seen = [wrck_reset, self.wrck_reset_seen[0]]
+
+
+# IEEE 1500 side and the testbench's LOG_READ driver
+
+# The testbench's clocks (tb/kamnik_dma_tb.sv): clk rises first at half its period, and
+# wrck rises at 7.3 ns and every 20 ns after. The log read side is modelled for these.
+BENCH_CLK_PS = 1250
+BENCH_WRCK_PHASE_PS = 7300
+BENCH_WRCK_HALF_PS = 10000
+BENCH_RESET_NEAR = 96       # clk cycles after core reset in which the bench's driver counts as disturbed
+
+INSTRUCTION_BYPASS = 0
+INSTRUCTION_LOG_READ = 1
+LOG_READ_BITS = 48
+
+# What the bench presents for one wrck edge: (select WIR, capture, shift, update, serial in)
+WSP_IDLE = (0, 0, 0, 0, 0)
+WSP_CAPTURE_DATA = (0, 1, 0, 0, 0)
+WSP_SHIFT_DATA = (0, 0, 1, 0, 0)
+# After wrck reset: WBY captures, shifts and captures again, then LOG_READ goes into
+# the WIR and is read back (tb/wsp_driver.sv)
+WSP_LOAD_INSTRUCTION = (
+    (0, 1, 0, 0, 0), (0, 0, 1, 0, 1), (0, 1, 0, 0, 0),
+    (1, 0, 1, 0, INSTRUCTION_LOG_READ & 1), (1, 0, 1, 0, INSTRUCTION_LOG_READ >> 1),
+    (1, 0, 0, 1, 0), (1, 1, 0, 0, 0), (1, 0, 1, 0, 0),
+)
+
+
+def bench_cycle(time_ps: int) -> int:
+    """The clk cycle of the testbench in which a time falls."""
+    offset = time_ps - BENCH_CLK_PS // 2
+    require(offset % BENCH_CLK_PS != 0, f"a wrck edge at {time_ps} ps meets a clk edge")
+    return offset // BENCH_CLK_PS
+
+
+@dataclasses.dataclass
+class LogRead:
+    request: int                      # cycle of the stimulus record
+    capture_cycle: Optional[int] = None
+    value: int = 0
+    compared: bool = True             # false when a reset cuts into the capture or the shift
+    finished: bool = False
+
+
+class LogReadPort:
+    """The wrck side of the log and the IEEE 1500 wrapper, driven edge by edge as the
+    testbench's driver drives them."""
+
+    def __init__(self) -> None:
+        self.requests: list[int] = []
+        self.reads: list[LogRead] = []
+        self.read_pointer = 0
+        self.instruction = INSTRUCTION_BYPASS
+        self.instruction_shift = 0
+        self.write_seen = [0, 0]
+        self.overflow_seen = [False, False]
+        self.wrstn_seen = [0, 0]
+        self.core_reset_seen = [True, True]
+        self.edge = 0
+        self.risen = False
+
+        # The bench's view
+        self.requests_seen = 0
+        self.bench_wrck_reset = False
+        self.previous_sample = 1
+        self.wrstn = 0
+        self.instruction_loaded = False
+        self.disturbed = False
+        self.served = 0
+        self.controls = WSP_IDLE
+        self.phase = ("idle", 0)
+        self.read_edge: Optional[tuple[LogRead, int]] = None
+
+    @property
+    def wrck_reset(self) -> bool:
+        return not self.wrstn_seen[1]
+
+    def next_edge_cycle(self) -> int:
+        """Cycle of the next wrck edge, rising or falling."""
+        return bench_cycle(BENCH_WRCK_PHASE_PS + BENCH_WRCK_HALF_PS * (2 * self.edge + int(self.risen)))
+
+    def idle(self) -> bool:
+        return self.served == len(self.requests) and self.read_edge is None
+
+    def present(self, phase: str, index: int) -> None:
+        """The controls for the next edge."""
+        self.phase = (phase, index)
+        if phase == "load":
+            self.controls = WSP_LOAD_INSTRUCTION[index]
+            return
+        if index == 0:
+            self.reads.append(LogRead(self.requests[self.served]))
+            self.controls = WSP_CAPTURE_DATA
+        else:
+            self.controls = WSP_SHIFT_DATA if index < LOG_READ_BITS else WSP_IDLE
+        self.read_edge = (self.reads[-1], index)
+
+    def resume(self) -> None:
+        """tb/wsp_driver.sv from one wrck edge to the next: a LOG_READ waits for the end
+        of wrck reset, loads the WIR if a reset may have cleared it, captures and shifts."""
+        phase, index = self.phase
+        if phase == "read":
+            if index < LOG_READ_BITS:
+                self.present("read", index + 1)
+                return
+            self.read_edge = None
+            self.reads[-1].finished = True
+            self.served += 1
+            self.phase = ("idle", 0)
+            return
+        if phase == "load":
+            if index + 1 < len(WSP_LOAD_INSTRUCTION):
+                self.present("load", index + 1)
+                return
+            self.instruction_loaded = not self.disturbed
+            self.present("read", 0)
+            return
+        if phase == "idle" and self.served >= self.requests_seen:
+            return
+        if self.bench_wrck_reset or not self.wrstn:
+            self.phase = ("wait", 0)
+            return
+        self.disturbed = False
+        self.present("read" if self.instruction_loaded else "load", 0)
+
+    def rise(self, cycle: int, collector: ErrorCollector, core_reset: bool, bench_core_reset_near: bool) -> None:
+        # Wrapper and log, from the registers before the edge
+        select, capture, shift, update, serial = self.controls
+        wrck_reset = self.wrck_reset
+        data_reset = wrck_reset or self.core_reset_seen[1]
+        log_selected = self.instruction == INSTRUCTION_LOG_READ
+        if self.read_edge is not None:
+            read, index = self.read_edge
+            if index == 0:
+                read.capture_cycle = cycle
+                read.compared = not data_reset and log_selected
+            elif index < LOG_READ_BITS and (data_reset or not log_selected):
+                read.compared = False
+        if data_reset:
+            self.read_pointer = 0
+        elif not select and capture and log_selected:
+            valid = self.write_seen[1] != self.read_pointer
+            entry = collector.storage[self.read_pointer % LOG_ENTRIES] if valid else 0
+            value = int(valid) << 47 | int(self.overflow_seen[1]) << 46 | entry
+            if self.read_edge is not None and self.read_edge[1] == 0:
+                self.read_edge[0].value = value
+            if valid:
+                self.read_pointer = (self.read_pointer + 1) & LOG_POINTER_MASK
+        if wrck_reset:
+            self.instruction = INSTRUCTION_BYPASS
+            self.instruction_shift = 0
+        else:
+            shifted = self.instruction_shift
+            if select and capture:
+                shifted = self.instruction
+            elif select and shift:
+                shifted = serial << 1 | self.instruction_shift >> 1
+            if select and update:
+                self.instruction = self.instruction_shift
+            self.instruction_shift = shifted
+
+        # Synchronizers into wrck
+        self.write_seen = [collector.write_gray, self.write_seen[0]]
+        self.overflow_seen = [collector.overflow, self.overflow_seen[0]]
+        self.wrstn_seen = [self.wrstn, self.wrstn_seen[0]]
+        self.core_reset_seen = [core_reset, self.core_reset_seen[0]]
+
+        # The bench's own bookkeeping at the edge
+        self.requests_seen = len(self.requests)
+        self.bench_wrck_reset = not self.previous_sample
+        self.previous_sample = self.wrstn
+        if self.bench_wrck_reset:
+            self.instruction_loaded = False
+            self.disturbed = True
+        if bench_core_reset_near:
+            self.disturbed = True
+        self.risen = True
+
+    def fall(self, wrstn_request: int) -> None:
+        self.wrstn = wrstn_request
+        self.resume()
+        self.edge += 1
+        self.risen = False
+
+
+class BenchResetView:
+    """The bench's core_reset_near (tb/kamnik_dma_tb.sv), after which its driver loads the
+    WIR again."""
+
+    def __init__(self) -> None:
+        # rst_n in cycles c-1 to c-4. The bench's delay line starts as ones and takes
+        # the low rst_n at its first edge.
+        self.delay = [0, 1, 1, 1]
+        self.since = 0
+        self.near = True
+
+    def step(self, rst_n: int) -> None:
+        """From cycle c to c+1, with rst_n as it was in cycle c."""
+        core_reset = not self.delay[3]
+        self.near = not rst_n or core_reset or self.since < BENCH_RESET_NEAR
+        self.since = 0 if core_reset or not rst_n else self.since + 1
+        self.delay = [rst_n] + self.delay[:3]
+
+
 # The block
 
 @dataclasses.dataclass
@@ -1058,6 +1453,11 @@ class CycleRecord:
     desc_accepted: bool
     operand: tuple
     result: tuple
+    operand_valid: tuple = ()
+    result_ready: tuple = ()
+
+
+REPORT_DELAY = 5    # read beat at dram_rdata to its report at err_
 
 
 class KamnikModel:
@@ -1073,13 +1473,81 @@ class KamnikModel:
         self.result_beats = [0] * PARTITIONS
         self.decisions: list[Decision] = []
 
+        # DRAM contents, which core reset leaves alone, and the read and write beats due
+        self.drams = [DramErrors(pc) for pc in range(PARTITIONS)]
+        self.open_rows = [0] * BANKS
+        self.dram_reads: dict[int, list] = collections.defaultdict(list)
+        self.dram_writes: dict[int, list] = collections.defaultdict(list)
+        self.reports: dict[int, list] = {}
+
+        self.collector = ErrorCollector()
+        self.log_port = LogReadPort()
+        self.bench_reset = BenchResetView()
+
     @property
     def core_reset(self) -> bool:
         return not self.reset_stages[-1]
 
-    def step(self, pins: Pins) -> CycleRecord:
+    def fork(self) -> "KamnikModel":
+        """A copy without the decision history, to run on past the end of a case."""
+        history = (self.top.log, self.decisions)
+        self.top.log, self.decisions = [], []
+        try:
+            twin = copy.deepcopy(self)
+        finally:
+            self.top.log, self.decisions = history
+        return twin
+
+    def wrck_edges(self, cycle: int, core_reset: bool, wrstn: int) -> None:
+        """The wrck edges that fall in this cycle, in order. They see the clk registers as
+        they stand in it."""
+        port = self.log_port
+        while port.next_edge_cycle() == cycle:
+            if port.risen:
+                port.fall(wrstn)
+            else:
+                port.rise(cycle, self.collector, core_reset, self.bench_reset.near)
+
+    def errors(self, cycle: int, injections: Iterable[tuple[int, int]]) -> list[Optional[Report]]:
+        """Applies the injections of the cycle, reads the beats at dram_rdata and returns the
+        reports at err_ in this cycle."""
+        for pc, value in injections:
+            self.drams[pc].inject(value)
+        for key in self.dram_reads.pop(cycle, []):
+            for pc, dram in enumerate(self.drams):
+                report = dram.read(key, cycle)
+                if report is not None:
+                    self.reports.setdefault(cycle + REPORT_DELAY, [None] * PARTITIONS)[pc] = report
+        return self.reports.pop(cycle, [None] * PARTITIONS)
+
+    def dram_bursts(self, cycle: int, command: PartitionCommand, core_reset: bool) -> None:
+        """Bursts of the command at the DRAM pins, then the write beats of this cycle. Core
+        reset loses the reads in flight and leaves the rest of the write bursts undefined."""
+        if command.row is not None and command.row.kind == ROW_ACT:
+            self.open_rows[command.row.bank] = command.row.row
+        column = command.column
+        if column is not None:
+            row = self.open_rows[column.bank]
+            for beat in range(BEATS_PER_BURST):
+                key = (column.bank, row, BEATS_PER_BURST * column.burst + beat)
+                if column.write:
+                    self.dram_writes[cycle + column.latency + beat].append([key, True])
+                else:
+                    self.dram_reads[cycle + column.latency + beat].append(key)
+        for key, defined in self.dram_writes.pop(cycle, []):
+            for dram in self.drams:
+                dram.write(key, defined)
+        if core_reset:
+            self.dram_reads.clear()
+            self.reports.clear()
+            for writes in self.dram_writes.values():
+                for write in writes:
+                    write[1] = False
+
+    def step(self, pins: Pins, injections: Iterable[tuple[int, int]] = ()) -> CycleRecord:
         cycle = self.cycle
         core_reset = self.core_reset
+        self.wrck_edges(cycle, core_reset, pins.wrstn)
         wires = self.top.wires()
         events = [partition.events() for partition in self.partitions]
         pin_command = self.partitions[0].dram_pins
@@ -1087,6 +1555,8 @@ class KamnikModel:
             require(partition.dram_pins == pin_command, "partitions out of lockstep")
         host_ack = self.top.host_ack
         accepted = bool(pins.desc_valid) and self.top.queue.desc_ready
+        operand_valid = tuple(partition.operand_valid for partition in self.partitions)
+        result_ready = tuple(partition.result_ready for partition in self.partitions)
 
         # What the top does in a cycle of core reset is lost, so it breaks no usage rule
         partitions_idle = all(partition.idle() for partition in self.partitions)
@@ -1102,16 +1572,25 @@ class KamnikModel:
             self.operand_beats[pc] += delivered
             self.result_beats[pc] += taken
 
+        # Error reports and the collector
+        reports = self.errors(cycle, injections)
+        job = decision.dispatch
+        retired = RetiredReport(job.bank_address, job.row, job.direction) if job is not None and job.discard else None
+        self.collector.step(cycle, reports, retired, self.top.error_clear, core_reset,
+                            self.log_port.read_pointer, self.log_port.wrck_reset)
+        self.dram_bursts(cycle, pin_command, core_reset)
+
         # Registers load their reset values at the end of every cycle of core reset
         if core_reset:
             self.top.reset()
             for partition in self.partitions:
                 partition.reset()
         self.reset_stages = [pins.rst_n] + self.reset_stages[:-1]
+        self.bench_reset.step(pins.rst_n)
 
         self.cycle += 1
         return CycleRecord(cycle, core_reset, pin_command.row, pin_command.column, host_ack,
-                           accepted, tuple(operand), tuple(result))
+                           accepted, tuple(operand), tuple(result), operand_valid, result_ready)
 
 
 # Stimulus and case files
@@ -1125,7 +1604,22 @@ class Record:
 
 
 ALL_ONES_112 = "f" * 28
+ALL_ONES_96 = "f" * 24
 ALL_ONES_64 = "f" * 16
+
+# streams.hex: a record each time a signal of a pc changes, from the first cycle in
+# which core reset has acted
+STREAMS_FROM = RESET_STAGES + 1
+STREAM_OPERAND_VALID = 1
+STREAM_OPERAND_MOVED = 2
+STREAM_RESULT_READY = 3
+STREAM_RESULT_TAKEN = 4
+
+# log.hex record kinds
+LOG_WRITTEN = 1
+LOG_LOST = 2
+LOG_FLAG_CLEARED = 3
+LOG_READ_VALUE = 4
 
 
 def read_hex(path: pathlib.Path, width_bits: int) -> list[int]:
@@ -1172,12 +1666,17 @@ def command_word(record: CycleRecord) -> int:
     return word
 
 
+# Cycles that a LOG_READ under way at the end cycle may take to finish, as the bench lets it
+LOG_READ_TAIL = 4000
+
+
 @dataclasses.dataclass
 class RunResult:
     records: list[CycleRecord]
     stimulus: list[Record]
     model: KamnikModel
     end_cycle: int
+    log_model: Optional[KamnikModel] = None
 
     def command_lines(self) -> list[str]:
         lines = []
@@ -1187,6 +1686,37 @@ class RunResult:
                 lines.append(f"{command_word(record):016x}")
             previous_ack = record.host_ack
         return lines + [ALL_ONES_64]
+
+    def stream_lines(self) -> list[str]:
+        lines = []
+        levels = {}
+        for record in self.records[STREAMS_FROM:]:
+            signals = ((STREAM_OPERAND_VALID, record.operand_valid), (STREAM_OPERAND_MOVED, record.operand),
+                       (STREAM_RESULT_READY, record.result_ready), (STREAM_RESULT_TAKEN, record.result))
+            for kind, values in signals:
+                for pc, value in enumerate(values):
+                    if levels.get((kind, pc)) != int(value):
+                        levels[(kind, pc)] = int(value)
+                        lines.append(f"{record.cycle:08x}{kind:02x}{pc:02x}{int(value):04x}")
+        return lines + [ALL_ONES_64]
+
+    def log_records(self) -> list[tuple[int, int, int, int]]:
+        """(cycle, kind, flags, value) of log.hex in cycle order."""
+        collector = self.log_model.collector
+        port = self.log_model.log_port
+        records = [(cycle, LOG_WRITTEN, 0, entry) for cycle, entry in collector.entries]
+        records += [(cycle, LOG_LOST, int(flag), sources) for cycle, sources, flag in collector.losses]
+        records += [(cycle, LOG_FLAG_CLEARED, 0, cause) for cycle, cause in collector.clears]
+        for number, request in enumerate(port.requests):
+            if number >= len(port.reads) or not port.reads[number].finished:
+                raise UsageError(f"the LOG_READ of cycle {request} does not finish by the end cycle {self.end_cycle}")
+            read = port.reads[number]
+            records.append((read.capture_cycle, LOG_READ_VALUE, int(read.compared), read.value))
+        return sorted(records, key=lambda record: (record[0], record[1]))
+
+    def log_lines(self) -> list[str]:
+        lines = [f"{cycle:08x}{kind:02x}{flags:02x}{value:012x}" for cycle, kind, flags, value in self.log_records()]
+        return lines + [ALL_ONES_96]
 
 
 Driver = Callable[[int, KamnikModel, list], list]
@@ -1217,6 +1747,7 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
                 require(record.cycle == cycle, "driver record for another cycle")
             now.extend(added)
         refresh = False
+        injections = []
         for record in now:
             used.append(record)
             if record.kind == KIND_DESCRIPTOR:
@@ -1233,7 +1764,13 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
                 end_cycle = cycle
             elif record.kind == KIND_REFRESH:
                 refresh = True
-            elif record.kind not in (KIND_WRCK_RESET, KIND_ERROR, KIND_LOG_READ):
+            elif record.kind == KIND_WRCK_RESET:
+                pins.wrstn = record.value & 1
+            elif record.kind == KIND_ERROR:
+                injections.append((record.pc, record.value))
+            elif record.kind == KIND_LOG_READ:
+                model.log_port.requests.append(cycle)
+            else:
                 raise ValueError(f"unknown stimulus kind {record.kind}")
 
         # The host changes its request only after it has seen the acknowledge follow it
@@ -1243,7 +1780,7 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
 
         pins.desc_valid = int(bool(words) and cycle >= word_from)
         pins.desc_data = words[0][1] if pins.desc_valid else 0
-        record = model.step(pins)
+        record = model.step(pins, injections)
         records.append(record)
         if refresh and not record.host_ack:
             raise UsageError(f"cycle {cycle}: host refresh while host_mode_ack is low")
@@ -1254,7 +1791,17 @@ def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = Non
         if end_cycle is not None:
             break
     require(end_cycle is not None, "stimulus has no end record")
-    return RunResult(records, used, model, end_cycle)
+
+    # A LOG_READ still under way runs on in a copy, with the pins as they are, so that
+    # the case's own trace and counts end at its end cycle
+    log_model = model
+    if not model.log_port.idle():
+        log_model = model.fork()
+        for _ in range(LOG_READ_TAIL):
+            log_model.step(pins)
+            if log_model.log_port.idle():
+                break
+    return RunResult(records, used, model, end_cycle, log_model)
 
 
 def summary_values(result: RunResult, window: tuple[int, int]) -> list[int]:
@@ -1279,6 +1826,20 @@ def check_case(folder: pathlib.Path, buffers: int) -> tuple[list[str], RunResult
     counts = summary_values(result, (0, 0))[:8]
     if summary[:8] != counts:
         problems.append(f"summary.hex beat counts {summary[:8]}, the model gives {counts}")
+    for name, width, lines in (("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines())):
+        if not (folder / name).exists():
+            problems.append(f"{name} is missing")
+            continue
+        expected = [int(line, 16) for line in lines[:-1]]
+        actual = read_hex(folder / name, width)
+        if expected != actual:
+            first = next((index for index, (want, got) in enumerate(zip(expected, actual)) if want != got), None)
+            if first is None:
+                problems.append(f"{name} has {len(actual)} records, the model gives {len(expected)}")
+            else:
+                digits = width // 4
+                problems.append(f"{name} record {first}: model {expected[first]:0{digits}x}, "
+                                f"file {actual[first]:0{digits}x}")
     return problems, result
 
 

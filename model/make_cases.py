@@ -1091,6 +1091,8 @@ def files(case: Case, result: km.RunResult) -> dict[str, str]:
         "stimulus.hex": "\n".join([HEADER] + km.stimulus_lines(result.stimulus)) + "\n",
         "commands.hex": "\n".join([HEADER] + result.command_lines()) + "\n",
         "summary.hex": "\n".join([HEADER] + [f"{value:016x}" for value in summary] + [km.ALL_ONES_64]) + "\n",
+        "streams.hex": "\n".join([HEADER] + result.stream_lines()) + "\n",
+        "log.hex": "\n".join([HEADER] + result.log_lines()) + "\n",
     }
 
 
