@@ -411,6 +411,53 @@ def log_problems(stimulus: list, records: list[tuple[int, int, int, int]]) -> li
     return problems
 
 
+def log_fill_problems(records: list[tuple[int, int, int, int]], part: tuple) -> tuple[list[str], str]:
+    """The last part of error_log from its log.hex records: the log fills before the first
+    read, at least one report is lost, the reads take every entry with the overflow bit
+    and then find the log empty with that bit alone, and after ERROR_CLEAR the next entry
+    is read with the bit clear."""
+    start, first_read, reads, clear_at = part
+    records = [record for record in records if record[0] >= start]
+    captures = [record for record in records if record[1] == km.LOG_READ_VALUE and record[0] >= first_read]
+    if len(captures) != reads + 1:
+        return [f"{len(captures)} reads in the part, the case makes {reads + 1}"], "no figures"
+    before, last = captures[:reads], captures[-1][3]
+    first_capture = captures[0][0]
+    filled = [cycle for cycle, kind, _, _ in records if kind == km.LOG_WRITTEN and cycle < first_capture]
+    full_at = filled[km.LOG_ENTRIES - 1] if len(filled) >= km.LOG_ENTRIES else None
+    losses = [(cycle, bin(sources).count("1")) for cycle, kind, flag, sources in records
+              if kind == km.LOG_LOST and flag and cycle < first_capture]
+    lost = sum(count for _, count in losses)
+    lost_full = sum(count for cycle, count in losses if full_at is not None and cycle > full_at)
+    written = [value for cycle, kind, _, value in records if kind == km.LOG_WRITTEN and cycle < clear_at]
+    entries = [value & (1 << 46) - 1 for _, _, _, value in before if value >> 47]
+    overflow = [value >> 46 & 1 for _, _, compared, value in before if compared]
+    cleared = [cycle for cycle, kind, _, cause in records
+               if kind == km.LOG_FLAG_CLEARED and cause == km.CLEARED_BY_PACKET and cycle >= clear_at]
+    after_clear = [value for cycle, kind, _, value in records if kind == km.LOG_WRITTEN and cycle > clear_at]
+
+    problems = []
+    if len(filled) != km.LOG_ENTRIES:
+        problems.append(f"{len(filled)} entries written before the first read, the log holds {km.LOG_ENTRIES}")
+    if not lost:
+        problems.append("no report lost")
+    if entries != written:
+        problems.append(f"{len(entries)} entries read of {len(written)} written before ERROR_CLEAR")
+    if before[-1][3] != 1 << 46:
+        problems.append(f"the last read before ERROR_CLEAR returns {before[-1][3]:012x}, not the overflow bit alone")
+    if len(overflow) != reads or not all(overflow):
+        problems.append(f"the overflow bit is 1 in {sum(overflow)} of {reads} reads before ERROR_CLEAR")
+    expected = 1 << 47 | after_clear[0] if after_clear else None
+    if not cleared or last != expected:
+        problems.append(f"after ERROR_CLEAR (flag cleared in cycles {cleared}) the read returns {last:012x}, "
+                        f"expected {expected or 0:012x}")
+    figures = (f"{len(filled)} entries written before the first read, the log full in cycle {full_at}, {lost} reports "
+               f"lost ({lost - lost_full} before the log was full), {len(entries)} entries and one empty read with "
+               f"overflow 1 in {sum(overflow)} of {reads}, then overflow {last >> 46 & 1} on the entry written "
+               f"after ERROR_CLEAR")
+    return problems, figures
+
+
 def parse_log(lines: list[str]) -> list[tuple[int, int, int, int]]:
     values = [int(line, 16) for line in lines[:-1]]
     return [(value >> 64, value >> 56 & 0xFF, value >> 48 & 0xFF, value & (1 << 48) - 1) for value in values]
@@ -826,6 +873,27 @@ def main() -> int:
     for name, bad in (("swapped", swapped), ("overflow", overflow), ("empty", empty)):
         problems = log_problems(result.stimulus, bad)
         check(bool(problems), f"error_log: the log check fails on reads {name} ({problems[0] if problems else 'passed'})")
+
+    # The log filled, reports lost, the overflow flag read and cleared. The same check
+    # fails with one entry of the fill missing, the empty read's overflow bit clear,
+    # and the overflow bit still set after ERROR_CLEAR.
+    part = case.notes["log_fill"]
+    problems, figures = log_fill_problems(records, part)
+    check(not problems, f"error_log: {figures}{': ' + problems[0] if problems else ''}")
+    start, first_read, reads, _ = part
+    written = [index for index, record in enumerate(records) if record[0] >= start and record[1] == km.LOG_WRITTEN]
+    captures = [index for index, record in enumerate(records) if record[0] >= first_read
+                and record[1] == km.LOG_READ_VALUE]
+    missing = records[:written[20]] + records[written[20] + 1:]
+    unflagged = list(records)
+    empty_read = captures[reads - 1]
+    unflagged[empty_read] = records[empty_read][:3] + (records[empty_read][3] & ~(1 << 46),)
+    flagged = list(records)
+    flagged[captures[-1]] = records[captures[-1]][:3] + (records[captures[-1]][3] | 1 << 46,)
+    for name, bad in (("an entry missing", missing), ("the empty read without overflow", unflagged),
+                      ("overflow after the clear", flagged)):
+        problems, _ = log_fill_problems(bad, part)
+        check(bool(problems), f"error_log: the log fill check fails with {name} ({problems[0] if problems else 'passed'})")
 
     # Usage rules: a timing register written with a job in flight, and WL = 31
     for name, late in (("timing write while busy", 400), ("WL = 31", None)):

@@ -626,7 +626,15 @@ def case_disable(buffers: int) -> Case:
     case.words(FIRST_ACT + 1320, case.sustained(30, first_bank=1))
     case.add(FIRST_ACT + 2120, km.KIND_DESCRIPTOR, packet(km.GROUP_ENABLE, 0b1111))
     case.words(FIRST_ACT + 2120, case.sustained(40, first_bank=3))
-    finish(case)
+
+    # Read back the retired-job entries once the traffic is over, and once more
+    # to find the log empty
+    probe = run(case, 20000)
+    first_read = last_activity(probe) + 64
+    reads = len(probe.model.collector.entries) + 1
+    for number in range(reads):
+        case.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    case.add(first_read + reads * LOG_READ_BACK_TO_BACK + 200, km.KIND_END, 0)
     return case
 
 
@@ -1058,9 +1066,64 @@ def case_error_log(buffers: int) -> Case:
     reads = 72
     for number in range(reads):
         case.add(LOG_READS_FROM + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
-    end = max(last_activity(probe) + 64, LOG_READS_FROM + reads * LOG_READ_BACK_TO_BACK + 200)
-    case.add(end, km.KIND_END, 0)
+    start = max(last_activity(probe) + 64, LOG_READS_FROM + reads * LOG_READ_BACK_TO_BACK)
+    fill_log(case, start)
     return case
+
+
+def fill_log(case: Case, start: int) -> None:
+    """The last part of error_log: the log fills with no read under way, reports are lost
+    and the overflow flag is set, the reads take every entry and find the log empty, and
+    ERROR_CLEAR clears the flag and the counters before one more report is logged."""
+    symbol_pair = (3, 0x5A, 29, 0xC3)
+
+    # Two read rows of bank group 0, uncorrectable errors in all four pcs at once. The
+    # first row's beats 0 and 1 meet in the held registers. The second row's beat 2
+    # fills the log, and its later errors find the held registers full.
+    rows = [descriptor(km.READ, 0, bank, case.row()) for bank in (1, 2)]
+    (first_bank, first_row), (second_bank, second_row) = read_rows(rows)
+    injections = []
+    for pc in range(km.PARTITIONS):
+        for beat in (0, 1, 8, 12, 16, 20, 24, 28):
+            injections.append((pc, error_value(first_bank, first_row, beat, *symbol_pair)))
+        for beat in (2, 10, 18, 26):
+            injections.append((pc, error_value(second_bank, second_row, beat, *symbol_pair)))
+    for number, (pc, value) in enumerate(injections):
+        case.add(start + number // 8, km.KIND_ERROR, value, pc)
+    words_at = start + len(injections) // 8 + 2
+    case.words(words_at, rows)
+
+    # Reads from when the last report is in, until one finds the log empty
+    probe = run(case, words_at + 2000)
+    collector = probe.model.collector
+    last_report = max([cycle for cycle, _ in collector.entries] + [cycle for cycle, _, _ in collector.losses])
+    first_read = last_report + 64
+    spare = 2 * km.LOG_ENTRIES
+    trial = Case(case.name, case.seed, case.buffers, list(case.records))
+    for number in range(spare):
+        trial.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    trial_end = first_read + spare * LOG_READ_BACK_TO_BACK
+    reads = [read for read in run(trial, trial_end).model.log_port.reads if read.request >= first_read]
+    empty = next(number for number, read in enumerate(reads) if not read.value >> 47)
+    for number in range(empty + 1):
+        case.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+
+    # ERROR_CLEAR of the flag and the counters, then a corrected error in pc1 of bank
+    # group 1, whose counter was at 10 before the clear, and a read of its entry
+    clear_at = first_read + (empty + 1) * LOG_READ_BACK_TO_BACK
+    later = descriptor(km.READ, 1, 3, case.row())
+    (bank, row), = read_rows([later])
+    case.add(clear_at, km.KIND_ERROR, error_value(bank, row, 5, 17, 0x6E), 1)
+    case.words(clear_at, [packet(km.ERROR_CLEAR, 3), later])
+    probe = run(case, clear_at + 2000)
+    written = [cycle for cycle, _ in probe.model.collector.entries if cycle > clear_at]
+    if not written:
+        raise RuntimeError("error_log: no entry after ERROR_CLEAR")
+    last_read = written[0] + 64
+    case.add(last_read, km.KIND_LOG_READ, 0)
+    end = max(last_activity(probe) + 64, last_read + LOG_READ_BACK_TO_BACK + 200)
+    case.add(end, km.KIND_END, 0)
+    case.notes["log_fill"] = (start, first_read, empty + 1, clear_at)
 
 
 CASES = {
