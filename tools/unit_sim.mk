@@ -3,7 +3,8 @@
 POPPY ?= poppy
 POPPY_UNIT_FLAGS ?= --timescale 1ns/1ps --threads 2 --build-threads 2
 UNIT_BUILD ?= build/unit
-UNIT_BENCHES := rs_codec_tb ram_models_tb descriptor_queue_tb error_log_tb error_collector_tb wrapper_1500_tb job_engine_tb
+UNIT_BENCHES := rs_codec_tb ram_models_tb descriptor_queue_tb error_log_tb error_collector_tb wrapper_1500_tb job_engine_tb \
+  kamnik_channel_tb
 
 .PHONY: unit-tests $(addprefix unit-test-,$(UNIT_BENCHES))
 
