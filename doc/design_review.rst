@@ -71,7 +71,9 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - One held report per partition, uncorrectable reports written first,
        repeated corrected reports counted per partition and bank group, and a
        sticky overflow flag. The collector sits beside the scheduler.
-     - ``errors``
+     - ``errors`` (write order, counters), ``error_log`` (its last part
+       fills the log, loses reports to full held registers and to the full
+       log, and reads the overflow flag before and after ERROR_CLEAR)
    * - 6
      - In the exclusion revision, a bank group excluded in mid-row leaves its
        row unfilled. Every operand stream stops, the queue fills in 256

@@ -33,7 +33,7 @@ pins, and the SIMD stream registers and FIFOs along the north edge.
 edge       layer   pins
 =========  ======  ================================================================
 south      M5      ``dram_*`` (about 610)
-north      M5      ``simd_*`` (518)
+north      M5      ``simd_*`` (516)
 west       M4, M6  ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``cmd_*``, ``cfg_*``,
                    ``evt_*``, ``err_*``, in the northern part of the edge
 =========  ======  ================================================================
@@ -95,8 +95,8 @@ the north edge, which hold the 2,424 and 2,064 buffers at about a third of
 their area. Each buffer stands within 0.25 um of its port. The near row's wire
 from the buffer to its partition pin is short and may take hold buffers in the
 same rows. The far row's wire crosses the other row on M7 unbuffered, up to
-150 um and 44 fF, so the partition's DRAM and SIMD outputs are sized for a
-50 fF load and its budgets count that wire (below).
+150 um and 46 fF, so the partition's DRAM and SIMD outputs are sized for a
+60 fF load and its budgets count that wire (below).
 
 The top routes signals up to M7 and carries power on M8 and M9, dropped to the
 partitions' M6 pins and to its own M6 straps. The supply enters at M9 pads that
@@ -122,9 +122,10 @@ the block's:
   top's two SRAMs M5 runs every 1.2 um, 0.312 um wide, across their supply
   bars. The port buffers keep out of the outermost row at each die edge,
   whose rail lies beyond the M5 straps' ends.
-* Each rail has a bump on every other M9 strap of its own and every 55 um
-  upwards, the two rails half a pitch apart in both directions (51.75 um
-  across). Each bump is a 16 um pad over its strap, on the layer above M9 that
+* Every other M9 pair (51.75 um apart) carries bumps of both rails, each on
+  its own strap, every 55 um upwards. The ``VSS`` rows lie half a pitch
+  (27.5 um) above the ``VDD`` rows, so the two rails' bumps on one pair are
+  2.6 um apart across and 27.5 um upwards. Each bump is a 16 um pad over its strap, on the layer above M9 that
   the kit does not draw, so the sign-off sources are points 2 um apart along
   the strap under the pad (``flow/kamnik_dma_sources.toml``, written by the
   grid stage).

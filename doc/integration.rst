@@ -3,7 +3,7 @@ Integration notes
 
 Kamnik-DMA is delivered as one hard block, ``kamnik_dma``, of 588 x 292 um.
 It holds its four ``kamnik_channel`` partitions already placed and routed, so
-the die instantiates the top only, eight times. This page gives what the die
+the die instantiates the top only. This page gives what the die
 needs to place, supply, clock, time and test the block. The ports and the
 protocol on them are in ``doc/interface.rst``, and the floorplan is derived in
 ``doc/floorplan.rst``.
@@ -20,8 +20,8 @@ come along because the top's netlist and parasitics name it as a cell.
 file                            contents
 ==============================  ==================================================================
 ``LEVEL.gds``                   the layout, cells merged in; the top's holds the partition's
-``LEVEL.lef``                   the abstract: pins, supply pins, and every layer of the outline
-                                closed to routing
+``LEVEL.lef``                   the abstract: pins, supply pins, and the outline closed to
+                                routing on M1 to M6 (partition) or M1 to M9 (top)
 ``LEVEL_ss.lib``, ``_tt``,      timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 ``_ff``                         (0.77 V, 0 C), each written in a session with that corner alone
 ``LEVEL.v``                     the routed netlist, without fill, taps and decaps
@@ -78,9 +78,10 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide, in pairs every
-25.877 um. The block was analysed with microbumps on those straps: each rail
-has a bump on every other strap of its own and every 55 um upwards, the two
-rails half a pitch apart both ways, 66 bumps on ``VDD`` and 55 on ``VSS``.
+25.877 um. The block was analysed with microbumps on those straps. Every
+other M9 pair (51.75 um apart) carries bumps of both rails, each on its own
+strap, every 55 um upwards, with the ``VSS`` rows 27.5 um above the ``VDD``
+rows: 66 bumps on ``VDD`` and 55 on ``VSS``.
 ``flow/kamnik_dma_sources.toml`` lists their feed points. The static drop of
 the block (1.22% on ``VDD`` and 1.19% on ``VSS`` in the top, 0.22% inside a
 partition, sign-off of top route 12 and partition route 8) holds only with

@@ -237,8 +237,9 @@ four error reports in one cycle             uncorrectable (pc0 to pc3), then ret
                                             held register full is lost and sets the overflow flag
 ERROR_CLEAR with a report in one cycle      a counter clear wins over the increment; an overflow clear
                                             loses to a loss in the same cycle (the flag stays set)
-log write and LOG_READ capture              an entry is visible to a capture about 80 ns after it is
-                                            written (two ``wrck`` edges after its pointer moves)
+log write and LOG_READ capture              an entry written in cycle w is covered at the read side's
+                                            synchronizer from cycle w + 2 and is visible to the third
+                                            ``wrck`` edge after that, about 40 to 62 ns after the write
 host request during a burst                 no further ACT, RD or WR; PREA once tRAS, tRTP and write
                                             recovery allow; the interrupted row reopens after host mode
                                             and continues at its next column (*Host mode*)

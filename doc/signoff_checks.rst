@@ -180,8 +180,8 @@ clock gate ``u_collector.g_held[3].u_held_gate``, a gating check.
 Seen to fail
 ------------
 
-Each check was run on bad inputs of its own, in ``build/flat/demo_spef`` and
-``build/flat/demo_report``:
+Each check was run on bad inputs of its own, in scratch folders under
+``build/flat`` that were not kept:
 
 =========================================================  =====================================================
 input                                                      result

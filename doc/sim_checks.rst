@@ -18,10 +18,10 @@ partitions' chains passing through the top on ``scan_in[7:0]`` and
 passes on. Buffers and inverters that repair added between the links invert or
 not as their cell does.
 
-The check reads the routed netlist of each level. A layout folder's own
-``12_final.v`` is used where it exists, and otherwise ``flow/scan_netlist.tcl``
-writes one from ``12_final.odb`` into ``build/scan/LEVEL.v``, leaving out the
-cells that have supply pins only. ``scripts/scan_chains.py`` then traces every
+The check reads the routed netlist of each level that the flat timing rules
+use, ``build/flat/LEVEL/12_final.v``, which ``flow/netlist.tcl`` writes from
+the layout folder's ``12_final.odb``, leaving out the cells that have supply
+pins only. ``scripts/scan_chains.py`` then traces every
 chain backwards from its ``scan_out`` port, through ``QN`` and ``SI`` of the
 scan flops, lockup latches, buffers and inverters, and at the top through the
 partition's own chains, until it meets a ``scan_in`` port. It fails when:
@@ -130,8 +130,8 @@ target                        does
 ============================  ================================================================
 
 ``CHANNEL`` and ``TOP_LAYOUT`` name the layout folders. The rules read
-``12_final.odb``, ``12_final.v`` and ``7_global_scan.txt`` there as plain files
-and never start a layout stage. ``SCAN_CHANNEL_NETLIST`` and
+``12_final.odb`` (through the netlists under ``build/flat``) and
+``7_global_scan.txt`` there as plain files and never start a layout stage. ``SCAN_CHANNEL_NETLIST`` and
 ``SCAN_TOP_NETLIST`` take another netlist, ``SCAN_RUN`` and ``RESET_RUN``
 another output folder, and ``RESET_ARGS`` the benches' plusargs
 (``+reset_cycles=N``, ``+wrck_reset_cycles=N``). Results go to ``build/scan``
@@ -156,7 +156,7 @@ top         10                        wrck    84        no        91
 ==========  ========================  ======  ========  ========  =================================
 
 An earlier run, on the partition of commit 832f234 and on a trial layout of it
-(``build/channel_gap``), passed in the same way.
+(in a scratch folder that was not kept), passed in the same way.
 
 In every run the measured lengths and inversions equalled the traced ones,
 every bit out from the first one through compared equal (4,983 bits of each
@@ -169,7 +169,7 @@ reset run                               result
 ======================================  ======================================================
 partition RTL                           pass
 top RTL                                 pass
-partition netlist, both folders         pass, 228 registers with a reset all known
+partition netlist                       pass, 228 registers with a reset all known
 top netlist with four partitions        pass, 2,089 registers with a reset all known in reset
 ======================================  ======================================================
 
@@ -198,7 +198,7 @@ Bad inputs
 when each fails with the report of its fault. ``scripts/netlist_faults.py``
 writes the faulty copies of the partition netlist, on the middle flops of
 chains 0 and 1 and on the first flop with a reset. It was run on
-``build/channel`` and on ``build/channel_gap``, and every fault was rejected:
+``build/channel`` and on the trial layout above, and every fault was rejected:
 
 =================================  ==============================================================
 bad input                          report (``build/channel``)
@@ -215,7 +215,7 @@ idle port ``cmd_row_valid``        trace passes, since it does not read SE.
 its own QN                         reset (``u_command.dram_col_valid``)
 =================================  ==============================================================
 
-On ``build/channel_gap`` the cut left 1,037 flops on no chain, because the
+On the trial layout the cut left 1,037 flops on no chain, because the
 flop's D net led back into chain 0 further up, and with the moved SE the
 walking one came out after 1,262 shifts (646 errors). The rest read as above.
 

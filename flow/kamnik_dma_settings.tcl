@@ -78,8 +78,8 @@ set cut_pitch_m8_m9 0.114
 # M7 is upright, and the deck allows its shapes at most 640 nm across. The M7 pad of a stack under a
 # 1.6 um M9 strap took four columns of cuts (1.39 um), so the stacks keep to two.
 set m6_m9_columns 2
-# Supply bumps: each rail on every other M9 strap of its own, 51.75 um apart across and 55 um upwards,
-# the rails half a pitch apart
+# Supply bumps: both rails on every other M9 pair, 51.75 um apart across, each on its own strap and
+# every 55 um upwards, the VSS rows half a pitch above the VDD rows
 set bump_pitch 55.0
 set bump_first_row 13.75
 # The first strap of each rail that takes bumps (0 or 1), then every other one: the pairs over the

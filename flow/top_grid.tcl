@@ -133,8 +133,8 @@ foreach inst [$block getInsts] {
 }
 
 # Supply bumps
-# Each rail gets a bump on every other M9 strap of its own and every bump pitch upwards, the two rails
-# staggered by half a pitch both ways, so that each lies about one bump pitch from the next of its rail.
+# Each rail gets a bump on its strap of every other M9 pair and every bump pitch upwards. The VSS rows
+# lie half a pitch above the VDD rows, so the two bumps on one pair stand half a pitch apart.
 set die [$block getDieArea]
 set bumps {VDD {} VSS {}}
 set points {VDD {} VSS {}}

@@ -162,8 +162,9 @@ What failed or was not checked
   derate, so every path through it is an estimate, and so are power and drop.
 * Hold at FF ends near 4 ps, below the 8 ps margin that the tree stage aims for, since the
   routed stages pad only what misses 3 ps. Flat timing across the hierarchy was not run.
-* The Liberty views carry the SRAM view's nominal 0.70 V and 25 C in their headers at
-  every corner; their tables are the corner's own.
+* The Liberty views carried the SRAM view's nominal 0.70 V and 25 C in their headers at
+  every corner; their tables were the corner's own. Commit 022cb7c gave each view its
+  corner's conditions (``runs/top_route_12_views.rst``).
 * The static drop feeds the supply over all 25 M6 pins of each net. The top lands on them
   with M6 to M9 stacks every 27.5 um along each strap, which was not modelled.
 
@@ -182,7 +183,7 @@ column abutted the lower one, so its lowest pin (``rd_out[0]``) lay 48 nm from
 the lower SRAM's M4 obstruction, where wide metal needs 72 nm. The macro stage
 now places the upper SRAM on the next 2.16 um grid step above the lower one
 (0.72 um clear). Built into a scratch folder (``make channel-final
-CHANNEL=build/channel_gap``), the router reports no violation:
+CHANNEL=build/channel_gap``, not kept), the router reported no violation:
 
 ==================  =============  ============================
 figure              route 4        route 5 (flow figures)

@@ -27,7 +27,7 @@ partition registers vs top's, SS   +10.5 to +13.5 ps   -29.9 to -32.9 ps
 partition registers vs top's, FF   +10.2 to +12.4 ps   -13.5 to -15.7 ps
 =================================  ==================  ==================
 
-Route 2 is the layout now in ``build/top_layout``. Each stage from the clock tree on took
+Route 2 was then the layout in ``build/top_layout``. Each stage from the clock tree on took
 12 to 30 s and up to 2.3 GB; the GDS merge about 1.5 minutes.
 
 Partition views
@@ -92,7 +92,7 @@ Sign-off
 --------
 
 ``signoff run signoff/kamnik_dma.toml --only slack,electrical,clocks,sdc,constrained``
-ran on route 1 (``build/topback/so1``)::
+ran on route 1 (in ``build/topback/so1``, a folder that was not kept)::
 
    FAIL  electrical   10 of 13 items passed
    fail slew/func/SS: 25 pins over; worst u_channel2/simd_op_data[198] 0.3958 ns (at most 0.32)
@@ -108,7 +108,7 @@ ran on route 1 (``build/topback/so1``)::
 The run took 28 minutes on up to 4 threads, most of it in the clock and constraint audits,
 each on one thread.
 
-The same checks on route 2 (``build/topback/so2``) passed slack, 36 of 36 items, and left
+The same checks on route 2 (``build/topback/so2``, not kept) passed slack, 36 of 36 items, and left
 electrical with the same two failures::
 
    PASS  slack        36 of 36 items passed
@@ -120,8 +120,8 @@ electrical with the same two failures::
    PASS  sdc          21 of 21 items passed
    figures: period_ns=1.25 setup_slack_ns=0.065919 hold_slack_ns=0.003917
 
-Both electrical failures now stand in ``signoff/pending``. The DEF and netlist in
-``build/top_layout`` are the ones that run read (same SHA-256).
+Both electrical failures then stood in ``signoff/pending``. The DEF and netlist then in
+``build/top_layout`` were the ones that run read (same SHA-256).
 
 The port buffer check fails on every DRAM and SIMD port (4,488), whose straight nets the
 floorplan leaves unbuffered by design. Buffers would fit in the rows between the die edge and
@@ -145,7 +145,7 @@ Stage checks
 ------------
 
 Three checks of the new stages were seen to stop a stage on a bad input, each in a scratch
-run under ``build/topback/fail_test``: the clock tree stage with the cross-level limit set to
+run under ``build/topback/fail_test`` (not kept): the clock tree stage with the cross-level limit set to
 10 ps (``partition registers lie 55.1 ps from the top's``), the global route with a reserve
 of 0.6 (21,487 congested gcell edges), and the detailed route given an overflow count of 3.
 

@@ -14,7 +14,7 @@ sign-off run is named.
    :width: 800
    :alt: the routed top: four partitions in two rows, the TSV keep-out between slots 3 and 4
 
-The picture is ``build/top_layout/12_final_cells.png``, drawn by
+The picture is route 3's ``build/top_layout/12_final_cells.png``, drawn by
 ``flow/top_images.tcl`` and scaled with ImageMagick; ``images/top_route_3_wires.png``
 shows the wires.
 
