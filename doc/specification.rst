@@ -715,6 +715,14 @@ The rules above leave some points open. The reference model
   undefined word in the DRAM if core reset is asserted in any cycle from its
   WR at the pins to the cycle before the beat is at ``dram_wdata``.
 * A retired job offers its report in the cycle in which it is dispatched.
+* Operand data. The rules give every value the operand stream carries: the
+  decoded beat, the received 256 bits of an uncorrectable beat (errors
+  included) and a zero beat for a discarded job. They say nothing of a
+  codeword hit in three or more symbols whose syndromes match a single error.
+  The model corrects that symbol and delivers the result, as the decoder does
+  for any correctable syndrome, and the testbench decodes the same way. No case
+  injects more than two symbols into one beat. A beat whose write core reset
+  cut holds no defined data, so the model refuses a case that reads it.
 * The log's write pointer crosses from a Gray register that follows the
   binary pointer one cycle later. An entry written in cycle w is therefore
   covered at the synchronizer's input from cycle w + 2. The read pointer

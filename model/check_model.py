@@ -6,10 +6,12 @@ from __future__ import annotations
 import collections
 import pathlib
 import sys
+from typing import Optional
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import kamnik_model as km  # noqa: E402
+import rs_code  # noqa: E402
 import make_cases  # noqa: E402
 
 PIPELINE = 3  # decision to DRAM pins
@@ -347,6 +349,144 @@ def stream_problems(stimulus: list, records: list[int], summary: list[int], end_
         problems.append(f"streams.hex moves {moved} operand and takes {taken} result beats, "
                         f"summary.hex gives {summary[:2 * km.PARTITIONS]}")
     return problems
+
+
+def parse_operands(lines: list[str]) -> list[tuple[int, int, tuple]]:
+    records = []
+    for line in lines[:-1]:
+        value = int(line, 16)
+        checksums = tuple(value >> (32 * pc) & 0xFFFFFFFF for pc in range(km.PARTITIONS))
+        records.append((value >> 136, value >> 128 & 0xFF, checksums))
+    return records
+
+
+def operand_problems(result: km.RunResult, records: list[tuple[int, int, tuple]], summary: list[int],
+                     in_place: Optional[list] = None) -> tuple[list[str], collections.Counter]:
+    """operands.hex against data replayed from the stimulus, the pin trace and the jobs
+    in dispatch order: the DRAM words that WR bursts store (result beat 32 j + i of the
+    j-th result job since core reset), the injections, and RS(36,32) decoding of every
+    RD beat. A retired read must give zero beats. Also counts the read beats by their
+    source, and lists in in_place the (cycle, pc, key) of operand beats that a result wrote."""
+    problems = []
+    sources = collections.Counter()
+    timing = timing_by_cycle(result)
+    resets = {record.cycle for record in result.records if record.core_reset}
+    injections = collections.defaultdict(list)
+    for record in result.stimulus:
+        if record.kind == km.KIND_ERROR:
+            injections[record.cycle].append((record.pc, record.value))
+    dispatched = collections.defaultdict(list)
+    for cycle, kind, *rest in result.model.top.log:
+        if kind == "dispatch" and cycle not in resets:
+            dispatched[cycle].append(rest[0])
+
+    words = [dict() for _ in range(km.PARTITIONS)]
+    undefined = set()
+    results_written = set()
+    open_rows = [0] * km.BANKS
+    reads = collections.defaultdict(list)
+    writes = collections.defaultdict(list)
+    jobs = {km.READ: [], km.RESULT: []}
+    columns = {}
+    read_beats = {}
+    delivered = [[] for _ in range(km.PARTITIONS)]
+    moved = {cycle: (mask, checksums) for cycle, mask, checksums in records}
+    commands = {value >> 32: value & 0xFFFFFFFF for value in (int(line, 16) for line in result.command_lines()[:-1])}
+
+    def stored(pc: int, key: tuple) -> int:
+        return words[pc].get(key, rs_code.encode(km.dram_initial(pc, *key)))
+
+    for cycle in range(result.end_cycle + 1):
+        # Injections, then read beats, then write beats of the cycle
+        for pc, value in injections.get(cycle, []):
+            key = (km.field(value, 47, 4), km.field(value, 33, 14), km.field(value, 28, 5))
+            words[pc][key] = rs_code.inject(stored(pc, key), {km.field(value, 22, 6): km.field(value, 8, 8)})
+            words[pc][key] = rs_code.inject(words[pc][key], {km.field(value, 16, 6): km.field(value, 0, 8)})
+        for job, beat, key in reads.pop(cycle, []):
+            decoded = [rs_code.decode(stored(pc, key)) for pc in range(km.PARTITIONS)]
+            kinds = ["uncorrectable" if entry.uncorrectable else "corrected" if entry.corrected else
+                     "result" if key in results_written else "initial" for entry in decoded]
+            read_beats[(job.token, beat)] = ([entry.data for entry in decoded], kinds)
+            sources.update(kinds)
+        for key, data, cut in writes.pop(cycle, []):
+            for pc in range(km.PARTITIONS):
+                words[pc][key] = rs_code.encode(data[pc])
+            if cut:
+                undefined.add(key)
+            else:
+                undefined.discard(key)
+                results_written.add(key)
+
+        # Commands at the pins
+        command = commands.get(cycle, 0)
+        if command >> 31 & 1 and command >> 29 & 3 == km.ROW_ACT:
+            open_rows[command >> 25 & 15] = command >> 11 & 0x3FFF
+        if command >> 10 & 1:
+            bank, burst, write = command >> 5 & 15, command >> 2 & 7, command >> 9 & 1
+            limits = timing[cycle - PIPELINE]
+            candidates = [job for job in jobs[write] if not job.discard and job.bank_address == bank
+                          and columns.get(job.token, 0) < km.BURSTS_PER_ROW]
+            if not candidates or open_rows[bank] != candidates[0].row:
+                problems.append(f"cycle {cycle}: {'WR' if write else 'RD'} to bank {bank} matches no job")
+                return problems, sources
+            job = candidates[0]
+            columns[job.token] = columns.get(job.token, 0) + 1
+            for k in range(km.BEATS_PER_BURST):
+                beat = km.BEATS_PER_BURST * burst + k
+                key = (bank, job.row, beat)
+                if write:
+                    index = km.BEATS_PER_ROW * jobs[km.RESULT].index(job) + beat
+                    data = [km.result_beat(pc, index) for pc in range(km.PARTITIONS)]
+                    writes[cycle + limits["WL"] + k].append([key, data, False])
+                else:
+                    reads[cycle + limits["RL"] + k].append((job, beat, key))
+        for job in dispatched.get(cycle, []):
+            jobs[job.direction].append(job)
+
+        # Operand beats that move, in the order of the read jobs
+        if cycle in moved:
+            mask, checksums = moved[cycle]
+            for pc in range(km.PARTITIONS):
+                if not mask >> pc & 1:
+                    continue
+                number = len(delivered[pc])
+                row, beat = divmod(number, km.BEATS_PER_ROW)
+                job = jobs[km.READ][row] if row < len(jobs[km.READ]) else None
+                if job is None:
+                    problems.append(f"cycle {cycle} pc{pc}: operand beat {number} with no read job")
+                elif job.discard:
+                    expected = km.beat_checksum(0)
+                    sources["retired"] += 1
+                elif (job.token, beat) not in read_beats:
+                    problems.append(f"cycle {cycle} pc{pc}: beat {beat} of bank {job.bank_address} row {job.row} "
+                                    f"moves before the DRAM returned it")
+                else:
+                    data, kinds = read_beats[(job.token, beat)]
+                    expected = km.beat_checksum(data[pc])
+                    if in_place is not None and kinds[pc] == "result":
+                        in_place.append((cycle, pc, (job.bank_address, job.row, beat)))
+                    if (job.bank_address, job.row, beat) in undefined:
+                        problems.append(f"cycle {cycle} pc{pc}: beat of a write that core reset cut short")
+                if not problems and checksums[pc] != expected:
+                    problems.append(f"cycle {cycle} pc{pc}: bank {job.bank_address} row {job.row} beat {beat}"
+                                    f"{' (retired)' if job.discard else ''}: operands.hex {checksums[pc]:08x}, "
+                                    f"replay {expected:08x}")
+                delivered[pc].append(cycle)
+                if problems:
+                    return problems, sources
+
+        # Core reset loses the jobs, the reads in flight and the rest of the write bursts
+        if cycle in resets:
+            jobs = {km.READ: [], km.RESULT: []}
+            reads.clear()
+            for pending in writes.values():
+                for write in pending:
+                    write[2] = True
+            delivered = [[] for _ in range(km.PARTITIONS)]
+    counts = [sum(mask >> pc & 1 for _, mask, _ in records) for pc in range(km.PARTITIONS)]
+    if counts != summary[:km.PARTITIONS]:
+        problems.append(f"operands.hex moves {counts} operand beats, summary.hex gives {summary[:km.PARTITIONS]}")
+    return problems, sources
 
 
 def log_problems(stimulus: list, records: list[tuple[int, int, int, int]]) -> list[str]:
@@ -825,6 +965,23 @@ def main() -> int:
               f"loss ({len(reads)} reads, {sum(1 for r in reads if r[2])} compared"
               f"{': ' + problems[0] if problems else ''})")
 
+    # Operand data of every case, replayed from the stimulus and the pin trace
+    operands = {}
+    for name, (case, result) in results.items():
+        operands[name] = parse_operands(result.operand_lines())
+        problems, sources = operand_problems(result, operands[name], km.summary_values(result, case.window))
+        figures = ", ".join(f"{key} {sources[key]}"
+                            for key in ("initial", "result", "corrected", "uncorrectable", "retired"))
+        check(not problems, f"{name}: operands.hex carries the replayed data of every operand beat and adds up to "
+              f"summary.hex ({len(operands[name])} records, read beats {figures}{': ' + problems[0] if problems else ''})")
+        if name == "inplace":
+            check(sources["result"] > 0, f"inplace: {sources['result']} read beats return result beats written before them")
+        if name == "disable":
+            check(sources["retired"] > 0, f"disable: {sources['retired']} retired operand beats are zero")
+        if name == "errors":
+            check(sources["corrected"] > 0 and sources["uncorrectable"] > 0,
+                  f"errors: corrected ({sources['corrected']}) and uncorrectable ({sources['uncorrectable']}) read beats")
+
     # error_log writes retired-job entries between the others and reads them back. Some of
     # its reads find an entry within one wrck period of the last one its capture can see
     # (written in cycle capture - 34), so a crossing one wrck edge faster or slower than the
@@ -894,6 +1051,41 @@ def main() -> int:
                       ("overflow after the clear", flagged)):
         problems, _ = log_fill_problems(bad, part)
         check(bool(problems), f"error_log: the log fill check fails with {name} ({problems[0] if problems else 'passed'})")
+
+    # The operand data check fails on a bad input: a beat with its neighbour's checksum,
+    # a retired beat that is not zero, an in-place read with the row's data from before
+    # the write, and a summary count one higher
+    bad = []
+    case, result = results["workload"]
+    records = operands["workload"]
+    summary = km.summary_values(result, case.window)
+    neighbour = records[100][:2] + ((records[99][2][0],) + records[100][2][1:],)
+    bad.append(("workload", "a beat with the checksum of the beat before", records[:100] + [neighbour] + records[101:],
+                summary))
+    bad.append(("workload", "a summary count one higher", records, [summary[0] + 1] + summary[1:]))
+    case, result = results["disable"]
+    records = operands["disable"]
+    zero = km.beat_checksum(0)
+    index = next(i for i, record in enumerate(records) if record[1] & 1 and record[2][0] == zero)
+    bad.append(("disable", "a retired beat that is not zero",
+                records[:index] + [records[index][:2] + ((km.beat_checksum(1),) + records[index][2][1:],)]
+                + records[index + 1:], km.summary_values(result, case.window)))
+    case, result = results["inplace"]
+    records = operands["inplace"]
+    in_place = []
+    operand_problems(result, records, km.summary_values(result, case.window), in_place)
+    check(bool(in_place), f"inplace: {len(in_place)} operand beats come from rows that result beats wrote")
+    if in_place:
+        cycle, pc, key = in_place[0]
+        index = next(i for i, record in enumerate(records) if record[0] == cycle)
+        checksums = list(records[index][2])
+        checksums[pc] = km.beat_checksum(km.dram_initial(pc, *key))
+        stale = records[:index] + [records[index][:2] + (tuple(checksums),)] + records[index + 1:]
+        bad.append(("inplace", "an in-place read with the row's data from before the write", stale,
+                    km.summary_values(result, case.window)))
+    for name, text, records, summary in bad:
+        problems, _ = operand_problems(results[name][1], records, summary)
+        check(bool(problems), f"{name}: the operand data check fails with {text} ({problems[0] if problems else 'passed'})")
 
     # Usage rules: a timing register written with a job in flight, and WL = 31
     for name, late in (("timing write while busy", 400), ("WL = 31", None)):

@@ -9,6 +9,7 @@ import copy
 import dataclasses
 import pathlib
 import sys
+import zlib
 from typing import Callable, Iterable, Optional
 
 import rs_code
@@ -873,6 +874,9 @@ class Partition:
         self.operand_jobs: collections.deque[PartitionJob] = collections.deque()
         self.operand_fifo = 0
         self.operand_read_in_flight = False
+        self.operand_queue: collections.deque[int] = collections.deque()
+        self.operand_in_flight = 0
+        self.delivered = None
         self.result_jobs: collections.deque[PartitionJob] = collections.deque()
         self.result_pin = False
         self.result_fifo = 0
@@ -881,6 +885,12 @@ class Partition:
         self.row_done = 0
         self.drain_ready = 0
         self.fill_ready = 0
+        self.results_taken = 0
+        self.buffer_data: list[dict[int, int]] = [dict() for _ in range(self.buffers)]
+        # Decoded read beats by the cycle of their fill write, and drained beats by
+        # the cycle in which they are at dram_wdata
+        self.fill_data: dict[tuple[int, int], int] = {}
+        self.wdata: dict[int, int] = {}
         # Buffer contents for the hazard checks: address -> (job token, read since written)
         self.contents: list[dict[int, tuple[int, bool]]] = [dict() for _ in range(self.buffers)]
 
@@ -983,15 +993,20 @@ class Partition:
             if access.kind == "fill":
                 self.write_buffer(buffer, address, access.token, "DRAM fill")
                 self.fills[buffer][access.slot] += 1
+                self.buffer_data[buffer][address] = self.fill_data.pop((cycle, buffer))
             else:
                 self.read_buffer(buffer, address, access.token, "write drain")
+                self.wdata[cycle + 2] = self.buffer_data[buffer][address]
             del self.port_schedule[(cycle, buffer)]
+        operand_data = 0
         if operand_read and not operand_job.discard:
             address = 32 * operand_job.slot + operand_job.beats
             self.read_buffer(operand_job.buffer, address, operand_job.token, "operand drain")
+            operand_data = self.buffer_data[operand_job.buffer][address]
         if result_write:
             address = 32 * result_job.slot + result_job.beats
             self.write_buffer(result_job.buffer, address, result_job.token, "result fill")
+            self.buffer_data[result_job.buffer][address] = result_beat(self.pc, self.results_taken)
 
         # Operand job and FIFO
         slot_free = 0
@@ -1004,10 +1019,17 @@ class Partition:
                 self.fills[operand_job.buffer][operand_job.slot] = 0
         self.operand_fifo += self.operand_read_in_flight - operand_transfer
         require(0 <= self.operand_fifo <= OPERAND_FIFO_DEPTH, f"pc{self.pc} operand FIFO out of range")
+        self.delivered = self.operand_queue.popleft() if operand_transfer else None
+        if self.operand_read_in_flight:
+            self.operand_queue.append(self.operand_in_flight)
+        require(len(self.operand_queue) == self.operand_fifo, f"pc{self.pc} operand data out of step")
         self.operand_read_in_flight = operand_read
+        self.operand_in_flight = operand_data
+        require(all(fill_cycle > cycle for fill_cycle, _ in self.fill_data), f"pc{self.pc} read beat without its fill")
 
         # Result job, FIFO, pin register and ready
         if result_pop:
+            self.results_taken += 1
             result_job.beats += 1
             if result_job.beats == BEATS_PER_ROW:
                 self.result_jobs.popleft()
@@ -1057,7 +1079,33 @@ class Partition:
         return operand_transfer, result_transfer
 
 
-# DRAM contents as far as the error reports need them
+# Data functions of tests/cases/README.rst
+
+WORD_MASK = 0xFFFFFFFF
+
+
+def dram_initial(pc: int, bank: int, row: int, beat: int) -> int:
+    data = 0
+    for word in range(8):
+        plain = pc << 30 | bank << 26 | row << 12 | beat << 7 | word << 4 | 0x5
+        data |= (plain ^ (0x9E3779B9 * (word + 1)) & WORD_MASK) << (32 * word)
+    return data
+
+
+def result_beat(pc: int, index: int) -> int:
+    data = 0
+    for word in range(8):
+        plain = 0xA5 << 24 | pc << 22 | (index & 0x7FFFF) << 3 | word
+        data |= (plain ^ (0x7F4A7C15 * (word + 3)) & WORD_MASK) << (32 * word)
+    return data
+
+
+def beat_checksum(data: int) -> int:
+    """CRC-32 of IEEE 802.3 over the 32 bytes of a beat, byte j being bits [8j+7:8j]."""
+    return zlib.crc32(data.to_bytes(32, "little"))
+
+
+# DRAM contents
 
 @dataclasses.dataclass(frozen=True)
 class Report:
@@ -1069,14 +1117,16 @@ class Report:
     symbol: int
 
 
-class DramErrors:
-    """Error patterns of one pseudo-channel's stored beats, as the testbench's DRAM model
-    keeps them: every injection XORs into the stored codeword until a write replaces it.
-    The code is linear, so the decoder's outcome depends on the pattern alone."""
+class Dram:
+    """Stored beats of one pseudo-channel as the testbench's DRAM model keeps them: the
+    data last written (or dram_initial), and the error pattern that injections have
+    XORed into the codeword since. The code is linear, so the decoder's outcome and
+    its change to the data depend on the pattern alone."""
 
     def __init__(self, pc: int) -> None:
         self.pc = pc
         self.patterns: dict[tuple[int, int, int], int] = {}
+        self.data: dict[tuple[int, int, int], int] = {}
         # Beats last written by a burst that core reset cut short hold no defined word
         self.undefined: set[tuple[int, int, int]] = set()
 
@@ -1090,22 +1140,29 @@ class DramErrors:
         pattern ^= field(value, 0, 8) << (rs_code.SYMBOL_BITS * symbols[1])
         self.patterns[key] = pattern
 
-    def write(self, key: tuple[int, int, int], defined: bool) -> None:
+    def write(self, key: tuple[int, int, int], data: Optional[int]) -> None:
         self.patterns.pop(key, None)
-        if defined:
+        if data is not None:
             self.undefined.discard(key)
+            self.data[key] = data
         else:
             self.undefined.add(key)
+            self.data.pop(key, None)
 
-    def read(self, key: tuple[int, int, int], cycle: int) -> Optional[Report]:
+    def read(self, key: tuple[int, int, int], cycle: int) -> tuple[int, Optional[Report]]:
+        """Decoded data of the beat and its report."""
         if key in self.undefined:
             raise UsageError(f"cycle {cycle}: pc{self.pc} reads bank {key[0]} row {key[1]} beat {key[2]}, "
                              f"whose write core reset cut short")
+        data = self.data.get(key)
+        if data is None:
+            data = dram_initial(self.pc, *key)
         pattern = self.patterns.get(key, 0)
         if not pattern:
-            return None
+            return data, None
         decoded = rs_code.decode(pattern)
-        return Report(self.pc, decoded.uncorrectable, key[0], key[1], key[2], decoded.symbol)
+        report = Report(self.pc, decoded.uncorrectable, key[0], key[1], key[2], decoded.symbol)
+        return data ^ decoded.data, report
 
 
 # Error collector and the clk side of the log
@@ -1455,9 +1512,11 @@ class CycleRecord:
     result: tuple
     operand_valid: tuple = ()
     result_ready: tuple = ()
+    operand_data: tuple = ()
 
 
 REPORT_DELAY = 5    # read beat at dram_rdata to its report at err_
+FILL_DELAY = 4      # read beat at dram_rdata to its buffer write
 
 
 class KamnikModel:
@@ -1474,7 +1533,7 @@ class KamnikModel:
         self.decisions: list[Decision] = []
 
         # DRAM contents, which core reset leaves alone, and the read and write beats due
-        self.drams = [DramErrors(pc) for pc in range(PARTITIONS)]
+        self.drams = [Dram(pc) for pc in range(PARTITIONS)]
         self.open_rows = [0] * BANKS
         self.dram_reads: dict[int, list] = collections.defaultdict(list)
         self.dram_writes: dict[int, list] = collections.defaultdict(list)
@@ -1514,8 +1573,10 @@ class KamnikModel:
         for pc, value in injections:
             self.drams[pc].inject(value)
         for key in self.dram_reads.pop(cycle, []):
+            buffer = buffer_of_group(key[0] // BANKS_PER_GROUP, self.buffers)
             for pc, dram in enumerate(self.drams):
-                report = dram.read(key, cycle)
+                data, report = dram.read(key, cycle)
+                self.partitions[pc].fill_data[(cycle + FILL_DELAY, buffer)] = data
                 if report is not None:
                     self.reports.setdefault(cycle + REPORT_DELAY, [None] * PARTITIONS)[pc] = report
         return self.reports.pop(cycle, [None] * PARTITIONS)
@@ -1535,8 +1596,10 @@ class KamnikModel:
                 else:
                     self.dram_reads[cycle + column.latency + beat].append(key)
         for key, defined in self.dram_writes.pop(cycle, []):
-            for dram in self.drams:
-                dram.write(key, defined)
+            for pc, dram in enumerate(self.drams):
+                data = self.partitions[pc].wdata.pop(cycle, None)
+                require(data is not None or not defined, f"pc{pc} has no write beat for cycle {cycle}")
+                dram.write(key, data if defined else None)
         if core_reset:
             self.dram_reads.clear()
             self.reports.clear()
@@ -1565,9 +1628,11 @@ class KamnikModel:
 
         operand = []
         result = []
+        operand_data = []
         for pc, partition in enumerate(self.partitions):
             delivered, taken = partition.step(cycle, wires, pins.operand_ready[pc], pins.result_valid[pc])
             operand.append(delivered)
+            operand_data.append(partition.delivered)
             result.append(taken)
             self.operand_beats[pc] += delivered
             self.result_beats[pc] += taken
@@ -1590,7 +1655,8 @@ class KamnikModel:
 
         self.cycle += 1
         return CycleRecord(cycle, core_reset, pin_command.row, pin_command.column, host_ack,
-                           accepted, tuple(operand), tuple(result), operand_valid, result_ready)
+                           accepted, tuple(operand), tuple(result), operand_valid, result_ready,
+                           tuple(operand_data))
 
 
 # Stimulus and case files
@@ -1606,6 +1672,7 @@ class Record:
 ALL_ONES_112 = "f" * 28
 ALL_ONES_96 = "f" * 24
 ALL_ONES_64 = "f" * 16
+ALL_ONES_168 = "f" * 42
 
 # streams.hex: a record each time a signal of a pc changes, from the first cycle in
 # which core reset has acted
@@ -1699,6 +1766,23 @@ class RunResult:
                         levels[(kind, pc)] = int(value)
                         lines.append(f"{record.cycle:08x}{kind:02x}{pc:02x}{int(value):04x}")
         return lines + [ALL_ONES_64]
+
+    def operand_records(self) -> list[tuple[int, int, tuple]]:
+        """(cycle, moved, checksums) of operands.hex, for every cycle in which a beat moves."""
+        records = []
+        for record in self.records:
+            if not any(record.operand):
+                continue
+            moved = sum(1 << pc for pc, delivered in enumerate(record.operand) if delivered)
+            checksums = tuple(beat_checksum(data) if data is not None else 0 for data in record.operand_data)
+            records.append((record.cycle, moved, checksums))
+        return records
+
+    def operand_lines(self) -> list[str]:
+        lines = []
+        for cycle, moved, checksums in self.operand_records():
+            lines.append(f"{cycle:08x}{moved:02x}" + "".join(f"{checksums[pc]:08x}" for pc in reversed(range(PARTITIONS))))
+        return lines + [ALL_ONES_168]
 
     def log_records(self) -> list[tuple[int, int, int, int]]:
         """(cycle, kind, flags, value) of log.hex in cycle order."""
@@ -1826,7 +1910,8 @@ def check_case(folder: pathlib.Path, buffers: int) -> tuple[list[str], RunResult
     counts = summary_values(result, (0, 0))[:8]
     if summary[:8] != counts:
         problems.append(f"summary.hex beat counts {summary[:8]}, the model gives {counts}")
-    for name, width, lines in (("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines())):
+    for name, width, lines in (("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines()),
+                               ("operands.hex", 168, result.operand_lines())):
         if not (folder / name).exists():
             problems.append(f"{name} is missing")
             continue

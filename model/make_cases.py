@@ -1156,6 +1156,7 @@ def files(case: Case, result: km.RunResult) -> dict[str, str]:
         "summary.hex": "\n".join([HEADER] + [f"{value:016x}" for value in summary] + [km.ALL_ONES_64]) + "\n",
         "streams.hex": "\n".join([HEADER] + result.stream_lines()) + "\n",
         "log.hex": "\n".join([HEADER] + result.log_lines()) + "\n",
+        "operands.hex": "\n".join([HEADER] + result.operand_lines()) + "\n",
     }
 
 
