@@ -29,3 +29,5 @@ top_route_11,kamnik_dma,7acac73 (rtl 09d82a3),GDS,62.7,0,12.0,0,0,2182.3,0.453,c
 top_route_12,kamnik_dma,0629bec + hold margin 16 ps (rtl 09d82a3),GDS,62.3,0,16.0,0,0,2222.4,0.454,hold repaired after routing with 16 ps: SIGNOFF PASS (29 pass; setup 85.5 ps hold 4.8 ps IR VDD 1.22% VSS 1.19%); own checks pass (flat hold 2.5 ps)
 channel_route_8,kamnik_channel,4e522c6 (rtl 09d82a3),GDS,120.3,0,3.6,0,0,3587.5,0.548,whole run with the model-compared streams and log and the log-filling case: SIGNOFF PASS (27 pass); survivors 11 and 106 as before
 top_route_12,kamnik_dma,4e522c6 (rtl 09d82a3),GDS,62.3,0,16.0,0,0,2222.4,0.454,partition views with their corners' nominal conditions (top rebuilt to the same DEF and GDS) and the new cases: SIGNOFF PASS (29 pass; setup 85.5 ps hold 4.8 ps IR VDD 1.22% VSS 1.19%); survivors 8 23 96 as before
+channel_route_8,kamnik_channel,9defb1f (rtl 09d82a3),GDS,120.3,0,3.6,0,0,3587.5,0.548,whole run with the model's operand data compared beat by beat: SIGNOFF PASS (27 pass); survivors 11 and 106 as before
+top_route_12,kamnik_dma,9defb1f (rtl 09d82a3),GDS,62.3,0,16.0,0,0,2222.4,0.454,whole run with the model's operand data compared beat by beat: SIGNOFF PASS (29 pass; setup 85.5 ps hold 4.8 ps IR VDD 1.22% VSS 1.19%); survivors 8 23 96 as before

@@ -57,3 +57,12 @@ slow view. The flat timing sessions kept their reports, because none of their
 inputs changed, and the checks read them as before (flat SS setup +44.3 ps,
 FF hold +2.5 ps). The floorplan, skew, scan shift, reset, SLVT and summed
 drop checks ran in full.
+
+A third input changed on commit 9defb1f: the bench compares the data of every
+operand beat with the reference model (``operands.hex``). Both levels were run
+whole once more, the partition (6 jobs) beside a clean-clone CI run and then
+the top (12 jobs, 60 minutes), and both passed with every recorded figure and
+every survivor as above::
+
+   SIGNOFF PASS kamnik_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS kamnik_dma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
