@@ -2,7 +2,8 @@
 #
 # Every view comes from the finished database of its level (12_final.odb), one session a view, so no
 # Liberty view sees another corner. The netlists and parasitics are the ones that the flat timing
-# check reads. `make handoff` gathers them under build/handoff/, with a list of their checksums.
+# check reads, and the pin order is read from the finished DEF. `make handoff` gathers them under
+# build/handoff/, with a list of their checksums.
 
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS = ss tt ff
@@ -68,7 +69,7 @@ $(TOP_VIEWS)/kamnik_dma_%.lib: $(TOP_VIEWS)/kamnik_dma_%.stamp
 	$(call pnr_stage,top_views,$(TOP_LAYOUT)/12_final.odb,$@)
 
 # Gathered views
-# handoff_level(level, GDS, LEF, Liberty folder)
+# handoff_level(level, GDS, LEF, Liberty folder, DEF)
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)
 	@mkdir -p $$(dir $$@) && cp $$< $$@
@@ -82,13 +83,16 @@ $(HANDOFF)/$(1)/$(1).spef: $(FLAT)/$(1)/12_final.spef
 	@mkdir -p $$(dir $$@) && cp $$< $$@
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_SDC_DIR)/$(1)_%.sdc
 	@mkdir -p $$(dir $$@) && cp $$< $$@
-HANDOFF_FILES += $(foreach name,$(1).gds $(1).lef $(1).v $(1).spef \
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(5) scripts/pin_order.py
+	@mkdir -p $$(dir $$@)
+	python3 scripts/pin_order.py --def $$< --out $$@
+HANDOFF_FILES += $(foreach name,$(1).gds $(1).lef $(1).v $(1).spef $(1)_pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc), \
   $(HANDOFF)/$(1)/$(name))
 endef
 
-$(eval $(call handoff_level,kamnik_channel,$(CHANNEL)/12_final.gds,$(VIEWS)/kamnik_channel.lef,$(VIEWS)))
-$(eval $(call handoff_level,kamnik_dma,$(TOP_LAYOUT)/12_final.gds,$(TOP_VIEWS)/kamnik_dma.lef,$(TOP_VIEWS)))
+$(eval $(call handoff_level,kamnik_channel,$(CHANNEL)/12_final.gds,$(VIEWS)/kamnik_channel.lef,$(VIEWS),$(CHANNEL)/12_final.def))
+$(eval $(call handoff_level,kamnik_dma,$(TOP_LAYOUT)/12_final.gds,$(TOP_VIEWS)/kamnik_dma.lef,$(TOP_VIEWS),$(TOP_LAYOUT)/12_final.def))
 
 .SECONDARY: $(foreach level,kamnik_channel kamnik_dma,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc)) \
   $(TOP_VIEWS)/kamnik_dma.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/kamnik_dma_$(corner).lib)
