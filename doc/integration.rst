@@ -28,6 +28,8 @@ file                            contents
 ``LEVEL.spef``                  parasitics extracted from the routed layout
 ``LEVEL_func.sdc``,             the constraints by mode as the routed level applies them
 ``LEVEL_shift.sdc``
+``LEVEL_pins.csv``              the signal pins edge by edge, in order along each edge, from the
+                                routed DEF (*Pin order*, below)
 ==============================  ==================================================================
 
 The constraints in ``constraints/`` count each port budget from the mean
@@ -73,6 +75,89 @@ Every DRAM and SIMD port has a buffer of its own (BUFx4) within 0.25 um of the
 pin. The constraints take every input as driven by a BUFx4 (``clk`` and
 ``wrck`` by a BUFx8) and every output as loaded with 6 fF, which stands for a
 repeater of the neighbouring logic about 30 um from the pin.
+
+Pin order
+---------
+
+The pin order of each level is in ``LEVEL_pins.csv``, which ``make handoff``
+writes from the level's routed DEF with ``scripts/pin_order.py``. It has a row
+for every signal pin, with the columns ``edge``, ``index``, ``pin``,
+``interface``, ``layer`` and ``position_um``. The edges come in the order
+north, east, south, west. Along the north and south edges the pins run from
+west to east, and along the east and west edges from south to north. The
+index counts from 1 on each edge, and the position is the middle of the pin
+shape along the edge, in um from the block's south-west corner. The interface
+comes from the name (``clk``, ``wrck``, ``reset``, ``scan``, ``host``,
+``desc``, ``wsp``, ``dram`` and ``simd``, and in the partition ``cmd``,
+``cfg``, ``evt`` and ``err``). A top port of one pseudo-channel carries it as
+well (``dram_pc0``). ``VDD`` and ``VSS`` are area pins on the straps and are
+not listed.
+
+The script writes nothing and fails when a signal pin is not placed, when a
+pin shape does not lie on exactly one die edge, or when a name fits no
+interface. A copy of partition route 8's DEF with ``cfg_read_latency[0]`` moved
+5 um in from the west edge failed with ``pin cfg_read_latency[0]: M4 shape at
+(5.042, 81.708) is on no die edge``.
+
+The tables below summarize the files of partition route 8 and top route 12
+(commit bf5cc8c). Each interface is listed in the order of its first pin
+along the edge. Where two interfaces share a stretch of an edge their pins
+alternate, and the files give the exact order. Every bus runs along its edge
+in ascending bit order.
+
+========  =====================================  ========  ================  ======
+edge      ``kamnik_dma`` (588 x 292 um)          layer     span (um)         pins
+========  =====================================  ========  ================  ======
+north     ``simd_pc2``                           M7        226.9 to 303.7    516
+north     ``simd_pc0``, among ``simd_pc2``       M5        239.1 to 288.5    516
+north     ``simd_pc3``                           M7        485.7 to 562.5    516
+north     ``simd_pc1``, among ``simd_pc3``       M5        497.9 to 547.3    516
+east      none                                                               0
+south     ``dram_pc0``                           M7        191.4 to 305.9    606
+south     ``dram_pc2``, among ``dram_pc0``       M5        194.0 to 291.9    606
+south     ``dram_pc1``                           M7        450.2 to 564.8    606
+south     ``dram_pc3``, among ``dram_pc1``       M5        452.7 to 550.7    606
+west      ``reset``, ``scan``, ``clk``,          M4        132.8 to 212.0    102
+          ``wsp``, ``host``, ``desc``,
+          ``wrck``
+========  =====================================  ========  ================  ======
+
+From the south, the top's west edge holds ``wrstn``, ``scan_out[0:10]``,
+``clk``, ``wsp_capture_wr``, ``host_mode_req``, ``desc_data[0:63]``,
+``desc_valid``, ``desc_ready``, ``wsp_update_wr``, ``host_mode_ack``,
+``wsp_select_wir``, ``scan_en``, ``wsp_shift_wr``, ``rst_n``, ``wsp_so``,
+``wsp_si``, ``test_mode``, ``wrck`` and ``scan_in[0:10]``. The block of
+``wsp_capture_wr`` to ``wsp_shift_wr`` takes 149.2 to 156.1 um.
+
+========  =====================================  ========  ================  ======
+edge      ``kamnik_channel`` (136.4 x 136.6 um)  layer     span (um)         pins
+========  =====================================  ========  ================  ======
+north     ``simd``                               M5        47.7 to 97.2      516
+east      none                                                               0
+south     ``dram``                               M5        2.6 to 100.5      606
+west      ``cmd``                                M4, M6    75.2 to 109.3     41
+west      ``err``                                M4, M6    76.4 to 83.6      31
+west      ``clk``                                M4        77.8              1
+west      ``scan``                               M4        77.9 to 134.5     6
+west      ``cfg``                                M4        81.7 to 114.4     10
+west      ``evt``                                M4        87.9 to 105.2     24
+west      ``reset``                              M6        103.8             1
+========  =====================================  ========  ================  ======
+
+Each pseudo-channel of the top keeps the partition's order. On the north edge
+the four handshakes (``simd_res_valid``, ``simd_res_ready``,
+``simd_op_valid``, ``simd_op_ready``) come first, then ``simd_res_data`` and
+``simd_op_data``. On the south edge the 30 command pins come first, from
+``dram_row_cmd`` to ``dram_row_addr``, then ``dram_rdata`` and
+``dram_wdata``. On the partition's west edge the M4 and M6 pins alternate, so
+the ``cmd``, ``err``, ``clk`` and ``scan`` pins are mixed between 75.2 and
+78.5 um.
+
+A later revision of the routed top, such as the functional ECO, must keep
+this pin order. The two files of this hand-off are the reference for that
+comparison. The revision's files must list the same pins on the same edges,
+at the same indices and on the same layers. An ECO that leaves the pins where
+they are also leaves their positions, and then the files are identical.
 
 Power
 -----
