@@ -171,7 +171,7 @@ channel-timing: $(CHANNEL)/8_placed_timing.txt
 	@cat $<
 channel-cts: $(CHANNEL)/9_cts.odb
 channel-route: $(CHANNEL)/11_route.odb
-channel-final: $(CHANNEL)/12_final.def $(CHANNEL)/12_final.gds $(CHANNEL)/12_final.png
+channel-final: $(CHANNEL)/12_final.def $(CHANNEL)/12_final.gds $(CHANNEL)/12_final.png $(CHANNEL)/12_final_timing.txt
 channel-views: $(VIEWS)/kamnik_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kamnik_channel_$(corner).lib)
 
 # Floorplan, pin, macro and scan targets on the placed partition
@@ -202,6 +202,7 @@ include tools/ci.mk
 include tools/own_checks.mk
 include tools/sim_checks.mk
 include flow/handoff.mk
+include flow/final_timing.mk
 
 .PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
 ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \

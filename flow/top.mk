@@ -165,7 +165,7 @@ $(TOP_LAYOUT)/12_final_cells.png: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_fi
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_LAYOUT)/9_cts.odb
 top-route: $(TOP_LAYOUT)/11_route.odb
-top-final: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.gds $(TOP_LAYOUT)/12_final_cells.png
+top-final: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.gds $(TOP_LAYOUT)/12_final_cells.png $(TOP_LAYOUT)/12_final_timing.txt
 
 # Supply bump list for sign-off, written by the grid stage
 flow/kamnik_dma_sources.toml: $(TOP_LAYOUT)/5_grid.odb
