@@ -245,5 +245,8 @@ host request during a burst                 no further ACT, RD or WR; PREA once 
                                             and continues at its next column (*Host mode*)
 host request during recovery                the recovery PREA goes out, then host mode (after core reset,
                                             ``host_mode_ack`` 255 cycles after that PREA)
+host request before the timing writes       after core reset, against the usage rule (*Resets*): host mode
+                                            as usual, and the recovery after it and the tRP after its PREA
+                                            come from the registers' reset values (*Recovery*)
 a reset of one domain during a transfer     as *Reset behaviour, one domain alone*
 ==========================================  ===================================================================

@@ -532,6 +532,15 @@ If the registered host request is high when the recovery PREA is decided, the
 block goes back to host mode and raises ``host_mode_ack`` tRP after the PREA as
 above (255 cycles for the PREA after core reset).
 
+The largest values belong to the recovery of core reset alone. The block does
+not track whether the timings have been written since core reset, so a host
+period that starts before they are written again ends like any other. Its
+recovery and the tRP after the PREA that ends it come from the registers,
+which then hold their reset values (104 and 8 cycles), and a request made
+after the 255-cycle wait sees ``host_mode_ack`` 8 cycles after its PREA.
+Whether these cover the device is the user's concern, because the usage rule
+in *Resets* is broken.
+
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
