@@ -224,6 +224,46 @@ def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]
     return findings
 
 
+def unwritten_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
+    """The host periods after the last core reset of core_reset, before the timings are
+    written again: every PREA and host_mode_ack edge from the release to the first ACT,
+    with the recovery and tRP of the reset values rather than the device's."""
+    _, high = case.notes["unwritten_reset"]
+    first_request, first_release, second_request, second_release = case.notes["unwritten_hosts"]
+    registers = timing_by_cycle(result)
+    device = timing_by_cycle(result, device=True)[first_release]
+    reset = decode(km.REGISTER_RESET)
+    recovery, precharge = reset["recovery"], reset["tRP"]
+    findings = [(registers[first_release] == registers[second_release] == reset
+                 and device["recovery"] != recovery and device["tRP"] != precharge,
+                 f"core_reset: registers at their reset values through both host periods (recovery "
+                 f"{registers[first_release]['recovery']}, tRP {registers[first_release]['tRP']}), device "
+                 f"{device['recovery']} and {device['tRP']}")]
+
+    # A request falls at the pin in cycle r, is registered in r + 1 and ends host mode there
+    prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
+    second_prea = second_request + 1 + PIPELINE
+    expected = [
+        (prea, "PREA"), (prea + km.RESET_PRECHARGE, "ack 1"),
+        (first_release + 2, "ack 0"), (first_release + 1 + recovery + PIPELINE, "PREA"),
+        (second_prea, "PREA"), (second_prea + precharge, "ack 1"),
+        (second_release + 2, "ack 0"), (second_release + 1 + recovery + PIPELINE, "PREA"),
+    ]
+    seen = []
+    previous = False
+    for record in result.records[high:]:
+        if record.column is not None or (record.row is not None and record.row.kind != km.ROW_PREA):
+            break
+        if record.row is not None:
+            seen.append((record.cycle, "PREA"))
+        if record.host_ack != previous:
+            seen.append((record.cycle, f"ack {int(record.host_ack)}"))
+        previous = record.host_ack
+    findings.append((first_request < prea and seen == expected,
+                     f"core_reset: from the release of cycle {high} to the first ACT {seen}, expected {expected}"))
+    return findings
+
+
 def lead4_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
     """The inplace part with reads four ahead: every row moves, complete result rows pass
     waiting reads, and a result row never passes a read of its own row."""
@@ -899,6 +939,19 @@ def main() -> int:
     resumed = [r.cycle for r in result.records[dropped:] if r.column]
     check(bool(resumed), f"core_reset: traffic after the host hands back, first column command in cycle "
           f"{resumed[0] if resumed else None}")
+
+    # Host periods after core reset before the timings are written again: the recovery
+    # after each is from the reset values. The same check fails on the case with the
+    # device's timings written at the release.
+    for condition, text in unwritten_findings(case, result):
+        check(condition, text)
+    _, high = case.notes["unwritten_reset"]
+    variant = make_cases.Case(case.name, case.seed, case.buffers, list(case.records), notes=dict(case.notes))
+    variant.words(high, case.notes["unwritten_device"])
+    written = make_cases.run(variant, case.notes["unwritten_hosts"][3] + 400)
+    passed, text = unwritten_findings(variant, written)[1]
+    check(not passed, f"core_reset: the check of the host periods fails with the timings written at the release "
+          f"({text})")
 
     # The two hangs of the inplace case, and the same stimulus with SIMD units
     # that hold a whole row, on which the lead5 part does not hang

@@ -706,8 +706,39 @@ def case_core_reset(buffers: int) -> Case:
     case.add(ack_again + 24, km.KIND_HOST_REQUEST, 0)
     case.notes["host_reset"] = (request, ack_rise, reset_at, release, ack_again, ack_again + 24)
     case.words(ack_again + 60, case.sustained(12, first_bank=2))
+
+    # A faster device (tRP 6, tRFC 72), then core reset and two host periods before its
+    # timings are written again: one asked for in the recovery, one on the idle block after
+    # it. Each recovery after host mode takes the 104 cycles of the reset values, and the
+    # second period's host_mode_ack follows its PREA by the reset tRP of 8. The device needs
+    # no more than that, so the DRAM checks hold.
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    idle_at = last_activity(probe) + 40
+    fast = [packet(km.TIMING0, timing0(8, 6, 20, 28)), packet(km.TIMING3, 72)]
+    case.words(idle_at, fast + case.sustained(4, first_bank=1))
+    probe = finish(Case(case.name, case.seed, buffers, list(case.records)))
+    reset_at = last_activity(probe) + 40
+    release = reset_at + CORE_RESET_LOW
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    case.notes["unwritten_reset"] = (reset_at, release)
+    case.notes["unwritten_device"] = fast
+
+    first_request = release + 500
+    first_release = host_period(case, first_request, 24)
+    second_request = prea_at_pins(case, first_release) + 40
+    second_release = host_period(case, second_request, 24)
+    case.notes["unwritten_hosts"] = (first_request, first_release, second_request, second_release)
+    again = fast + ([packet(km.BUFFER_SPLIT, case.split)] if case.split else [])
+    case.words(prea_at_pins(case, second_release) + 20, again + case.sustained(8, first_bank=3))
     finish(case)
     return case
+
+
+def prea_at_pins(case: Case, after: int) -> int:
+    """Pin cycle of the first PREA after cycle `after`."""
+    probe = run(case, after + 2000)
+    return next(r.cycle for r in probe.records if r.cycle > after and r.row is not None and r.row.kind == km.ROW_PREA)
 
 
 def trim_words(records: list, keep: int) -> list:
