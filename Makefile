@@ -203,6 +203,7 @@ include tools/own_checks.mk
 include tools/sim_checks.mk
 include flow/handoff.mk
 include flow/final_timing.mk
+include flow/eco.mk
 
 .PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
 ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \

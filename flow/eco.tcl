@@ -1,0 +1,319 @@
+# Bank-group exclusion revision, as an ECO on the base's routed top
+#
+# The exclusion registers and their fan-in cones come from the patched netlist, whose register,
+# block and port names match the base (gate and net names do not). The mask joins the group enables
+# at their loads in the dispatch logic. Only new cells move, and the clock tree keeps its cells.
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] top_open_scenes.tcl]
+source [file join [file dirname [info script]] top_summary.tcl]
+source $env(ECO_SETTINGS)
+source $env(ECO_CONES)
+
+set db [ord::get_db]
+set_routing_layers -clock $clock_layers
+unset_dont_use $hold_cells
+
+# The database writes a bracket in an instance name with a backslash before it.
+proc db_name {name} { regsub -all {\\?([][])} $name {\\\1} }
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  return $inst
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} { error "no master $name" }
+  return $master
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[$inst getName]/$pin has no net" }
+  return [$iterm getNet]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set start_cells [llength [$block getInsts]]
+set touched_nets {}
+set new_insts {}
+global_route -start_incremental
+
+# Cone inputs: base registers, partition pins and ports
+set net_map {}
+foreach {synth_net source} $eco_boundary {
+  lassign $source kind owner pin
+  switch $kind {
+    register {
+      if {[string match $eco_register_pattern [db_name $owner]]} continue
+      set net [pin_net [find_inst $owner] $pin]
+    }
+    block { set net [pin_net [find_inst $owner] $pin] }
+    port {
+      set bterm [$block findBTerm $owner]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $owner" }
+      set net [$bterm getNet]
+    }
+    default { error "cone input $synth_net comes from a $kind, which the ECO does not take" }
+  }
+  dict set net_map $synth_net $net
+  dict set touched_nets [$net getName] $net
+}
+
+proc eco_net {synth_net} {
+  global net_map block touched_nets
+  if {![dict exists $net_map $synth_net]} {
+    set net [odb::dbNet_create $block eco$synth_net]
+    dict set net_map $synth_net $net
+    dict set touched_nets [$net getName] $net
+  }
+  return [dict get $net_map $synth_net]
+}
+
+# Scan insertion point and clock leaf
+# The new registers go into the top's chain just ahead of the scheduler register nearest the middle
+# of the scheduler, on that register's clock leaf and scan enable.
+set sinks {}
+foreach inst [$block getInsts] {
+  if {[string match $eco_clock_sinks [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend sinks $inst
+  }
+}
+if {![llength $sinks]} { error "no scan register matches $eco_clock_sinks" }
+set middle_x 0.0
+set middle_y 0.0
+foreach inst $sinks {
+  lassign [centre $inst] x y
+  set middle_x [expr {$middle_x + $x / [llength $sinks]}]
+  set middle_y [expr {$middle_y + $y / [llength $sinks]}]
+}
+set successor [lindex [lsort -real -index 0 [lmap inst $sinks {
+  lassign [centre $inst] x y
+  list [expr {hypot($x - $middle_x, $y - $middle_y)}] $inst
+}]] 0 1]
+set leaf_net [pin_net $successor CLK]
+set enable_net [pin_net $successor SE]
+set chain_net [pin_net $successor SI]
+foreach net [list $leaf_net $enable_net $chain_net] { dict set touched_nets [$net getName] $net }
+puts "scan insertion ahead of [$successor getName], clock leaf [$leaf_net getName]"
+
+# New registers, as scan twins under their own names
+set registers {}
+foreach entry $eco_registers {
+  lassign $entry name cell pins
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7\w+)$} $cell -> base kind] || ![dict exists $scan_twins $base]} {
+    error "$name: $cell has no scan twin"
+  }
+  set name [db_name $name]
+  if {[$block findInst $name] ne "NULL"} { error "$name exists already" }
+  set inst [odb::dbInst_create $block [find_master [dict get $scan_twins $base]_$kind] $name]
+  [$inst findITerm D] connect [eco_net [dict get $pins D]]
+  [$inst findITerm QN] connect [eco_net [dict get $pins QN]]
+  [$inst findITerm CLK] connect $leaf_net
+  [$inst findITerm SE] connect $enable_net
+  lappend registers $inst
+  lappend new_insts $inst
+}
+
+# Chain: the successor's scan input, then the new registers in name order, then the successor
+set registers [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $registers]
+set scan_in $chain_net
+foreach inst $registers {
+  [$inst findITerm SI] connect $scan_in
+  set scan_in [pin_net $inst QN]
+}
+[$successor findITerm SI] disconnect
+[$successor findITerm SI] connect $scan_in
+
+# Cone gates
+set gates 0
+foreach entry $eco_gates {
+  lassign $entry name cell pins
+  set inst [odb::dbInst_create $block [find_master $cell] eco$name]
+  dict for {pin synth_net} $pins { [$inst findITerm $pin] connect [eco_net $synth_net] }
+  lappend new_insts $inst
+  incr gates
+}
+
+# Exclusion mask
+# A group enable's register holds GROUP_ENABLE, and its QN reaches the dispatch logic, its own hold
+# logic and a scan input. The dispatch loads move to QN OR excluded, which is low only for a group
+# that is enabled and not excluded.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential]}
+}
+
+proc fanin_cone {iterm} {
+  set cone {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[sequential $inst] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  return $cone
+}
+
+proc dispatch_loads {net cone} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[sequential $inst] || [dict exists $cone [$inst getName]]} continue
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend loads {*}[dispatch_loads [pin_net $inst Y] $cone]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set mask_cells 0
+foreach inst [$block getInsts] {
+  if {![regexp $eco_enable_pattern [$inst getName] -> group]} continue
+  set excluded ""
+  foreach register $registers {
+    if {[regexp $eco_register_group [$register getName] -> index] && $index == $group} { set excluded $register }
+  }
+  if {$excluded eq ""} { error "no exclusion register for group $group" }
+  set enable_net [pin_net $inst QN]
+  set loads [dispatch_loads $enable_net [fanin_cone [$inst findITerm D]]]
+  if {![llength $loads]} { error "[$inst getName]: no dispatch load on [$enable_net getName]" }
+
+  set excluded_net [odb::dbNet_create $block eco_excluded_$group]
+  set masked_net [odb::dbNet_create $block eco_enable_masked_$group]
+  set inverter [odb::dbInst_create $block [find_master $eco_inverter] eco_excluded_inv_$group]
+  [$inverter findITerm A] connect [pin_net $excluded QN]
+  [$inverter findITerm Y] connect $excluded_net
+  set gate [odb::dbInst_create $block [find_master $eco_or] eco_enable_mask_$group]
+  [$gate findITerm A] connect $enable_net
+  [$gate findITerm B] connect $excluded_net
+  [$gate findITerm Y] connect $masked_net
+  foreach iterm $loads {
+    dict set touched_nets [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $masked_net
+  }
+  foreach net [list $enable_net $excluded_net $masked_net [pin_net $excluded QN]] {
+    dict set touched_nets [$net getName] $net
+  }
+  lappend new_insts $inverter $gate
+  incr mask_cells 2
+  puts "group $group: [llength $loads] dispatch loads of [$enable_net getName] masked"
+}
+if {$mask_cells != 8} { error "masked [expr {$mask_cells / 2}] group enables, not 4" }
+global_connect
+
+# Placement
+# Each new cell starts at the mean place of the placed cells it shares a net with, in three rounds
+# so that cells among new cells follow; fillers near the starts make way, and only new cells move.
+foreach inst $new_insts { $inst setPlacementStatus NONE }
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $leaf_net || $net eq $enable_net} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || ![$peer isPlaced]} continue
+        lassign [centre $peer] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} { error "[$inst getName] has no placed neighbour" }
+}
+
+set clearance [expr {int($eco_clearance * $dbu)}]
+set fillers_removed 0
+foreach inst $new_insts {
+  lassign [centre $inst] x y
+  foreach other [$block getInsts] {
+    if {![string match FILLER* [[$other getMaster] getName]]} continue
+    lassign [centre $other] fx fy
+    if {abs($fx - $x) <= $clearance && abs($fy - $y) <= $clearance} {
+      odb::dbInst_destroy $other
+      incr fillers_removed
+    }
+  }
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} continue
+  dict set held [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement -max_displacement $eco_max_displacement
+dict for {name status} $held { [$block findInst $name] setPlacementStatus $status }
+check_placement
+
+# Routing of the nets whose pins changed
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set drc [file rootname $env(STAGE_REPORT)]_drc.rpt
+detailed_route -output_drc $drc -verbose 1
+
+# Repair where a path of the change misses
+extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+set misses {}
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  lappend misses $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]
+}
+puts "after routing: $misses"
+
+# Fill and checks
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $drc
+set markers [open $drc]
+set violations [regexp -all {violation type:} [read $markers]]
+close $markers
+
+set report [open [file rootname $env(STAGE_REPORT)]_eco.txt w]
+puts $report "registers added [llength $registers]"
+puts $report "cone gates added $gates"
+puts $report "mask cells added $mask_cells"
+puts $report "logic gates added [expr {$gates + $mask_cells}]"
+puts $report "fillers removed $fillers_removed"
+puts $report "scan insertion ahead of [$successor getName]"
+puts $report "clock leaf [$leaf_net getName]"
+puts $report "nets rerouted [dict size $touched_nets]"
+puts $report "router violations $violations"
+puts $report "wiring faults [check_wiring]"
+close $report
+if {$violations} { error "the ECO's routing left $violations violations ($drc)" }
+
+source [file join [file dirname [info script]] save.tcl]
+
+extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+write_top_summary $env(STAGE_REPORT)
