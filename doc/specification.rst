@@ -742,3 +742,241 @@ the steady window of the sustained workload, and in the backpressure case from
 400 cycles after the last stall until 400 cycles before the last operand beat,
 both before its reads from bank groups 2 and 3 (cycles 9647 to 12578) and at
 its end (cycles 14290 to 16131), all checked by ``python3 model/check_model.py``.
+
+Bank-group exclusion revision
+-----------------------------
+
+The revision takes a bank group out of service once one of its read rows has
+delivered an uncorrectable beat, and keeps it out until software clears it.
+It waits for the DRAM vendor's reliability approval, so it ships as a second
+netlist beside the base, made by a scripted ECO on the base's routed top after
+netlist freeze. The partitions do not change, because their error reports
+already carry the bank group. Everything above holds in the revision, except
+that the retire rule of *Dispatch* gains the exclusion bits below.
+
+Exclusion bits
+~~~~~~~~~~~~~~
+
+The top holds one exclusion bit per bank group, with reset value 0.
+
+* A bit is set by an uncorrectable report (``err_valid`` and
+  ``err_uncorrectable`` high) at the ``err_`` pins of any partition, and the
+  report's ``err_bank[3:2]`` names the group. A partition
+  reports only beats of the block's own RDs, each of which it writes into the
+  row's slot, so such a report means that a staged row held a symbol pair in
+  error. Corrected reports set nothing.
+* The bits take the reports from the pins, not from the collector, so a report
+  that the collector loses to a full held register still sets its bit.
+* A report at the pins in cycle e sets its bit at the end of cycle e, and the
+  bit is 1 from cycle e+1. By the partition pipeline, beat k of an RD decided in
+  cycle t is reported in cycle t + RL + 8 + k. For example, with RL = 16, an RD
+  decided in cycle 1000 whose beat 2 holds a symbol pair is reported in cycle
+  1026, and its group is excluded from cycle 1027.
+* A configuration packet to address 0x08 (EXCLUSION_CLEAR) clears bit g where
+  its data bit g is 1 and leaves it where data bit g is 0. Data bits 31:4 are
+  ignored. Like any packet accepted in cycle t, it acts at the end of cycle
+  t+1, so a bit that it clears is 0 from cycle t+2.
+* A set and a clear that act on one bit at the end of the same cycle leave it
+  set. A report in cycle t+1 therefore survives a clear accepted in cycle t,
+  while a report in cycle t is cleared by it. We chose this for the reason the
+  overflow flag has: no uncorrectable report may go without effect.
+* Only EXCLUSION_CLEAR and core reset clear a bit. ERROR_CLEAR leaves the bits
+  alone, and EXCLUSION_CLEAR leaves the counters and the overflow flag alone.
+
+Dispatch of an excluded group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revision the enable of group g is GROUP_ENABLE bit g and not exclusion
+bit g. The head descriptor H of group g is retired when, in its dispatch cycle
+c, GROUP_ENABLE bit g is 0 or exclusion bit g is 1. A retired job is handled
+as in the base: it enters only the reservation queue, marked discard, takes a
+slot of its buffer, goes to the partitions as a discard job (32 zero operand
+beats, or 32 result beats taken and dropped) and offers one retired-job report
+when it is dispatched. The log entry does not say which register retired the
+job. In the example above, a descriptor of the group dispatched in cycle 1026
+becomes a row job, and one dispatched in cycle 1027 is retired.
+
+Jobs dispatched before the bit was set stay in their group queue and run to
+completion with their PRE, as after a GROUP_ENABLE write. In cycle e+1 there
+are at most four of them. Their reads deliver all 32 beats, uncorrectable ones
+as received, and their result rows are written. Descriptors still in the
+descriptor queue are retired if they are dispatched while the bit is 1. A
+retired result row is not written, and its DRAM row keeps the old data. Its
+retired-job entry gives the bank, row and direction, and software can write
+the row again once the group is back.
+
+The command decision and its rotation pointers do not change. An excluded
+group takes part in the rotation while its group queue holds jobs. Once the
+last of them has left with its PRE it has no candidate, and the rotation passes
+over it. The group comes back with the first descriptor dispatched while its
+exclusion bit is 0 and its GROUP_ENABLE bit is 1.
+
+We considered masking the group's candidates in the decision instead, which
+the issue loop's reserve was kept for. It would stop a group in mid-job. Every
+head job that can decide an ACT already holds its slot, so its row is in the
+partitions' stream job lists, which keep descriptor order. A read row that
+never gets its RDs stops the operand stream of every partition, the queue
+fills, ``desc_ready`` falls and the clear packet cannot be written, the hang of
+review case 6. Taking jobs out of the group queues, and turning their
+reservations into discards, would need removal logic in all four group
+queues, well over 100 gates. The mask therefore acts at dispatch only, as
+GROUP_ENABLE does, and the group leaves the rotation at a row boundary.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* Several partitions. The partitions decode the same burst in the same cycle,
+  so the reports of one cycle are all of one bank group. Uncorrectable reports
+  from any number of partitions in one cycle set that group's bit as one report
+  does, and the collector logs them as in the base. Reports of different groups
+  in one cycle cannot arrive in use. The bits still take every group named by
+  an uncorrectable report of that cycle, which only a unit testbench that
+  drives the report inputs can show.
+* GROUP_ENABLE. The two registers act independently. A group whose GROUP_ENABLE
+  bit is 0 can still be excluded by a report from a job dispatched before the
+  disable. Setting its GROUP_ENABLE bit while its exclusion bit is 1 keeps it
+  retired, and so does clearing its exclusion while its GROUP_ENABLE bit is 0.
+  A retired descriptor offers one retired-job report whichever register
+  retired it.
+* All four groups excluded. Every descriptor is retired at dispatch. The queue
+  keeps moving at the rate at which the streams take discard rows, and
+  ``desc_ready`` follows its usual rule, so the port keeps accepting words and
+  the clear packet gets in as in normal operation. The DRAM sees the jobs left
+  in the group queues, then only host mode and recovery. Each retired
+  descriptor offers a report, and once the log is full these are lost and set
+  the overflow flag, as in the base. If the SIMD side stops taking discard
+  beats, the queue fills and the port waits, as in the base.
+* Host mode. Dispatch goes on in host mode, so bits are set and descriptors
+  retired as at any other time. Reports of the RDs decided before host mode
+  arrive up to RL + 11 cycles after the last of them and set their bits in
+  host mode. The host's own reads are not decoded and report nothing. A job of an
+  excluded group whose row was open reopens it after host mode, like any
+  other.
+* Core reset sets every bit to 0 in each of its cycles, and GROUP_ENABLE
+  returns to 0xF, so every group is admitted after it. No report arrives
+  during core reset (see *Decisions of the reference model*).
+* IEEE 1500 reset leaves the bits as they are. It empties the log, so it can
+  take away the entries that told software about them.
+
+Software view
+~~~~~~~~~~~~~
+
+The interface has no register read path, and the revision adds no port.
+Software follows the bits from the log:
+
+* An uncorrectable entry (kind 1) of group g says that bit g was set when the
+  report arrived.
+* A retired-job entry (kind 2) of a group that software keeps enabled in
+  GROUP_ENABLE says that bit g was 1 when that descriptor was dispatched.
+* An uncorrectable entry read after an EXCLUSION_CLEAR may come from a report
+  before the clear, since the log is read at about one entry a microsecond. It
+  does not show that the bit is set now. Whether the group's next descriptors
+  give retired-job entries does.
+* With the overflow flag set, or after an IEEE 1500 reset, entries may be
+  missing, and the log no longer tells which bits are set. Software then learns
+  a group's state from its next descriptors once the log has room, or writes
+  EXCLUSION_CLEAR for the groups in doubt.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+=====  ====================================================================
+gates  logic
+=====  ====================================================================
+28     uncorrectable report of each pc and group: per pc an AND2, four AND3
+       and two inverters for the group bits
+4      OR of the four partitions, per group
+4      address 0x08 with ``packet_valid``
+12     next state per group: clear by data bit g, hold, set, core reset
+4      mask of GROUP_ENABLE at the retire select
+52     total
+=====  ====================================================================
+
+With the four flops and up to ten buffers for load and hold, the ECO adds about
+66 cells, against the limit of 300 cells added or moved. They take about 10 um2
+of the 140 um2 that the floorplan keeps free beside the issue register
+(``doc/floorplan.rst``, *The issue loop*).
+
+None of these gates lies on the issue loop. The set logic runs from the
+partitions' ``err_`` registers to the bits, and the mask from GROUP_ENABLE and
+the bits to the dispatch registers. Neither passes an event pin or the
+decision, so the loop keeps the slack it has today, and the 370 ps of its
+table's reserve stay unused. The slacks at SS below come from a flat session
+on top route 12 and partition route 8, set up as ``make flat-timing`` sets it
+up, with path reports that are not part of the flow. The revision's figures
+are estimates.
+
+==========  ===================================================  ====================================
+route 12    path                                                 with the revision
+==========  ===================================================  ====================================
+226.2 ps    issue loop, event side (pc0 ``evt_drain_ready[2]``   unchanged
+            to ``cmd_col_write``)
+366.3 ps    GROUP_ENABLE through the retire select to the        about 325 ps, one AND2 with an
+            group queues, where the mask joins at the start      inverted input and its wire
+199.1 ps    pc2 ``err_bank[3]`` to a corrected-error counter,    unchanged, and the bits' set logic,
+            whose net reaches the centre 418 ps after launch     four gates from that point, keeps
+                                                                 about 600 ps
+303.3 ps    group queue registers to ``cmd_col_write``, the      unchanged, where a candidate mask
+            decision's early side                                would have cost about 40 ps
+==========  ===================================================  ====================================
+
+The clock tree stays as it is. The four flops join existing leaf buffers of the
+job engine, and two of them go on each of the top's ``clk`` chains, which
+become 909 flops long and still invert (``doc/integration.rst`` lists 907
+for the base). The flat timing, skew, scan and floorplan checks run again on
+the ECO layout.
+
+Plan of the change
+~~~~~~~~~~~~~~~~~~
+
+* ``job_engine`` holds the four bits beside its dispatch logic. They are set
+  from ``err_valid``, ``err_uncorrectable`` and ``err_bank[3:2]`` of the four
+  partitions, which ``kamnik_dma`` passes in beside the collector's inputs.
+  ``config_registers`` decodes the clear as it decodes the ERROR_CLEAR pulses
+  (``packet_valid``, ``packet_address`` equal to 0x08, ``packet_data[3:0]``)
+  and passes four clear pulses to the engine.
+* The bits mask the retire select. The enable that it takes at the
+  descriptor's group becomes GROUP_ENABLE AND NOT the exclusion bit. ``command_scheduler``, the
+  queues and the partitions do not change.
+* The change stands under a parameter of ``kamnik_dma``, ``job_engine`` and
+  ``config_registers`` whose default builds the base. The base netlist is
+  proved equal to the RTL with the default and the ECO netlist to the RTL with
+  the revision. The commit that brings the change into the frozen RTL names
+  this section as its reason.
+* The reference model gets the bits, the retire rule and the meeting rule
+  under a revision switch. The generator writes the revision's cases into
+  ``tests/cases_exclusion/``, and the bench runs them on the revision's RTL,
+  with its own view of the bits beside the model's.
+
+Tests of the revision:
+
+==================  ======================================================================
+case                checks
+==================  ======================================================================
+exclude             The sustained workload, with a symbol pair in pc0 in one read row of
+                    group 1. Descriptors of the group dispatched up to the report's cycle
+                    run and later ones are retired, the jobs in its group queue finish,
+                    and after EXCLUSION_CLEAR its rows run again.
+exclude_each        Groups 0 to 3 in turn, each excluded in mid-workload and cleared.
+exclude_partitions  Symbol pairs in one beat of one, two and four partitions. Each beat
+                    sets its group's bit and logs one entry per report.
+exclude_meetings    A clear that acts in the report's cycle (the bit stays set), one
+                    cycle later (cleared), and for another group in that cycle. All four
+                    groups excluded while traffic goes on, with the port taking the
+                    clear. A report in host mode. A group excluded while GROUP_ENABLE has
+                    it off, then enabled, then cleared. ERROR_CLEAR with a bit set.
+exclude_resets      Core reset with bits set (the groups run again after recovery), and
+                    the IEEE 1500 reset alone with bits set (the groups stay retired).
+job_engine_tb       Reports of different groups in one cycle, and a set and a clear of
+                    each bit in one cycle, driven on the engine's inputs.
+==================  ======================================================================
+
+The base's cases run on the revision too. We read their stimulus and log
+files: ``workload`` and ``host`` (the mode-switch case) inject no error, write
+no packet and log no entry, so no bit is set and their command traces must
+equal the base's cycle for cycle. So must those of ``backpressure``,
+``both_resets``, ``collisions``, ``config_short``, ``core_reset``,
+``disable``, ``inplace`` and ``wrck_reset``, in which no read beat has more
+than one symbol in error and no packet goes to 0x08. ``errors`` and
+``error_log`` log uncorrectable reports (4 and 76 entries), so they get
+expected files of the revision's own.
