@@ -150,20 +150,21 @@ ignored.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ==============  ========================================================  ===========
-address  name            fields                                                    reset
-=======  ==============  ========================================================  ===========
-0x01     TIMING0         [7:0] tRCD, [15:8] tRP, [23:16] tRAS, [31:24] tRC         0x20180808
-0x02     TIMING1         [7:0] tRRD, [15:8] tCCD_S, [23:16] tCCD_L, [31:24] tWR    0x08040402
-0x03     TIMING2         [7:0] tRTP, [12:8] RL, [20:16] WL                         0x00081004
-0x04     TIMING3         [9:0] tRFC                                                0x00000068
-0x05     GROUP_ENABLE    [3:0] bank-group enable mask                              0x0000000F
-0x06     BUFFER_SPLIT    [3:0] per buffer: one slot for each direction             0x00000000
-0x07     ERROR_CLEAR     write 1: [0] clears the corrected-error counters,         -
-                         [1] clears the overflow flag
-0x08     reserved        written by the later bank-group exclusion revision;       -
-                         ignored here
-=======  ==============  ========================================================  ===========
+=======  ===============  ========================================================  ===========
+address  name             fields                                                    reset
+=======  ===============  ========================================================  ===========
+0x01     TIMING0          [7:0] tRCD, [15:8] tRP, [23:16] tRAS, [31:24] tRC         0x20180808
+0x02     TIMING1          [7:0] tRRD, [15:8] tCCD_S, [23:16] tCCD_L, [31:24] tWR    0x08040402
+0x03     TIMING2          [7:0] tRTP, [12:8] RL, [20:16] WL                         0x00081004
+0x04     TIMING3          [9:0] tRFC                                                0x00000068
+0x05     GROUP_ENABLE     [3:0] bank-group enable mask                              0x0000000F
+0x06     BUFFER_SPLIT     [3:0] per buffer: one slot for each direction             0x00000000
+0x07     ERROR_CLEAR      write 1: [0] clears the corrected-error counters,         -
+                          [1] clears the overflow flag
+0x08     EXCLUSION_CLEAR  write 1: [3:0] clears the exclusion bit of bank group 0   -
+                          to 3, in the exclusion revision only (the base ignores
+                          the write)
+=======  ===============  ========================================================  ===========
 
 The reset values give tRCD = 8, tRP = 8, tRAS = 24, tRC = 32, tRRD = 2,
 tCCD_S = 4, tCCD_L = 4, tWR = 8, tRTP = 4, RL = 16, WL = 8 and tRFC = 104, all
@@ -246,4 +247,20 @@ host request during a burst                 no further ACT, RD or WR; PREA once 
 host request during recovery                the recovery PREA goes out, then host mode (after core reset,
                                             ``host_mode_ack`` 255 cycles after that PREA)
 a reset of one domain during a transfer     as *Reset behaviour, one domain alone*
+revision: EXCLUSION_CLEAR and a report      an uncorrectable report of the group in the cycle in which the
+                                            clear acts wins, and the bit stays set; a report one cycle
+                                            earlier is cleared (*Bank-group exclusion revision*)
+revision: reports of several partitions     uncorrectable reports in one cycle set their group's bit once;
+                                            in use they are all of one group, and reports of different
+                                            groups would set each group's bit
+revision: exclusion with jobs queued        as GROUP_ENABLE cleared: jobs already dispatched to the group
+                                            run to their PRE, and its descriptors dispatched from the cycle
+                                            after the report are retired
+revision: exclusion and GROUP_ENABLE        the group is retired while either register retires it, with
+                                            one retired-job report a descriptor
+revision: all four groups excluded          every descriptor is retired; ``desc_ready`` keeps its rule, and
+                                            the port takes the clear packet
+revision: exclusion in host mode            bits are set and descriptors retired as outside host mode
+revision: a reset with a bit set            core reset clears every bit; the IEEE 1500 reset leaves them set
+revision: EXCLUSION_CLEAR, ERROR_CLEAR      independent: neither clears what the other clears
 ==========================================  ===================================================================
