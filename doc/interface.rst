@@ -96,7 +96,7 @@ evt_row_done           out    8      one-cycle pulse: result row {buffer, slot} 
 evt_drain_ready        out    4      level, per buffer: a write drain may start now
 evt_fill_ready         out    4      level, per buffer: a read row's DRAM fill may start now
 err_valid              out    1      one-cycle pulse: error report
-err_uncorrectable      out    1      1 for a symbol pair, 0 for a corrected symbol
+err_uncorrectable      out    1      1 for an uncorrectable beat, 0 for a corrected symbol
 err_bank               out    4      {bg, bank} of the beat
 err_row                out    14     row of the beat
 err_beat               out    5      beat in the row (burst index x 4 + beat in burst)
@@ -253,14 +253,19 @@ revision: EXCLUSION_CLEAR and a report      an uncorrectable report of the group
 revision: reports of several partitions     uncorrectable reports in one cycle set their group's bit once;
                                             in use they are all of one group, and reports of different
                                             groups would set each group's bit
-revision: exclusion with jobs queued        as GROUP_ENABLE cleared: jobs already dispatched to the group
-                                            run to their PRE, and its descriptors dispatched from the cycle
-                                            after the report are retired
+revision: exclusion with jobs queued        as GROUP_ENABLE cleared: the jobs already in the group queue,
+                                            at most four, run to their PRE, and its descriptors dispatched
+                                            from the cycle after the report are retired
+revision: clear with descriptors queued     the clear acts ahead of the group's queued descriptors, at a
+                                            point that software cannot see; software clears a group only
+                                            when no job is in flight (*Software view*)
 revision: exclusion and GROUP_ENABLE        the group is retired while either register retires it, with
                                             one retired-job report a descriptor
 revision: all four groups excluded          every descriptor is retired; ``desc_ready`` keeps its rule, and
                                             the port takes the clear packet
 revision: exclusion in host mode            bits are set and descriptors retired as outside host mode
 revision: a reset with a bit set            core reset clears every bit; the IEEE 1500 reset leaves them set
+revision: core reset and a report           core reset wins, and a report at the pins in the first cycle of
+                                            core reset sets nothing
 revision: EXCLUSION_CLEAR, ERROR_CLEAR      independent: neither clears what the other clears
 ==========================================  ===================================================================

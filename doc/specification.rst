@@ -761,17 +761,20 @@ The top holds one exclusion bit per bank group, with reset value 0.
 
 * A bit is set by an uncorrectable report (``err_valid`` and
   ``err_uncorrectable`` high) at the ``err_`` pins of any partition, and the
-  report's ``err_bank[3:2]`` names the group. A partition
-  reports only beats of the block's own RDs, each of which it writes into the
-  row's slot, so such a report means that a staged row held a symbol pair in
-  error. Corrected reports set nothing.
+  report's ``err_bank[3:2]`` names the group. A partition reports only beats
+  of the block's own RDs, each of which it writes into the row's slot, so such
+  a report means that a staged row held a beat with two or more symbols in
+  error. Every two-symbol error is reported as uncorrectable (see *The
+  Reed-Solomon code*). A beat with three or more symbols in error can instead
+  be miscorrected as a single symbol, and one with five or more can look
+  clean. Such a beat sets nothing, and neither does a corrected report.
 * The bits take the reports from the pins, not from the collector, so a report
   that the collector loses to a full held register still sets its bit.
 * A report at the pins in cycle e sets its bit at the end of cycle e, and the
   bit is 1 from cycle e+1. By the partition pipeline, beat k of an RD decided in
   cycle t is reported in cycle t + RL + 8 + k. For example, with RL = 16, an RD
-  decided in cycle 1000 whose beat 2 holds a symbol pair is reported in cycle
-  1026, and its group is excluded from cycle 1027.
+  decided in cycle 1000 whose beat 2 holds two symbols in error is reported in
+  cycle 1026, and its group is excluded from cycle 1027.
 * A configuration packet to address 0x08 (EXCLUSION_CLEAR) clears bit g where
   its data bit g is 1 and leaves it where data bit g is 0. Data bits 31:4 are
   ignored. Like any packet accepted in cycle t, it acts at the end of cycle
@@ -780,8 +783,16 @@ The top holds one exclusion bit per bank group, with reset value 0.
   set. A report in cycle t+1 therefore survives a clear accepted in cycle t,
   while a report in cycle t is cleared by it. We chose this for the reason the
   overflow flag has: no uncorrectable report may go without effect.
+* Core reset wins over a set. Every bit becomes 0 at the end of each cycle of
+  core reset, including the first, in which the partitions' ``err_`` pins can
+  still show a report (cycle n+4 for ``rst_n`` low from cycle n, see
+  *Decisions of the reference model*).
 * Only EXCLUSION_CLEAR and core reset clear a bit. ERROR_CLEAR leaves the bits
   alone, and EXCLUSION_CLEAR leaves the counters and the overflow flag alone.
+
+The next state of bit g is therefore 0 in core reset, otherwise 1 with an
+uncorrectable report of group g, otherwise 0 with a clear of bit g, and
+otherwise the bit itself.
 
 Dispatch of an excluded group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -802,8 +813,8 @@ are at most four of them. Their reads deliver all 32 beats, uncorrectable ones
 as received, and their result rows are written. Descriptors still in the
 descriptor queue are retired if they are dispatched while the bit is 1. A
 retired result row is not written, and its DRAM row keeps the old data. Its
-retired-job entry gives the bank, row and direction, and software can write
-the row again once the group is back.
+retired-job entry gives the bank, row and direction, and *Software view* below
+shows how software finds every retired row and writes it again.
 
 The command decision and its rotation pointers do not change. An excluded
 group takes part in the rotation while its group queue holds jobs. Once the
@@ -811,16 +822,32 @@ last of them has left with its PRE it has no candidate, and the rotation passes
 over it. The group comes back with the first descriptor dispatched while its
 exclusion bit is 0 and its GROUP_ENABLE bit is 1.
 
-We considered masking the group's candidates in the decision instead, which
-the issue loop's reserve was kept for. It would stop a group in mid-job. Every
-head job that can decide an ACT already holds its slot, so its row is in the
-partitions' stream job lists, which keep descriptor order. A read row that
-never gets its RDs stops the operand stream of every partition, the queue
-fills, ``desc_ready`` falls and the clear packet cannot be written, the hang of
-review case 6. Taking jobs out of the group queues, and turning their
-reservations into discards, would need removal logic in all four group
-queues, well over 100 gates. The mask therefore acts at dispatch only, as
-GROUP_ENABLE does, and the group leaves the rotation at a row boundary.
+Deviation from the requirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement says that the group "leaves the all-bank rotation" and that
+the change sits "inside the issue loop". The revision deviates from both:
+
+* The bits act at dispatch, not in the decision. The rows already in the
+  group's queue when its bit is set, at most four, still run. Each of them
+  still decides its ACT, eight RD or WR and PRE in both rotations, its reads
+  deliver their 32 beats, and its result rows are written into the suspect
+  group. The rest of the reporting row is among them while that row is still
+  in the queue. How long they take depends on the SIMD side, because a queued
+  read waits for its slot and a queued result row for its 32 beats.
+* None of the new gates lies on the issue loop, and the 370 ps that the loop's
+  table keeps in reserve (``doc/floorplan.rst``) stay unused.
+
+Masking the group's candidates in the decision, which the reserve was kept
+for, would hang the block. Every head job that can decide an ACT already holds
+its slot, so its row is in the partitions' stream job lists, which keep
+descriptor order. A read row that never gets its RDs stops the operand stream
+of every partition, the queue fills, ``desc_ready`` falls and the clear packet
+cannot be written. This is the hang of row 6 in ``doc/design_review.rst``.
+Taking jobs out of the group queues, and turning their reservations into
+discards, would need removal logic in all four group queues, well over 100
+gates by our estimate. The group therefore leaves the rotation at a row
+boundary, after at most four rows.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -852,9 +879,9 @@ Where requests meet
   host mode. The host's own reads are not decoded and report nothing. A job of an
   excluded group whose row was open reopens it after host mode, like any
   other.
-* Core reset sets every bit to 0 in each of its cycles, and GROUP_ENABLE
-  returns to 0xF, so every group is admitted after it. No report arrives
-  during core reset (see *Decisions of the reference model*).
+* Core reset sets every bit to 0, and GROUP_ENABLE returns to 0xF, so every
+  group is admitted after it. A report at the pins in the first cycle of core
+  reset sets nothing (see *Exclusion bits*).
 * IEEE 1500 reset leaves the bits as they are. It empties the log, so it can
   take away the entries that told software about them.
 
@@ -870,32 +897,77 @@ Software follows the bits from the log:
   GROUP_ENABLE says that bit g was 1 when that descriptor was dispatched.
 * An uncorrectable entry read after an EXCLUSION_CLEAR may come from a report
   before the clear, since the log is read at about one entry a microsecond. It
-  does not show that the bit is set now. Whether the group's next descriptors
-  give retired-job entries does.
-* With the overflow flag set, or after an IEEE 1500 reset, entries may be
-  missing, and the log no longer tells which bits are set. Software then learns
-  a group's state from its next descriptors once the log has room, or writes
-  EXCLUSION_CLEAR for the groups in doubt.
+  does not show that the bit is set now.
+
+The log cannot show when bit g was set relative to the queued descriptors, and
+the clear packet overtakes every queued descriptor. A clear written while
+descriptors of g wait in the queue therefore splits them at a point that
+software cannot see. To make both ends of an exclusion known, software
+recovers group g as follows, with GROUP_ENABLE bit g kept at 1:
+
+1. On reading an uncorrectable entry of group g, it stops writing descriptors
+   of g.
+2. It waits until no job is in flight (descriptor queue empty, no row open,
+   both streams idle, as for a timing register write). Every descriptor of g
+   has then been dispatched and has moved its row.
+3. It reads the log until it is empty and reads the overflow flag.
+4. If the flag is clear, and neither ERROR_CLEAR bit 1 nor an IEEE 1500 reset
+   came since the last recovery, no report was lost. Because bit g stays 1
+   from the report until the clear, the retired descriptors of g are the last
+   N that software wrote before step 1, where N is the number of retired-job
+   entries of g since the last recovery. Every result row computed from a
+   retired read is wrong too, because that read delivered 32 zero beats.
+5. It writes EXCLUSION_CLEAR with bit g set, then writes the retired
+   descriptors again, with the result rows computed from retired reads.
+
+Once the overflow flag is set, the retired-job entries are not a complete
+record. Retired-job and uncorrectable entries may be missing, and another
+group may have been excluded with no entry at all. The same holds after an
+IEEE 1500 reset, which empties the log and leaves the flag clear. When
+software reads the flag set, or after an IEEE 1500 reset, it stops writing
+descriptors of every group, waits until no job is in flight, reads the log
+empty and clears the flag with ERROR_CLEAR bit 1. It then writes
+EXCLUSION_CLEAR 0xF and writes again every descriptor written since it last
+read the flag clear while no job was in flight, with the result rows computed
+from them. A failing row among them reports again when it is read again, as
+long as its fault stays.
+
+In that case the log cannot tell which of those descriptors ran and which were
+retired, nor which delivered rows held uncorrectable beats. A row used in
+place (a result row written back to the row that it was read from) can be
+written again only if software has kept its source data, because a result
+row that ran has already overwritten it.
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-=====  ====================================================================
-gates  logic
-=====  ====================================================================
-28     uncorrectable report of each pc and group: per pc an AND2, four AND3
-       and two inverters for the group bits
-4      OR of the four partitions, per group
-4      address 0x08 with ``packet_valid``
-12     next state per group: clear by data bit g, hold, set, core reset
-4      mask of GROUP_ENABLE at the retire select
-52     total
-=====  ====================================================================
+The counts below are estimates until a run record of the ECO gives them.
 
-With the four flops and up to ten buffers for load and hold, the ECO adds about
-66 cells, against the limit of 300 cells added or moved. They take about 10 um2
-of the 140 um2 that the floorplan keeps free beside the issue register
-(``doc/floorplan.rst``, *The issue loop*).
+========  ====================================================================
+cells     part
+========  ====================================================================
+55        fan-in cones of the four bits (set from the reports, decode of 0x08,
+          next state), copied from the synthesized netlist of the patched RTL,
+          where a first trial of the cone extraction found 55 gates
+8         mask, an inverter and an OR2 per group at the group enable's loads
+4         exclusion flops
+about 10  buffers for load and hold
+about 77  total, 63 of them gates
+========  ====================================================================
+
+That keeps the gates under 100 and the cells well under the limit of 300
+cells added or moved. Cells of the base that the ECO moves count against the
+same limit (see *Checks of the revision*).
+
+The floorplan check holds the 20 um window around the issue register to a
+cover of 65% (``doc/floorplan.rst``, *The issue loop*). Route 12 already
+covers 62.4% of its 400 um2 as routed, so the ECO has 10.4 um2 there, about
+74 cells of 0.14 um2, which is fewer than the ECO's own count. The ECO script
+therefore places each new cell at the mean place of the cells it connects to.
+The set gates then sit near the partitions' error pins and the collector. If
+the four flops (an SDFHx1 takes 0.36 um2) and the eight mask cells all landed in
+the window, they would take about 2 um2 and bring its cover to about 62.9%.
+The floorplan check on the ECO layout gives the figure.
 
 None of these gates lies on the issue loop. The set logic runs from the
 partitions' ``err_`` registers to the bits, and the mask from GROUP_ENABLE and
@@ -903,72 +975,131 @@ the bits to the dispatch registers. Neither passes an event pin or the
 decision, so the loop keeps the slack it has today, and the 370 ps of its
 table's reserve stay unused. The slacks at SS below come from a flat session
 on top route 12 and partition route 8, set up as ``make flat-timing`` sets it
-up, with path reports that are not part of the flow. The revision's figures
-are estimates.
+up, with path reports that are not part of the flow and were not kept. The
+revision's column is estimated. The revision's flat timing is to report every
+path of the table by name on the ECO layout, and its figures will replace
+these.
 
-==========  ===================================================  ====================================
-route 12    path                                                 with the revision
-==========  ===================================================  ====================================
-226.2 ps    issue loop, event side (pc0 ``evt_drain_ready[2]``   unchanged
-            to ``cmd_col_write``)
-366.3 ps    GROUP_ENABLE through the retire select to the        about 325 ps, one AND2 with an
-            group queues, where the mask joins at the start      inverted input and its wire
-199.1 ps    pc2 ``err_bank[3]`` to a corrected-error counter,    unchanged, and the bits' set logic,
-            whose net reaches the centre 418 ps after launch     four gates from that point, keeps
-                                                                 about 600 ps
-303.3 ps    group queue registers to ``cmd_col_write``, the      unchanged, where a candidate mask
-            decision's early side                                would have cost about 40 ps
-==========  ===================================================  ====================================
+============  ===================================================  ====================================
+route 12      path                                                 with the revision
+============  ===================================================  ====================================
+226.2 ps      issue loop, event side (pc0 ``evt_drain_ready[2]``   unchanged
+              to ``cmd_col_write``)
+366.3 ps      GROUP_ENABLE through the retire select to the        about 50 ps less (an inverter, an
+              group queues, where the mask joins at the start      OR2 and their wires). The path from
+                                                                   the exclusion flops is new and not
+                                                                   yet timed.
+199.1 ps      pc2 ``err_bank[3]`` to a corrected-error counter,    unchanged, with the set cones' load
+              whose net reaches the centre 418 ps after launch     on the ``err_`` nets, not yet timed
+303.3 ps      group queue registers to ``cmd_col_write``, the      unchanged, where a candidate mask
+              decision's early side                                would have cost about 40 ps
+not reported  GROUP_ENABLE through ``head_dispatch`` to the        the mask's delay added, not yet
+              descriptor queue's head clock gate (west region)     timed
+not reported  the collector's clock gate enables that the          the set cones' load added, not yet
+              ``err_`` nets feed, among them the worst skew pair   timed
+              (``u_collector.g_counters[3]`` to
+              ``u_collector.g_held[3].u_held_gate``)
+============  ===================================================  ====================================
 
-The clock tree stays as it is. The four flops join existing leaf buffers of the
-job engine, and two of them go on each of the top's ``clk`` chains, which
-become 909 flops long and still invert (``doc/integration.rst`` lists 907
-for the base). The flat timing, skew, scan and floorplan checks run again on
-the ECO layout.
+The clock tree stays as it is. The four flops join the clock leaf of
+``u_engine.u_scheduler.column_pointer[0]`` and go into its scan chain just
+ahead of that register. That top ``clk`` chain becomes 911 flops long and the
+other stays at 907 (``doc/integration.rst`` lists 907 for both in the base).
+The four added flops add four inversions, so the longer chain still inverts.
 
 Plan of the change
 ~~~~~~~~~~~~~~~~~~
 
-* ``job_engine`` holds the four bits beside its dispatch logic. They are set
-  from ``err_valid``, ``err_uncorrectable`` and ``err_bank[3:2]`` of the four
-  partitions, which ``kamnik_dma`` passes in beside the collector's inputs.
-  ``config_registers`` decodes the clear as it decodes the ERROR_CLEAR pulses
-  (``packet_valid``, ``packet_address`` equal to 0x08, ``packet_data[3:0]``)
-  and passes four clear pulses to the engine.
-* The bits mask the retire select. The enable that it takes at the
-  descriptor's group becomes GROUP_ENABLE AND NOT the exclusion bit. ``command_scheduler``, the
-  queues and the partitions do not change.
-* The change stands under a parameter of ``kamnik_dma``, ``job_engine`` and
-  ``config_registers`` whose default builds the base. The base netlist is
-  proved equal to the RTL with the default and the ECO netlist to the RTL with
-  the revision. The commit that brings the change into the frozen RTL names
-  this section as its reason.
-* The reference model gets the bits, the retire rule and the meeting rule
-  under a revision switch. The generator writes the revision's cases into
-  ``tests/cases_exclusion/``, and the bench runs them on the revision's RTL,
-  with its own view of the bits beside the model's.
+``rtl/`` and ``tb/`` stay the base's, and no parameter selects the revision.
+Its RTL change is the patch ``eco/exclusion_rtl.patch``, which make applies
+to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``.
+
+* The patch adds ``rtl/top/group_exclusion.sv``. Module ``group_exclusion``
+  (instance ``u_exclusion`` in ``kamnik_dma``) holds the bits in
+  ``u_exclusion.excluded[3:0]``. It takes ``err_valid``,
+  ``err_uncorrectable`` and ``err_bank[3:2]`` of the four partitions, and the
+  ingress packet (``packet_valid``, ``packet_address``,
+  ``packet_data[3:0]``).
+* ``kamnik_dma`` passes ``cfg_group_enable & ~group_excluded`` to the job
+  engine, where GROUP_ENABLE feeds only the retire select.
+  ``config_registers``, ``job_engine``, the scheduler, the queues and the
+  partitions do not change.
+
+The ECO runs on the base's routed top (route 12) in ``flow/eco.tcl``, with
+its settings in ``flow/kamnik_dma_eco_settings.tcl``. It takes these steps:
+
+1. It copies the fan-in cones of the four registers from the synthesized
+   netlist of the patched RTL, as ``scripts/eco_cones.py`` lists them.
+2. It adds an inverter and an OR2 per group at the loads of the group enable
+   in the dispatch logic.
+3. It puts the four registers in as scan flops on the clock leaf of
+   ``u_engine.u_scheduler.column_pointer[0]``, and into the scan chain just
+   ahead of that register.
+4. It places each new cell at the mean place of the cells it connects to.
+5. It routes incrementally.
+
+The reference model is to get the bits, the retire rule and the meeting rule
+under a revision switch. The generator will write the revision's cases into
+``tests/cases_exclusion/``, and the bench will run them on the patched RTL,
+with its own view of the bits beside the model's.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is done when the ECO top passes every check that the base
+passes, with these differences:
+
+* The revision's sign-off configuration adds a frozen-design check
+  (``[frozen]``) whose start is the base's routed top. It keeps the pins, the
+  pin order and the outline, and compares the clock tree's cells, places and
+  sinks. The four new flops are listed as exceptions of the clock tree, with
+  the reason that they join an existing leaf. Goals on ``cells_added`` and
+  ``cells_moved`` hold their sum to 300.
+* The equivalence proofs compare the ECO netlist with the patched RTL.
+* The scan check compares the traced chains with the ECO's own chain list
+  (911 and 907 flops on the top's ``clk`` chains), not with the base's stitch
+  report, which gives 907 for both.
+* The whole sign-off runs on the ECO top: the deck, drop, routing and
+  constraint checks, the proofs, and the revision's bench with its mutants
+  and coverage. So do the flat timing and skew checks, the floorplan check,
+  the scan shift simulation and the reset bench, which shows that the four
+  new flops leave reset known.
 
 Tests of the revision:
 
 ==================  ======================================================================
 case                checks
 ==================  ======================================================================
-exclude             The sustained workload, with a symbol pair in pc0 in one read row of
-                    group 1. Descriptors of the group dispatched up to the report's cycle
-                    run and later ones are retired, the jobs in its group queue finish,
-                    and after EXCLUSION_CLEAR its rows run again.
+exclude             The sustained workload, with two symbols in error in one beat of pc0
+                    in one read row of group 1. Descriptors of the group dispatched up to
+                    the report's cycle run and later ones are retired, the jobs in its
+                    group queue finish, and after EXCLUSION_CLEAR its rows run again.
 exclude_each        Groups 0 to 3 in turn, each excluded in mid-workload and cleared.
-exclude_partitions  Symbol pairs in one beat of one, two and four partitions. Each beat
-                    sets its group's bit and logs one entry per report.
+exclude_partitions  Two-symbol errors in one beat of one, two and four partitions. Each
+                    beat sets its group's bit and logs one entry per report.
+exclude_overflow    The sustained workload, with a read row of group 1 that has two
+                    symbols in error in every beat of all four partitions. The reports
+                    fill the log, reports are lost to full held registers and to the
+                    full log, and the overflow flag is set. Retired-job reports are lost,
+                    and the bench compares the retired descriptors with the model's list.
 exclude_meetings    A clear that acts in the report's cycle (the bit stays set), one
                     cycle later (cleared), and for another group in that cycle. All four
                     groups excluded while traffic goes on, with the port taking the
                     clear. A report in host mode. A group excluded while GROUP_ENABLE has
                     it off, then enabled, then cleared. ERROR_CLEAR with a bit set.
+                    EXCLUSION_CLEAR with data bits 31:4 set, and writes to 0x09, 0x18
+                    and 0x88, which change no bit.
 exclude_resets      Core reset with bits set (the groups run again after recovery), and
                     the IEEE 1500 reset alone with bits set (the groups stay retired).
-job_engine_tb       Reports of different groups in one cycle, and a set and a clear of
-                    each bit in one cycle, driven on the engine's inputs.
+errors, error_log   The base cases with EXCLUSION_CLEAR 0xF added. In ``error_log`` it
+                    comes before each later part (before cycles 17166, 32646, 62054 and
+                    93310), in ``errors`` after each uncorrectable report, before the
+                    group's next descriptor is dispatched. The base parts then run as
+                    before, and the packets test the clear.
+group_exclusion_tb  Reports of different groups in one cycle, a set and a clear of each
+                    bit in one cycle, a report in the first cycle of core reset, and the
+                    address decode (0x08 against 0x09, 0x18 and 0x88), driven on the
+                    module's inputs.
 ==================  ======================================================================
 
 The base's cases run on the revision too. We read their stimulus and log
@@ -978,5 +1109,7 @@ equal the base's cycle for cycle. So must those of ``backpressure``,
 ``both_resets``, ``collisions``, ``config_short``, ``core_reset``,
 ``disable``, ``inplace`` and ``wrck_reset``, in which no read beat has more
 than one symbol in error and no packet goes to 0x08. ``errors`` and
-``error_log`` log uncorrectable reports (4 and 76 entries), so they get
-expected files of the revision's own.
+``error_log`` log uncorrectable reports (4 and 76 entries), so they run on the
+revision in the versions above. No base case writes 0x08 yet, so
+``config_short`` is to get a packet to 0x08 while no exclusion bit is set.
+The base must ignore it, and the revision's trace stays equal to the base's.
