@@ -4,9 +4,12 @@ Design review
 The plan of Kamnik-DMA was reviewed before any design work, against the
 requirements, by working concrete cases through it. Rows 1 to 16 are the faults
 found then, rows 17 to 21 a second set of cases whose fixes are in the
-specification, and row 22 a later case of the same kind. Each row gives the
-failing case, its severity, the fix now in the specification (or why there is
-none) and the run that checks it.
+specification, and row 22 a later case of the same kind. Rows 23 to 32 come
+from the same kind of review of the bank-group exclusion revision's
+specification, made before its cases and its sign-off were written. Each row
+gives the failing case, its severity, the fix now in the specification (or
+why there is none) and the run that checks it. A run marked planned is not
+written yet.
 
 Runs are named as follows: a top-level testbench run by its case name (for
 example ``inplace``), a Murphi run as ``protocol`` or ``issue_pipeline`` with
@@ -83,7 +86,7 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - GROUP_ENABLE takes effect at a row boundary, jobs of a disabled group
        are retired with a report, and packets are applied at the ingress
        without waiting behind descriptors.
-     - ``disable``; the exclusion revision's own run is not yet covered
+     - ``disable``; for the exclusion revision see rows 23 and 24
    * - 7
      - ``rst_n`` alone leaves rows open in the DRAM while the top takes every
        bank as idle, so an ACT to an open bank, or a PREA inside tRAS or tWR,
@@ -149,7 +152,7 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - The error collector and log sit in the centre beside the scheduler, so
        the reports cross the channel in the base design already.
      - not yet covered (the exclusion revision's comparison with the frozen
-       design and its cell count)
+       design and its cell count, see row 28)
    * - 15
      - The only ASAP7 flop with an asynchronous clear has no scan version, so
        asynchronous reset synchronizers would leave the chains or need a
@@ -238,3 +241,124 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - ``core_reset`` (the DRAM model checks every command against the
        device's tRFC after the host's refresh, across the reset, and a reset
        in host mode with the request held), ``host`` (request in the wait)
+   * - 23
+     - The exclusion revision masks at dispatch. With RL = 16, an RD decided
+       in cycle 1000 reports beat 2 in cycle 1026, and the bit is 1 from 1027.
+       Up to four jobs already in the group's queue, the rest of the reporting
+       row among them, still decide their ACT, RD or WR and PRE in both
+       rotations, and their result rows are written into the group. The
+       requirement says the group leaves the all-bank rotation, with the
+       change inside the issue loop.
+     - high as written
+     - None to the behaviour, because masking the candidates hangs as in
+       row 6. The specification states both deviations, the bound of four
+       queued rows, its dependence on the SIMD side, and that no new gate is
+       on the loop (*Deviation from the requirement*).
+     - planned: ``exclude`` (queued jobs finish, later descriptors are
+       retired), the revision's flat timing of the issue loop
+   * - 24
+     - A read row of group 1 fails in every beat of all four partitions
+       during the sustained workload. The log is full about 32 cycles later,
+       the reports of pc1 to pc3 are lost and the overflow flag is set.
+       Later group-1 descriptors are retired, most of their retired-job
+       reports are lost, and results computed from their zero rows are
+       written into groups 2 and 3. An EXCLUSION_CLEAR overtakes the queued
+       descriptors, so software cannot tell which of them ran. A read retired
+       just before the clear and its in-place result row dispatched just
+       after it leave a row overwritten from zeros with no trace.
+     - high
+     - The software view gives a recovery. Software stops writing the
+       group's descriptors on its uncorrectable entry, waits until no job is
+       in flight, reads the log empty, then clears the bit and writes the
+       retired rows again. With the overflow flag clear these are the group's
+       last N descriptors, N being its retired-job entries. With the flag set
+       every descriptor written since software last read the flag clear with
+       no job in flight is written again, and the specification lists what
+       the log cannot tell.
+     - planned: ``exclude_overflow``
+   * - 25
+     - No base case writes 0x08, and none has a core reset after its start.
+       On the revision, ``error_log`` excludes all four groups from about
+       cycle 2025 to its end, so its later parts only retire descriptors,
+       including the part that fills the log and loses reports. ``errors``
+       excludes group 1 from about cycle 1674 and group 0 from about 2676,
+       and loses half of its uncorrectable entries and its group-1 counter
+       checks.
+     - medium
+     - The revision's versions of both cases write EXCLUSION_CLEAR 0xF before
+       each later part of ``error_log`` (before cycles 17166, 32646, 62054 and
+       93310) and after each uncorrectable report in ``errors``.
+     - planned: ``errors`` and ``error_log`` in ``tests/cases_exclusion``
+   * - 26
+     - The plan took 10 um2 of the 140 um2 that the loop window keeps free
+       with an empty budget. Route 12 already covers 62.4% of the 400 um2
+       window as routed, so the ECO would bring it to 64.9% and leave 0.4 um2
+       before the floorplan check fails at 65%.
+     - medium
+     - The headroom is derived from the routed cover (10.4 um2). The ECO
+       script places each new cell at the mean place of the cells it connects
+       to, so the set gates sit near the error pins and the collector. The
+       flops and the mask cells take about 2 um2 if all land in the window.
+     - planned: the floorplan check on the ECO layout
+   * - 27
+     - ``scripts/scan_chains.py`` compares the traced chain lengths with the
+       base's stitch report (907 on each top ``clk`` chain), so a chain that
+       gains the new flops fails the scan check on the ECO layout.
+     - medium
+     - The revision's scan check compares the trace with the ECO's own chain
+       list, 911 flops on the chain that takes the four flops and 907 on the
+       other.
+     - planned: the scan shift simulation of the ECO layout
+   * - 28
+     - No check counted the cells added or moved against 300, or compared the
+       clock tree with the base. The plan named only flat timing, skew, scan
+       and floorplan for the ECO layout, while both revisions must sign off at
+       every level.
+     - medium
+     - The revision's sign-off configuration adds a frozen-design check that
+       starts from route 12 and compares the clock tree except for the four
+       new flops, with goals on ``cells_added`` and ``cells_moved``. The whole
+       sign-off, the reset bench and the scan shift simulation on the ECO top
+       are its done-criterion.
+     - planned: the revision's sign-off run
+   * - 29
+     - ``rst_n`` falls in cycle n and core reset holds from n+4, but the
+       partitions' ``err_`` flops still show their cycle n+3 report in n+4.
+       The plan said no report arrives during core reset and gave set and
+       reset in no order, so a bit set in n+4 could survive the reset.
+     - low
+     - Core reset wins over a set in the same cycle, and the specification
+       gives the bit's next state in that order.
+     - planned: ``group_exclusion_tb`` (a report in the first cycle of core
+       reset)
+   * - 30
+     - Nothing tested that a report lost to a full held register still sets
+       its bit, EXCLUSION_CLEAR with data bits 31:4 set, writes to 0x09, 0x18
+       and 0x88, or the base ignoring a write to 0x08 (the base cases write
+       only 0x01 to 0x07).
+     - low
+     - The revision's test plan adds these cases.
+     - planned: ``exclude_overflow`` (the lost report), ``exclude_meetings``
+       and ``group_exclusion_tb`` (the decode), ``config_short`` with a
+       packet to 0x08 (the base)
+   * - 31
+     - The plan's slacks (366.3, 199.1 and 303.3 ps, and the 418 ps arrival)
+       came from path reports outside the flow that no kept run holds. The
+       path from GROUP_ENABLE through ``head_dispatch`` to the descriptor
+       queue's head clock gate, and the collector's clock gate enables on the
+       ``err_`` nets (among them the worst skew pair,
+       ``u_collector.g_counters[3]`` to ``u_collector.g_held[3].u_held_gate``),
+       were not listed.
+     - low
+     - The specification marks these figures as from a session that was not
+       kept and lists the missing paths as not yet timed. The revision's flat
+       timing is to report every path of its table by name.
+     - planned: the revision's flat timing on the ECO layout
+   * - 32
+     - The plan said that an uncorrectable report means a symbol pair. It can
+       also come from three or more symbols, and such a beat can instead be
+       miscorrected and set nothing.
+     - low
+     - The specification says two or more symbols and notes the
+       miscorrection, and the partition's port table says uncorrectable beat.
+     - no run, wording only
