@@ -195,7 +195,9 @@ total                                                              880
 =================================================================  ====
 
 The remaining 370 ps keep room for the bank-group exclusion revision's mask
-and for a longer route. The partition's ``evt_*`` output budget of 1,000 ps
+and for a longer route. The revision as specified puts no gate on the loop,
+because its mask acts at dispatch (``doc/specification.rst``, *Bank-group
+exclusion revision*). The partition's ``evt_*`` output budget of 1,000 ps
 leaves it 210 ps for the event flop's clock to output and its pin wire.
 
 That revision adds four flops and under 100 gates beside the scheduler, and
