@@ -248,7 +248,7 @@ signoff: channel-final channel-views top-final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum
+own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum loop-wires
 
 # Floorplan, pin, macro and scan targets on both routed levels
 floorplan-final:
@@ -260,6 +260,13 @@ floorplan-final:
 # SLVT share over the whole block, each partition counted once a copy
 vt-share:
 	python3 scripts/check_vt_share.py --top $(TOP_LAYOUT)/12_final.def --block kamnik_channel=$(CHANNEL)/12_final.def
+
+# Slack, data delay and routed top-level wire of the issue loop's worst setup path per partition and
+# side, from the flat check at SS and the top's DEF
+.PHONY: loop-wires
+loop-wires: $(FLAT)/flat_ss.txt
+	python3 scripts/loop_wire_length.py --summary $< --paths $(FLAT)/flat_ss_loop_paths.txt \
+	  --def $(TOP_LAYOUT)/12_final.def
 
 # Static IR drop of both levels together, from their sign-off reports
 SIGNOFF_REPORTS = build/signoff/kamnik_channel/report.json build/signoff/kamnik_dma/report.json
