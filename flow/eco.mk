@@ -54,3 +54,24 @@ $(ECO)/12_final.stamp: $(TOP_LAYOUT)/12_final.odb $(ECO)/eco_cones.tcl FORCE
 $(ECO)/12_final.odb: $(ECO)/12_final.stamp
 	$(call pnr_stage,eco,$(TOP_LAYOUT)/12_final.odb,$@,$(ECO)/12_final.def)
 $(ECO)/12_final.def: $(ECO)/12_final.odb
+
+# Final timing of the revision as sign-off reads it
+$(eval $(call final_timing,$(ECO),kamnik_dma,$(TOP_MACRO_LEF_FILES),top_final_macro_libs))
+
+# GDS and pictures of the revision, as of the base's top
+$(ECO)/12_final.gds: $(ECO)/12_final.def $(ECO)/12_final.odb flow/merge_gds.py
+	env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$< GDS_FILES="$(TOP_GDS_CELLS)" \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" TOP_CELL=kamnik_dma \
+	  EMPTY_CELLS="$(TOP_EMPTY_CELLS)" GDS_FILE=$@ \
+	  klayout -zz -r flow/merge_gds.py > $(basename $@)_gds.log 2>&1 || { tail -20 $(basename $@)_gds.log; rm -f $@; exit 1; }
+
+$(ECO)/12_final_cells.png: $(ECO)/12_final.def $(ECO)/12_final.odb flow/top_images.tcl
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" \
+	  DEF_FILE=$< IMAGE_PREFIX=$(ECO)/12_final \
+	  openroad -gui -no_init flow/top_images.tcl > $(ECO)/12_final_images.log 2>&1 \
+	  || { tail -20 $(ECO)/12_final_images.log; exit 1; }
+
+.PHONY: eco-final eco-final-timing
+eco-final: $(ECO)/12_final.def $(ECO)/12_final.gds $(ECO)/12_final_cells.png $(ECO)/12_final_timing.txt
+eco-final-timing: $(ECO)/12_final_timing.txt
+	@cat $<

@@ -45,37 +45,6 @@ set touched_nets {}
 set new_insts {}
 global_route -start_incremental
 
-# Cone inputs: base registers, partition pins and ports
-set net_map {}
-foreach {synth_net source} $eco_boundary {
-  lassign $source kind owner pin
-  switch $kind {
-    register {
-      if {[string match $eco_register_pattern [db_name $owner]]} continue
-      set net [pin_net [find_inst $owner] $pin]
-    }
-    block { set net [pin_net [find_inst $owner] $pin] }
-    port {
-      set bterm [$block findBTerm $owner]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $owner" }
-      set net [$bterm getNet]
-    }
-    default { error "cone input $synth_net comes from a $kind, which the ECO does not take" }
-  }
-  dict set net_map $synth_net $net
-  dict set touched_nets [$net getName] $net
-}
-
-proc eco_net {synth_net} {
-  global net_map block touched_nets
-  if {![dict exists $net_map $synth_net]} {
-    set net [odb::dbNet_create $block eco$synth_net]
-    dict set net_map $synth_net $net
-    dict set touched_nets [$net getName] $net
-  }
-  return [dict get $net_map $synth_net]
-}
-
 # Scan insertion point and clock leaf
 # The new registers go into the top's chain just ahead of the scheduler register nearest the middle
 # of the scheduler, on that register's clock leaf and scan enable.
@@ -102,6 +71,77 @@ set enable_net [pin_net $successor SE]
 set chain_net [pin_net $successor SI]
 foreach net [list $leaf_net $enable_net $chain_net] { dict set touched_nets [$net getName] $net }
 puts "scan insertion ahead of [$successor getName], clock leaf [$leaf_net getName]"
+
+# A cone input that the base carries across the die through buffers is taken from the buffer output
+# nearest the scheduler, where the new registers go.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [centre [$iterm getInst]] x y }
+  list $x $y
+}
+
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_xy $iterm] }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc nearest_tap {net x y} {
+  set best $net
+  lassign [driver_xy $net] bx by
+  set best_distance [expr {abs($bx - $x) + abs($by - $y)}]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} continue
+      set next [pin_net $inst Y]
+      lappend nets $next
+      lassign [pin_xy [$inst findITerm Y]] nx ny
+      set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$distance < $best_distance} {
+        set best $next
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Cone inputs: base registers, partition pins and ports
+set net_map {}
+foreach {synth_net source} $eco_boundary {
+  lassign $source kind owner pin
+  switch $kind {
+    register {
+      if {[string match $eco_register_pattern [db_name $owner]]} continue
+      set net [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y]
+    }
+    block { set net [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y] }
+    port {
+      set bterm [$block findBTerm $owner]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $owner" }
+      set net [$bterm getNet]
+    }
+    default { error "cone input $synth_net comes from a $kind, which the ECO does not take" }
+  }
+  dict set net_map $synth_net $net
+  dict set touched_nets [$net getName] $net
+}
+
+proc eco_net {synth_net} {
+  global net_map block touched_nets
+  if {![dict exists $net_map $synth_net]} {
+    set net [odb::dbNet_create $block eco$synth_net]
+    dict set net_map $synth_net $net
+    dict set touched_nets [$net getName] $net
+  }
+  return [dict get $net_map $synth_net]
+}
 
 # New registers, as scan twins under their own names
 set registers {}
@@ -221,8 +261,8 @@ if {$mask_cells != 8} { error "masked [expr {$mask_cells / 2}] group enables, no
 global_connect
 
 # Placement
-# Each new cell starts at the mean place of the placed cells it shares a net with, in three rounds
-# so that cells among new cells follow; fillers near the starts make way, and only new cells move.
+# Each new cell starts at the mean place of the pins that it shares a net with, in three rounds so
+# that cells among new cells follow; fillers near the starts make way, and only new cells move.
 foreach inst $new_insts { $inst setPlacementStatus NONE }
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $new_insts {
@@ -234,7 +274,7 @@ for {set round 0} {$round < 3} {incr round} {
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst || ![$peer isPlaced]} continue
-        lassign [centre $peer] x y
+        lassign [pin_xy $other] x y
         lappend xs $x
         lappend ys $y
       }
@@ -248,19 +288,41 @@ foreach inst $new_insts {
   if {![$inst isPlaced]} { error "[$inst getName] has no placed neighbour" }
 }
 
-set clearance [expr {int($eco_clearance * $dbu)}]
-set fillers_removed 0
+# A start inside a partition or an SRAM goes to the nearest point just outside it.
+set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+set outside [expr {int(0.5 * $dbu)}]
 foreach inst $new_insts {
-  lassign [centre $inst] x y
-  foreach other [$block getInsts] {
-    if {![string match FILLER* [[$other getMaster] getName]]} continue
-    lassign [centre $other] fx fy
-    if {abs($fx - $x) <= $clearance && abs($fy - $y) <= $clearance} {
-      odb::dbInst_destroy $other
-      incr fillers_removed
+  set location [$inst getLocation]
+  lassign $location x y
+  foreach box $blocks {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $outside}] [expr {[$box xMin] - $outside}] $y] \
+      [list [expr {[$box xMax] - $x + $outside}] [expr {[$box xMax] + $outside}] $y] \
+      [list [expr {$y - [$box yMin] + $outside}] $x [expr {[$box yMin] - $outside}]] \
+      [list [expr {[$box yMax] - $y + $outside}] $x [expr {[$box yMax] + $outside}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  $inst setLocation $x $y
+}
+
+# The legalizer keeps cells that are not in a region's group out of the region (the issue loop's),
+# so a new cell that starts inside one joins its group.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  foreach box [$region getBoundaries] {
+    foreach inst $new_insts {
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+      }
     }
   }
 }
+
+# Fill does not count as placement, so all of it makes way and comes back after routing.
+remove_fillers
 
 set held {}
 foreach inst [$block getInsts] {
@@ -281,14 +343,22 @@ global_route -end_incremental
 set drc [file rootname $env(STAGE_REPORT)]_drc.rpt
 detailed_route -output_drc $drc -verbose 1
 
-# Repair where a path of the change misses
+# Paths of the change
+# Every path through a new cell, at each corner and mode, against the base's own margins; the rest of
+# the design kept its cells, places and most of its wires.
 extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
-set misses {}
+set eco_pins [get_pins -of_objects [get_cells [lmap inst $new_insts { $inst getName }]]]
+proc change_slack {side scene} {
+  set paths [find_timing_paths -through $::eco_pins -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { error "no $side path through the new cells at $scene" }
+  get_property [lindex $paths 0] slack
+}
+set change_slacks {}
 foreach scene [sta::scenes] {
   set name [$scene name]
-  lappend misses $name [worst_slack -max -scene $name] [worst_slack -min -scene $name]
+  dict set change_slacks $name [list [change_slack max $name] [change_slack min $name]]
 }
-puts "after routing: $misses"
+puts "paths of the change: $change_slacks"
 
 # Fill and checks
 filler_placement $fill_cells
@@ -304,10 +374,10 @@ puts $report "registers added [llength $registers]"
 puts $report "cone gates added $gates"
 puts $report "mask cells added $mask_cells"
 puts $report "logic gates added [expr {$gates + $mask_cells}]"
-puts $report "fillers removed $fillers_removed"
 puts $report "scan insertion ahead of [$successor getName]"
 puts $report "clock leaf [$leaf_net getName]"
 puts $report "nets rerouted [dict size $touched_nets]"
+dict for {name slacks} $change_slacks { puts $report [format "change %s setup %.1f ps hold %.1f ps" $name {*}$slacks] }
 puts $report "router violations $violations"
 puts $report "wiring faults [check_wiring]"
 close $report

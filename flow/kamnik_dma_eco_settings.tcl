@@ -8,9 +8,8 @@ set eco_enable_pattern {^u_config\.cfg_group_enable\\?\[(\d)\\?\]}
 set eco_register_group {^u_exclusion\.excluded\\?\[(\d)\\?\]}
 set eco_clock_sinks {u_engine.u_scheduler.*}
 
-# New cells start at the mean place of the cells that they connect to and are then legalized. The
-# fillers within this distance of a start, in um, make way; the rest of the layout stays locked.
-set eco_clearance 4.0
+# New cells start at the mean place of the pins that they connect to and are then legalized, in
+# reach of this many um, with the rest of the layout locked.
 set eco_max_displacement 20
 
 # Repair only where a path of the change misses, within the start's own margins
