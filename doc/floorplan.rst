@@ -21,7 +21,24 @@ core side                                  about 138 um
 =========================================  =================
 
 The floorplan script computes the side from the synthesized cell area and the
-macros, so the figure follows the netlist. The four SRAMs stand in two columns
+macros, so the figure follows the netlist. The 52% is therefore a utilization
+as floorplanned: the synthesized cells with their scan flops (16,964 cells,
+3,026.7 um2), the taps and the four SRAMs over the core. The floorplan stage
+of route 8 reads 51.3%, since the side is rounded up to whole rows and sites.
+As routed the same core is 54.8% full, because clock tree synthesis and
+repair add 6,313 cells and 561 um2 (route 8, ``build/channel/12_final.def``):
+
+=============================================  ======  =========
+cells added after the floorplan                cells   area um2
+=============================================  ======  =========
+hold buffers (1,969 of them on scan inputs)    3,762   279.1
+repair buffers (slew, load, timing)            2,154   193.2
+clock buffers                                  141     33.7
+other logic (sizes, clones, ties)              256     54.7
+=============================================  ======  =========
+
+Most of the hold buffers sit on scan paths into SI pins and on data paths
+into flop D pins; only two lead to an SRAM pin. The four SRAMs stand in two columns
 of two. Their pins are all on the macro's west edge on M4, so a macro may only
 be placed R0 or MY. The west column is mirrored (MY) and the east column is R0,
 so both face a central column that carries the buffer data paths. A strip of
@@ -88,6 +105,38 @@ only layer above a partition that the top uses, so every east-west top wire
 runs in the channel or the centre region. The issue loop's logic sits at the
 south end of the centre region, at the middle of the four partitions, with the
 error collector beside it.
+
+Every partition is placed R0, the orientation in which it was hardened, so
+its top-side pins face west. In slots 2 and 4 they face the centre column and
+the issue loop; in slots 1 and 3 they face the west region, and the loop's
+wires run round the partition's north-west or south-west corner and through
+the channel. We keep one orientation so that the four copies are the same
+layout by translation: each pseudo-channel's DRAM and SIMD buses keep their
+bit order along the die edges, which the TSV and bump maps of the die follow,
+and the partition's M6 supply pins keep their offset to the top's M8 and M9
+pattern, which the grid was laid out for. No layout with slots 1 and 3
+mirrored (MY) was tried. The cost is the loop's margin on pc0 and pc2, which
+``make loop-wires`` reads from the flat check at SS (route 12, partition route
+8, the worst setup path of each side):
+
+=========  =============  ==========  ===========  ===========
+partition  side           slack (ps)  data (ps)    top wire um
+=========  =============  ==========  ===========  ===========
+pc0        command        280.2       843.1        465
+pc0        events         226.2       927.4        311
+pc1        command        493.6       641.9        372
+pc1        events         486.4       666.1        179
+pc2        command        363.2       747.8        509
+pc2        events         312.1       864.5        238
+pc3        command        537.7       597.4        245
+pc3        events         469.8       696.6        222
+=========  =============  ==========  ===========  ===========
+
+The event row gives the worst of the four event buses (``evt_drain_ready`` at
+pc0 and pc1, ``evt_row_done`` at pc2, ``evt_fill_ready`` at pc3); the top wire is
+the routed length of that path's nets in the top. These are the margins that
+the exclusion revision has to live with. As specified it puts no gate on the
+loop, so it spends none of them.
 
 Every DRAM and SIMD port has a buffer (BUFx4) of its own in the rows between
 its die edge and the partitions: 12 rows (3.2 um) on the south edge and 11 on

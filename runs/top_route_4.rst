@@ -52,9 +52,12 @@ Fix
 
 Each step was judged before the next on the grid stage's database with
 OpenROAD's ``analyze_power_grid``, with the partitions and SRAMs at their
-power and the top's cells left out. That script stayed outside the flow. On
-route 3's grid it read the same figures as sign-off (6.2, 3.5, 6.5 and 3.3%
-at the partitions, against sign-off's 6.20, 3.47, 6.49 and 3.30%).
+power and the top's cells left out. That script stayed outside the flow and
+was not kept, so the estimates in the table below cannot be reproduced from
+the repository. On route 3's grid it read the same figures as sign-off (6.2,
+3.5, 6.5 and 3.3% at the partitions, against sign-off's 6.20, 3.47, 6.49 and
+3.30%). The grid's figures of record are sign-off's drop analyses of each
+route, which ``make signoff`` reproduces.
 
 ==================================================  ========  ========
 grid (estimate, worst partition)                    VDD       VSS
