@@ -50,3 +50,47 @@ $(CHANNEL)/8_placed_equivalence.txt: $(CHANNEL)/8_placed.v $(CHANNEL)/1_synth.v 
 
 .PHONY: channel-equivalence
 channel-equivalence: $(CHANNEL)/8_placed_equivalence.txt
+
+# Equivalence of the exclusion revision's synthesized netlist with its patched RTL
+# The partitions and SRAMs are boxes known by their Liberty. Both clocks are listed, so the
+# crossing rule is off: crossings are the sign-off command's to judge.
+ECO ?= build/eco
+ECO_EQ = $(ECO)/equivalence
+ECO_EQ_LIBS = $(SLOW_LIB_FILES) $(TOP_SRAM_LIB_FILES)
+ECO_EQ_JOB_LINES = \
+  "input_paths:" \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/synth.v', 'inputs/reference.v.boxes']" \
+  "verilog_design1_top: 'kamnik_dma'" \
+  "verilog_design2_top: 'kamnik_dma'" \
+  "liberty_files:" \
+  $(foreach lib,$(ECO_EQ_LIBS),"  - '$(lib)'") \
+  "  - 'inputs/kamnik_channel_ss.lib'" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'wrck']" \
+  "control_rule: off" \
+  "hints: ['inputs/stages']" \
+  "threads: $(NUM_CORES)" \
+  "budget_wall_s: $(EQ_BUDGET_S)" \
+  "report_json: 'report.json'" \
+  "log_file: 'eqcheck.log'"
+
+$(ECO)/1_synth_equivalence.txt: $(ECO)/1_synth.v tools/equivalence.mk
+	rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/inputs
+	cp $(PARTITION_SLOW_LIB) $(ECO_EQ)/inputs/kamnik_channel_ss.lib
+	$(SYNTH_TOOL) ref --top kamnik_dma $(addprefix --lib ,$(ECO_EQ_LIBS) $(PARTITION_SLOW_LIB)) \
+	  --findings $(ECO_EQ)/reference_findings.txt \
+	  -o $(ECO_EQ)/inputs/reference.v $(ECO_TOP_RTL) > $(ECO_EQ)/reference.log 2>&1 \
+	  || { tail -20 $(ECO_EQ)/reference.log; exit 1; }
+	cp $< $(ECO_EQ)/inputs/synth.v
+	cp -r $(ECO)/1_synth_stages $(ECO_EQ)/inputs/stages
+	printf '%s\n' $(ECO_EQ_JOB_LINES) > $(ECO_EQ)/job.yaml
+	cd $$(realpath $(ECO_EQ)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1 \
+	  || { status=$$?; tail -20 run.log; echo "equivalence: exit $$status, not a pass"; exit 1; }
+	grep 'Verdict: EQUIVALENT (exit 0)' $(ECO_EQ)/run.log | sed 's/.*Verdict: //' > $@
+	@cat $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/1_synth_equivalence.txt
