@@ -51,7 +51,9 @@ $(1)/unconstrained.txt: $(1)/unconstrained.stamp
 endef
 
 $(eval $(call flat_level,$(FLAT_CHANNEL),$(CHANNEL)/12_final.odb,$(CHANNEL_SDC) $(CHANNEL_SHIFT_SDC)))
-$(eval $(call flat_level,$(FLAT_TOP),$(TOP_LAYOUT)/12_final.odb,$(TOP_SDC) $(TOP_SHIFT_SDC),$(FLAT_PARTITION_VIEW)))
+# The top's finished database; the exclusion revision's checks name its own
+FLAT_TOP_DB ?= $(TOP_LAYOUT)/12_final.odb
+$(eval $(call flat_level,$(FLAT_TOP),$(FLAT_TOP_DB),$(TOP_SDC) $(TOP_SHIFT_SDC),$(FLAT_PARTITION_VIEW)))
 
 # Flat sessions, one a corner
 FLAT_INPUTS = flow/flat_timing.tcl flow/stage_summary.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \

@@ -29,6 +29,8 @@ $(SCAN_BUILD)/cells_%.v: $(CELL_MODEL_FILES)
 # named by plain file so that no layout stage starts.
 SCAN_CHANNEL_NETLIST ?= $(FLAT_CHANNEL)/12_final.v
 SCAN_TOP_NETLIST ?= $(FLAT_TOP)/12_final.v
+# The top's chain table from its stitch step; the exclusion revision's ECO writes its own
+SCAN_TOP_STITCH ?= $(TOP_LAYOUT)/7_global_scan.txt
 
 # scan_sim(level, bench, netlists): passes only on Poppy's exit 0 and the bench's pass line
 define scan_sim
@@ -58,7 +60,7 @@ scan-shift-channel: $(SIM_CELL_MODELS) $(SCAN_CHANNEL_NETLIST)
 scan-shift-top: $(SIM_CELL_MODELS) $(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST)
 	@mkdir -p $(SCAN_RUN)/kamnik_dma
 	python3 scripts/scan_chains.py $(SCAN_TOP_NETLIST) --top kamnik_dma --chains 11 \
-	  --partition $(SCAN_CHANNEL_NETLIST) --stitch-report $(TOP_LAYOUT)/7_global_scan.txt \
+	  --partition $(SCAN_CHANNEL_NETLIST) --stitch-report $(SCAN_TOP_STITCH) \
 	  --include $(SCAN_RUN)/kamnik_dma/chains.svh --report $(SCAN_RUN)/kamnik_dma/chains.txt
 	$(call scan_sim,kamnik_dma,scan_shift_dma,$(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST))
 
@@ -83,8 +85,10 @@ reset-check: reset-check-channel reset-check-top reset-check-channel-netlist res
 reset-check-channel:
 	$(call reset_sim,kamnik_channel_rtl,reset_check_channel,-f tests/signoff/reset_check_channel.f)
 
+# The top's RTL file list; the exclusion revision's checks name the patched copy
+RESET_TOP_LIST ?= tests/signoff/reset_check_dma.f
 reset-check-top:
-	$(call reset_sim,kamnik_dma_rtl,reset_check_dma,-f tests/signoff/reset_check_dma.f)
+	$(call reset_sim,kamnik_dma_rtl,reset_check_dma,-f $(RESET_TOP_LIST))
 
 # A netlist run also judges its registers, listed by scripts/reset_state.py.
 reset-check-channel-netlist: $(SIM_CELL_MODELS) $(SCAN_CHANNEL_NETLIST)
