@@ -250,23 +250,26 @@ signoff: channel-final channel-views top-final
 
 own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum loop-wires
 
+# The routed top that the own checks read; the exclusion revision's checks name its own
+OWN_TOP_DEF ?= $(TOP_LAYOUT)/12_final.def
+
 # Floorplan, pin, macro and scan targets on both routed levels
 floorplan-final:
 	python3 scripts/check_floorplan.py --def $(CHANNEL)/12_final.def --settings flow/kamnik_channel_settings.tcl \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT)/12_final.def --settings $(TOP_SETTINGS) \
+	python3 scripts/check_top_floorplan.py --def $(OWN_TOP_DEF) --settings $(TOP_SETTINGS) \
 	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)
 
 # SLVT share over the whole block, each partition counted once a copy
 vt-share:
-	python3 scripts/check_vt_share.py --top $(TOP_LAYOUT)/12_final.def --block kamnik_channel=$(CHANNEL)/12_final.def
+	python3 scripts/check_vt_share.py --top $(OWN_TOP_DEF) --block kamnik_channel=$(CHANNEL)/12_final.def
 
 # Slack, data delay and routed top-level wire of the issue loop's worst setup path per partition and
 # side, from the flat check at SS and the top's DEF
 .PHONY: loop-wires
 loop-wires: $(FLAT)/flat_ss.txt
 	python3 scripts/loop_wire_length.py --summary $< --paths $(FLAT)/flat_ss_loop_paths.txt \
-	  --def $(TOP_LAYOUT)/12_final.def
+	  --def $(OWN_TOP_DEF)
 
 # Static IR drop of both levels together, from their sign-off reports
 SIGNOFF_REPORTS = build/signoff/kamnik_channel/report.json build/signoff/kamnik_dma/report.json

@@ -48,9 +48,10 @@ $(ECO)/%: export PARTITION_SLOW_LIB := $(PARTITION_SLOW_LIB)
 $(ECO)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
 $(ECO)/%: export ECO_SETTINGS := $(ECO_SETTINGS)
 $(ECO)/%: export ECO_CONES := $(ECO)/eco_cones.tcl
+$(ECO)/%: export ECO_BASE_SCAN := $(TOP_LAYOUT)/7_global_scan.txt
 
 $(ECO)/12_final.stamp: $(TOP_LAYOUT)/12_final.odb $(ECO)/eco_cones.tcl FORCE
-	$(call stamp,flow/eco.tcl $(ECO_SETTINGS) $(ECO)/eco_cones.tcl $(TOP_SCENE_INPUTS) $<,$(SCENE_VALUES))
+	$(call stamp,flow/eco.tcl $(ECO_SETTINGS) $(ECO)/eco_cones.tcl $(TOP_LAYOUT)/7_global_scan.txt $(TOP_SCENE_INPUTS) $<,$(SCENE_VALUES))
 $(ECO)/12_final.odb: $(ECO)/12_final.stamp
 	$(call pnr_stage,eco,$(TOP_LAYOUT)/12_final.odb,$@,$(ECO)/12_final.def)
 $(ECO)/12_final.def: $(ECO)/12_final.odb
@@ -72,6 +73,44 @@ $(ECO)/12_final_cells.png: $(ECO)/12_final.def $(ECO)/12_final.odb flow/top_imag
 	  || { tail -20 $(ECO)/12_final_images.log; exit 1; }
 
 .PHONY: eco-final eco-final-timing
-eco-final: $(ECO)/12_final.def $(ECO)/12_final.gds $(ECO)/12_final_cells.png $(ECO)/12_final_timing.txt
+eco-final: $(ECO)/12_final.def $(ECO)/12_final.gds $(ECO)/12_final_cells.png $(ECO)/12_final_eco.png \
+  $(ECO)/12_final_timing.txt
 eco-final-timing: $(ECO)/12_final_timing.txt
 	@cat $<
+
+$(ECO)/12_final_eco.png: $(ECO)/12_final.def $(ECO)/12_final.odb flow/eco_images.tcl
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) LEF_FILES="$(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ openroad -gui -no_init flow/eco_images.tcl > $(ECO)/12_final_eco_image.log 2>&1 \
+	  || { tail -20 $(ECO)/12_final_eco_image.log; exit 1; }
+
+# Own checks of the revision
+# The base's own checks on the revision's top (flat timing with the issue loop, skew, scan shift
+# through the chain table that the ECO wrote, four-state reset on the patched RTL and the netlist,
+# floorplan, SLVT share, summed drop), its pin order against the base's, and the cells added and
+# moved in all, from sign-off's [frozen] figures.
+ECO_SIGNOFF_REPORT = build/signoff/kamnik_dma_eco/report.json
+ECO_OWN_VARS = FLAT=$(ECO)/flat FLAT_TOP_DB=$(ECO)/12_final.odb OWN_TOP_DEF=$(ECO)/12_final.def \
+  SCAN_RUN=$(ECO)/scan RESET_RUN=$(ECO)/reset SCAN_TOP_STITCH=$(ECO)/12_final_scan.txt \
+  RESET_TOP_LIST=$(ECO)/reset_check_dma.f \
+  SIGNOFF_REPORTS="build/signoff/kamnik_channel/report.json $(ECO_SIGNOFF_REPORT)"
+
+$(ECO)/reset_check_dma.f: tests/signoff/reset_check_dma.f $(ECO_SRC)/patched
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' $< > $@
+	ls $(ECO_SRC)/rtl/top/*.sv | grep -v -F -f $@ >> $@
+
+.PHONY: eco-own-checks eco-pin-order eco-cells
+eco-own-checks: $(ECO)/reset_check_dma.f
+	status=0; \
+	$(MAKE) -k own-checks $(ECO_OWN_VARS) || status=1; \
+	$(MAKE) eco-pin-order || status=1; \
+	$(MAKE) eco-cells || status=1; \
+	exit $$status
+
+eco-pin-order: $(ECO)/12_final.def scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(TOP_LAYOUT)/12_final.def --out $(ECO)/base_pins.csv
+	python3 scripts/pin_order.py --def $(ECO)/12_final.def --out $(ECO)/kamnik_dma_eco_pins.csv
+	cmp $(ECO)/base_pins.csv $(ECO)/kamnik_dma_eco_pins.csv
+	@echo "pin order: the revision's pins equal the base's on every edge"
+
+eco-cells:
+	python3 scripts/check_eco_cells.py $(ECO_SIGNOFF_REPORT) --limit 300

@@ -171,6 +171,53 @@ foreach inst $registers {
 [$successor findITerm SI] disconnect
 [$successor findITerm SI] connect $scan_in
 
+# Chain table of the revision: the base's stitch table with the new registers counted in the chain
+# that holds the successor, found by following the chain from it to its last register
+proc next_in_chain {inst} {
+  set nets [list [pin_net $inst QN]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $load }
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} { lappend nets [pin_net $load Y] }
+    }
+  }
+  return ""
+}
+set handle [open $env(ECO_BASE_SCAN)]
+set chain_lines [split [string trim [read $handle]] \n]
+close $handle
+set lasts {}
+# The table's names keep the database's backslashes, so its lines are split as text, not as lists.
+foreach line $chain_lines {
+  lassign [regexp -all -inline {\S+} $line] word index clock length first last
+  dict set lasts $last $index
+}
+set chain ""
+set inst $successor
+for {set step 0} {$step < 5000 && $inst ne ""} {incr step} {
+  if {[dict exists $lasts [$inst getName]]} {
+    set chain [dict get $lasts [$inst getName]]
+    break
+  }
+  set inst [next_in_chain $inst]
+}
+if {$chain eq ""} { error "the chain through [$successor getName] ends at no last register of $env(ECO_BASE_SCAN)" }
+set handle [open [file rootname $env(STAGE_REPORT)]_scan.txt w]
+foreach line $chain_lines {
+  lassign [regexp -all -inline {\S+} $line] word index clock length first last
+  if {$index == $chain} {
+    incr length [llength $registers]
+    if {$first eq [$successor getName]} { set first [[lindex $registers 0] getName] }
+  }
+  puts $handle [join [list $word $index $clock $length $first $last]]
+}
+close $handle
+puts "scan chain $chain takes the new registers"
+
 # Cone gates
 set gates 0
 foreach entry $eco_gates {
@@ -374,7 +421,7 @@ puts $report "registers added [llength $registers]"
 puts $report "cone gates added $gates"
 puts $report "mask cells added $mask_cells"
 puts $report "logic gates added [expr {$gates + $mask_cells}]"
-puts $report "scan insertion ahead of [$successor getName]"
+puts $report "scan insertion in chain $chain ahead of [$successor getName]"
 puts $report "clock leaf [$leaf_net getName]"
 puts $report "nets rerouted [dict size $touched_nets]"
 dict for {name slacks} $change_slacks { puts $report [format "change %s setup %.1f ps hold %.1f ps" $name {*}$slacks] }
