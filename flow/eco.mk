@@ -114,3 +114,64 @@ eco-pin-order: $(ECO)/12_final.def scripts/pin_order.py
 
 eco-cells:
 	python3 scripts/check_eco_cells.py $(ECO_SIGNOFF_REPORT) --limit 300
+
+# Hand-off views of the revision, under build/handoff/kamnik_dma_eco beside the base's
+# As for the base: the LEF and each corner's Liberty view in a session of its own, the constraints
+# by mode as applied, and the netlist and parasitics that the revision's flat check reads.
+ECO_VIEWS = $(ECO)/views
+ECO_HANDOFF = $(HANDOFF)/kamnik_dma_eco
+$(ECO_VIEWS)/%: private SDC_FILE = $(TOP_VIEWS_SDC)
+$(ECO_VIEWS)/kamnik_dma_ss.%: export PARTITION_VIEW_LIB = $(VIEWS)/kamnik_channel_ss.lib
+$(ECO_VIEWS)/kamnik_dma_tt.%: export PARTITION_VIEW_LIB = $(VIEWS)/kamnik_channel_tt.lib
+$(ECO_VIEWS)/kamnik_dma_tt.%: private SLOW_LIB_FILES = $(TYPICAL_LIB_FILES)
+$(ECO_VIEWS)/kamnik_dma_ff.%: export PARTITION_VIEW_LIB = $(VIEWS)/kamnik_channel_ff.lib
+$(ECO_VIEWS)/kamnik_dma_ff.%: private SLOW_LIB_FILES = $(FAST_LIB_FILES)
+
+ECO_VIEW_INPUTS = flow/top_views.tcl $(TOP_SCENE_INPUTS) $(TOP_VIEWS_SDC) $(ECO)/12_final.odb
+.SECONDARY: $(ECO_VIEWS)/kamnik_dma_lef.stamp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEWS)/kamnik_dma_$(corner).stamp)
+$(ECO_VIEWS)/kamnik_dma_lef.stamp: $(TOP_VIEWS_SDC) $(ECO)/12_final.odb FORCE
+	$(call stamp,$(ECO_VIEW_INPUTS),$(SCENE_VALUES))
+$(ECO_VIEWS)/kamnik_dma_%.stamp: $(TOP_VIEWS_SDC) $(ECO)/12_final.odb $(VIEWS)/kamnik_channel_%.lib FORCE
+	$(call stamp,$(ECO_VIEW_INPUTS) $(PARTITION_VIEW_LIB),$(SCENE_VALUES) $(SLOW_LIB_FILES))
+$(ECO_VIEWS)/kamnik_dma.lef: $(ECO_VIEWS)/kamnik_dma_lef.stamp
+	$(call pnr_stage,top_views,$(ECO)/12_final.odb,$@)
+$(ECO_VIEWS)/kamnik_dma_%.lib: $(ECO_VIEWS)/kamnik_dma_%.stamp
+	$(call pnr_stage,top_views,$(ECO)/12_final.odb,$@)
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(ECO)/handoff_sdc/kamnik_dma_$(mode).stamp)
+$(ECO)/handoff_sdc/kamnik_dma_%.stamp: $(ECO)/12_final.odb FORCE
+	$(call stamp,$(HANDOFF_SDC_INPUTS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PARTITION_SLOW_LIB) $<,$(SCENE_VALUES))
+$(ECO)/handoff_sdc/kamnik_dma_%.sdc: $(ECO)/handoff_sdc/kamnik_dma_%.stamp
+	$(call pnr_stage,handoff_sdc,$(ECO)/12_final.odb,$@)
+
+# The flat check's netlist and parasitics of the revision, by the own checks' rules under its folder
+ifneq ($(FLAT),$(ECO)/flat)
+$(ECO)/flat/kamnik_dma/12_final.v $(ECO)/flat/kamnik_dma/12_final.spef: $(ECO)/12_final.odb
+	$(MAKE) $@ FLAT=$(ECO)/flat FLAT_TOP_DB=$(ECO)/12_final.odb
+endif
+
+ECO_HANDOFF_FILES = $(foreach name,kamnik_dma.gds kamnik_dma.lef kamnik_dma.v kamnik_dma.spef kamnik_dma_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),kamnik_dma_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),kamnik_dma_$(mode).sdc), \
+  $(ECO_HANDOFF)/$(name))
+$(ECO_HANDOFF)/kamnik_dma.gds: $(ECO)/12_final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma.lef: $(ECO_VIEWS)/kamnik_dma.lef
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma_%.lib: $(ECO_VIEWS)/kamnik_dma_%.lib
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma.v: $(ECO)/flat/kamnik_dma/12_final.v
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma.spef: $(ECO)/flat/kamnik_dma/12_final.spef
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma_%.sdc: $(ECO)/handoff_sdc/kamnik_dma_%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_HANDOFF)/kamnik_dma_pins.csv: $(ECO)/12_final.def scripts/pin_order.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_order.py --def $< --out $@
+$(ECO_HANDOFF)/SHA256SUMS: $(ECO_HANDOFF_FILES)
+	cd $(ECO_HANDOFF) && sha256sum $(patsubst $(ECO_HANDOFF)/%,%,$^) > SHA256SUMS
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
+	@cat $<
+handoff: $(ECO_HANDOFF)/SHA256SUMS
