@@ -205,9 +205,9 @@ include flow/handoff.mk
 include flow/final_timing.mk
 include flow/eco.mk
 
-.PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-early-channel ci-early-top
+.PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-function-eco ci-early-channel ci-early-top
 ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \
-  channel-equivalence ci-early-channel channel-check ci-early-top top-check
+  channel-equivalence ci-early-channel channel-check ci-early-top top-check ci-function-eco eco-equivalence
 
 ci-cases:
 	python3 model/make_cases.py --check
@@ -220,6 +220,10 @@ ci-function-channel:
 
 ci-function-top:
 	signoff run signoff/kamnik_dma.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/kamnik_dma
+
+# The exclusion revision's bench on its patched sources; its mutants and coverage run with make signoff
+ci-function-eco: eco-sources
+	signoff run signoff/kamnik_dma_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/kamnik_dma_eco
 
 # Constraints and taps before routing: the partition as placed, the top as synthesized
 ci-early-channel: $(CHANNEL)/8_placed.def
@@ -236,16 +240,20 @@ cases:
 model:
 	$(MAKE) -C formal model
 
-# Sign-off: every level from RTL to GDS, then the sign-off command on the partition and on the top,
-# in that order (the top's levels check reads the partition's run), then the project's own checks of
-# what the command does not measure. Everything runs even if a part fails, and the target fails if
-# any does.
+# Sign-off: every level of both revisions from RTL to GDS, the exclusion revision's ECO included,
+# then the sign-off command on the partition, the top and the revision's top, in that order (a top's
+# levels check reads the partition's run), each followed by the project's own checks of what the
+# command does not measure. Everything runs even if a part fails, and the target fails if any does.
+# SIGNOFF_FLAGS=--release runs the command at the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks floorplan-final vt-share ir-sum
-signoff: channel-final channel-views top-final
+signoff: channel-final channel-views top-final eco-final
 	status=0; \
-	signoff run signoff/kamnik_channel.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/kamnik_dma.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/kamnik_channel.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/kamnik_dma.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/kamnik_dma_eco.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum loop-wires

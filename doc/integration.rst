@@ -48,6 +48,38 @@ Points to note about the views:
   corner.
 * The timing views have no power data.
 
+Two revisions
+-------------
+
+The block ships as the base and as the bank-group exclusion revision
+(``doc/specification.rst``, *Bank-group exclusion revision*), which waits for
+the DRAM vendor's reliability approval. The revision is the base's routed top
+with one scripted ECO (``flow/eco.tcl``); the partitions are the same cells
+in both. ``make handoff`` writes the revision's views under
+``build/handoff/kamnik_dma_eco/``, with the same file names as the base's
+top and a checksum list of their own.
+
+=========================  ===============================  =====================================
+item                       base                             exclusion revision
+=========================  ===============================  =====================================
+configuration 0x08         ignored                          EXCLUSION_CLEAR, write 1 to clear a
+                                                            group's bit
+uncorrectable report       logged                           logged, and the group's later
+                                                            descriptors are retired until cleared
+outline, pins, pin order   588 x 292 um, 4,590 pins         equal to the base's (``make
+                                                            eco-pin-order``)
+scan chain 8 (clk)         907 flip-flops                   911 flip-flops, same ports
+cells of the top           as routed                        67 more (four registers and 63 gates)
+timing, LEF, GDS, netlist  the base's views                 the revision's own views
+=========================  ===============================  =====================================
+
+The die takes one of the two at its own merge: both have the same outline,
+pins, supply pins and pin order, so either set of views drops into the same
+place and the same routing. Software cannot read which one it runs on, since
+the interface has no read path. A write of EXCLUSION_CLEAR is harmless on the
+base, so software written for the revision runs on both; on the base it never
+sees retired-job entries that it did not cause with GROUP_ENABLE.
+
 Placement and routing over the block
 ------------------------------------
 

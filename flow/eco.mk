@@ -21,7 +21,7 @@ eco-sources: $(ECO_SRC)/patched
 
 # Synthesis of the patched top, with the base's script and constraints
 ECO_TOP_RTL = $$(ls $(ECO_SRC)/rtl/top/*.sv $(ECO_SRC)/rtl/common/*.sv)
-$(ECO)/1_synth.stamp: $(ECO_SRC)/patched FORCE
+$(ECO)/1_synth.stamp: $(ECO_SRC)/patched $(PARTITION_PREREQUISITES) FORCE
 	$(call stamp,tools/synthesize.tcl $(ECO_SRC)/patched $(TOP_SDC) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES), \
 	  $(SYNTH_VERSION) $(SYNTH_EFFORT) $(NUM_CORES) $(SLOW_LIB_FILES) $(SYNTH_DONT_USE_CELLS))
 $(ECO)/1_synth.v: private MACRO_LEF_FILES = $(TOP_MACRO_LEF_FILES)
@@ -104,6 +104,7 @@ eco-own-checks: $(ECO)/reset_check_dma.f
 	$(MAKE) -k own-checks $(ECO_OWN_VARS) || status=1; \
 	$(MAKE) eco-pin-order || status=1; \
 	$(MAKE) eco-cells || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
 	exit $$status
 
 eco-pin-order: $(ECO)/12_final.def scripts/pin_order.py
