@@ -407,6 +407,31 @@ foreach scene [sta::scenes] {
 }
 puts "paths of the change: $change_slacks"
 
+# Repair only where a path of the change misses its margin, as the base's route stage repairs, and
+# stop if one still misses.
+set short 0
+dict for {name slacks} $change_slacks {
+  lassign $slacks setup hold
+  if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} { set short 1 }
+}
+set repaired 0
+if {$short} {
+  set cells_before [llength [$block getInsts]]
+  repair_routed_timing -rounds $route_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $env(RCX_FILE)] \
+    -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent] -route_args [list -output_drc $drc]
+  set repaired [expr {[llength [$block getInsts]] - $cells_before}]
+  extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    dict set change_slacks $name [list [change_slack max $name] [change_slack min $name]]
+    if {[lindex [dict get $change_slacks $name] 0] < 0 || [lindex [dict get $change_slacks $name] 1] < 0} {
+      error "a path of the change still misses after repair at $name: [dict get $change_slacks $name]"
+    }
+  }
+  puts "repair added $repaired cells; paths of the change: $change_slacks"
+}
+
 # Fill and checks
 filler_placement $fill_cells
 global_connect
@@ -421,6 +446,7 @@ puts $report "registers added [llength $registers]"
 puts $report "cone gates added $gates"
 puts $report "mask cells added $mask_cells"
 puts $report "logic gates added [expr {$gates + $mask_cells}]"
+puts $report "repair cells added $repaired"
 puts $report "scan insertion in chain $chain ahead of [$successor getName]"
 puts $report "clock leaf [$leaf_net getName]"
 puts $report "nets rerouted [dict size $touched_nets]"

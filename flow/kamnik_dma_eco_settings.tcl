@@ -12,7 +12,7 @@ set eco_clock_sinks {u_engine.u_scheduler.*}
 # reach of this many um, with the rest of the layout locked.
 set eco_max_displacement 20
 
-# Repair only where a path of the change misses, within the start's own margins
+# Repair only where a path of the change misses these margins, in ps
 set eco_hold_margin 8
 set eco_setup_margin 10
 
