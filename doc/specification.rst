@@ -950,65 +950,37 @@ row that ran has already overwritten it.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The counts below are estimates until a run record of the ECO gives them.
+The counts are those of the first ECO run (``runs/top_eco_1.rst``).
 
-========  ====================================================================
-cells     part
-========  ====================================================================
-55        fan-in cones of the four bits (set from the reports, decode of 0x08,
-          next state), copied from the synthesized netlist of the patched RTL,
-          where a first trial of the cone extraction found 55 gates
-8         mask, an inverter and an OR2 per group at the group enable's loads
-4         exclusion flops
-about 10  buffers for load and hold
-about 77  total, 63 of them gates
-========  ====================================================================
+=====  ====================================================================
+cells  part
+=====  ====================================================================
+55     fan-in cones of the four bits (set from the reports, decode of 0x08,
+       next state), copied from the synthesized netlist of the patched RTL
+8      mask, an inverter and an OR2 per group at the group enable's loads
+4      exclusion flops
+0      buffers for load and hold (no path of the change needed repair)
+67     total, 63 of them gates
+=====  ====================================================================
 
 That keeps the gates under 100 and the cells well under the limit of 300
 cells added or moved. Cells of the base that the ECO moves count against the
-same limit (see *Checks of the revision*).
+same limit (see *Checks of the revision*); the ECO moves none.
 
 The floorplan check holds the 20 um window around the issue register to a
-cover of 65% (``doc/floorplan.rst``, *The issue loop*). Route 12 already
-covers 62.4% of its 400 um2 as routed, so the ECO has 10.4 um2 there, about
-74 cells of 0.14 um2, which is fewer than the ECO's own count. The ECO script
-therefore places each new cell at the mean place of the cells it connects to.
-The set gates then sit near the partitions' error pins and the collector. If
-the four flops (an SDFHx1 takes 0.36 um2) and the eight mask cells all landed in
-the window, they would take about 2 um2 and bring its cover to about 62.9%.
-The floorplan check on the ECO layout gives the figure.
+cover of 65% (``doc/floorplan.rst``, *The issue loop*). Route 12 covers 62.4%
+of it as routed. The ECO script places each new cell at the mean place of
+the pins it connects to, so the decode of the packet sits near the ingress
+registers and most other cells beside the scheduler, and the window's cover
+becomes 62.6%.
 
 None of these gates lies on the issue loop. The set logic runs from the
 partitions' ``err_`` registers to the bits, and the mask from GROUP_ENABLE and
 the bits to the dispatch registers. Neither passes an event pin or the
-decision, so the loop keeps the slack it has today, and the 370 ps of its
-table's reserve stay unused. The slacks at SS below come from a flat session
-on top route 12 and partition route 8, set up as ``make flat-timing`` sets it
-up, with path reports that are not part of the flow and were not kept. The
-revision's column is estimated. The revision's flat timing is to report every
-path of the table by name on the ECO layout, and its figures will replace
-these.
-
-============  ===================================================  ====================================
-route 12      path                                                 with the revision
-============  ===================================================  ====================================
-226.2 ps      issue loop, event side (pc0 ``evt_drain_ready[2]``   unchanged
-              to ``cmd_col_write``)
-366.3 ps      GROUP_ENABLE through the retire select to the        about 50 ps less (an inverter, an
-              group queues, where the mask joins at the start      OR2 and their wires). The path from
-                                                                   the exclusion flops is new and not
-                                                                   yet timed.
-199.1 ps      pc2 ``err_bank[3]`` to a corrected-error counter,    unchanged, with the set cones' load
-              whose net reaches the centre 418 ps after launch     on the ``err_`` nets, not yet timed
-303.3 ps      group queue registers to ``cmd_col_write``, the      unchanged, where a candidate mask
-              decision's early side                                would have cost about 40 ps
-not reported  GROUP_ENABLE through ``head_dispatch`` to the        the mask's delay added, not yet
-              descriptor queue's head clock gate (west region)     timed
-not reported  the collector's clock gate enables that the          the set cones' load added, not yet
-              ``err_`` nets feed, among them the worst skew pair   timed
-              (``u_collector.g_counters[3]`` to
-              ``u_collector.g_held[3].u_held_gate``)
-============  ===================================================  ====================================
+decision, so the loop keeps the slack it has, and the 370 ps of its table's
+reserve stay unused. On the ECO layout the worst path through a new cell
+leaves +364.0 ps at SS and +21.1 ps of hold at FF, and the loop's worst path
+of each partition and side moved by 4.2 ps at most (flat check at SS).
 
 The clock tree stays as it is. The four flops join the clock leaf of
 ``u_engine.u_scheduler.column_pointer[0]`` and go into its scan chain just
