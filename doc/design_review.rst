@@ -299,7 +299,8 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        script places each new cell at the mean place of the cells it connects
        to, so the set gates sit near the error pins and the collector. The
        flops and the mask cells take about 2 um2 if all land in the window.
-     - planned: the floorplan check on the ECO layout
+     - floorplan check on the ECO layout: 62.6% of the window
+       (``runs/top_eco_1.rst``)
    * - 27
      - ``scripts/scan_chains.py`` compares the traced chain lengths with the
        base's stitch report (907 on each top ``clk`` chain), so a chain that
@@ -308,7 +309,8 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - The revision's scan check compares the trace with the ECO's own chain
        list, 911 flops on the chain that takes the four flops and 907 on the
        other.
-     - planned: the scan shift simulation of the ECO layout
+     - scan shift simulation of the ECO layout: chain 8 shifts at 911 flops
+       (``runs/top_eco_1.rst``)
    * - 28
      - No check counted the cells added or moved against 300, or compared the
        clock tree with the base. The plan named only flat timing, skew, scan
@@ -350,10 +352,12 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        ``u_collector.g_counters[3]`` to ``u_collector.g_held[3].u_held_gate``),
        were not listed.
      - low
-     - The specification marks these figures as from a session that was not
-       kept and lists the missing paths as not yet timed. The revision's flat
-       timing is to report every path of its table by name.
-     - planned: the revision's flat timing on the ECO layout
+     - The specification now gives the first ECO run's figures instead: the
+       ECO stage times every path through a new cell on every scene, and the
+       flat check reports the loop's worst path per partition and side. The
+       two paths that were not listed are not reported by name.
+     - ECO stage and flat timing on the ECO layout: the change's worst path
+       +364.0 ps at SS, +21.1 ps hold at FF (``runs/top_eco_1.rst``)
    * - 32
      - The plan said that an uncorrectable report means a symbol pair. It can
        also come from three or more symbols, and such a beat can instead be
