@@ -99,6 +99,12 @@ BUFFER_SPLIT = 0x06
 ERROR_CLEAR = 0x07
 TIMING_REGISTERS = (TIMING0, TIMING1, TIMING2, TIMING3)
 
+# Bank-group exclusion revision: an uncorrectable report takes its bank group out of
+# dispatch until EXCLUSION_CLEAR names it. The base ignores the address.
+EXCLUSION = "exclusion"
+REVISIONS = (EXCLUSION,)
+EXCLUSION_CLEAR = 0x08
+
 REGISTER_RESET = {
     TIMING0: 0x20180808,
     TIMING1: 0x08040402,
@@ -408,9 +414,11 @@ class Decision:
 
 
 class Top:
-    def __init__(self, buffers: int) -> None:
+    def __init__(self, buffers: int, revision: Optional[str] = None) -> None:
         require(2 <= buffers <= 4, "STAGING_BUFFERS is 2 to 4")
+        require(revision is None or revision in REVISIONS, f"unknown revision {revision}")
         self.buffers = buffers
+        self.revision = revision
         self.config = Configuration()
         self.queue = DescriptorQueue()
         self.next_token = 0
@@ -428,6 +436,8 @@ class Top:
         self.prea_cycle: Optional[int] = None
         self.issue = IDLE_ISSUE
         self.error_clear = 0
+        self.excluded = 0
+        self.exclusion_clear = 0
         self.group_queues = [collections.deque() for _ in range(GROUPS)]
         self.reservation_queues = [collections.deque(), collections.deque()]
         self.slots = [[Slot() for _ in range(SLOTS)] for _ in range(self.buffers)]
@@ -447,6 +457,19 @@ class Top:
         self.rd_after_rd = 0                  # tCCD_S
         self.wr_after_wr = 0                  # tCCD_S
         self.booked = [set() for _ in range(self.buffers)]
+
+    def admitted(self) -> int:
+        """Groups whose head descriptor becomes a row job at dispatch."""
+        return self.config.group_enable & ~self.excluded
+
+    def exclude(self, reports: list) -> None:
+        """Exclusion bits at the end of the cycle. A report sets its group's bit and wins
+        over a clear of it in the same cycle. Core reset clears them all after this."""
+        found = 0
+        for report in reports:
+            if report is not None and report.uncorrectable:
+                found |= 1 << (report.bank >> 2)
+        self.excluded = found | (self.excluded & ~self.exclusion_clear)
 
     def wires(self) -> TopWires:
         return TopWires(self.issue, self.config.read_latency, self.config.write_latency)
@@ -590,7 +613,7 @@ class Top:
         if word is not None:
             direction = field(word, 62, 1)
             group = field(word, 18, 2)
-            retired = not (config.group_enable >> group) & 1
+            retired = not (self.admitted() >> group) & 1
             room = len(self.reservation_queues[direction]) < RESERVATION_DEPTH
             if not retired:
                 room = room and len(self.group_queues[group]) < GROUP_QUEUE_DEPTH
@@ -828,10 +851,13 @@ class Top:
         word = pins.desc_data if accepted else None
         packet = self.queue.step(word, decision.dispatch is not None)
         self.error_clear = 0
+        self.exclusion_clear = 0
         if packet is not None:
             address = field(packet, 32, 8)
             if address == ERROR_CLEAR:
                 self.error_clear = field(packet, 0, 2)
+            elif address == EXCLUSION_CLEAR and self.revision == EXCLUSION:
+                self.exclusion_clear = field(packet, 0, GROUPS)
             config.write(address, field(packet, 0, 32))
             if check_usage:
                 config.check_legal()
@@ -1513,6 +1539,7 @@ class CycleRecord:
     operand_valid: tuple = ()
     result_ready: tuple = ()
     operand_data: tuple = ()
+    excluded: int = 0
 
 
 REPORT_DELAY = 5    # read beat at dram_rdata to its report at err_
@@ -1520,9 +1547,10 @@ FILL_DELAY = 4      # read beat at dram_rdata to its buffer write
 
 
 class KamnikModel:
-    def __init__(self, buffers: int = 4) -> None:
+    def __init__(self, buffers: int = 4, revision: Optional[str] = None) -> None:
         self.buffers = buffers
-        self.top = Top(buffers)
+        self.revision = revision
+        self.top = Top(buffers, revision)
         self.partitions = [Partition(pc, buffers) for pc in range(PARTITIONS)]
         # rst_n synchronizer (2), distribution register and partition input register;
         # 0 is reset, and the block starts in reset
@@ -1538,6 +1566,7 @@ class KamnikModel:
         self.dram_reads: dict[int, list] = collections.defaultdict(list)
         self.dram_writes: dict[int, list] = collections.defaultdict(list)
         self.reports: dict[int, list] = {}
+        self.reported: list[tuple[int, Report]] = []   # reports at the err_ pins, by cycle
 
         self.collector = ErrorCollector()
         self.log_port = LogReadPort()
@@ -1620,6 +1649,7 @@ class KamnikModel:
         accepted = bool(pins.desc_valid) and self.top.queue.desc_ready
         operand_valid = tuple(partition.operand_valid for partition in self.partitions)
         result_ready = tuple(partition.result_ready for partition in self.partitions)
+        excluded = self.top.excluded
 
         # What the top does in a cycle of core reset is lost, so it breaks no usage rule
         partitions_idle = all(partition.idle() for partition in self.partitions)
@@ -1639,10 +1669,13 @@ class KamnikModel:
 
         # Error reports and the collector
         reports = self.errors(cycle, injections)
+        self.reported += [(cycle, report) for report in reports if report is not None]
         job = decision.dispatch
         retired = RetiredReport(job.bank_address, job.row, job.direction) if job is not None and job.discard else None
         self.collector.step(cycle, reports, retired, self.top.error_clear, core_reset,
                             self.log_port.read_pointer, self.log_port.wrck_reset)
+        if self.revision == EXCLUSION:
+            self.top.exclude(reports)
         self.dram_bursts(cycle, pin_command, core_reset)
 
         # Registers load their reset values at the end of every cycle of core reset
@@ -1656,7 +1689,7 @@ class KamnikModel:
         self.cycle += 1
         return CycleRecord(cycle, core_reset, pin_command.row, pin_command.column, host_ack,
                            accepted, tuple(operand), tuple(result), operand_valid, result_ready,
-                           tuple(operand_data))
+                           tuple(operand_data), excluded)
 
 
 # Stimulus and case files
@@ -1767,6 +1800,16 @@ class RunResult:
                         lines.append(f"{record.cycle:08x}{kind:02x}{pc:02x}{int(value):04x}")
         return lines + [ALL_ONES_64]
 
+    def exclusion_lines(self) -> list[str]:
+        """exclusion.hex of the revision: the four bits from each cycle in which they change."""
+        lines = []
+        level = None
+        for record in self.records[STREAMS_FROM:]:
+            if record.excluded != level:
+                level = record.excluded
+                lines.append(f"{record.cycle:08x}{level:08x}")
+        return lines + [ALL_ONES_64]
+
     def operand_records(self) -> list[tuple[int, int, tuple]]:
         """(cycle, moved, checksums) of operands.hex, for every cycle in which a beat moves."""
         records = []
@@ -1807,10 +1850,10 @@ Driver = Callable[[int, KamnikModel, list], list]
 
 
 def run(stimulus: list[Record], buffers: int = 4, driver: Optional[Driver] = None,
-        limit: int = 200000) -> RunResult:
+        limit: int = 200000, revision: Optional[str] = None) -> RunResult:
     """Runs the model on stimulus records. A driver may add records for a cycle
     from what the model showed before it (the generator's reactive host, for example)."""
-    model = KamnikModel(buffers)
+    model = KamnikModel(buffers, revision)
     pending = collections.deque(sorted(stimulus, key=lambda record: record.cycle))
     used: list[Record] = []
     pins = Pins()
@@ -1892,11 +1935,11 @@ def summary_values(result: RunResult, window: tuple[int, int]) -> list[int]:
     return list(result.model.operand_beats) + list(result.model.result_beats) + list(window)
 
 
-def check_case(folder: pathlib.Path, buffers: int) -> tuple[list[str], RunResult]:
+def check_case(folder: pathlib.Path, buffers: int, revision: Optional[str] = None) -> tuple[list[str], RunResult]:
     """Runs the model on a case's stimulus and compares its other files."""
     problems = []
     stimulus = read_stimulus(folder / "stimulus.hex")
-    result = run(stimulus, buffers)
+    result = run(stimulus, buffers, revision=revision)
     expected = [int(line, 16) for line in result.command_lines()[:-1]]
     actual = read_hex(folder / "commands.hex", 64)
     if expected != actual:
@@ -1910,8 +1953,11 @@ def check_case(folder: pathlib.Path, buffers: int) -> tuple[list[str], RunResult
     counts = summary_values(result, (0, 0))[:8]
     if summary[:8] != counts:
         problems.append(f"summary.hex beat counts {summary[:8]}, the model gives {counts}")
-    for name, width, lines in (("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines()),
-                               ("operands.hex", 168, result.operand_lines())):
+    others = [("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines()),
+              ("operands.hex", 168, result.operand_lines())]
+    if revision == EXCLUSION:
+        others.append(("exclusion.hex", 64, result.exclusion_lines()))
+    for name, width, lines in others:
         if not (folder / name).exists():
             problems.append(f"{name} is missing")
             continue
@@ -1960,6 +2006,8 @@ def trace(result: RunResult, first: int, last: int) -> None:
             pins.append(describe((0, "column", record.column)))
         streams = f"op {''.join(str(int(b)) for b in record.operand)} res {''.join(str(int(b)) for b in record.result)}"
         flags = ("reset " if record.core_reset else "") + ("ack " if record.host_ack else "")
+        if record.excluded:
+            flags += f"excluded {record.excluded:04b} "
         print(f"{record.cycle:6d} {flags}{streams} | decide: {'; '.join(by_cycle[record.cycle]) or '-'}"
               f" | pins: {'; '.join(pins) or '-'}")
 
@@ -1969,10 +2017,11 @@ def main() -> int:
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     parser.add_argument("--buffers", type=int, default=4, help="STAGING_BUFFERS of the build")
     parser.add_argument("--trace", metavar="FIRST:LAST", help="print the model's decisions for these cycles")
+    parser.add_argument("--revision", choices=REVISIONS, help="model a revision of the block instead of the base")
     arguments = parser.parse_args()
     failed = False
     for folder in arguments.folders:
-        problems, result = check_case(folder, arguments.buffers)
+        problems, result = check_case(folder, arguments.buffers, arguments.revision)
         if arguments.trace:
             first, last = (int(text) for text in arguments.trace.split(":"))
             trace(result, first, last)
