@@ -3,6 +3,7 @@
 
 from __future__ import annotations
 
+import argparse
 import collections
 import pathlib
 import sys
@@ -184,8 +185,8 @@ def walk_trace(result: km.RunResult) -> tuple[list[str], collections.Counter]:
     return problems, at_limit
 
 
-def run_case(name: str, buffers: int = 4):
-    return make_cases.build(name, buffers)
+def run_case(name: str, buffers: int = 4, revision: Optional[str] = None):
+    return make_cases.build(name, buffers, revision)
 
 
 def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]]:
@@ -201,7 +202,7 @@ def hang_findings(case, result: km.RunResult, key: str) -> list[tuple[bool, str]
                  f"inplace {key}: {len(columns)} column commands, then {quiet} cycles without a command or beat "
                  f"before the core reset of cycle {reset_at}")]
 
-    held = make_cases.run(make_cases.Case(case.name, case.seed, case.buffers, list(case.records)), reset_at - 1).model.top
+    held = make_cases.run(case.trial(), reset_at - 1).model.top
     owners = [slot.owner.direction if slot.owner is not None else None for slot in held.slots[0]]
     group = [job.direction for job in held.group_queues[0]]
     waiting = [job.direction for job in held.reservation_queues[km.RESULT]]
@@ -288,7 +289,7 @@ def lead4_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
     same = jobs[first_read].row == jobs[second_read].row == jobs[result_job].row
     ordered = first_column[first_read] < first_column[second_read] < first_column[result_job]
     reserved = next(entry[0] for entry in log if entry[1] == "reserve" and entry[2].token == second_read)
-    held = make_cases.run(make_cases.Case(case.name, case.seed, case.buffers, list(case.records)), reserved - 1).model.top
+    held = make_cases.run(case.trial(), reserved - 1).model.top
     queue = [job.token for job in held.group_queues[0]]
     waiting = next((job for job in held.group_queues[0] if job.token == result_job), None)
     complete = (waiting is not None and waiting.slot is not None
@@ -401,12 +402,14 @@ def parse_operands(lines: list[str]) -> list[tuple[int, int, tuple]]:
 
 
 def operand_problems(result: km.RunResult, records: list[tuple[int, int, tuple]], summary: list[int],
-                     in_place: Optional[list] = None) -> tuple[list[str], collections.Counter]:
+                     in_place: Optional[list] = None,
+                     uncorrectable: Optional[list] = None) -> tuple[list[str], collections.Counter]:
     """operands.hex against data replayed from the stimulus, the pin trace and the jobs
     in dispatch order: the DRAM words that WR bursts store (result beat 32 j + i of the
     j-th result job since core reset), the injections, and RS(36,32) decoding of every
     RD beat. A retired read must give zero beats. Also counts the read beats by their
-    source, and lists in in_place the (cycle, pc, key) of operand beats that a result wrote."""
+    source, lists in in_place the (cycle, pc, key) of operand beats that a result wrote,
+    and in uncorrectable the (cycle, group) of read beats that some pc cannot correct."""
     problems = []
     sources = collections.Counter()
     timing = timing_by_cycle(result)
@@ -448,6 +451,8 @@ def operand_problems(result: km.RunResult, records: list[tuple[int, int, tuple]]
                      "result" if key in results_written else "initial" for entry in decoded]
             read_beats[(job.token, beat)] = ([entry.data for entry in decoded], kinds)
             sources.update(kinds)
+            if uncorrectable is not None and "uncorrectable" in kinds:
+                uncorrectable.append((cycle, key[0] // km.BANKS_PER_GROUP))
         for key, data, cut in writes.pop(cycle, []):
             for pc in range(km.PARTITIONS):
                 words[pc][key] = rs_code.encode(data[pc])
@@ -638,12 +643,330 @@ def log_fill_problems(records: list[tuple[int, int, int, int]], part: tuple) -> 
     return problems, figures
 
 
+# The exclusion revision, from the pins and the replayed read beats
+
+ALL_GROUPS = (1 << km.GROUPS) - 1
+
+
+def enable_by_cycle(result: km.RunResult) -> list[int]:
+    """GROUP_ENABLE in force in each cycle, from the packets accepted at the pins."""
+    words = accepted_words(result)
+    enable = km.REGISTER_RESET[km.GROUP_ENABLE]
+    pending = []
+    table = []
+    for record in result.records:
+        now = record.cycle
+        for entry in [p for p in pending if p[0] == now]:
+            enable = entry[1]
+        pending = [p for p in pending if p[0] > now]
+        table.append(enable)
+        word = words.get(now)
+        if word is not None and word >> 63 and (word >> 32) & 0xFF == km.GROUP_ENABLE:
+            pending.append((now + 2, word & ALL_GROUPS))
+        if record.core_reset:
+            enable = km.REGISTER_RESET[km.GROUP_ENABLE]
+            pending = []
+    return table
+
+
+def exclusion_by_cycle(result: km.RunResult, uncorrectable: list[tuple[int, int]]) -> list[int]:
+    """The four exclusion bits in each cycle. An uncorrectable beat at dram_rdata in cycle x is
+    reported in x + 5 unless core reset comes in between, and sets its group's bit from the
+    cycle after the report. An EXCLUSION_CLEAR accepted in cycle t clears its bits at the end of
+    t + 1 unless a report sets them in that cycle, and core reset clears every bit."""
+    resets = {record.cycle for record in result.records if record.core_reset}
+    sets = collections.defaultdict(int)
+    for read, group in uncorrectable:
+        report = read + km.REPORT_DELAY
+        if not any(cycle in resets for cycle in range(read, report)):
+            sets[report] |= 1 << group
+    clears = collections.defaultdict(int)
+    for cycle, word in accepted_words(result).items():
+        if word >> 63 and (word >> 32) & 0xFF == km.EXCLUSION_CLEAR:
+            clears[cycle + 1] |= word & ALL_GROUPS
+    bits = 0
+    table = []
+    for record in result.records:
+        table.append(bits)
+        bits = sets[record.cycle] | (bits & ~clears[record.cycle])
+        if record.core_reset:
+            bits = 0
+    return table
+
+
+def exclusion_problems(result: km.RunResult, lines: list[str], uncorrectable: list[tuple[int, int]],
+                       dispatches: Optional[list] = None) -> list[str]:
+    """exclusion.hex against the bits replayed from the pins, in every cycle from 5 to the end,
+    and the retire decision of every dispatch against GROUP_ENABLE and those bits."""
+    problems = []
+    bits = exclusion_by_cycle(result, uncorrectable)
+    records = [(int(line, 16) >> 32, int(line, 16) & 0xFFFFFFFF) for line in lines[:-1]]
+    if not records or records[0][0] != km.STREAMS_FROM:
+        return [f"exclusion.hex does not start in cycle {km.STREAMS_FROM}"]
+    level = None
+    changes = iter(records + [(result.end_cycle + 1, None)])
+    upcoming = next(changes)
+    for cycle in range(km.STREAMS_FROM, result.end_cycle + 1):
+        while upcoming[0] <= cycle:
+            level = upcoming[1]
+            upcoming = next(changes)
+        if level != bits[cycle]:
+            problems.append(f"cycle {cycle}: exclusion.hex gives {level:04b}, the replay {bits[cycle]:04b}")
+            break
+
+    enables = enable_by_cycle(result)
+    resets = {record.cycle for record in result.records if record.core_reset}
+    if dispatches is None:
+        dispatches = [(entry[0], entry[2].group, entry[2].discard) for entry in result.model.top.log
+                      if entry[1] == "dispatch"]
+    for cycle, group, discard in dispatches:
+        if cycle in resets:
+            continue
+        admitted = (enables[cycle] & ~bits[cycle]) >> group & 1
+        if discard == bool(admitted):
+            problems.append(f"cycle {cycle}: a descriptor of group {group} {'retired' if discard else 'dispatched'} "
+                            f"with GROUP_ENABLE {enables[cycle]:04b} and exclusion {bits[cycle]:04b}")
+            break
+    return problems
+
+
 def parse_log(lines: list[str]) -> list[tuple[int, int, int, int]]:
     values = [int(line, 16) for line in lines[:-1]]
     return [(value >> 64, value >> 56 & 0xFF, value >> 48 & 0xFF, value & (1 << 48) - 1) for value in values]
 
 
+def exclusion_findings(results: dict, uncorrectable: dict) -> list[tuple[bool, str]]:
+    """The revision's cases: exclusion.hex and every retire decision against the bits replayed from
+    the pins, the base cases that keep the base's files, and what each of the revision's own
+    cases is for."""
+    findings = []
+    bits = {}
+    for name, (case, result) in results.items():
+        bits[name] = exclusion_by_cycle(result, uncorrectable[name])
+        problems = exclusion_problems(result, result.exclusion_lines(), uncorrectable[name])
+        rises = sum(1 for before, after in zip(bits[name], bits[name][1:]) if after & ~before)
+        findings.append((not problems, f"{name}: exclusion.hex and every retire decision follow the bits replayed "
+                         f"from the pins ({rises} bits set{': ' + problems[0] if problems else ''})"))
+
+    # The same checks on bad inputs: a bit set one cycle late, a set missing, and a retire
+    # decision turned round
+    case, result = results["exclude"]
+    lines = result.exclusion_lines()
+    rise = next(index for index, line in enumerate(lines[1:-1], 1) if int(line, 16) & ALL_GROUPS)
+    late = list(lines)
+    late[rise] = f"{(int(lines[rise], 16) >> 32) + 1:08x}{int(lines[rise], 16) & 0xFFFFFFFF:08x}"
+    dispatches = [(entry[0], entry[2].group, entry[2].discard) for entry in result.model.top.log
+                  if entry[1] == "dispatch"]
+    turned = next(index for index, entry in enumerate(dispatches) if entry[2])
+    wrong = dispatches[:turned] + [dispatches[turned][:2] + (False,)] + dispatches[turned + 1:]
+    for text, bad_lines, bad_dispatches in (("a bit set one cycle late", late, None),
+                                            ("a set missing", lines[:rise] + lines[rise + 1:], None),
+                                            ("a retired descriptor dispatched", lines, wrong)):
+        problems = exclusion_problems(result, bad_lines, uncorrectable["exclude"], bad_dispatches)
+        findings.append((bool(problems), f"exclude: the exclusion check fails with {text} "
+                         f"({problems[0] if problems else 'passed'})"))
+
+    # Base cases without a symbol pair or a write to 0x08 keep every file of the base. errors
+    # and error_log add EXCLUSION_CLEAR packets to the base's stimulus, and the records behind
+    # a packet may come a cycle later.
+    base = make_cases.CASES_FOLDER
+    for name in make_cases.CASES:
+        case, result = results[name]
+        files = make_cases.files(case, result)
+        differ = [file for file, text in files.items() if (base / name / file).exists()
+                  and (base / name / file).read_text().split("\n", 1)[1] != text.split("\n", 1)[1]]
+        stimulus = [record for record in result.stimulus if not (record.kind == km.KIND_DESCRIPTOR and record.value >> 63
+                    and (record.value >> 32) & 0xFF == km.EXCLUSION_CLEAR)]
+        clears = len(result.stimulus) - len(stimulus)
+        original = km.read_stimulus(base / name / "stimulus.hex")
+        moved = [after.cycle - before.cycle for before, after in zip(original, stimulus) if after.cycle != before.cycle]
+        same_records = [(r.kind, r.pc, r.value) for r in stimulus] == [(r.kind, r.pc, r.value) for r in original]
+        if name in ("errors", "error_log"):
+            findings.append((same_records and clears > 0 and all(0 < shift <= clears for shift in moved),
+                             f"{name}: the base's stimulus and {clears} EXCLUSION_CLEAR packets, {len(moved)} records "
+                             f"later by up to {max(moved, default=0)} cycles; files that differ from the base's: "
+                             f"{', '.join(differ) or 'none'}"))
+        else:
+            findings.append((not differ and not clears, f"{name}: every file equal to the base's "
+                             f"({', '.join(differ) or 'none'} differ)"))
+
+    def retired(result: km.RunResult, group: int, first: int = 0, last: int = 1 << 30) -> list[int]:
+        return [entry[0] for entry in result.model.top.log if entry[1] == "dispatch" and entry[2].discard
+                and entry[2].group == group and first <= entry[0] <= last]
+
+    def admitted(result: km.RunResult, group: int, first: int = 0, last: int = 1 << 30) -> list[int]:
+        return [entry[0] for entry in result.model.top.log if entry[1] == "dispatch" and not entry[2].discard
+                and entry[2].group == group and first <= entry[0] <= last]
+
+    def spans(table: list[int], group: int) -> list[tuple[int, int]]:
+        """(first, last) cycles of each stretch in which the group's bit is set."""
+        found = []
+        for cycle, value in enumerate(table):
+            if value >> group & 1:
+                if found and found[-1][1] == cycle - 1:
+                    found[-1] = (found[-1][0], cycle)
+                else:
+                    found.append((cycle, cycle))
+        return found
+
+    # exclude: descriptors of group 1 up to the report run, later ones are retired, the rows
+    # already queued finish, and the group runs again after the clear
+    case, result = results["exclude"]
+    (first, last), = spans(bits["exclude"], 1)
+    queued = admitted(result, 1, last=first - 1)
+    columns = collections.Counter(entry[2].token for entry in result.model.top.log if entry[1] == "column")
+    tokens = {entry[0]: entry[2].token for entry in result.model.top.log if entry[1] == "dispatch"}
+    unfinished = [cycle for cycle in queued if columns[tokens[cycle]] != km.BURSTS_PER_ROW]
+    inside = retired(result, 1)
+    findings.append((bool(inside) and min(inside) >= first and max(inside) <= last and not unfinished
+                     and bool(admitted(result, 1, last + 1)) and not retired(result, 0) + retired(result, 2)
+                     + retired(result, 3),
+                     f"exclude: group 1 excluded in cycles {first} to {last}, {len(inside)} of its descriptors "
+                     f"retired, all inside, {len(queued)} dispatched before finish their rows, "
+                     f"{len(admitted(result, 1, last + 1))} run after the clear"))
+
+    # exclude_each: every group excluded once by its own pc, retired only then, and back after
+    case, result = results["exclude_each"]
+    pcs = {report.bank >> 2: report.pc for _, report in result.model.reported if report.uncorrectable}
+    for group in range(km.GROUPS):
+        stretches = spans(bits["exclude_each"], group)
+        inside = retired(result, group)
+        ok = (len(stretches) == 1 and bool(inside) and pcs.get(group) == group
+              and stretches[0][0] <= min(inside) and max(inside) <= stretches[0][1]
+              and bool(admitted(result, group, stretches[0][1] + 1)))
+        findings.append((ok, f"exclude_each: group {group} excluded by pc{pcs.get(group)} in {stretches}, "
+                         f"{len(inside)} descriptors retired, rows again after"))
+
+    # exclude_partitions: reports of one, two and four partitions in one cycle each set the bit
+    # once and log one entry each, and the reads take every entry
+    case, result = results["exclude_partitions"]
+    by_cycle = collections.Counter(cycle for cycle, report in result.model.reported if report.uncorrectable)
+    sets = [cycle for cycle in sorted(by_cycle) if bits["exclude_partitions"][cycle + 1] & ~bits["exclude_partitions"][cycle]]
+    log = parse_log(result.log_lines())
+    written = [value for _, kind, _, value in log if kind == km.LOG_WRITTEN and value >> 44 == km.ENTRY_UNCORRECTABLE]
+    read = [value & (1 << 46) - 1 for _, kind, compared, value in log
+            if kind == km.LOG_READ_VALUE and compared and value >> 47 and (value >> 44) & 3 == km.ENTRY_UNCORRECTABLE]
+    findings.append(([by_cycle[cycle] for cycle in sorted(by_cycle)] == [1, 2, 4] and sets == sorted(by_cycle)
+                     and len(written) == 7 and read == written,
+                     f"exclude_partitions: reports by cycle {[by_cycle[cycle] for cycle in sorted(by_cycle)]}, "
+                     f"a bit set after each, {len(written)} uncorrectable entries written and {len(read)} read back"))
+
+    # exclude_meetings, part by part
+    case, result = results["exclude_meetings"]
+    table = bits["exclude_meetings"]
+    log = parse_log(result.log_lines())
+    packets = packets_of(result)
+
+    report, lost, group = case.notes["lost_report"]
+    losses = [value for cycle, kind, _, value in log if kind == km.LOG_LOST and cycle == lost]
+    entries = [value for cycle, kind, _, value in log if kind == km.LOG_WRITTEN and value >> 44 == km.ENTRY_UNCORRECTABLE
+               and (value >> 40) & 3 == group and report <= cycle <= lost + make_cases.CLEAR_DELAY]
+    findings.append((lost == report + 1 and losses == [1 << 3] and not entries and table[lost + 1] >> group & 1
+                     and not table[lost] >> group & 1 and bool(retired(result, group, lost + 1, lost + make_cases.CLEAR_DELAY)),
+                     f"exclude_meetings: pc3's report of group {group} in cycle {lost} is lost (losses {losses}), "
+                     f"no entry of the group, its bit set from cycle {lost + 1}, "
+                     f"{len(retired(result, group, lost + 1, lost + make_cases.CLEAR_DELAY))} descriptors retired"))
+
+    report = case.notes["same_cycle"]
+    findings.append((packets.get(report) == (km.EXCLUSION_CLEAR, 0b0010) and table[report + 1] >> 1 & 1
+                     and bool(retired(result, 1, report + 1, report + make_cases.CLEAR_DELAY)),
+                     f"exclude_meetings: EXCLUSION_CLEAR of group 1 acts in the report's cycle {report}, bits "
+                     f"{table[report + 1]:04b} after, {len(retired(result, 1, report + 1, report + make_cases.CLEAR_DELAY))} "
+                     f"descriptors retired"))
+
+    report = case.notes["next_cycle"]
+    part = retired(result, 1, report - 200, report + make_cases.CLEAR_DELAY)
+    findings.append((packets.get(report + 1) == (km.EXCLUSION_CLEAR, 0b0010)
+                     and [table[cycle] for cycle in range(report, report + 3)] == [0, 0b0010, 0] and part == [report + 1]
+                     and bool(admitted(result, 1, report + 2, report + make_cases.CLEAR_DELAY)),
+                     f"exclude_meetings: EXCLUSION_CLEAR of group 1 acts one cycle after the report of cycle {report}, "
+                     f"bits {[format(table[cycle], '04b') for cycle in range(report, report + 3)]}, retired {part}"))
+
+    first, second = case.notes["other_group"]
+    findings.append((packets.get(second) == (km.EXCLUSION_CLEAR, 0b0001) and table[second] == 0b0001
+                     and table[second + 1] == 0b0010 and bool(retired(result, 0, first, second))
+                     and not retired(result, 0, second + 1, second + make_cases.CLEAR_DELAY)
+                     and bool(retired(result, 1, second + 1, second + make_cases.CLEAR_DELAY)),
+                     f"exclude_meetings: a clear of group 0 in the cycle of a report of group 1, bits "
+                     f"{table[second]:04b} then {table[second + 1]:04b}, group 0 retired "
+                     f"{len(retired(result, 0, first, second))} times before and not after, group 1 after"))
+
+    request, report, released = case.notes["host_report"]
+    findings.append((request < report < released and result.records[report].host_ack and table[report + 1] >> 1 & 1
+                     and bool(retired(result, 1, report + 1, released + make_cases.CLEAR_DELAY)),
+                     f"exclude_meetings: the report of cycle {report} in host mode (request {request}, "
+                     f"host_mode_ack {int(result.records[report].host_ack)}), group 1 retired after"))
+
+    report, (enabled, writes, cleared) = case.notes["enable_and_writes"]
+    enables = enable_by_cycle(result)
+    disabled = retired(result, 1, report - 100, report)
+    steps = [retired(result, 1, enabled, writes), retired(result, 1, writes, cleared),
+             admitted(result, 1, cleared, cleared + 200), retired(result, 1, cleared, cleared + 200)]
+    findings.append((bool(disabled) and not enables[report] >> 1 & 1 and table[report + 1] >> 1 & 1
+                     and all(table[cycle] >> 1 & 1 for cycle in range(report + 1, cleared))
+                     and len(steps[0]) == len(steps[1]) == len(steps[2]) == 2 and not steps[3],
+                     f"exclude_meetings: group 1 excluded in cycle {report + 1} with GROUP_ENABLE {enables[report]:04b} "
+                     f"({len(disabled)} retired by GROUP_ENABLE), still retired after GROUP_ENABLE ({len(steps[0])}) and "
+                     f"after ERROR_CLEAR and the writes to 0x09, 0x18, 0x88 and 0x08 bits 31:4 ({len(steps[1])}), "
+                     f"{len(steps[2])} rows after the clear"))
+
+    last_report, flood = case.notes["all_groups"]
+    accepted = [record.cycle for record in result.records[flood:] if record.desc_accepted]
+    waits = sum(1 for before, after in zip(accepted, accepted[1:]) if after > before + 1)
+    clear = next((cycle - 1 for cycle, (address, data) in packets.items()
+                  if cycle > flood and address == km.EXCLUSION_CLEAR and data == ALL_GROUPS), None)
+    after = [len(admitted(result, group, clear or 0)) for group in range(km.GROUPS)]
+    findings.append((table[last_report + 1] == ALL_GROUPS and waits > 0 and clear == accepted[-1]
+                     and all(count > 0 for count in after)
+                     and all(table[cycle] == ALL_GROUPS for cycle in range(last_report + 1, clear + 2)),
+                     f"exclude_meetings: all four groups excluded from cycle {last_report + 1}, the port waits "
+                     f"{waits} times with the queue full of retired jobs and takes the clear in cycle {clear}, "
+                     f"rows of each group after it {after}"))
+
+    # exclude_resets: the IEEE 1500 reset leaves the bit and takes the log entry, core reset
+    # clears the bits, and a report in its first cycle sets nothing
+    case, result = results["exclude_resets"]
+    table = bits["exclude_resets"]
+    report, reset_at, after = case.notes["wrck_reset"]
+    log = parse_log(result.log_lines())
+    reads = [value for cycle, kind, compared, value in log if kind == km.LOG_READ_VALUE and cycle > reset_at]
+    entry = next(value for cycle, kind, _, value in log if kind == km.LOG_WRITTEN and cycle >= report)
+    findings.append((all(table[cycle] & 1 for cycle in range(report + 1, after + 200))
+                     and len(retired(result, 0, after, after + 400)) == 3
+                     and bool(reads) and all(value & (1 << 46) - 1 != entry for value in reads),
+                     f"exclude_resets: group 0 stays excluded through the IEEE 1500 reset of cycle {reset_at}, "
+                     f"{len(retired(result, 0, after, after + 400))} descriptors retired after it, and the read after "
+                     f"it returns {reads[0] if reads else None:012x}, not the entry {entry:012x}"))
+    first, second, reset_at, release = case.notes["core_reset"]
+    at_reset = [report.bank >> 2 for cycle, report in result.model.reported
+                if report.uncorrectable and cycle == reset_at + km.RESET_STAGES]
+    findings.append((table[first + 1] & 1 and second == reset_at + km.RESET_STAGES and at_reset == [1]
+                     and all(value == 0 for value in table[second + 1:]) and bool(admitted(result, 0, release))
+                     and bool(admitted(result, 1, release)) and not retired(result, 0, release) + retired(result, 1, release),
+                     f"exclude_resets: core reset from cycle {second} with group 0 excluded and a report of group "
+                     f"{at_reset} at the pins in its first cycle, no bit set after it, both groups run after the release"))
+
+    # errors: each clear acts before the group's next dispatch; error_log: a clear before each later part
+    case, result = results["errors"]
+    findings.append((not any(retired(result, group) for group in range(km.GROUPS)),
+                     "errors: no descriptor retired, each EXCLUSION_CLEAR acting before the group's next dispatch"))
+    case, result = results["error_log"]
+    clears = sorted(cycle for cycle, (address, data) in packets_of(result).items()
+                    if address == km.EXCLUSION_CLEAR and data == ALL_GROUPS)
+    findings.append((len(clears) == 4 and all(bits["error_log"][cycle + 1] == 0 for cycle in clears),
+                     f"error_log: EXCLUSION_CLEAR of every group acts in cycles {clears}, ahead of the later parts"))
+    return findings
+
+
+def packets_of(result: km.RunResult) -> dict:
+    """Packets by the cycle at whose end they act: (address, data)."""
+    return {entry[0]: (entry[2], entry[3]) for entry in result.model.top.log if entry[1] == "packet"}
+
+
 def main() -> int:
+    parser = argparse.ArgumentParser(description="Check the reference model and the cases it writes.")
+    parser.add_argument("--revision", choices=km.REVISIONS, help="the model and cases of a revision of the block")
+    revision = parser.parse_args().revision
     failures = []
 
     def check(condition: bool, text: str) -> None:
@@ -653,8 +976,8 @@ def main() -> int:
 
     results = {}
     at_limit = {}
-    for name in make_cases.CASES:
-        case, result = run_case(name)
+    for name in make_cases.case_names(revision):
+        case, result = run_case(name, revision=revision)
         results[name] = (case, result)
         problems, at_limit[name] = walk_trace(result)
         check(not problems, f"{name}: no DRAM timing rule broken ({len(problems)} found{': ' + problems[0] if problems else ''})")
@@ -750,7 +1073,7 @@ def main() -> int:
           f"fill in the cycle of the drain of beat 0 before them")
 
     # Two buffers: at most half rate each way
-    case, result = run_case("workload", buffers=2)
+    case, result = run_case("workload", buffers=2, revision=revision)
     first, last = case.window
     length = last - first + 1
     operand = sum(r.operand[0] for r in result.records[first:last + 1]) / length
@@ -946,7 +1269,8 @@ def main() -> int:
     for condition, text in unwritten_findings(case, result):
         check(condition, text)
     _, high = case.notes["unwritten_reset"]
-    variant = make_cases.Case(case.name, case.seed, case.buffers, list(case.records), notes=dict(case.notes))
+    variant = make_cases.Case(case.name, case.seed, case.buffers, list(case.records), notes=dict(case.notes),
+                              revision=case.revision)
     variant.words(high, case.notes["unwritten_device"])
     written = make_cases.run(variant, case.notes["unwritten_hosts"][3] + 400)
     passed, text = unwritten_findings(variant, written)[1]
@@ -966,7 +1290,8 @@ def main() -> int:
     start, last, reset_at, release = case.notes["lead5"]
     records = [r for r in case.records if not (r.kind in (km.KIND_OPERAND_READY, km.KIND_RESULT_VALID)
                                                and start <= r.cycle < reset_at)]
-    variant = make_cases.Case(case.name, case.seed, case.buffers, records, notes=dict(case.notes))
+    variant = make_cases.Case(case.name, case.seed, case.buffers, records, notes=dict(case.notes),
+                              revision=case.revision)
     variant.driver = make_cases.SimdDriver(start, reset_at - 1, limit=2 * km.BEATS_PER_ROW)
     findings = hang_findings(variant, make_cases.run(variant), "lead5")
     check(not findings[0][0] and not findings[1][0],
@@ -1020,9 +1345,12 @@ def main() -> int:
 
     # Operand data of every case, replayed from the stimulus and the pin trace
     operands = {}
+    uncorrectable = {}
     for name, (case, result) in results.items():
         operands[name] = parse_operands(result.operand_lines())
-        problems, sources = operand_problems(result, operands[name], km.summary_values(result, case.window))
+        uncorrectable[name] = []
+        problems, sources = operand_problems(result, operands[name], km.summary_values(result, case.window),
+                                             uncorrectable=uncorrectable[name])
         figures = ", ".join(f"{key} {sources[key]}"
                             for key in ("initial", "result", "corrected", "uncorrectable", "retired"))
         check(not problems, f"{name}: operands.hex carries the replayed data of every operand beat and adds up to "
@@ -1077,7 +1405,7 @@ def main() -> int:
     swapped = list(records)
     swapped[first], swapped[second] = ((records[first][:3] + records[second][3:]), (records[second][:3] + records[first][3:]))
     overflow = list(records)
-    overflow[first] = records[first][:3] + (records[first][3] | 1 << 46,)
+    overflow[first] = records[first][:3] + (records[first][3] ^ 1 << 46,)
     empty = list(records)
     empty[first] = records[first][:3] + (0,)
     for name, bad in (("swapped", swapped), ("overflow", overflow), ("empty", empty)):
@@ -1157,13 +1485,17 @@ def main() -> int:
             refused = True
         check(refused, f"usage: the model refuses a {name}")
 
+    if revision == km.EXCLUSION:
+        for condition, text in exclusion_findings(results, uncorrectable):
+            check(condition, text)
+
     # The case folders hold what the generator writes now
-    folder = make_cases.CASES_FOLDER
+    folder = make_cases.REVISION_FOLDERS.get(revision, make_cases.CASES_FOLDER)
     for name, (case, result) in results.items():
         files = make_cases.files(case, result)
         same = all((folder / name / file).exists() and (folder / name / file).read_text() == text
                    for file, text in files.items())
-        check(same, f"{name}: tests/cases/{name} is up to date")
+        check(same, f"{name}: {folder.relative_to(make_cases.ROOT)}/{name} is up to date")
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0
