@@ -74,6 +74,7 @@
       "build/eco/src/tb/wsp_driver.sv",
       "build/eco/src/tb/error_log_checker.sv",
       "build/eco/src/tb/model_checker.sv",
+      "build/eco/src/tb/exclusion_monitor.sv",
       "build/eco/src/tb/kamnik_dma_tb.sv"
     ],
     "inc": [],
@@ -84,15 +85,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=host",
-      "+test=errors",
+      "+test=host,exclude",
+      "+test=errors,exclude_partitions",
       "+test=backpressure",
       "+test=inplace",
       "+test=disable",
       "+test=core_reset",
-      "+test=wrck_reset",
-      "+test=both_resets",
-      "+test=collisions",
+      "+test=wrck_reset,exclude_resets",
+      "+test=both_resets,exclude_each",
+      "+test=collisions,exclude_meetings",
       "+test=config_short",
       "+test=error_log"
     ]
