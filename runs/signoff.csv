@@ -30,3 +30,19 @@ kamnik_dma,setup_slack_ns,0.08554
 kamnik_dma,synth_cells,8392
 kamnik_dma,timed_endpoints,17246
 kamnik_dma,wire_length_um,558404
+kamnik_dma_eco,bench_cycles,7875
+kamnik_dma_eco,bench_read_gbps,102.4
+kamnik_dma_eco,bench_write_gbps,102.4
+kamnik_dma_eco,cell_area_um2,2229.06
+kamnik_dma_eco,core_area_um2,171606
+kamnik_dma_eco,die_area_um2,171696
+kamnik_dma_eco,excepted_endpoints,68
+kamnik_dma_eco,exceptions,14
+kamnik_dma_eco,hold_slack_ns,0.004525
+kamnik_dma_eco,max_delays_ns,1.25
+kamnik_dma_eco,period_ns,1.25
+kamnik_dma_eco,power_mw,151.772
+kamnik_dma_eco,setup_slack_ns,0.08381
+kamnik_dma_eco,synth_cells,8495
+kamnik_dma_eco,timed_endpoints,17262
+kamnik_dma_eco,wire_length_um,560510

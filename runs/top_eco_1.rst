@@ -111,5 +111,29 @@ floorplan (window 62.6%), flat timing at SS and FF in both modes with the
 loop met, skew, scan shift through all eleven chains (chain 8 at 911), the
 four-state reset on the patched RTL and on the netlist, SLVT share (0.67%),
 pin order equal to the base's, and eqcheck of the patched netlist against the
-patched RTL. The summed drop and the cell count need the revision's sign-off
-report.
+patched RTL.
+
+Sign-off
+--------
+
+The revision's whole run (``signoff run signoff/kamnik_dma_eco.toml --record
+-j 10``, 62 min, commit 684871e, with the partition's run of route 8) passed
+every check, and wrote the revision's rows of ``runs/signoff.csv``::
+
+   PASS  frozen       6 of 6 items passed, 255 s
+   PASS  bench        16 of 16 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 2735 s
+   PASS  ir           2 of 2 items passed, 2496 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... cell_area_um2=2229.1 power_mw=151.77 setup_slack_ns=0.08381 hold_slack_ns=0.004525 ...
+   SIGNOFF PASS kamnik_dma_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check counts 67 cells added and none removed, resized or moved,
+500 nets rerouted, and no change to the clock tree (but its four new sinks,
+which ``except`` lists), the ports, the pins, their order or the outline.
+Setup at SS (+83.8 ps) and hold at FF (+4.5 ps) equal the final timing
+stage's figures. The drop reads 1.22% (VDD) and 1.19% (VSS), and ``make
+ir-sum`` on the revision 1.44% and 1.41%; ``make eco-cells`` reads 67 cells in
+all against 300. The bench ran the 17 cases in twelve runs; the mutant check
+passed with the base's four survivors (``tb/README.rst``). The record check had
+no rows of the revision to compare with yet.
