@@ -129,7 +129,8 @@ $(ECO_VIEWS)/kamnik_dma_ff.%: export PARTITION_VIEW_LIB = $(VIEWS)/kamnik_channe
 $(ECO_VIEWS)/kamnik_dma_ff.%: private SLOW_LIB_FILES = $(FAST_LIB_FILES)
 
 ECO_VIEW_INPUTS = flow/top_views.tcl $(TOP_SCENE_INPUTS) $(TOP_VIEWS_SDC) $(ECO)/12_final.odb
-.SECONDARY: $(ECO_VIEWS)/kamnik_dma_lef.stamp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEWS)/kamnik_dma_$(corner).stamp)
+.SECONDARY: $(ECO_VIEWS)/kamnik_dma_lef.stamp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEWS)/kamnik_dma_$(corner).stamp) \
+  $(ECO_VIEWS)/kamnik_dma.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEWS)/kamnik_dma_$(corner).lib)
 $(ECO_VIEWS)/kamnik_dma_lef.stamp: $(TOP_VIEWS_SDC) $(ECO)/12_final.odb FORCE
 	$(call stamp,$(ECO_VIEW_INPUTS),$(SCENE_VALUES))
 $(ECO_VIEWS)/kamnik_dma_%.stamp: $(TOP_VIEWS_SDC) $(ECO)/12_final.odb $(VIEWS)/kamnik_channel_%.lib FORCE
@@ -139,7 +140,7 @@ $(ECO_VIEWS)/kamnik_dma.lef: $(ECO_VIEWS)/kamnik_dma_lef.stamp
 $(ECO_VIEWS)/kamnik_dma_%.lib: $(ECO_VIEWS)/kamnik_dma_%.stamp
 	$(call pnr_stage,top_views,$(ECO)/12_final.odb,$@)
 
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(ECO)/handoff_sdc/kamnik_dma_$(mode).stamp)
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(ECO)/handoff_sdc/kamnik_dma_$(mode).stamp $(ECO)/handoff_sdc/kamnik_dma_$(mode).sdc)
 $(ECO)/handoff_sdc/kamnik_dma_%.stamp: $(ECO)/12_final.odb FORCE
 	$(call stamp,$(HANDOFF_SDC_INPUTS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PARTITION_SLOW_LIB) $<,$(SCENE_VALUES))
 $(ECO)/handoff_sdc/kamnik_dma_%.sdc: $(ECO)/handoff_sdc/kamnik_dma_%.stamp
