@@ -73,6 +73,10 @@ cells of the top           as routed                        67 more (four regist
 timing, LEF, GDS, netlist  the base's views                 the revision's own views
 =========================  ===============================  =====================================
 
+In the hand-off built at commit 1e7384f the revision's LEF, its two SDC
+files and its pin order file equal the base's byte for byte; its GDS,
+netlist, parasitics and Liberty views are its own.
+
 The die takes one of the two at its own merge: both have the same outline,
 pins, supply pins and pin order, so either set of views drops into the same
 place and the same routing. Software cannot read which one it runs on, since
