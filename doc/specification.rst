@@ -1034,8 +1034,8 @@ passes, with these differences:
   (``[frozen]``) whose start is the base's routed top. It keeps the pins, the
   pin order and the outline, and compares the clock tree's cells, places and
   sinks. The four new flops are listed as exceptions of the clock tree, with
-  the reason that they join an existing leaf. Goals on ``cells_added`` and
-  ``cells_moved`` hold their sum to 300.
+  the reason that they join an existing leaf. Goals hold ``cells_added`` and
+  ``cells_moved`` to 300 each, and ``make eco-cells`` holds their sum to 300.
 * The equivalence proofs compare the ECO netlist with the patched RTL.
 * The scan check compares the traced chains with the ECO's own chain list
   (911 and 907 flops on the top's ``clk`` chains), not with the base's stitch
@@ -1058,11 +1058,11 @@ exclude             The sustained workload, with two symbols in error in one bea
 exclude_each        Groups 0 to 3 in turn, each excluded in mid-workload and cleared.
 exclude_partitions  Two-symbol errors in one beat of one, two and four partitions. Each
                     beat sets its group's bit and logs one entry per report.
-exclude_overflow    The sustained workload, with a read row of group 1 that has two
-                    symbols in error in every beat of all four partitions. The reports
-                    fill the log, reports are lost to full held registers and to the
-                    full log, and the overflow flag is set. Retired-job reports are lost,
-                    and the bench compares the retired descriptors with the model's list.
+exclude_overflow    Not written. It was to run the sustained workload with a read row of
+                    group 1 that has two symbols in error in every beat of all four
+                    partitions, and compare the retired descriptors with the model's
+                    list. Lost retired-job reports are reached in ``error_log`` and
+                    ``exclude_meetings`` instead.
 exclude_meetings    A clear that acts in the report's cycle (the bit stays set), one
                     cycle later (cleared), and for another group in that cycle. All four
                     groups excluded while traffic goes on, with the port taking the
@@ -1091,6 +1091,9 @@ equal the base's cycle for cycle. So must those of ``backpressure``,
 ``disable``, ``inplace`` and ``wrck_reset``, in which no read beat has more
 than one symbol in error and no packet goes to 0x08. ``errors`` and
 ``error_log`` log uncorrectable reports (4 and 76 entries), so they run on the
-revision in the versions above. No base case writes 0x08 yet, so
-``config_short`` is to get a packet to 0x08 while no exclusion bit is set.
-The base must ignore it, and the revision's trace stays equal to the base's.
+revision in the versions above, and every other base case gives the base's
+files exactly on the revision (``tests/cases_exclusion/README.rst``). No base
+case writes 0x08, because the base's case files must not change; the base
+bench ran once on the base RTL with the stimulus of ``exclude_meetings`` and
+the base model's files and passed (``tb/README.rst``), and
+``descriptor_queue_tb`` checks that the base's registers ignore 0x08.
