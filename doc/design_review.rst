@@ -8,8 +8,7 @@ specification, and row 22 a later case of the same kind. Rows 23 to 32 come
 from the same kind of review of the bank-group exclusion revision's
 specification, made before its cases and its sign-off were written. Each row
 gives the failing case, its severity, the fix now in the specification (or
-why there is none) and the run that checks it. A run marked planned is not
-written yet.
+why there is none) and the run that checks it, or says that none does.
 
 Runs are named as follows: a top-level testbench run by its case name (for
 example ``inplace``), a Murphi run as ``protocol`` or ``issue_pipeline`` with
@@ -254,8 +253,8 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        row 6. The specification states both deviations, the bound of four
        queued rows, its dependence on the SIMD side, and that no new gate is
        on the loop (*Deviation from the requirement*).
-     - planned: ``exclude`` (queued jobs finish, later descriptors are
-       retired), the revision's flat timing of the issue loop
+     - ``exclude`` (queued jobs finish, later descriptors are retired) and
+       the revision's flat timing of the issue loop (``runs/top_eco_1.rst``)
    * - 24
      - A read row of group 1 fails in every beat of all four partitions
        during the sustained workload. The log is full about 32 cycles later,
@@ -275,7 +274,7 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        every descriptor written since software last read the flag clear with
        no job in flight is written again, and the specification lists what
        the log cannot tell.
-     - planned: ``exclude_overflow``
+     - not covered: ``exclude_overflow`` is not written (``tb/README.rst``)
    * - 25
      - No base case writes 0x08, and none has a core reset after its start.
        On the revision, ``error_log`` excludes all four groups from about
@@ -288,7 +287,7 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - The revision's versions of both cases write EXCLUSION_CLEAR 0xF before
        each later part of ``error_log`` (before cycles 17166, 32646, 62054 and
        93310) and after each uncorrectable report in ``errors``.
-     - planned: ``errors`` and ``error_log`` in ``tests/cases_exclusion``
+     - ``errors`` and ``error_log`` in ``tests/cases_exclusion``
    * - 26
      - The plan took 10 um2 of the 140 um2 that the loop window keeps free
        with an empty budget. Route 12 already covers 62.4% of the 400 um2
@@ -322,7 +321,8 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        new flops, with goals on ``cells_added`` and ``cells_moved``. The whole
        sign-off, the reset bench and the scan shift simulation on the ECO top
        are its done-criterion.
-     - planned: the revision's sign-off run
+     - the revision's sign-off run: frozen check 6 of 6, 67 cells added and
+       none moved (``runs/top_eco_1.rst``)
    * - 29
      - ``rst_n`` falls in cycle n and core reset holds from n+4, but the
        partitions' ``err_`` flops still show their cycle n+3 report in n+4.
@@ -331,7 +331,7 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - low
      - Core reset wins over a set in the same cycle, and the specification
        gives the bit's next state in that order.
-     - planned: ``group_exclusion_tb`` (a report in the first cycle of core
+     - ``group_exclusion_tb`` (a report in the first cycle of core
        reset)
    * - 30
      - Nothing tested that a report lost to a full held register still sets
@@ -340,9 +340,11 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        only 0x01 to 0x07).
      - low
      - The revision's test plan adds these cases.
-     - planned: ``exclude_overflow`` (the lost report), ``exclude_meetings``
-       and ``group_exclusion_tb`` (the decode), ``config_short`` with a
-       packet to 0x08 (the base)
+     - ``exclude_meetings`` and ``group_exclusion_tb`` (the decode); one run
+       of the base's bench on ``exclude_meetings``' stimulus and
+       ``descriptor_queue_tb`` (the base ignoring 0x08, ``tb/README.rst``).
+       Not covered: a lost uncorrectable report setting its bit
+       (``exclude_overflow`` is not written)
    * - 31
      - The plan's slacks (366.3, 199.1 and 303.3 ps, and the 418 ps arrival)
        came from path reports outside the flow that no kept run holds. The
