@@ -64,7 +64,7 @@ xp sizes) are freed for hold repair alone, and the cap is 30%. HB4xp67 gives 52 
 in the area of a BUFx4.
 
 At the global route the repair, asked for 3 ps, padded every end up to its margin and
-added 992 buffers for 2 failing ends. With ``-hold_missed_only`` it added 32 in route 4,
+added 992 buffers for 2 failing ends. Limited to the ends that missed, it added 32 in route 4,
 and hold at FF stayed above 3 ps.
 
 IR drop

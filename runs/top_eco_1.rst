@@ -1,5 +1,5 @@
 Exclusion revision, ECO 1: the change on the base's routed top
-=============================================================
+==============================================================
 
 The bank-group exclusion revision (``doc/specification.rst``, *Bank-group
 exclusion revision*) is a scripted ECO on the base's routed top of route 12,
@@ -110,7 +110,7 @@ The revision's own checks (``make eco-own-checks``) passed on this layout:
 floorplan (window 62.6%), flat timing at SS and FF in both modes with the
 loop met, skew, scan shift through all eleven chains (chain 8 at 911), the
 four-state reset on the patched RTL and on the netlist, SLVT share (0.67%),
-pin order equal to the base's, and eqcheck of the patched netlist against the
+pin order equal to the base's, and equivalence of the patched netlist with the
 patched RTL.
 
 Sign-off

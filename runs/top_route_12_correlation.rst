@@ -19,7 +19,7 @@ func FF, ``desc_data[18]`` hold (ps)        flow        flow with    sign-off
                                                         sign-off's
                                                         SPEF
 ==========================================  ==========  ===========  ========
-reference register of the port budget       held_valid  held_valid   read_
+reference register of the port budget       held_valid  held_valid   read\_
                                             [0]         [0]          pointer
                                                                      [2]
 launch: reference register's clock arrival  287.1       301.6        293.3
@@ -30,7 +30,7 @@ slack                                       19.0        13.1         4.8
 
 Two things differ, and neither is a margin:
 
-* **Extraction.** The router's ``extract_parasitics -for_timing`` reads the
+* **Extraction.** The router's own extraction for timing reads the
   clock trunk lighter than the full extraction that sign-off makes (the first
   three stages from the ``clk`` port 11.7 ps earlier on the capture side).
   With sign-off's SPEF in the flow's session the capture and data sides equal
@@ -65,15 +65,15 @@ levels.
 On route 12 and partition route 8 (commit 60b718f, reports of ``make
 top-final-timing channel-final-timing``, 51 s on 8 jobs):
 
-==============================  ============  ===========  ============  ===========
-figure (ps)                     top, stage    top, sign-    partition,   partition,
-                                             off           stage         sign-off
-==============================  ============  ===========  ============  ===========
-func SS setup / hold            85.5 / 30.7   85.5 / 30.7  120.3 / 11.2  120.3 / 11.2
-func FF setup / hold            250.7 / 4.8   250.7 / 4.8  162.1 / 3.6   162.1 / 3.6
-shift SS setup / hold           990.4 / 38.1  990.4 / 30.7 8864.6 / 11.3 8893.2 / 11.2
-shift FF setup / hold           1113.4 / 9.1  1113.4 / 4.8 8908.0 / 4.2  9055.9 / 3.6
-==============================  ============  ===========  ============  ===========
+==============================  =============  =============  =============  =============
+figure (ps)                     top, stage     top, sign-off  partition,     partition,
+                                                              stage          sign-off
+==============================  =============  =============  =============  =============
+func SS setup / hold            85.5 / 30.7    85.5 / 30.7    120.3 / 11.2   120.3 / 11.2
+func FF setup / hold            250.7 / 4.8    250.7 / 4.8    162.1 / 3.6    162.1 / 3.6
+shift SS setup / hold           990.4 / 38.1   990.4 / 30.7   8864.6 / 11.3  8893.2 / 11.2
+shift FF setup / hold           1113.4 / 9.1   1113.4 / 4.8   8908.0 / 4.2   9055.9 / 3.6
+==============================  =============  =============  =============  =============
 
 Every figure of the functional mode equals sign-off's. The old stage report
 (``12_final.txt``, both corners in one session on the router's extraction)
