@@ -1810,6 +1810,20 @@ class RunResult:
                 lines.append(f"{record.cycle:08x}{level:08x}")
         return lines + [ALL_ONES_64]
 
+    def dispatch_lines(self) -> list[str]:
+        """dispatch.hex of the revision: every descriptor dispatched, with whether it was
+        retired. A dispatch in the first cycle of core reset is lost with the reset, so it is
+        left out."""
+        lines = []
+        for entry in self.model.top.log:
+            if entry[1] != "dispatch" or self.records[entry[0]].core_reset:
+                continue
+            job = entry[2]
+            word = (entry[0] << 32 | int(job.discard) << 19 | job.direction << 18
+                    | job.bank_address << 14 | job.row)
+            lines.append(f"{word:016x}")
+        return lines + [ALL_ONES_64]
+
     def operand_records(self) -> list[tuple[int, int, tuple]]:
         """(cycle, moved, checksums) of operands.hex, for every cycle in which a beat moves."""
         records = []
@@ -1956,7 +1970,7 @@ def check_case(folder: pathlib.Path, buffers: int, revision: Optional[str] = Non
     others = [("streams.hex", 64, result.stream_lines()), ("log.hex", 96, result.log_lines()),
               ("operands.hex", 168, result.operand_lines())]
     if revision == EXCLUSION:
-        others.append(("exclusion.hex", 64, result.exclusion_lines()))
+        others += [("exclusion.hex", 64, result.exclusion_lines()), ("dispatch.hex", 64, result.dispatch_lines())]
     for name, width, lines in others:
         if not (folder / name).exists():
             problems.append(f"{name} is missing")

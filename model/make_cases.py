@@ -1142,19 +1142,11 @@ def fill_log(case: Case, start: int) -> None:
     collector = probe.model.collector
     last_report = max([cycle for cycle, _ in collector.entries] + [cycle for cycle, _, _ in collector.losses])
     first_read = last_report + 64
-    spare = 2 * km.LOG_ENTRIES
-    trial = case.trial()
-    for number in range(spare):
-        trial.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
-    trial_end = first_read + spare * LOG_READ_BACK_TO_BACK
-    reads = [read for read in run(trial, trial_end).model.log_port.reads if read.request >= first_read]
-    empty = next(number for number, read in enumerate(reads) if not read.value >> 47)
-    for number in range(empty + 1):
-        case.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    reads = read_until_empty(case, first_read)
 
     # ERROR_CLEAR of the flag and the counters, then a corrected error in pc1 of bank
     # group 1, whose counter was at 10 before the clear, and a read of its entry
-    clear_at = first_read + (empty + 1) * LOG_READ_BACK_TO_BACK
+    clear_at = first_read + reads * LOG_READ_BACK_TO_BACK
     later = descriptor(km.READ, 1, 3, case.row())
     (bank, row), = read_rows([later])
     case.add(clear_at, km.KIND_ERROR, error_value(bank, row, 5, 17, 0x6E), 1)
@@ -1167,13 +1159,28 @@ def fill_log(case: Case, start: int) -> None:
     case.add(last_read, km.KIND_LOG_READ, 0)
     end = max(last_activity(probe) + 64, last_read + LOG_READ_BACK_TO_BACK + 200)
     case.add(end, km.KIND_END, 0)
-    case.notes["log_fill"] = (start, first_read, empty + 1, clear_at)
+    case.notes["log_fill"] = (start, first_read, reads, clear_at)
+
+
+def read_until_empty(case: Case, first_read: int) -> int:
+    """LOG_READs back to back from a cycle, until one finds the log empty. Returns how many."""
+    spare = 2 * km.LOG_ENTRIES
+    trial = case.trial()
+    for number in range(spare):
+        trial.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    trial_end = first_read + spare * LOG_READ_BACK_TO_BACK
+    reads = [read for read in run(trial, trial_end).model.log_port.reads if read.request >= first_read]
+    empty = next(number for number, read in enumerate(reads) if not read.value >> 47)
+    for number in range(empty + 1):
+        case.add(first_read + number * LOG_READ_BACK_TO_BACK, km.KIND_LOG_READ, 0)
+    return empty + 1
 
 
 # Cases of the bank-group exclusion revision
 
 ALL_GROUPS = (1 << km.GROUPS) - 1
 CLEAR_DELAY = 400           # cycles from a report to the EXCLUSION_CLEAR that ends its part
+OVERFLOW_CLEAR_DELAY = 1200 # exclude_overflow: group 1 stays out for 15 of its reads
 
 
 def exclusion_clear(bits: int) -> int:
@@ -1494,6 +1501,31 @@ def case_exclude_resets(buffers: int, revision: Optional[str] = None) -> Case:
     return case
 
 
+def case_exclude_overflow(buffers: int, revision: Optional[str] = None) -> Case:
+    case = Case("exclude_overflow", SEED + 26, buffers, revision=revision)
+    case.start()
+    values = case.sustained(96)
+    case.words(RESET_RELEASE, values)
+
+    # A symbol pair in every beat of one group 1 read row, in all four partitions. The 128
+    # reports come four to a cycle, so the log fills with pc0's, and pc1 to pc3 each hold one
+    # and lose the rest.
+    bank, row = group_rows(values, 1)[6]
+    injections = [(pc, symbol_pair(bank, row, beat)) for pc in range(km.PARTITIONS) for beat in range(km.BEATS_PER_ROW)]
+    for number, (pc, value) in enumerate(injections):
+        case.add(70 + number // 8, km.KIND_ERROR, value, pc)
+    clear_after_reports(case, OVERFLOW_CLEAR_DELAY)
+
+    # Reads from when the last report is in, until one finds the log empty
+    probe = finish(case.trial())
+    first_read = uncorrectable(probe)[-1][0] + 64
+    reads = read_until_empty(case, first_read)
+    end = max(last_activity(probe) + 64, first_read + reads * LOG_READ_BACK_TO_BACK + 200)
+    case.add(end, km.KIND_END, 0)
+    case.notes["overflow"] = ((bank, row), first_read, reads)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "host": case_host,
@@ -1515,6 +1547,7 @@ EXCLUSION_CASES = {
     "exclude_partitions": case_exclude_partitions,
     "exclude_meetings": case_exclude_meetings,
     "exclude_resets": case_exclude_resets,
+    "exclude_overflow": case_exclude_overflow,
 }
 
 
@@ -1542,6 +1575,7 @@ def files(case: Case, result: km.RunResult) -> dict[str, str]:
     }
     if case.revision == km.EXCLUSION:
         contents["exclusion.hex"] = "\n".join([header] + result.exclusion_lines()) + "\n"
+        contents["dispatch.hex"] = "\n".join([header] + result.dispatch_lines()) + "\n"
     return contents
 
 
