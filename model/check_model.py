@@ -695,7 +695,7 @@ def exclusion_by_cycle(result: km.RunResult, uncorrectable: list[tuple[int, int]
 
 
 def exclusion_problems(result: km.RunResult, lines: list[str], uncorrectable: list[tuple[int, int]],
-                       dispatches: Optional[list] = None) -> list[str]:
+                       dispatches: list) -> list[str]:
     """exclusion.hex against the bits replayed from the pins, in every cycle from 5 to the end,
     and the retire decision of every dispatch against GROUP_ENABLE and those bits."""
     problems = []
@@ -716,10 +716,7 @@ def exclusion_problems(result: km.RunResult, lines: list[str], uncorrectable: li
 
     enables = enable_by_cycle(result)
     resets = {record.cycle for record in result.records if record.core_reset}
-    if dispatches is None:
-        dispatches = [(entry[0], entry[2].group, entry[2].discard) for entry in result.model.top.log
-                      if entry[1] == "dispatch"]
-    for cycle, group, discard in dispatches:
+    for cycle, group, discard, *_ in dispatches:
         if cycle in resets:
             continue
         admitted = (enables[cycle] & ~bits[cycle]) >> group & 1
@@ -728,6 +725,51 @@ def exclusion_problems(result: km.RunResult, lines: list[str], uncorrectable: li
                             f"with GROUP_ENABLE {enables[cycle]:04b} and exclusion {bits[cycle]:04b}")
             break
     return problems
+
+
+def parse_dispatches(lines: list[str]) -> list[tuple[int, int, bool, int, int, int]]:
+    """dispatch.hex as (cycle, group, retired, direction, bank, row)."""
+    records = []
+    for line in lines[:-1]:
+        value = int(line, 16)
+        bank = value >> 14 & 15
+        records.append((value >> 32, bank >> 2, bool(value >> 19 & 1), value >> 18 & 1, bank, value & 0x3FFF))
+    return records
+
+
+def dispatch_problems(result: km.RunResult, dispatches: list) -> list[str]:
+    """dispatch.hex against the descriptors accepted at the pins. Each dispatch takes the oldest
+    descriptor accepted before its cycle, core reset drops those still waiting, and by the end
+    cycle every descriptor has been dispatched."""
+    words = accepted_words(result)
+    by_cycle = collections.defaultdict(list)
+    for dispatch in dispatches:
+        by_cycle[dispatch[0]].append(dispatch)
+    if any(len(found) > 1 for found in by_cycle.values()):
+        return ["dispatch.hex has two dispatches in one cycle"]
+    waiting = collections.deque()
+    for record in result.records:
+        now = record.cycle
+        if record.core_reset:
+            if by_cycle.get(now):
+                return [f"cycle {now}: dispatch.hex dispatches in a cycle of core reset"]
+            waiting.clear()
+            continue
+        for cycle, _, _, direction, bank, row in by_cycle.get(now, []):
+            if not waiting:
+                return [f"cycle {cycle}: dispatch.hex dispatches bank {bank} row {row:#06x}, but no descriptor waits"]
+            word = waiting.popleft()
+            if (word >> 62 & 1, word >> 16 & 15, word & 0x3FFF) != (direction, bank, row):
+                return [f"cycle {cycle}: dispatch.hex dispatches bank {bank} row {row:#06x}, the oldest descriptor "
+                        f"is bank {word >> 16 & 15} row {word & 0x3FFF:#06x}"]
+        word = words.get(now)
+        if word is not None and not word >> 63:
+            waiting.append(word)
+    if waiting:
+        return [f"{len(waiting)} descriptors never dispatched"]
+    if any(cycle >= len(result.records) for cycle in by_cycle):
+        return ["dispatch.hex has dispatches after the end cycle"]
+    return []
 
 
 def parse_log(lines: list[str]) -> list[tuple[int, int, int, int]]:
@@ -743,27 +785,36 @@ def exclusion_findings(results: dict, uncorrectable: dict) -> list[tuple[bool, s
     bits = {}
     for name, (case, result) in results.items():
         bits[name] = exclusion_by_cycle(result, uncorrectable[name])
-        problems = exclusion_problems(result, result.exclusion_lines(), uncorrectable[name])
+        dispatches = parse_dispatches(result.dispatch_lines())
+        problems = (dispatch_problems(result, dispatches)
+                    + exclusion_problems(result, result.exclusion_lines(), uncorrectable[name], dispatches))
         rises = sum(1 for before, after in zip(bits[name], bits[name][1:]) if after & ~before)
-        findings.append((not problems, f"{name}: exclusion.hex and every retire decision follow the bits replayed "
-                         f"from the pins ({rises} bits set{': ' + problems[0] if problems else ''})"))
+        retired = sum(1 for dispatch in dispatches if dispatch[2])
+        findings.append((not problems, f"{name}: exclusion.hex and the {len(dispatches)} dispatches of dispatch.hex "
+                         f"({retired} retired) follow the descriptors accepted and the bits replayed from the pins "
+                         f"({rises} bits set{': ' + problems[0] if problems else ''})"))
 
-    # The same checks on bad inputs: a bit set one cycle late, a set missing, and a retire
-    # decision turned round
+    # The same checks on bad inputs: a bit set one cycle late, a set missing, a retired
+    # descriptor marked as run, a dispatch left out and two dispatches swapped
     case, result = results["exclude"]
     lines = result.exclusion_lines()
     rise = next(index for index, line in enumerate(lines[1:-1], 1) if int(line, 16) & ALL_GROUPS)
     late = list(lines)
     late[rise] = f"{(int(lines[rise], 16) >> 32) + 1:08x}{int(lines[rise], 16) & 0xFFFFFFFF:08x}"
-    dispatches = [(entry[0], entry[2].group, entry[2].discard) for entry in result.model.top.log
-                  if entry[1] == "dispatch"]
+    dispatches = parse_dispatches(result.dispatch_lines())
     turned = next(index for index, entry in enumerate(dispatches) if entry[2])
-    wrong = dispatches[:turned] + [dispatches[turned][:2] + (False,)] + dispatches[turned + 1:]
-    for text, bad_lines, bad_dispatches in (("a bit set one cycle late", late, None),
-                                            ("a set missing", lines[:rise] + lines[rise + 1:], None),
-                                            ("a retired descriptor dispatched", lines, wrong)):
-        problems = exclusion_problems(result, bad_lines, uncorrectable["exclude"], bad_dispatches)
-        findings.append((bool(problems), f"exclude: the exclusion check fails with {text} "
+    wrong = dispatches[:turned] + [dispatches[turned][:2] + (False,) + dispatches[turned][3:]] + dispatches[turned + 1:]
+    missing = dispatches[:turned] + dispatches[turned + 1:]
+    swapped = (dispatches[:turned] + [dispatches[turned + 1][:1] + dispatches[turned][1:],
+                                      dispatches[turned][:1] + dispatches[turned + 1][1:]] + dispatches[turned + 2:])
+    for text, bad_lines, bad_dispatches in (("a bit set one cycle late", late, dispatches),
+                                            ("a set missing", lines[:rise] + lines[rise + 1:], dispatches),
+                                            ("a retired descriptor marked as run", lines, wrong),
+                                            ("a dispatch left out", lines, missing),
+                                            ("two dispatches swapped", lines, swapped)):
+        problems = (dispatch_problems(result, bad_dispatches)
+                    + exclusion_problems(result, bad_lines, uncorrectable["exclude"], bad_dispatches))
+        findings.append((bool(problems), f"exclude: the exclusion and dispatch checks fail with {text} "
                          f"({problems[0] if problems else 'passed'})"))
 
     # Base cases without a symbol pair or a write to 0x08 keep every file of the base. errors
@@ -945,6 +996,45 @@ def exclusion_findings(results: dict, uncorrectable: dict) -> list[tuple[bool, s
                      and bool(admitted(result, 1, release)) and not retired(result, 0, release) + retired(result, 1, release),
                      f"exclude_resets: core reset from cycle {second} with group 0 excluded and a report of group "
                      f"{at_reset} at the pins in its first cycle, no bit set after it, both groups run after the release"))
+
+    # exclude_overflow: a read row of group 1 reports in every beat of all four pcs, the log
+    # fills from pc0, the other reports are lost and set the overflow flag, and the retired-job
+    # reports of the group's later reads are lost too, all but the one held until a read frees
+    # the log. The reads take every entry, each with the overflow bit, and find the log empty.
+    case, result = results["exclude_overflow"]
+    table = bits["exclude_overflow"]
+    (bank, row), first_read, reads = case.notes["overflow"]
+    reports = [(cycle, report) for cycle, report in result.model.reported if report.uncorrectable]
+    per_cycle = collections.Counter(cycle for cycle, _ in reports)
+    (first, last), = spans(table, 1)
+    log = parse_log(result.log_lines())
+    written = [value for _, kind, _, value in log if kind == km.LOG_WRITTEN]
+    losses = [(value, flags) for _, kind, flags, value in log if kind == km.LOG_LOST]
+    lost_reports = sum(bin(value & 15).count("1") for value, _ in losses)
+    lost_retired = sum(1 for value, _ in losses if value >> 4 & 1)
+    values = [value for _, kind, compared, value in log if kind == km.LOG_READ_VALUE and compared]
+    retired_reads = retired(result, 1)
+    retired_entries = [value for value in written if value >> 44 == km.ENTRY_RETIRED]
+    read_back = [value & (1 << 46) - 1 for value in values if value >> 47]
+    findings.append((len(reports) == 4 * km.BEATS_PER_ROW and set(per_cycle.values()) == {4}
+                     and len(per_cycle) == km.BEATS_PER_ROW and {report.bank for _, report in reports} == {bank}
+                     and first == min(per_cycle) + 1 and len(written) > km.LOG_ENTRIES
+                     and lost_reports + sum(1 for value in written if value >> 44 == km.ENTRY_UNCORRECTABLE) == len(reports)
+                     and losses and losses[0][1] & 1,
+                     f"exclude_overflow: {len(reports)} uncorrectable reports of bank {bank} row {row:#06x}, four in each "
+                     f"of {len(per_cycle)} cycles from {min(per_cycle)}, group 1 excluded in cycles {first} to {last}, "
+                     f"{lost_reports} reports lost, the first loss setting the overflow flag"))
+    findings.append((len(retired_reads) > 1 and min(retired_reads) >= first and max(retired_reads) <= last
+                     and not retired(result, 0) + retired(result, 2) + retired(result, 3)
+                     and len(retired_entries) + lost_retired == len(retired_reads) and lost_retired > 0
+                     and bool(admitted(result, 1, last + 1)),
+                     f"exclude_overflow: {len(retired_reads)} reads of group 1 retired, {len(retired_entries)} retired-job "
+                     f"entry written and {lost_retired} lost, {len(admitted(result, 1, last + 1))} reads of the group "
+                     f"after the clear"))
+    findings.append((len(values) == reads and all(value >> 46 & 1 for value in values) and not values[-1] >> 47
+                     and read_back == written,
+                     f"exclude_overflow: {len(values)} reads from cycle {first_read}, {len(read_back)} entries read back "
+                     f"as written, the overflow bit set in every read, the last read empty"))
 
     # errors: each clear acts before the group's next dispatch; error_log: a clear before each later part
     case, result = results["errors"]
