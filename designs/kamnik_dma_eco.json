@@ -75,6 +75,7 @@
       "build/eco/src/tb/error_log_checker.sv",
       "build/eco/src/tb/model_checker.sv",
       "build/eco/src/tb/exclusion_monitor.sv",
+      "build/eco/src/tb/retirement_checker.sv",
       "build/eco/src/tb/kamnik_dma_tb.sv"
     ],
     "inc": [],
@@ -87,7 +88,7 @@
       "+test=workload",
       "+test=host,exclude",
       "+test=errors,exclude_partitions",
-      "+test=backpressure",
+      "+test=backpressure,exclude_overflow",
       "+test=inplace",
       "+test=disable",
       "+test=core_reset",
