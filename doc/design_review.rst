@@ -274,7 +274,11 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        every descriptor written since software last read the flag clear with
        no job in flight is written again, and the specification lists what
        the log cannot tell.
-     - not covered: ``exclude_overflow`` is not written (``tb/README.rst``)
+     - ``exclude_overflow``: 128 reports in cycles 1794 to 1825, 93 of them
+       lost and the overflow flag set, 15 reads of group 1 retired with 14 of
+       their reports lost, every dispatch held to the model's
+       ``dispatch.hex`` (the revision's bench run in ``tb/README.rst``). No
+       case runs the software recovery itself
    * - 25
      - No base case writes 0x08, and none has a core reset after its start.
        On the revision, ``error_log`` excludes all four groups from about
@@ -340,11 +344,11 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
        only 0x01 to 0x07).
      - low
      - The revision's test plan adds these cases.
-     - ``exclude_meetings`` and ``group_exclusion_tb`` (the decode); one run
-       of the base's bench on ``exclude_meetings``' stimulus and
-       ``descriptor_queue_tb`` (the base ignoring 0x08, ``tb/README.rst``).
-       Not covered: a lost uncorrectable report setting its bit
-       (``exclude_overflow`` is not written)
+     - ``exclude_meetings`` (its first part loses the only report of a
+       group, and a copy of the RTL patch in which a lost report sets no bit
+       fails there at cycle 1646) and ``group_exclusion_tb`` (the decode); one
+       run of the base's bench on ``exclude_meetings``' stimulus and
+       ``descriptor_queue_tb`` (the base ignoring 0x08, ``tb/README.rst``)
    * - 31
      - The plan's slacks (366.3, 199.1 and 303.3 ps, and the 418 ps arrival)
        came from path reports outside the flow that no kept run holds. The

@@ -1058,11 +1058,11 @@ exclude             The sustained workload, with two symbols in error in one bea
 exclude_each        Groups 0 to 3 in turn, each excluded in mid-workload and cleared.
 exclude_partitions  Two-symbol errors in one beat of one, two and four partitions. Each
                     beat sets its group's bit and logs one entry per report.
-exclude_overflow    Not written. It was to run the sustained workload with a read row of
-                    group 1 that has two symbols in error in every beat of all four
-                    partitions, and compare the retired descriptors with the model's
-                    list. Lost retired-job reports are reached in ``error_log`` and
-                    ``exclude_meetings`` instead.
+exclude_overflow    The sustained workload, with two symbols in error in every beat of all
+                    four partitions in one read row of group 1. The log fills, reports
+                    are lost and set the overflow flag, and the retired-job reports of
+                    the group's later reads are lost too. The descriptors that the design
+                    retires are compared with the model's list (``dispatch.hex``).
 exclude_meetings    A clear that acts in the report's cycle (the bit stays set), one
                     cycle later (cleared), and for another group in that cycle. All four
                     groups excluded while traffic goes on, with the port taking the
