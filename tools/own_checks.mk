@@ -38,7 +38,7 @@ FLAT_PARTITION_VIEW ?= $(PARTITION_SLOW_LIB)
 define flat_level
 $(1)/12_final.stamp: FORCE
 	@test -s $(2) || { echo "$(2): missing"; exit 1; }
-	$$(call stamp,flow/netlist.tcl $(2),$$(PNR_VERSION) $$(RC_FILE) $$(RCX_FILE))
+	$$(call stamp,flow/netlist.tcl $(PNR_HOOK_DIR)/extract_for_timing.tcl $(2),$$(PNR_VERSION) $$(RC_FILE) $$(RCX_FILE))
 $(1)/12_final.v: $(1)/12_final.stamp
 	$$(call pnr_stage,netlist,$(2),$$@)
 $(1)/12_final.spef: $(1)/12_final.v
