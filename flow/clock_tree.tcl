@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
   lappend sram_pins $pin
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+if {![run_hook clock_tree_build]} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
 
 # SRAM clock buffers
 # Each SRAM gets a leaf buffer of its own, fed by the branch net that feeds the nearest leaf buffer of

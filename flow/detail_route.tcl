@@ -22,13 +22,13 @@ set drc [file rootname $env(STAGE_REPORT)]_drc.rpt
 detailed_route -output_drc $drc -verbose 1
 
 # Repair on extracted wires
-# Each round repairs, routes the changed nets again and extracts; a round that loses is undone.
-repair_routed_timing -rounds $route_rounds -setup_margin 0 -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $env(RCX_FILE)] \
-  -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent] -route_args [list -output_drc $drc]
+# The router's own repair runs from a hook. Without it the stage ends on the detailed route.
+set routed_setup_margin 0
+set routed_hold_margin $route_hold_margin
+run_hook routed_repair
 
 # Checks
-detailed_route -check_only -output_drc $drc
+run_hook route_check
 set markers [open $drc]
 set violations [regexp -all {violation type:} [read $markers]]
 close $markers

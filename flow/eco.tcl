@@ -393,7 +393,7 @@ detailed_route -output_drc $drc -verbose 1
 # Paths of the change
 # Every path through a new cell, at each corner and mode, against the base's own margins; the rest of
 # the design kept its cells, places and most of its wires.
-extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+extract_for_timing
 set eco_pins [get_pins -of_objects [get_cells [lmap inst $new_insts { $inst getName }]]]
 proc change_slack {side scene} {
   set paths [find_timing_paths -through $::eco_pins -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
@@ -417,11 +417,11 @@ dict for {name slacks} $change_slacks {
 set repaired 0
 if {$short} {
   set cells_before [llength [$block getInsts]]
-  repair_routed_timing -rounds $route_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $env(RCX_FILE)] \
-    -hold_args [list -hold_missed_only -max_buffer_percent $hold_buffer_percent] -route_args [list -output_drc $drc]
+  set routed_setup_margin $eco_setup_margin
+  set routed_hold_margin $eco_hold_margin
+  if {![run_hook routed_repair]} { error "the paths of the change need the router's repair on extracted wires" }
   set repaired [expr {[llength [$block getInsts]] - $cells_before}]
-  extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+  extract_for_timing
   foreach scene [sta::scenes] {
     set name [$scene name]
     dict set change_slacks $name [list [change_slack max $name] [change_slack min $name]]
@@ -436,7 +436,7 @@ if {$short} {
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $drc
+run_hook route_check
 set markers [open $drc]
 set violations [regexp -all {violation type:} [read $markers]]
 close $markers
@@ -458,5 +458,5 @@ if {$violations} { error "the ECO's routing left $violations violations ($drc)" 
 
 source [file join [file dirname [info script]] save.tcl]
 
-extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+extract_for_timing
 write_top_summary $env(STAGE_REPORT)

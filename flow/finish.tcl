@@ -14,7 +14,7 @@ check_placement
 
 # Checks on the filled layout
 set drc [file rootname $env(STAGE_REPORT)]_drc.rpt
-detailed_route -check_only -output_drc $drc
+if {![run_hook route_check]} { error "the filled layout is checked by the router's own check, which has no hook here" }
 set markers [open $drc]
 set violations [regexp -all {violation type:} [read $markers]]
 close $markers
@@ -26,7 +26,7 @@ close $report
 # Extraction drops the router's patches, so the database and DEF are written first.
 source [file join [file dirname [info script]] save.tcl]
 
-extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+extract_for_timing
 write_summary $env(STAGE_REPORT) $sram_clock_pin
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > [file rootname $env(STAGE_REPORT)]_paths.txt

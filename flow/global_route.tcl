@@ -21,7 +21,9 @@ write_summary [file rootname $env(STAGE_REPORT)]_routed.txt $sram_clock_pin
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+if {![run_hook hold_repair]} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement
 global_route -end_incremental

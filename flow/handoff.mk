@@ -25,7 +25,7 @@ $(HANDOFF_SDC_DIR)/kamnik_dma_%: private MACRO_LEF_FILES = $(TOP_MACRO_LEF_FILES
 $(HANDOFF_SDC_DIR)/kamnik_dma_%: private MACRO_LIB_FILES = $(TOP_MACRO_LIB_FILES)
 $(HANDOFF_SDC_DIR)/kamnik_dma_%: export PARTITION_SLOW_LIB := $(PARTITION_SLOW_LIB)
 
-HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(SCENE_COMMON) flow/top_open_scenes.tcl
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(SCENE_COMMON) flow/top_open_scenes.tcl $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 .SECONDARY: $(foreach level,kamnik_channel kamnik_dma,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).stamp))
 $(HANDOFF_SDC_DIR)/kamnik_channel_%.stamp: $(CHANNEL)/12_final.odb FORCE
 	$(call stamp,$(HANDOFF_SDC_INPUTS) $(SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) $<,$(SCENE_VALUES))

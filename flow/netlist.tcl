@@ -19,5 +19,6 @@ write_verilog -remove_cells $physical $env(STAGE_OUTPUT)
 # Parasitics
 # The platform's extraction rules hold one model, so one file serves the slow and the fast corner.
 source $env(RC_FILE)
-extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+set hook [file join $env(HOOK_DIR) extract_for_timing.tcl]
+if {[file exists $hook]} { source $hook } else { extract_parasitics -ext_model_file $env(RCX_FILE) }
 write_spef $base.spef

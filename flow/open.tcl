@@ -6,13 +6,14 @@ set build $env(BUILD_DIR)
 
 set_thread_count $env(NUM_CORES)
 
-# Stages run tool-specific additions from a hook folder given by make.
+# Stages run tool-specific additions from a hook folder given by make. A step that the router does
+# with its own commands or options runs from a hook, and a stage without it takes OpenROAD's.
 proc run_hook {name} {
   set file [file join $::env(HOOK_DIR) $name.tcl]
-  if {[file exists $file]} {
-    puts "hook $name"
-    uplevel #0 [list source $file]
-  }
+  if {![file exists $file]} { return 0 }
+  puts "hook $name"
+  uplevel #0 [list source $file]
+  return 1
 }
 
 read_lef $env(TECH_LEF)

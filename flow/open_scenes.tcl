@@ -8,10 +8,10 @@ set_thread_count $env(NUM_CORES)
 
 proc run_hook {name} {
   set file [file join $::env(HOOK_DIR) $name.tcl]
-  if {[file exists $file]} {
-    puts "hook $name"
-    uplevel #0 [list source $file]
-  }
+  if {![file exists $file]} { return 0 }
+  puts "hook $name"
+  uplevel #0 [list source $file]
+  return 1
 }
 
 read_lef $env(TECH_LEF)
@@ -40,10 +40,20 @@ foreach mode [dict keys $mode_sdc] {
 }
 
 source $env(RC_FILE)
-set_extraction_rules_file $env(RCX_FILE)
+run_hook extraction_rules
 set_dont_use $env(PNR_DONT_USE_CELLS)
 
 run_hook session
+
+# Parasitics for timing: the router's own extraction from its hook, or else OpenROAD's, whose timer
+# takes the extracted wires through a SPEF
+proc extract_for_timing {} {
+  if {[run_hook extract_for_timing]} return
+  extract_parasitics -ext_model_file $::env(RCX_FILE)
+  set spef [file rootname $::env(STAGE_OUTPUT)]_extracted.spef
+  write_spef $spef
+  read_spef $spef
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

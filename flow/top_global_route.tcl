@@ -39,7 +39,9 @@ global_route -start_incremental
 balance_partitions func_slow {estimate_parasitics -global_routing} [file rootname $env(STAGE_REPORT)]_balance.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+if {![run_hook hold_repair]} {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -20,6 +20,6 @@ if {[file extension $output] eq ".lef"} {
   # Every layer up to M9 is closed over the block, pins and supply pads aside.
   write_abstract_lef -bloat_occupied_layers $output
 } else {
-  extract_parasitics -ext_model_file $env(RCX_FILE) -for_timing
+  extract_for_timing
   write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
 }
