@@ -195,8 +195,13 @@ module rs_codec_tb;
 
   task automatic load_vectors();
     string path;
+    int    file;
     if (!$value$plusargs("vectors=%s", path))
       path = "tests/cases/rs_vectors.hex";
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "%s: missing or cannot be opened", path);
+    $fclose(file);
     $readmemh(path, records);
     record_count = -1;
     for (int n = 0; n < MAX_RECORDS; n++) begin
