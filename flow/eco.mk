@@ -20,9 +20,11 @@ $(ECO_SRC)/patched: $(ECO_SRC)/sources.stamp
 eco-sources: $(ECO_SRC)/patched
 
 # Synthesis of the patched top, with the base's script and constraints
+# The test patch feeds no synthesis, so a bench change leaves the netlist and the ECO as they are.
+ECO_RTL_PATCH = eco/exclusion_rtl.patch
 ECO_TOP_RTL = $$(ls $(ECO_SRC)/rtl/top/*.sv $(ECO_SRC)/rtl/common/*.sv)
 $(ECO)/1_synth.stamp: $(ECO_SRC)/patched $(PARTITION_PREREQUISITES) FORCE
-	$(call stamp,tools/synthesize.tcl $(ECO_PATCHES) $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES), \
+	$(call stamp,tools/synthesize.tcl $(ECO_RTL_PATCH) $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES), \
 	  $(SYNTH_VERSION) $(SYNTH_EFFORT) $(NUM_CORES) $(SLOW_LIB_FILES) $(SYNTH_DONT_USE_CELLS))
 $(ECO)/1_synth.v: private MACRO_LEF_FILES = $(TOP_MACRO_LEF_FILES)
 $(ECO)/1_synth.v: private MACRO_LIB_FILES = $(TOP_MACRO_LIB_FILES)
