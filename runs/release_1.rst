@@ -49,20 +49,20 @@ Lines from the top's report::
          drop/VSS 1.1881 % (at most 1.5), 8.32 mV at hold7329 (525.258, 2.16)
    PASS  goals        die_area_um2 1.717e+05 (at least 1.68e+05, at most 1.75e+05)
 
-=============================  ==================  ==================  ==================
-figure                         kamnik_channel      kamnik_dma          kamnik_dma_eco
-=============================  ==================  ==================  ==================
-verdict at the release bars    PASS (29)           PASS (30)           not finished
-die_area_um2 (goal)            18,635.5            171,696             
-setup at SS                    +120.3 ps           +85.5 ps            
-hold at FF                     +3.6 ps             +4.8 ps             
-static drop VDD / VSS          0.22%               1.22% / 1.19%       
-power (TT, workload)           35.16 mW            151.76 mW           
-mutants caught, all / control  29 of 30 / 19 of 20 26 of 30 / 19 of 20 
-line and branch coverage       100% / 100%         100% / 100%         
-bench throughput               102.4 GB/s          102.4 GB/s          
-sign-off run time (8 jobs)     17 min              127 min             
-=============================  ==================  ==================  ==================
+=============================  ====================  ====================  ====================
+figure                         kamnik_channel        kamnik_dma            kamnik_dma_eco
+=============================  ====================  ====================  ====================
+verdict at the release bars    PASS (29)             PASS (30)             not finished
+die_area_um2 (goal)            18,635.5              171,696
+setup at SS                    +120.3 ps             +85.5 ps
+hold at FF                     +3.6 ps               +4.8 ps
+static drop VDD / VSS          0.22%                 1.22% / 1.19%
+power (TT, workload)           35.16 mW              151.76 mW
+mutants caught, all / control  29 of 30 / 19 of 20   26 of 30 / 19 of 20
+line and branch coverage       100% / 100%           100% / 100%
+bench throughput               102.4 GB/s            102.4 GB/s
+sign-off run time (8 jobs)     17 min                127 min
+=============================  ====================  ====================  ====================
 
 The base's own checks: flat timing +44.3 ps setup at SS and +2.5 ps hold at
 FF, skew within 100 ps, all eleven chains of the top and both of the
