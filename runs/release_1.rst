@@ -41,6 +41,12 @@ Results
    kamnik_dma_netlist: RESET PASS
    VT SHARE PASS
    IR SUM PASS
+   SIGNOFF PASS kamnik_dma_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   pin order: the revision's pins equal the base's on every edge
+   eco cells: 67 added and 0 moved, 67 in all (at most 300)
+   EQUIVALENT (exit 0)
+
+``make signoff`` ended with exit status 0 after 308 minutes.
 
 Lines from the top's report::
 
@@ -52,16 +58,16 @@ Lines from the top's report::
 =============================  ====================  ====================  ====================
 figure                         kamnik_channel        kamnik_dma            kamnik_dma_eco
 =============================  ====================  ====================  ====================
-verdict at the release bars    PASS (29)             PASS (30)             not finished
-die_area_um2 (goal)            18,635.5              171,696
-setup at SS                    +120.3 ps             +85.5 ps
-hold at FF                     +3.6 ps               +4.8 ps
-static drop VDD / VSS          0.22%                 1.22% / 1.19%
-power (TT, workload)           35.16 mW              151.76 mW
-mutants caught, all / control  29 of 30 / 19 of 20   26 of 30 / 19 of 20
-line and branch coverage       100% / 100%           100% / 100%
-bench throughput               102.4 GB/s            102.4 GB/s
-sign-off run time (8 jobs)     17 min                127 min
+verdict at the release bars    PASS (29)             PASS (30)             PASS (31)
+die_area_um2 (goal)            18,635.5              171,696               171,696
+setup at SS                    +120.3 ps             +85.5 ps              +83.8 ps
+hold at FF                     +3.6 ps               +4.8 ps               +4.5 ps
+static drop VDD / VSS          0.22%                 1.22% / 1.19%         1.22% / 1.19%
+power (TT, workload)           35.16 mW              151.76 mW             151.77 mW
+mutants caught, all / control  29 of 30 / 19 of 20   26 of 30 / 19 of 20   27 of 30 / 19 of 20
+line and branch coverage       100% / 100%           100% / 100%           100% / 100%
+bench throughput               102.4 GB/s            102.4 GB/s            102.4 GB/s
+sign-off run time (8 jobs)     17 min                127 min               123 min
 =============================  ====================  ====================  ====================
 
 The base's own checks: flat timing +44.3 ps setup at SS and +2.5 ps hold at
@@ -71,10 +77,16 @@ RTL or netlist, the SLVT share and the summed drop within their limits, and
 the loop per partition as ``doc/floorplan.rst`` gives it (command side +280.2
 ps and event side +226.2 ps in ``u_channel0``, the worst).
 
-The revision's run at the release bars (``signoff run
-signoff/kamnik_dma_eco.toml --release``) was still running in the clone when
-this record was written. Its whole run at the normal bars passed in
-``runs/top_eco_1.rst``, on the same ECO database.
+The revision's run at the release bars passed with 31 checks, the lock and
+the [frozen] check among them. Its frozen figures are 67 cells added, none
+removed or moved, and no change to the clock tree, ports, pins, pin order or
+outline. Its own checks passed: flat timing +37.8 ps setup at SS and +2.0 ps
+hold at FF, with the loop's command side at +279.7 ps and event side at
++227.1 ps in ``u_channel0``; skew; all chains shift, chain 8 with 911
+flops; no unknown control output after reset; SLVT 0.67% (741 of 110,916
+cells); the summed drop; the pin order equal to the base's; 67 cells against
+300; and the patched netlist equivalent to the patched RTL. Its sign-off
+took 123 minutes, again mostly the routing check's sub-tiles.
 
 The top's mutant check passed with 26 of 30, exactly its bar. The draw's
 ``command_scheduler.sv`` and ``clock_gate.sv`` mutants (2 and 15), which

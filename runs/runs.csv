@@ -36,3 +36,4 @@ top_route_12,kamnik_dma,214c246 (rtl 09d82a3),GDS,85.5,0,4.8,0,0,2222.4,0.454,ma
 top_eco_1,kamnik_dma_eco,684871e (base 83f6269 and eco/exclusion_rtl.patch),GDS,83.8,0,4.5,0,0,2229.1,0.454,ECO on route 12: 67 cells added and none moved; SIGNOFF PASS (30 pass; setup 83.8 ps hold 4.5 ps IR VDD 1.22% VSS 1.19%); own checks pass; loop per partition within 4.2 ps of the base
 release_1,kamnik_channel,0f907f1 (rtl 09d82a3),GDS,120.3,0,3.6,0,0,3587.5,0.548,release 1.0: make signoff --release from a clean clone on a new machine: SIGNOFF PASS (29 pass with lock); DEF and GDS equal the working tree's
 release_1,kamnik_dma,0f907f1 (rtl 09d82a3),GDS,85.5,0,4.8,0,0,2222.4,0.454,release 1.0: SIGNOFF PASS at the release bars (30 pass with lock; IR VDD 1.22% VSS 1.19%; mutants 26 of 30 at the bar); own checks pass; DEF and GDS equal the working tree's
+release_1,kamnik_dma_eco,0f907f1 (base 83f6269 and eco/exclusion_rtl.patch),GDS,83.8,0,4.5,0,0,2229.1,0.454,release 1.0: SIGNOFF PASS at the release bars (31 pass with lock and frozen; 67 added 0 moved; IR VDD 1.22% VSS 1.19%); own checks pass; DEF and GDS equal the working tree's
