@@ -4,7 +4,7 @@
 # in the stamps as a plain file and never as a prerequisite, so no check starts a layout stage.
 # The layout tool times the flat design one corner a session, both modes in each.
 
-FLAT ?= build/flat
+FLAT ?= build/flat$(G)
 FLAT_CORNERS = ss ff
 FLAT_MODES = func shift
 FLAT_CHANNEL = $(FLAT)/kamnik_channel
@@ -19,7 +19,7 @@ $(FLAT)/%: override NUM_CORES = 4
 
 # Level netlists and parasitics
 $(FLAT_CHANNEL)/%: private DESIGN = kamnik_channel
-$(FLAT_CHANNEL)/%: private SETTINGS = flow/kamnik_channel_settings.tcl
+$(FLAT_CHANNEL)/%: private SETTINGS = $(CHANNEL_SETTINGS)
 $(FLAT_CHANNEL)/%: private SDC_FILE = $(CHANNEL_SDC)
 $(FLAT_CHANNEL)/%: private SHIFT_SDC_FILE = $(CHANNEL_SHIFT_SDC)
 
@@ -56,7 +56,7 @@ FLAT_TOP_DB ?= $(TOP_LAYOUT)/12_final.odb
 $(eval $(call flat_level,$(FLAT_TOP),$(FLAT_TOP_DB),$(TOP_SDC) $(TOP_SHIFT_SDC),$(FLAT_PARTITION_VIEW)))
 
 # Flat sessions, one a corner
-FLAT_INPUTS = flow/flat_timing.tcl flow/stage_summary.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+FLAT_INPUTS = flow/flat_timing.tcl flow/stage_summary.tcl $(TOP_SETTINGS_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) \
   $(FLAT_TOP)/12_final.v $(FLAT_TOP)/12_final.spef $(FLAT_CHANNEL)/12_final.v $(FLAT_CHANNEL)/12_final.spef
 FLAT_MACRO_LIB_FILES = $(MACRO_LIB_FILES) $(TOP_SRAM_LIB_FILES)
 

@@ -4,8 +4,8 @@
 # prerequisites, so they never start a layout stage.
 
 SIM_CHECK_FLAGS ?= --timescale 1ns/1ps --threads 2 --build-threads 2
-SCAN_BUILD ?= build/scan
-RESET_BUILD ?= build/reset
+SCAN_BUILD ?= build/scan$(G)
+RESET_BUILD ?= build/reset$(G)
 # Where a run writes its chain table and logs (another folder for a trial netlist)
 SCAN_RUN ?= $(SCAN_BUILD)
 RESET_RUN ?= $(RESET_BUILD)
