@@ -25,20 +25,46 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Speed grade
+# GRADE=1ghz builds the 1 GHz grade of the same RTL: its own constraints, settings, build folders and
+# sign-off configurations, named with the suffix _1ghz, through the base's layout scripts. The
+# grade's settings file reads the base's and then sets what differs.
+GRADE ?=
+GRADES = 1ghz
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES), or empty for the base, not $(GRADE))
+endif
+endif
+G = $(if $(GRADE),_$(GRADE))
+# The grade keeps the kit's ICGx*DC clock gates (ICGx2p67DC to ICGx8DC) out: their enable setup is
+# about 72 ps at SS against about 40 ps for ICGx1 to ICGx5 (SLVT, 40 ps slews), and the gating
+# checks behind the SIMD inputs were the partition's worst paths at 1.0 ns (doc/grade_1ghz.rst).
+GRADE_DONT_USE_CELLS = $(if $(GRADE),ICGx*DC_ASAP7*)
+DONT_USE_CELLS += $(GRADE_DONT_USE_CELLS)
+# Sign-off level names
+CHANNEL_LEVEL = kamnik_channel$(G)
+TOP_LEVEL = kamnik_dma$(G)
+
 # Pseudo-channel partition
-CHANNEL ?= build/channel
+CHANNEL ?= build/channel$(G)
 CHANNEL_RTL ?= $(sort $(wildcard rtl/channel/*.sv rtl/common/*.sv))
-CHANNEL_SDC = constraints/kamnik_channel_func.sdc
+CHANNEL_SDC = constraints/$(CHANNEL_LEVEL)_func.sdc
+CHANNEL_SETTINGS = flow/$(CHANNEL_LEVEL)_settings.tcl
+# The settings files that a stage reads: the grade's sources the base's
+CHANNEL_SETTINGS_FILES = flow/kamnik_channel_settings.tcl $(if $(GRADE),$(CHANNEL_SETTINGS))
+# In a stage of the grade, the base's settings file that the stage's own settings read
+GRADE_BASE_SETTINGS = $(if $(GRADE),$(subst $(G)_settings,_settings,$(SETTINGS)))
 
 channel-%: DESIGN = kamnik_channel
 $(CHANNEL)/%: DESIGN = kamnik_channel
-$(CHANNEL)/%: SETTINGS = flow/kamnik_channel_settings.tcl
+$(CHANNEL)/%: SETTINGS = $(CHANNEL_SETTINGS)
 $(CHANNEL)/%: SDC_FILE = $(CHANNEL_SDC)
 
 LAYOUT_COMMON = flow/open.tcl flow/save.tcl
 LAYOUT_VALUES = $(PNR_VERSION) $(NUM_CORES) $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
   $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(RC_FILE) $(TRACKS_FILE) $(PNR_DONT_USE_CELLS)
-LAYOUT_INPUTS = $(LAYOUT_COMMON) $(SETTINGS) $(SDC_FILE) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+LAYOUT_INPUTS = $(LAYOUT_COMMON) $(SETTINGS) $(GRADE_BASE_SETTINGS) $(SDC_FILE) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 
 # Synthesis
 $(CHANNEL)/1_synth.stamp: FORCE
@@ -92,12 +118,12 @@ $(CHANNEL)/8_placed_timing.txt: $(CHANNEL)/8_placed_timing.stamp
 	$(call pnr_stage,report_timing,$(CHANNEL)/8_placed.odb,$@)
 
 # From the clock tree on, every stage times both modes at the slow and the fast corner.
-CHANNEL_SHIFT_SDC = constraints/kamnik_channel_shift.sdc
+CHANNEL_SHIFT_SDC = constraints/$(CHANNEL_LEVEL)_shift.sdc
 RCX_FILE = $(PLATFORM_DIR)/rcx_patterns.rules
 $(CHANNEL)/%: SHIFT_SDC_FILE = $(CHANNEL_SHIFT_SDC)
 
 SCENE_COMMON = flow/open_scenes.tcl flow/stage_summary.tcl flow/save.tcl
-SCENE_INPUTS = $(SCENE_COMMON) $(SETTINGS) $(SDC_FILE) $(CHANNEL_SHIFT_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+SCENE_INPUTS = $(SCENE_COMMON) $(SETTINGS) $(GRADE_BASE_SETTINGS) $(SDC_FILE) $(CHANNEL_SHIFT_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 SCENE_VALUES = $(LAYOUT_VALUES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(RCX_FILE)
 
 # Clock tree, global route, detailed route, fill
@@ -176,12 +202,12 @@ channel-views: $(VIEWS)/kamnik_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VI
 
 # Floorplan, pin, macro and scan targets on the placed partition
 channel-check: $(CHANNEL)/8_placed.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/kamnik_channel_settings.tcl \
+	python3 scripts/check_floorplan.py --def $< --settings $(CHANNEL_SETTINGS_FILES) \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
 # Constraints and taps before routing
 channel-early: $(CHANNEL)/8_placed.def
-	signoff run signoff/kamnik_channel.toml --early $<
+	signoff run signoff/$(CHANNEL_LEVEL).toml --early $<
 # CI takes the partition only through placement, so its top starts from the early abstract.
 ifneq ($(filter ci ci-%,$(MAKECMDGOALS)),)
 PARTITION_VIEWS ?= abstract
@@ -263,9 +289,9 @@ OWN_TOP_DEF ?= $(TOP_LAYOUT)/12_final.def
 
 # Floorplan, pin, macro and scan targets on both routed levels
 floorplan-final:
-	python3 scripts/check_floorplan.py --def $(CHANNEL)/12_final.def --settings flow/kamnik_channel_settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHANNEL)/12_final.def --settings $(CHANNEL_SETTINGS_FILES) \
 	  --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-	python3 scripts/check_top_floorplan.py --def $(OWN_TOP_DEF) --settings $(TOP_SETTINGS) \
+	python3 scripts/check_top_floorplan.py --def $(OWN_TOP_DEF) --settings $(TOP_SETTINGS_FILES) \
 	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)
 
 # SLVT share over the whole block, each partition counted once a copy
@@ -280,6 +306,6 @@ loop-wires: $(FLAT)/flat_ss.txt
 	  --def $(OWN_TOP_DEF)
 
 # Static IR drop of both levels together, from their sign-off reports
-SIGNOFF_REPORTS = build/signoff/kamnik_channel/report.json build/signoff/kamnik_dma/report.json
+SIGNOFF_REPORTS = build/signoff/$(CHANNEL_LEVEL)/report.json build/signoff/$(TOP_LEVEL)/report.json
 ir-sum:
 	python3 scripts/check_ir_sum.py $(SIGNOFF_REPORTS)

@@ -10,7 +10,8 @@ FINAL_TIMING_MODES = func shift
 FINAL_TIMING_CORNERS = ss ff
 final_corner_libs = $(if $(filter ss,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))
 
-# final_timing(folder, design, macro LEFs, macro Liberty by corner: a function of the corner)
+# final_timing(folder, level, macro LEFs, macro Liberty by corner: a function of the corner); the
+# level names the constraints (kamnik_channel, kamnik_channel_1ghz, ...)
 define final_timing
 $(1)/12_final_rcx.spef: $(1)/12_final.def $(1)/12_final.odb flow/extract.tcl
 	env TECH_LEF=$(TECH_LEF) SC_LEF_FILES="$(SC_LEF_FILES)" MACRO_LEF_FILES="$(3)" DEF_FILE=$$< \
@@ -37,8 +38,8 @@ endef
 channel_final_macro_libs = $(MACRO_LIB_FILES)
 top_final_macro_libs = $(TOP_SRAM_LIB_FILES) $(VIEWS)/kamnik_channel_$(1).lib
 
-$(eval $(call final_timing,$(CHANNEL),kamnik_channel,$(MACRO_LEF_FILES),channel_final_macro_libs))
-$(eval $(call final_timing,$(TOP_LAYOUT),kamnik_dma,$(TOP_MACRO_LEF_FILES),top_final_macro_libs))
+$(eval $(call final_timing,$(CHANNEL),$(CHANNEL_LEVEL),$(MACRO_LEF_FILES),channel_final_macro_libs))
+$(eval $(call final_timing,$(TOP_LAYOUT),$(TOP_LEVEL),$(TOP_MACRO_LEF_FILES),top_final_macro_libs))
 
 .PHONY: channel-final-timing top-final-timing
 channel-final-timing: $(CHANNEL)/12_final_timing.txt

@@ -5,7 +5,7 @@
 # check reads, and the pin order is read from the finished DEF. `make handoff` gathers them under
 # build/handoff/, with a list of their checksums.
 
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(G)
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 TOP_VIEWS = $(TOP_LAYOUT)/views
@@ -14,7 +14,7 @@ TOP_VIEWS_SDC = $(TOP_VIEWS)/kamnik_dma_views.sdc
 # Constraints as applied, one mode a session, for each level
 HANDOFF_SDC_DIR = $(HANDOFF)/constraints
 $(HANDOFF_SDC_DIR)/kamnik_channel_%: private DESIGN = kamnik_channel
-$(HANDOFF_SDC_DIR)/kamnik_channel_%: private SETTINGS = flow/kamnik_channel_settings.tcl
+$(HANDOFF_SDC_DIR)/kamnik_channel_%: private SETTINGS = $(CHANNEL_SETTINGS)
 $(HANDOFF_SDC_DIR)/kamnik_channel_%: private SDC_FILE = $(CHANNEL_SDC)
 $(HANDOFF_SDC_DIR)/kamnik_channel_%: private SHIFT_SDC_FILE = $(CHANNEL_SHIFT_SDC)
 $(HANDOFF_SDC_DIR)/kamnik_dma_%: private DESIGN = kamnik_dma
@@ -28,11 +28,11 @@ $(HANDOFF_SDC_DIR)/kamnik_dma_%: export PARTITION_SLOW_LIB := $(PARTITION_SLOW_L
 HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(SCENE_COMMON) flow/top_open_scenes.tcl $(wildcard $(PNR_HOOK_DIR)/*.tcl)
 .SECONDARY: $(foreach level,kamnik_channel kamnik_dma,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).stamp))
 $(HANDOFF_SDC_DIR)/kamnik_channel_%.stamp: $(CHANNEL)/12_final.odb FORCE
-	$(call stamp,$(HANDOFF_SDC_INPUTS) $(SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) $<,$(SCENE_VALUES))
+	$(call stamp,$(HANDOFF_SDC_INPUTS) $(SETTINGS) $(GRADE_BASE_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) $<,$(SCENE_VALUES))
 $(HANDOFF_SDC_DIR)/kamnik_channel_%.sdc: $(HANDOFF_SDC_DIR)/kamnik_channel_%.stamp
 	$(call pnr_stage,handoff_sdc,$(CHANNEL)/12_final.odb,$@)
 $(HANDOFF_SDC_DIR)/kamnik_dma_%.stamp: $(TOP_LAYOUT)/12_final.odb FORCE
-	$(call stamp,$(HANDOFF_SDC_INPUTS) $(SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(PARTITION_SLOW_LIB) $<,$(SCENE_VALUES))
+	$(call stamp,$(HANDOFF_SDC_INPUTS) $(SETTINGS) $(GRADE_BASE_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(PARTITION_SLOW_LIB) $<,$(SCENE_VALUES))
 $(HANDOFF_SDC_DIR)/kamnik_dma_%.sdc: $(HANDOFF_SDC_DIR)/kamnik_dma_%.stamp
 	$(call pnr_stage,handoff_sdc,$(TOP_LAYOUT)/12_final.odb,$@)
 

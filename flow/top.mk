@@ -1,13 +1,15 @@
 # Top (kamnik_dma): the partition's views, then the top from synthesis to the routed GDS
 
-TOP_LAYOUT ?= build/top_layout
-ABSTRACT ?= build/channel_abstract
+TOP_LAYOUT ?= build/top_layout$(G)
+ABSTRACT ?= build/channel_abstract$(G)
 # The partition's latest saved database, for now its detailed placement
 CHANNEL_DB ?= $(CHANNEL)/8_placed.odb
 
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv))
-TOP_SDC = constraints/kamnik_dma_func.sdc
-TOP_SETTINGS = flow/kamnik_dma_settings.tcl
+TOP_SDC = constraints/$(TOP_LEVEL)_func.sdc
+TOP_SETTINGS = flow/$(TOP_LEVEL)_settings.tcl
+# The settings files that a top stage reads: the grade's sources the base's
+TOP_SETTINGS_FILES = flow/kamnik_dma_settings.tcl $(if $(GRADE),$(TOP_SETTINGS))
 
 # Partition abstract
 # The timing views come from the partition's constraints without the driving cells, which the view
@@ -19,7 +21,7 @@ ABSTRACT_SLOW_LIB = $(ABSTRACT)/kamnik_channel_ss.lib
 ABSTRACT_FAST_LIB = $(ABSTRACT)/kamnik_channel_ff.lib
 
 $(ABSTRACT)/%: private DESIGN = kamnik_channel
-$(ABSTRACT)/%: private SETTINGS = flow/kamnik_channel_settings.tcl
+$(ABSTRACT)/%: private SETTINGS = $(CHANNEL_SETTINGS)
 $(ABSTRACT)/%: private SDC_FILE = $(ABSTRACT_SDC)
 # A stage session reads the slow libraries, so the fast view swaps the fast ones in for them.
 $(ABSTRACT_FAST_LIB) $(ABSTRACT)/kamnik_channel_ff.stamp: private SLOW_LIB_FILES = $(FAST_LIB_FILES)
@@ -28,7 +30,7 @@ $(ABSTRACT_SDC): $(CHANNEL_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-ABSTRACT_INPUTS = flow/abstract.tcl $(LAYOUT_COMMON) flow/kamnik_channel_settings.tcl $(ABSTRACT_SDC) \
+ABSTRACT_INPUTS = flow/abstract.tcl $(LAYOUT_COMMON) $(CHANNEL_SETTINGS_FILES) $(ABSTRACT_SDC) \
   $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(CHANNEL_DB)
 
 $(ABSTRACT)/kamnik_channel_lef.stamp $(ABSTRACT)/kamnik_channel_ss.stamp $(ABSTRACT)/kamnik_channel_ff.stamp: \
@@ -81,7 +83,7 @@ $(TOP_LAYOUT)/%: private SDC_FILE = $(TOP_SDC)
 $(TOP_LAYOUT)/%: private MACRO_LEF_FILES = $(TOP_MACRO_LEF_FILES)
 $(TOP_LAYOUT)/%: private MACRO_LIB_FILES = $(TOP_MACRO_LIB_FILES)
 
-TOP_LAYOUT_INPUTS = $(LAYOUT_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl) \
+TOP_LAYOUT_INPUTS = $(LAYOUT_COMMON) $(TOP_SETTINGS_FILES) $(TOP_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl) \
   $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES)
 
 # Synthesis
@@ -118,12 +120,12 @@ $(TOP_LAYOUT)/8_placed_timing.txt: $(TOP_LAYOUT)/8_placed_timing.stamp
 
 # From the clock tree on, every stage times both modes at the slow and the fast corner, each corner
 # with the partition's own Liberty view.
-TOP_SHIFT_SDC = constraints/kamnik_dma_shift.sdc
+TOP_SHIFT_SDC = constraints/$(TOP_LEVEL)_shift.sdc
 $(TOP_LAYOUT)/%: private SHIFT_SDC_FILE = $(TOP_SHIFT_SDC)
 $(TOP_LAYOUT)/%: export PARTITION_SLOW_LIB := $(PARTITION_SLOW_LIB)
 $(TOP_LAYOUT)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
 
-TOP_SCENE_INPUTS = flow/top_open_scenes.tcl flow/top_summary.tcl $(SCENE_COMMON) $(TOP_SETTINGS) $(TOP_SDC) \
+TOP_SCENE_INPUTS = flow/top_open_scenes.tcl flow/top_summary.tcl $(SCENE_COMMON) $(TOP_SETTINGS_FILES) $(TOP_SDC) \
   $(TOP_SHIFT_SDC) $(wildcard $(PNR_HOOK_DIR)/*.tcl) $(TOP_MACRO_LEF_FILES) $(TOP_MACRO_LIB_FILES) $(PARTITION_FAST_LIB)
 
 # top_scene_stage(stage, script, input odb[, def]): as top_stage, for the stages that time every scene
@@ -181,7 +183,7 @@ top-sources: flow/kamnik_dma_sources.toml
 
 # Floorplan targets on the placed top
 top-check: $(TOP_LAYOUT)/8_placed.def
-	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS) \
+	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS_FILES) \
 	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)
 
 # Pictures of the placed top, drawn by OpenROAD from the DEF (its display settings need the GUI, offscreen)
@@ -194,5 +196,5 @@ top-images: $(TOP_LAYOUT)/8_placed.def
 # The same floorplan check on the routed top, whose wires must keep out of the keep-out below M6
 .PHONY: top-check-final
 top-check-final: $(TOP_LAYOUT)/12_final.def
-	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS) \
+	python3 scripts/check_top_floorplan.py --def $< --settings $(TOP_SETTINGS_FILES) \
 	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(TOP_MACRO_LEF_FILES)

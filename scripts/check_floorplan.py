@@ -359,13 +359,16 @@ def check_scan(design, masters, settings, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="settings files; a later one overrides an earlier one")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
     failures = []
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         masters = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
         for key in ("core_utilization", "core_aspect", "west_pins_from", "pin_south_prefixes",

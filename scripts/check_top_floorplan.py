@@ -534,13 +534,16 @@ def check_loop_room(design, masters, settings, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="settings files; a later one overrides an earlier one")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
     arguments = parser.parse_args()
 
     failures = []
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         for key in ("partition_master", "partition_slots", "keep_out", "region_west", "region_centre",
                     "max_channel_width", "pin_south_prefixes", "pin_north_prefixes",
                     "descriptor_ram_master", "error_log_ram_master"):
