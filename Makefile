@@ -280,7 +280,29 @@ signoff: channel-final channel-views top-final eco-final
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/kamnik_dma_eco.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) signoff-1ghz || status=1; \
 	exit $$status
+
+# The 1 GHz grade's levels, from RTL to GDS, then the sign-off command on its partition and its top
+# and the project's own checks, in a make of its own (make signoff-1ghz runs it alone)
+.PHONY: signoff-grade signoff-1ghz handoff-1ghz
+signoff-grade: channel-final channel-views top-final
+	@test -n "$(GRADE)" || { echo "signoff-grade needs GRADE"; exit 1; }
+	status=0; \
+	signoff run signoff/$(CHANNEL_LEVEL).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-1ghz:
+	$(MAKE) GRADE=1ghz signoff-grade
+
+# make handoff writes the grade's views too, under build/handoff_1ghz
+handoff-1ghz:
+	$(MAKE) GRADE=1ghz handoff
+ifeq ($(GRADE),)
+handoff: handoff-1ghz
+endif
 
 own-checks: floorplan-final flat-timing flat-skew sim-checks vt-share ir-sum loop-wires
 

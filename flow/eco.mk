@@ -178,4 +178,6 @@ $(ECO_HANDOFF)/SHA256SUMS: $(ECO_HANDOFF_FILES)
 .PHONY: eco-handoff
 eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
 	@cat $<
+ifeq ($(GRADE),)
 handoff: $(ECO_HANDOFF)/SHA256SUMS
+endif
