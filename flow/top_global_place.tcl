@@ -12,6 +12,16 @@ source [file join [file dirname [info script]] open.tcl]
 set die [$block getDieArea]
 set edge_master [[ord::get_db] findMaster $port_buffer]
 set edge_width [$edge_master getWidth]
+# Optional: a stronger buffer for the edge ports whose names match the given patterns
+# (strong_port_buffer {master {pattern ...}}); the rest take port_buffer.
+if {![info exists strong_port_buffer]} { set strong_port_buffer {} }
+proc edge_buffer_master {port} {
+  lassign $::strong_port_buffer master patterns
+  foreach pattern $patterns {
+    if {[string match $pattern $port]} { return $master }
+  }
+  return $::port_buffer
+}
 set lowest_partition [$die yMax]
 set highest_partition [$die yMin]
 foreach inst [$block getInsts] {
@@ -86,6 +96,8 @@ foreach edge {south north} prefixes [list $pin_south_prefixes $pin_north_prefixe
   set worst 0
   foreach entry [lsort -integer -index 0 $ports] {
     lassign $entry port_x bterm
+    set buffer_master [edge_buffer_master [$bterm getName]]
+    set edge_width [[[ord::get_db] findMaster $buffer_master] getWidth]
     set want [expr {$port_x - $edge_width / 2}]
     set best ""
     foreach row $rows {
@@ -100,7 +112,7 @@ foreach edge {south north} prefixes [list $pin_south_prefixes $pin_north_prefixe
 
     set net [$bterm getNet]
     set y [[$row getBBox] yMin]
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name port_buffer -net_name port_net]
     set inst [$block findInst [get_full_name $buffer]]
