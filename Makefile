@@ -42,6 +42,9 @@ G = $(if $(GRADE),_$(GRADE))
 # checks behind the SIMD inputs were the partition's worst paths at 1.0 ns (doc/grade_1ghz.rst).
 GRADE_DONT_USE_CELLS = $(if $(GRADE),ICGx*DC_ASAP7*)
 DONT_USE_CELLS += $(GRADE_DONT_USE_CELLS)
+# The grade's reset check runs at its clock, with rst_n low for its minimum of 80 cycles (four wrck
+# cycles, as 64 are at 1.25 ns)
+RESET_ARGS ?= $(if $(GRADE),+clk_period_ns=1.0 +reset_cycles=80)
 # Sign-off level names
 CHANNEL_LEVEL = kamnik_channel$(G)
 TOP_LEVEL = kamnik_dma$(G)

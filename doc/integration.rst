@@ -231,7 +231,8 @@ same edge.
 
 ``rst_n`` and ``wrstn`` are active low and asynchronous at the pins. The
 block synchronizes both, so they may rise at any time. ``rst_n`` must stay low
-for at least 64 ``clk`` cycles and ``wrstn`` for at least 4 ``wrck`` cycles.
+for at least 80 ns (64 ``clk`` cycles, or 80 in the 1 GHz grade) and ``wrstn``
+for at least 4 ``wrck`` cycles.
 After a core reset the block waits 1,023 cycles and then 255 more after its
 PREA before the first ACT, and the DRAM timing registers hold their reset
 values. Software must write the device's timings again before the first

@@ -110,10 +110,11 @@ Minimum reset lengths:
 ========  ======================================  ==============================
 reset     minimum low time                        reason
 ========  ======================================  ==============================
-rst_n     64 ``clk`` cycles at the period in use  covers 4 ``wrck`` cycles, so
-                                                  the core reset is seen by the
+rst_n     80 ns: 64 ``clk`` cycles at 1.25 ns,    covers 4 ``wrck`` cycles, so
+          80 at 1.0 ns (the 1 GHz grade)          the core reset is seen by the
                                                   ``wrck`` side
-wrstn     4 ``wrck`` cycles                       covers 64 ``clk`` cycles
+wrstn     4 ``wrck`` cycles                       covers 64 ``clk`` cycles at
+                                                  1.25 ns (80 at 1.0 ns)
 ========  ======================================  ==============================
 
 A reset shorter than its minimum is not supported.

@@ -2,12 +2,16 @@
 `timescale 1ns/1ps
 module reset_check_channel_tb;
 
-  localparam real CLK_PERIOD = 1.25;
+  // +clk_period_ns=N sets the clk period (1.25 ns unless given)
+  real clk_period = 1.25;
   localparam int POWER_UP_CYCLES = 8;
   localparam int AFTER_RESET_CYCLES = 512;
 
   logic clk = 1'b0;
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   logic rst_n = 1'b1;
 
@@ -175,10 +179,10 @@ module reset_check_channel_tb;
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
-    $display("rst_n low for %0d clk cycles", reset_cycles);
+    $display("rst_n low for %0d clk cycles of %0.2f ns", reset_cycles, clk_period);
 
     repeat (POWER_UP_CYCLES) @(posedge clk);
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
 
     // The partition registers its reset once: its registers take the reset on the second edge
     // after the fall and leave it on the second edge after the rise.
@@ -190,7 +194,7 @@ module reset_check_channel_tb;
       end
       begin
         repeat (reset_cycles) @(posedge clk);
-        #(CLK_PERIOD / 4);
+        #(clk_period / 4);
         judge_registers("last cycle of reset", 1);
         rst_n = 1'b1;
         judge_known = 1;

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 module reset_check_dma_tb;
 
-  localparam real CLK_PERIOD = 1.25;
+  // +clk_period_ns=N sets the clk period (1.25 ns unless given)
+  real clk_period = 1.25;
   localparam real WRCK_PERIOD = 20.0;
   localparam real WRCK_PHASE = 7.3;
   localparam int POWER_UP_CYCLES = 8;
@@ -10,7 +11,10 @@ module reset_check_dma_tb;
 
   logic clk = 1'b0;
   logic wrck = 1'b0;
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
   initial begin
     #(WRCK_PHASE);
     forever #(WRCK_PERIOD / 2) wrck = ~wrck;
@@ -219,10 +223,11 @@ module reset_check_dma_tb;
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("wrck_reset_cycles=%d", wrck_reset_cycles));
-    $display("rst_n low for %0d clk cycles, wrstn low for %0d wrck cycles", reset_cycles, wrck_reset_cycles);
+    $display("rst_n low for %0d clk cycles of %0.2f ns, wrstn low for %0d wrck cycles", reset_cycles, clk_period,
+             wrck_reset_cycles);
 
     repeat (POWER_UP_CYCLES) @(posedge clk);
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
     fork
       begin
         // Core reset: asserted from the fourth rising edge after the fall, and its registers quiet
@@ -235,7 +240,7 @@ module reset_check_dma_tb;
           end
           begin
             repeat (reset_cycles) @(posedge clk);
-            #(CLK_PERIOD / 4);
+            #(clk_period / 4);
             judge_registers("last cycle of reset", 1);
             rst_n = 1'b1;
             judge_known = 1;
