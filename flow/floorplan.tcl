@@ -47,6 +47,8 @@ set core_area [expr {($cell_area + $macro_area + $rows * $taps_per_row * $tap_ar
 set width [expr {sqrt($core_area / $core_aspect)}]
 set sites [expr {int(ceil($width / $site_width))}]
 set rows [expr {int(ceil($width * $core_aspect / $row_height))}]
+# Another grade of the same block keeps the first one's core, given in sites and rows.
+if {[info exists fixed_core]} { lassign $fixed_core sites rows }
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

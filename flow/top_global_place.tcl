@@ -15,6 +15,9 @@ set edge_width [$edge_master getWidth]
 # Optional: a stronger buffer for the edge ports whose names match the given patterns
 # (strong_port_buffer {master {pattern ...}}); the rest take port_buffer.
 if {![info exists strong_port_buffer]} { set strong_port_buffer {} }
+# Optional: spread the edge buffers over the rows, each to the row with the fewest buffers among those
+# that hold it within edge_spread um of its closest place (0 packs them into the nearest rows).
+if {![info exists edge_spread]} { set edge_spread 0 }
 proc edge_buffer_master {port} {
   lassign $::strong_port_buffer master patterns
   foreach pattern $patterns {
@@ -92,7 +95,11 @@ foreach edge {south north} prefixes [list $pin_south_prefixes $pin_north_prefixe
   set rows [dict get $edge_rows $edge]
   if {![llength $rows]} { error "no rows between the $edge die edge and the partitions" }
   set edge_next {}
-  foreach row $rows { dict set edge_next $row [[$row getBBox] xMin] }
+  set edge_count {}
+  foreach row $rows {
+    dict set edge_next $row [[$row getBBox] xMin]
+    dict set edge_count $row 0
+  }
   set worst 0
   foreach entry [lsort -integer -index 0 $ports] {
     lassign $entry port_x bterm
@@ -100,13 +107,23 @@ foreach edge {south north} prefixes [list $pin_south_prefixes $pin_north_prefixe
     set edge_width [[[ord::get_db] findMaster $buffer_master] getWidth]
     set want [expr {$port_x - $edge_width / 2}]
     set best ""
+    set candidates {}
     foreach row $rows {
       set x [edge_place $row $want]
       if {$x eq ""} continue
+      lappend candidates [list $row $x]
       if {$best eq "" || abs($x - $want) < abs([lindex $best 1] - $want)} { set best [list $row $x] }
     }
     if {$best eq ""} { error "no room for the buffer of port [$bterm getName]" }
+    if {$edge_spread > 0} {
+      set limit [expr {abs([lindex $best 1] - $want) + round($edge_spread * $dbu)}]
+      foreach candidate $candidates {
+        if {abs([lindex $candidate 1] - $want) > $limit} continue
+        if {[dict get $edge_count [lindex $candidate 0]] < [dict get $edge_count [lindex $best 0]]} { set best $candidate }
+      }
+    }
     lassign $best row x
+    dict incr edge_count $row
     dict set edge_next $row [expr {$x + $edge_width}]
     set worst [expr {max($worst, abs($x - $want))}]
 
