@@ -3,6 +3,16 @@
 
 source flow/kamnik_channel_settings.tcl
 
+# Floorplan
+# The base's core, 2,486 sites by 498 rows (134.244 x 134.460 um): synthesized at 1.0 ns the netlist
+# is 21.5 um2 larger, which would widen the core by three sites.
+set fixed_core {2486 498}
+
+# Scan
+# Sign-off read 329 ps of slew at the SE pins of nine clock gates under one leaf of the test_mode
+# tree (24 loads from a BUFx4), over their 320 ps limit; 16 loads a buffer leave room.
+set scan_enable_fanout 16
+
 # Timing repair
 # The router's extraction reads the DRAM inputs' hold at FF a few ps better than sign-off's: at the
 # base's 3 ps, the first grade route held 3.1 ps by its own figure and 0.0 ps by the final timing
