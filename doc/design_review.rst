@@ -6,7 +6,9 @@ requirements, by working concrete cases through it. Rows 1 to 16 are the faults
 found then, rows 17 to 21 a second set of cases whose fixes are in the
 specification, and row 22 a later case of the same kind. Rows 23 to 32 come
 from the same kind of review of the bank-group exclusion revision's
-specification, made before its cases and its sign-off were written. Each row
+specification, made before its cases and its sign-off were written. Rows 33 to
+41 come from working concrete cases through the 1 GHz grade's plan
+(``doc/grade_1ghz.rst``) after its first placement and route. Each row
 gives the failing case, its severity, the fix now in the specification (or
 why there is none) and the run that checks it, or says that none does.
 
@@ -371,4 +373,124 @@ their own runs, and the Murphi results are in ``formal/README.rst``.
      - low
      - The specification says two or more symbols and notes the
        miscorrection, and the partition's port table says uncorrectable beat.
+     - no run, wording only
+   * - 33
+     - The grade's top would not meet 1.5% on VDD. A static drop is linear in
+       the currents, and the base's worst VDD node, the error log SRAM at
+       (388.8, 213.7) um with 8.54 mV (1.22%, release 1.0), scales with the
+       grade's power by 1.23 to 1.25 (the SRAMs' clock pin energy and the
+       cells' internal power scale, leakage and the log's ``wrck`` side do
+       not) to 10.5 to 10.6 mV, 1.50% to 1.52%. VSS, at the south-edge port
+       buffers under slot 4, lands at about 1.48%.
+     - high
+     - The grade places the error log SRAM under the M9 pair to the east,
+       which carries bumps of both rails, instead of a pair without bumps
+       (``error_log_ram_place`` in ``flow/kamnik_dma_1ghz_settings.tcl``).
+       The plan quotes the measured drop.
+     - sign-off ``ir`` of ``kamnik_dma_1ghz`` and ``make ir-sum`` on the
+       grade (``runs/grade_1ghz_2.rst``)
+   * - 34
+     - The loop table at 1.0 ns no longer describes the path. It keeps 90 ps
+       at the partition, 170 ps of wire to the decision and 380 ps of decision
+       and select, and finds 120 ps left. On the grade's first placement pc0's
+       worst event path spends 110.4 ps to its pin, 200.8 ps in four
+       repeaters to the first decision gate and 480.3 ps in 13 cells of
+       decision and select, 854.5 ps with setup and uncertainty against the
+       table's 740 ps for the same terms, which with the table's 140 ps of
+       skew and clock OCV leaves 5.5 ps.
+     - high
+     - The plan no longer budgets the loop by the table. The loop closes on
+       the flat check at 1.0 ns, per partition and side, and the plan gives
+       the measured figures. The first grade route keeps 39.9 ps on pc2's
+       event side, the worst.
+     - flat timing and ``loop-wires`` on the grade (``runs/grade_1ghz_1.rst``,
+       ``runs/grade_1ghz_2.rst``)
+   * - 35
+     - The grade's placed report gave only the event side of the loop, and
+       only three of the four event buses: ``evt_fill_ready``, pc3's worst in
+       the base, and the command side through each partition's ``cmd_*``
+       pins had no row. At 1.0 ns the base's command side would keep 30.2 ps
+       for pc0.
+     - medium
+     - ``flow/top_report_timing.tcl`` lists all four event buses and the
+       command side. The flat check already judged both sides and every bus.
+     - the placed report's loop table and the flat check on the grade
+   * - 36
+     - The partition's budget rule counts 60 ps of top wire and 65 ps of skew
+       beyond the top's external delay, but the top's port buffer comes on
+       top of the wire. The far row's DRAM inputs took 52.6 ps in a BUFx4 and
+       68.8 ps of wire (121 ps) on the first placement, and
+       ``simd_op_ready_pc3`` 60.2 + 43.4 ps on the first global route, where
+       it missed by 42.8 ps. With a BUFx12f it took 22.7 + 32.8 ps and passed
+       by 24.5 ps, 29.3 ps of which came from a new partition view and not
+       from the buffer.
+     - medium
+     - The plan states the buffer beside the rule with the measured figures.
+       The DRAM inputs keep their margin because the partition takes them
+       one register behind the pin. The handshake rests on the strong buffer,
+       the partition's view and the partitions' clock arrival, which the
+       grade sets level with the top's registers.
+     - sign-off setup at SS of ``kamnik_dma_1ghz`` and the flat check
+       (``runs/grade_1ghz_2.rst``)
+   * - 37
+     - The top's port table leaves 280 ps for a host or descriptor input at
+       1.0 ns, but the budget counts from the reference register's late
+       arrival while the capture register is timed at its early one. On
+       ``desc_data[14]`` into ``u_queue.ingress_data[14]`` 62.1 ps go to the
+       clock before any cell, about 43 ps of them the 5% derates, and
+       136.8 ps of hold delay for FF leave 18.0 ps.
+     - medium
+     - The plan counts the clock's OCV and spread out of the time left and
+       names the host and descriptor inputs as the top's thinnest port
+       paths, which the run records list by class at SS and FF.
+     - final timing by port class at SS and FF (``runs/grade_1ghz_1.rst``,
+       ``runs/grade_1ghz_2.rst``) and sign-off's slack check
+   * - 38
+     - The plan said nothing of hold at FF, where the grade's margins are a
+       few picoseconds. The first grade partition held ``dram_rdata[34]`` into
+       ``u_read.rdata_word[34]`` by 3.1 ps in the flow's stage report and by
+       0.0 ps in the final timing stage.
+     - medium
+     - The grade's partition pads the ends that miss 8 ps on the routes
+       (``route_hold_margin``, 3 ps in the base); the top keeps the base's
+       16 ps. The run records take hold from the final timing stage.
+     - final timing at FF of both grade levels (partition +5.1 ps on the
+       next route) and sign-off's hold at FF
+   * - 39
+     - The plan's SRAM estimate (295 + 30 ps at SS against 218 + 22 ps
+       typical, 85 ps more, on a read path with 64 ps) concluded that about
+       10 ps would be left. The subtraction gives -21 ps, and -37 ps at the
+       upper ratio of 1.42. The 64 ps was a placed figure with ideal clocks.
+       No figure was given for the descriptor SRAM's read path.
+     - medium
+     - The plan gives the arithmetic, the routed read path and the top's
+       SRAM paths, and states that the estimate misses by up to 17 ps on the
+       staging SRAM's read. Sign-off times the kit's typical view, so this
+       stays a listed risk (README, *Known weaknesses*).
+     - none; the kit has no SS view of its SRAMs
+   * - 40
+     - The grade's design files run only the workload at 1.0 ns; the other
+       eleven runs stay at 1.25 ns because ``tb/model_checker.sv`` holds the
+       LOG_READ values for 1.25 ns. The specification's minimum ``rst_n``
+       length was 64 ``clk`` cycles, given as covering 4 ``wrck`` cycles,
+       which at 1.0 ns is 64 ns and 3.2 ``wrck`` cycles, and no run checked
+       the core reset's crossing into ``wrck`` at that length.
+     - medium
+     - The specification gives the minimum as 80 ns, 80 cycles at 1.0 ns.
+       The reset benches take the clock period as a plusarg, and the grade's
+       reset check runs at 1.0 ns with 80 cycles. The testbench is the
+       released one, so its cases with LOG_READs keep 1.25 ns, as the grade's
+       design files say.
+     - the grade's reset check (RTL and netlists) at 1.0 ns; the testbench's
+       ``wrck_reset``, ``both_resets``, ``core_reset`` and ``error_log`` runs
+       at 1.25 ns only
+   * - 41
+     - The plan's measured figures came from probe sessions and stage
+       reports that no run record held, and three statements did not match
+       the files: the error pins' share (260 ps against the base's 310 ps),
+       the scan path's figures, and a drop scaled by "switching" power where
+       most of the scaled power is internal.
+     - low
+     - The plan names the run of each figure and the three statements are
+       corrected.
      - no run, wording only

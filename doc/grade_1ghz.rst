@@ -5,8 +5,8 @@ The 1 GHz grade is the released RTL (netlist freeze) closed again at a 1.0 ns
 core clock, as a second layout beside the 800 MHz base. At one 32-byte beat a
 cycle a pseudo-channel then moves 32 GB/s each way, 128 GB/s for the block.
 The grade keeps the base's outline at both levels, the top's pins and their
-order, the partition's outline, the grid, the slots and the clock plan. What
-differs lives in files of its own, named with ``_1ghz``:
+order, the partition's outline and pins, the slots, the grid and the clock
+plan. What differs lives in files of its own, named with ``_1ghz``:
 
 ==========================================  ====================================================
 file                                        what it holds
@@ -21,13 +21,19 @@ file                                        what it holds
 
 ``make GRADE=1ghz TARGET`` runs any target of the base on the grade, in
 folders of its own (``build/channel_1ghz``, ``build/top_layout_1ghz``,
-``build/flat_1ghz`` and so on), through the base's layout scripts. The only
-other difference in the build is that the grade keeps the ``ICGx*DC`` clock
-gates out (see *Clock gates* below).
+``build/flat_1ghz`` and so on), through the base's layout scripts. The build
+differs in one more point: the grade keeps the ``ICGx*DC`` clock gates out
+(see *Clock gates* below).
 
-All figures below are at SS with the constraints' 5% OCV, unless a line says
-otherwise. A figure that a run measured names the run; the others are the
-plan's estimates.
+The partition's floorplan sizes its core from the synthesized netlist, and at
+1.0 ns synthesis gives 21.5 um2 more, which widened the core of the first
+grade route by three sites (18,657.6 um2 against the base's 18,635.5 um2).
+The grade's settings therefore give the base's core, 2,486 sites by 498 rows
+(``fixed_core``), and the partition fits the same slot of the same top.
+
+All figures below are at SS with the constraints' 5% OCV unless a line says
+otherwise. A figure that a run measured names the run (``runs/grade_1ghz_1.rst``
+and ``runs/grade_1ghz_2.rst``); the others are the plan's estimates.
 
 Clock and uncertainty
 ---------------------
@@ -36,7 +42,8 @@ Clock and uncertainty
 uncertainty of 40 ps for setup and 10 ps for hold. The shift mode stays at
 10 ns and ``wrck`` at 20 ns. The bounds on the resets and on the crossings
 between ``clk`` and ``wrck`` are one functional period, 1,000 ps, in both
-modes (the base's 1,250 ps).
+modes (the base's 1,250 ps). ``rst_n`` must stay low for 80 ns, which is 80
+cycles at 1.0 ns (``doc/specification.rst``, *Minimum reset lengths*).
 
 Port budgets
 ------------
@@ -46,22 +53,33 @@ the SIMD units, so they stay in nanoseconds and every port path loses the
 250 ps by which the period shrinks. What is left inside the block for a port
 path is the period less the external delay and the 40 ps of uncertainty:
 
-=====================  ===============  ===============  ===================
-top ports              external (ps)    left at 1.25 ns  left at 1.0 ns
-=====================  ===============  ===============  ===================
-``host_*``, ``desc_*`` 680              530              280
-``dram_*``             440              770              520
-``simd_*``             560              650              400
-``wsp_*`` (``wrck``)   9,000            10,960           10,960
-=====================  ===============  ===============  ===================
+========================  ===============  ===============  ===================
+top ports                 external (ps)    left at 1.25 ns  left at 1.0 ns
+========================  ===============  ===============  ===================
+``host_*``, ``desc_*``    680              530              280
+``dram_*``                440              770              520
+``simd_*``                560              650              400
+``wsp_*`` (``wrck``)      9,000            10,960           10,960
+========================  ===============  ===============  ===================
+
+The budget counts from the mean clock arrival, and the clock's own OCV and
+spread come out of the time left. On the host and descriptor inputs of the
+first grade route the capture registers saw their clock 62 ps before the
+reference register's late arrival (``desc_data[14]``), about 43 ps of it the
+5% derates on a tree of about 440 ps. The same ports need hold delay at FF,
+which costs about twice as much at SS, so the host and descriptor inputs are
+the top's thinnest port paths (+5.5 ps on route 1).
 
 The partition's budgets follow the base's rule: the top's external delay, made
 tighter by the top's wire beyond the partition pin (60 ps, the unbuffered M7
-crossing of the other row) and the 65 ps of cross-level skew. Those two terms
-are wire and clock, which do not scale with the period, so the DRAM, SIMD,
-command and reset budgets keep their nanoseconds. The event and error pins
-feed paths that close inside the top, and the partition keeps the same share
-of them as in the base:
+crossing of the other row) and the 65 ps of cross-level skew. The top's port
+buffer comes on top of the 60 ps: 52.6 ps in a BUFx4 and 68.8 ps of wire on the
+far row's DRAM inputs (121 ps, first grade placement), and 22.7 ps and 32.8 ps
+on the SIMD handshake behind a BUFx12f (below). The DRAM inputs keep a wide
+margin, because the partition takes them one register behind the pin. Wire
+and clock do not scale with the period, so the DRAM, SIMD, command and reset
+budgets keep their nanoseconds. The event pins keep the base's 210 ps inside
+the partition, and the error pins get 260 ps (310 ps in the base):
 
 =====================  ==================  ==========  =================  =====================
 partition ports        budget at 1.25 ns   at 1.0 ns   left in partition  rule
@@ -79,74 +97,57 @@ At the top, the functional mode times the ``clk`` scan chains with no external
 delay. There ``scan_en`` holds every chain still and nothing samples
 ``scan_out``; the tester uses the chains only in shift mode, where the host
 port's 680 ps hold at the 10 ns shift clock as in the base. At 680 ps the
-functional mode left 280 ps for the wire from the eastern partitions' scan
-pins to the west edge, about 450 um, which took 550 ps as placed (first
-placement of the grade, ``scan_out[2]`` at -333 ps). The ``wrck`` chain keeps
-its budget.
+functional mode left 280 ps, and the first grade placement took 613 ps from
+the clock edge to ``scan_out[2]`` (ideal clocks), most of it the wire from the
+eastern partitions' scan pins to the west edge, about 450 um. The ``wrck``
+chain keeps its budget.
 
 The issue loop
 --------------
 
 The loop starts at a partition's event flop and ends at the top's issue and
-flag registers. The base's plan, at 1.0 ns:
+flag registers. The base's plan gave it 880 ps with 100 ps of skew and 40 ps
+of clock OCV, which at 1.0 ns would leave 120 ps. The base's own layout
+already measured its event side 144 ps longer than that table, and at 1.0 ns
+would have left -24 ps. The grade therefore closes the loop on the flat check
+at 1.0 ns, per partition and side, and not on the table. The first grade
+route measured, flop to flop (``make GRADE=1ghz loop-wires``):
 
-=================================================================  ====  ========
-segment                                                            ps    at 1.0 ns
-=================================================================  ====  ========
-partition event flop, clock to output                              90    90
-partition pin to the decision, up to 340 um buffered (pc0)         170   170
-decision from the late events (slot OR, AND over partitions,       250   250
-rotation)
-select of the precomputed flags and fanout to their registers      130   130
-setup at the flag and issue registers                              30    30
-uncertainty                                                        40    40
-OCV on the data path                                               30    30
-OCV on the unshared clock branches                                 40    40
-skew between a partition flop and a top flop                       100   100
-total                                                              880   880
-left of the period                                                 370   120
-=================================================================  ====  ========
+===========  =======================  ============  ============  ================
+partition    worst side               slack (ps)    data (ps)     top wire (um)
+===========  =======================  ============  ============  ================
+pc0          event, ``evt_row_done``  +105.1        798.4         262.3
+pc1          event, ``evt_row_done``  +179.8        708.2         143.4
+pc2          event, ``evt_row_done``  +39.9         862.6         561.5
+pc3          event, ``evt_row_done``  +220.9        697.8         253.6
+===========  =======================  ============  ============  ================
 
-The base measured the event side 144 ps longer than this table: its flat
-check left 226 ps of 1,250 (release 1.0). At 1.0 ns the same layout would
-leave -24 ps, so the table alone does not close the loop. The levers, in the
-order the plan weighs them:
-
-* SLVT on the loop's cone: the decision logic is about 10 to 18 cells deep,
-  and the kit's SLVT cells are 15 to 19% faster than LVT at SS (BUFx4,
-  NAND2x1 and AO21x1 at the middle of their tables).
-* The place of the loop's logic. The region sits at the south end of the
-  centre region, next to the upper row and across the keep-out from the lower
-  row. The partitions in slots 1 and 3 (pc0, pc2) have their west pins,
-  events included, on the side away from the centre column, about 138 um
-  further.
-* Mirroring slots 1 and 3 (MY) would put their event pins next to the centre
-  column. It also mirrors their DRAM and SIMD buses under the die's pins, whose
-  order is fixed, so it is the last lever.
+The command side keeps 148.6 ps or more. The repair stages put SLVT on the
+loop's cone where timing asked for it, and the worst path is the lower-left
+partition's (pc2), whose west pins face away from the centre column and whose
+wire runs round the keep-out. Mirroring slots 1 and 3 (MY) would put their
+event pins next to the centre column, but it also mirrors their DRAM and SIMD
+buses under the die's pins, whose order is fixed, so it stays the last lever
+and was not needed.
 
 The partition's ``evt_*`` budget of 750 ps leaves it the same 210 ps as in the
-base for the event flop's clock to output and its pin wire.
+base for the event flop's clock to output and its pin wire. On the first grade
+route ``evt_fill_ready[3]`` reaches its pin 146 ps after its clock.
 
 The SRAM paths
 --------------
 
 The kit gives its SRAMs one typical view: 218 ps clock to output and 50 ps of
 setup and hold, the same in every table entry. The constraints derate them by
-10% (twice the cells' 5%). At SS the real macros would be slower; the plan
-takes the kit's SS to TT ratio of the standard cells, 1.35 to 1.42 (the same
-three cells), as an
-*estimate* for the clock to output:
-
-===============================================  ==========  ==================
-path                                             typical     SS (estimate)
-===============================================  ==========  ==================
-staging SRAM read to the write-data register      218 + 22    about 295 + 30
-descriptor SRAM read to the engine's head         218 + 22    about 295 + 30
-===============================================  ==========  ==================
-
-The grade's placed partition keeps 64 ps on the worst read path (read data to
-``dram_wdata`` registers, typical view), so the estimate would leave about
-10 ps. This is an estimate only; sign-off times the typical view.
+10% (twice the cells' 5%), so sign-off times 240 ps. At SS the real macros
+would be slower. Taking the kit's SS to TT ratio of the standard cells (1.35
+to 1.42 on BUFx4, NAND2x1 and AO21x1) as an *estimate*, the clock to output
+would be 295 to 310 ps, and 324 to 341 ps with the derate, 85 to 101 ps more
+than sign-off times. The staging SRAM's worst read path on the first grade
+route (``rd_out`` to the ``dram_wdata`` registers) keeps 84 ps, so by the
+estimate it would miss by up to 17 ps. This is a risk that sign-off cannot
+see, and it is listed in the README. The descriptor SRAM's read paths in the
+top keep 217 ps and the error log's 157 ps.
 
 Clock gates
 -----------
@@ -155,21 +156,41 @@ The kit's ``ICGx*DC`` clock gates (``ICGx2p67DC`` to ``ICGx8DC``) need about
 72 ps of enable setup at SS, against about 40 ps for ``ICGx1`` to ``ICGx5``
 (SLVT, 40 ps slews, the kit's Liberty). The clock tree and repair stages had
 sized the gates behind the SIMD inputs up to ``ICGx6p67DC``, and the gating
-checks of the operand backing store were the partition's worst paths (route
-of the grade's first run, 6.6 ps). The grade keeps the ``DC`` gates out.
+checks of the operand backing store were the partition's worst paths (6.6 ps
+in the final timing of the first grade route). Without the ``DC`` gates the
+same paths kept 25.4 ps. The gate's own clock arrives about 100 ps before the
+registers behind it, which no size changes.
 
 The SIMD handshake into the lower row
 -------------------------------------
 
 The SIMD pins of all four pseudo-channels are on the north edge, so the
 handshake inputs of the lower row (pc2, pc3) cross the upper row on M7,
-unbuffered, about 150 um. After the first grade clock tree the kit's BUFx4 at
-the port left a 246 ps slew at the partition pin, and ``simd_op_ready_pc3``
-missed by 83 ps: 131 ps of buffer and wire, the partition's 120 ps of setup
-behind its pin, and the partition's registers ahead of the top's. A BUFx12f
-(SLVT) at these ports took 36 ps of it in a trial on the same database; the
-grade places one at each ``simd_op_ready`` and ``simd_res_valid`` port
-(``strong_port_buffer``).
+unbuffered, about 150 um. On the first global route, from the kit's BUFx4,
+``simd_op_ready_pc3`` took 60.2 ps in the buffer and 43.4 ps of wire with a
+159 ps slew at the partition pin, and missed by 42.8 ps. Behind a BUFx12f
+(SLVT) it took 22.7 and 32.8 ps and passed by 24.5 ps, of which 29.3 ps came
+from a new partition view without the ``DC`` gates. The grade places a BUFx12f
+at each ``simd_op_ready`` and ``simd_res_valid`` port (``strong_port_buffer``).
+
+What is left depends on where the partitions' registers sit against the
+top's. With the base's target of 20 ps ahead the handshake kept +10.7 ps on
+the first route, and -17.5 ps on a trial whose tree put the partitions
+further ahead. The grade's tree therefore sets the partitions level with the
+top's registers (``partition_register_target 0``), which gives the inputs into
+the partitions about 20 ps and takes as much from the partitions' outputs,
+the event side of the loop included.
+
+Hold at FF
+----------
+
+Hold margins at FF are a few picoseconds at both levels, and the router's own
+extraction reads them higher than the final timing stage, which extracts as
+sign-off does. On the first grade partition the stage report read +3.1 ps on
+``dram_rdata[34]`` and the final timing stage 0.0 ps. The grade's partition
+therefore pads the ends that miss 8 ps on the routes (``route_hold_margin``,
+3 ps in the base), and the run records take hold from the final timing
+stage, one corner a session. The top keeps the base's 16 ps.
 
 Static IR drop
 --------------
@@ -177,21 +198,23 @@ Static IR drop
 The limit of 2% per rail is split as in the base: 0.5% in a partition and
 1.5% in the top. The SRAM powers of the analysis scale with the access rate:
 6.25 mW per staging SRAM, 2.5 mW for the descriptor SRAM and 1.25 mW for the
-error log. The switching power of the cells scales the same way, by 1.25,
-and leakage does not. The base's drops (release 1.0) scale to:
+error log. Most of the rest of the power that scales is the cells' internal
+power and the SRAMs' clock pin energy, and leakage does not scale. A static
+drop is linear in the currents, so the base's drops (release 1.0) scale to:
 
 =========================  ============  ===============================
-level and rail             base          at 1.25 times (estimate)
+level and rail             base          at about 1.23 to 1.25 times
 =========================  ============  ===============================
 partition                  0.22%         about 0.28%
-top, VDD                   1.22%         about 1.53%, over the 1.5%
-top, VSS                   1.19%         about 1.49%
+top, VDD                   1.22%         1.50% to 1.52%, at the limit
+top, VSS                   1.19%         about 1.48%
 =========================  ============  ===============================
 
-The top's worst VDD point is the error log SRAM in the centre region and its
-worst VSS point the port buffers along the south edge. The estimate puts the
-top's VDD at its limit, so the grade's top needs its own measured drop before
-any change to the grid; the sign-off run of the grade gives it.
+The top's worst VDD node is the error log SRAM in the centre region, under an
+M9 pair that carries no bumps; the bump pairs lie 26 um to either side. The
+grade places the SRAM under the next pair to the east, which carries bumps of
+both rails (``error_log_ram_place``). The worst VSS node is the port buffers
+along the south edge under slot 4.
 
 SLVT share
 ----------
@@ -199,9 +222,4 @@ SLVT share
 The specification allows SLVT on 25% of the cells, counted over the hierarchy
 with each partition once a copy (``scripts/check_vt_share.py``). The base used
 0.67%. The grade lets the repair stages choose SLVT wherever timing asks for
-it; the measured shares are in the grade's run records.
-
-Measured figures
-----------------
-
-The grade's runs are recorded in ``runs/grade_1ghz_*.rst``.
+it: 8.5% of the partition's cells and 3.6% of the top's on the first routes.
