@@ -45,6 +45,9 @@ DONT_USE_CELLS += $(GRADE_DONT_USE_CELLS)
 # The grade's reset check runs at its clock, with rst_n low for its minimum of 80 cycles (four wrck
 # cycles, as 64 are at 1.25 ns)
 RESET_ARGS ?= $(if $(GRADE),+clk_period_ns=1.0 +reset_cycles=80)
+# The grade's pins stages read the base's pins from lists that make pin-lists writes from the base's
+# routed DEFs (flow/kamnik_*_pins.txt); a stage's own list is named by its settings (fixed_pins).
+GRADE_PIN_FILES = $(if $(GRADE),flow/fixed_pins.tcl flow/kamnik_channel_pins.txt flow/kamnik_dma_pins.txt)
 # Sign-off level names
 CHANNEL_LEVEL = kamnik_channel$(G)
 TOP_LEVEL = kamnik_dma$(G)
@@ -89,7 +92,7 @@ $(CHANNEL)/3_macros.odb: $(CHANNEL)/3_macros.stamp
 	$(call pnr_stage,macros,$(CHANNEL)/2_floorplan.odb,$@)
 
 $(CHANNEL)/4_pins.stamp: $(CHANNEL)/3_macros.odb FORCE
-	$(call stamp,flow/pins.tcl $(LAYOUT_INPUTS) $<,$(LAYOUT_VALUES))
+	$(call stamp,flow/pins.tcl $(GRADE_PIN_FILES) $(LAYOUT_INPUTS) $<,$(LAYOUT_VALUES))
 $(CHANNEL)/4_pins.odb: $(CHANNEL)/4_pins.stamp
 	$(call pnr_stage,pins,$(CHANNEL)/3_macros.odb,$@)
 

@@ -32,6 +32,11 @@ dict for {bus bits} $buses {
   set_io_pin_constraint -group -order -pin_names $names
 }
 
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -corner_avoidance 2.0
+# A grade of the same block keeps the first one's pins (fixed_pins)
+if {[info exists fixed_pins]} {
+  source [file join [file dirname [info script]] fixed_pins.tcl]
+} else {
+  place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -corner_avoidance 2.0
+}
 
 source [file join [file dirname [info script]] save.tcl]

@@ -105,7 +105,7 @@ endef
 # Floorplan and partitions, SRAMs and taps, pins, power grid, scan flip-flops, global and detailed placement
 $(eval $(call top_stage,2_floorplan,top_floorplan,$(TOP_LAYOUT)/1_synth.v))
 $(eval $(call top_stage,3_macros,top_macros,$(TOP_LAYOUT)/2_floorplan.odb))
-$(eval $(call top_stage,4_pins,top_pins,$(TOP_LAYOUT)/3_macros.odb))
+$(eval $(call top_stage,4_pins,top_pins,$(TOP_LAYOUT)/3_macros.odb,$(GRADE_PIN_FILES)))
 $(eval $(call top_stage,5_grid,top_grid,$(TOP_LAYOUT)/4_pins.odb))
 $(eval $(call top_stage,6_scan,scan_replace,$(TOP_LAYOUT)/5_grid.odb))
 $(eval $(call top_stage,7_global,top_global_place,$(TOP_LAYOUT)/6_scan.odb,flow/top_scan_stitch.tcl))
@@ -168,6 +168,13 @@ $(TOP_LAYOUT)/12_final_cells.png: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_fi
 top-cts: $(TOP_LAYOUT)/9_cts.odb
 top-route: $(TOP_LAYOUT)/11_route.odb
 top-final: $(TOP_LAYOUT)/12_final.def $(TOP_LAYOUT)/12_final.gds $(TOP_LAYOUT)/12_final_cells.png $(TOP_LAYOUT)/12_final_timing.txt
+
+# Pin lists of the base's routed levels, which the grade's pins stages read
+.PHONY: pin-lists
+pin-lists: $(TOP_LAYOUT)/12_final.def $(CHANNEL)/12_final.def scripts/pin_shapes.py
+	@test -z "$(GRADE)" || { echo "pin-lists are written from the base"; exit 1; }
+	python3 scripts/pin_shapes.py --def $(CHANNEL)/12_final.def --out flow/kamnik_channel_pins.txt
+	python3 scripts/pin_shapes.py --def $(TOP_LAYOUT)/12_final.def --out flow/kamnik_dma_pins.txt
 
 # Supply bump list for sign-off, written by the grid stage
 flow/kamnik_dma_sources.toml: $(TOP_LAYOUT)/5_grid.odb

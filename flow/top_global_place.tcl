@@ -15,9 +15,10 @@ set edge_width [$edge_master getWidth]
 # Optional: a stronger buffer for the edge ports whose names match the given patterns
 # (strong_port_buffer {master {pattern ...}}); the rest take port_buffer.
 if {![info exists strong_port_buffer]} { set strong_port_buffer {} }
-# Optional: spread the edge buffers over the rows, each to the row with the fewest buffers among those
-# that hold it within edge_spread um of its closest place (0 packs them into the nearest rows).
-if {![info exists edge_spread]} { set edge_spread 0 }
+# Optional, by edge: spread the edge buffers over the rows, each to the row with the fewest buffers
+# among those that hold it within the given distance of its closest place (edge_spread {south 2.0});
+# an edge not named packs them into the nearest rows.
+if {![info exists edge_spread]} { set edge_spread {} }
 proc edge_buffer_master {port} {
   lassign $::strong_port_buffer master patterns
   foreach pattern $patterns {
@@ -115,8 +116,8 @@ foreach edge {south north} prefixes [list $pin_south_prefixes $pin_north_prefixe
       if {$best eq "" || abs($x - $want) < abs([lindex $best 1] - $want)} { set best [list $row $x] }
     }
     if {$best eq ""} { error "no room for the buffer of port [$bterm getName]" }
-    if {$edge_spread > 0} {
-      set limit [expr {abs([lindex $best 1] - $want) + round($edge_spread * $dbu)}]
+    if {[dict exists $edge_spread $edge]} {
+      set limit [expr {abs([lindex $best 1] - $want) + round([dict get $edge_spread $edge] * $dbu)}]
       foreach candidate $candidates {
         if {abs([lindex $candidate 1] - $want) > $limit} continue
         if {[dict get $edge_count [lindex $candidate 0]] < [dict get $edge_count [lindex $best 0]]} { set best $candidate }
