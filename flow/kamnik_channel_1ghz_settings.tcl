@@ -8,6 +8,10 @@ source flow/kamnik_channel_settings.tcl
 # is 21.5 um2 larger, which would widen the core by three sites.
 set fixed_core {2486 498}
 
+# Pins
+# The base's pins, so that the top's pins, which stand under the partition's, are the base's too
+set fixed_pins flow/kamnik_channel_pins.txt
+
 # Scan
 # Sign-off read 329 ps of slew at the SE pins of nine clock gates under one leaf of the test_mode
 # tree (24 loads from a BUFx4), over their 320 ps limit; 16 loads a buffer leave room.
@@ -18,3 +22,4 @@ set scan_enable_fanout 16
 # base's 3 ps, the first grade route held 3.1 ps by its own figure and 0.0 ps by the final timing
 # stage (dram_rdata[34] into u_read.rdata_word[34]).
 set route_hold_margin 8
+

@@ -9,6 +9,10 @@ source flow/kamnik_dma_settings.tcl
 # base's pair, which has none, with the nearest bumps 26 um to either side.
 set error_log_ram_place {411.84 205.0 R0}
 
+# Pins
+# The base's pins and pin order, so that the grade is a drop-in for the die
+set fixed_pins flow/kamnik_dma_pins.txt
+
 # Scan
 # As in the partition, 16 loads a buffer on the scan_en and test_mode trees: at 24 the partition's
 # clock gates saw 329 ps of slew at their SE pins in sign-off, over the 320 ps limit.
@@ -26,8 +30,10 @@ set issue_loop_instances {
 
 # The port buffers of the south edge spread over its rows instead of filling the nearest ones: packed,
 # they drew the top's worst VSS drop on route 1, 10.8 mV (1.55%) on the rail 1.62 um from the south
-# edge under slot 4, where the rail at the edge itself dropped 8.4 mV.
-set edge_spread 2.0
+# edge under slot 4, where the rail at the edge itself dropped 8.4 mV. With the north edge spread too,
+# a SIMD output of pc0 took eight repeaters on the global routes and missed by 31.7 ps, so the north
+# edge stays packed.
+set edge_spread {south 2.0}
 
 # The SIMD handshake inputs of the lower row cross the upper row on M7 unbuffered, about 150 um from
 # the north edge. From the kit's BUFx4 the handshake of pc3 missed by 42.8 ps on the global routes;
@@ -46,6 +52,9 @@ set partition_register_target 0
 set setup_margin 25
 # The base pads the routes to 16 ps of hold because the flat check's mean clock arrival, the
 # partitions' registers included, lay 10 to 14 ps before the top's own at FF. With the partitions
-# level with the top's registers that offset shrinks, and every ps of hold at FF cost about 1.7 ps
-# of setup at SS on the descriptor inputs, where route 2 missed by 2.7 ps behind 186 ps of delay cells.
-set route_hold_margin 12
+# level with the top's registers that offset shrinks. Every ps of hold delay at FF costs about 1.8 ps
+# at SS, and the coarse delay cells overshot: route 2 missed setup on the descriptor inputs by 2.7 ps
+# behind 186 ps of them, and route 3 on simd_op_ready_pc0 by 12.0 ps behind an HB3 and a BUFx2
+# (89 ps). The grade pads to 10 ps with the two smallest delay cells.
+set route_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
