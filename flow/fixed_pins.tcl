@@ -10,7 +10,8 @@ foreach line [split [read $handle] "\n"] {
   if {$bterm eq "NULL"} { error "$fixed_pins: no port $name" }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus $status
+  # DEF's FIXED is the database's FIRM
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
   incr fixed_count
 }
 close $handle

@@ -16,6 +16,10 @@ set fixed_pins flow/kamnik_channel_pins.txt
 # Sign-off read 329 ps of slew at the SE pins of nine clock gates under one leaf of the test_mode
 # tree (24 loads from a BUFx4), over their 320 ps limit; 16 loads a buffer leave room.
 set scan_enable_fanout 16
+# With the base's pins the placer put two leaf buffers of the test_mode tree by the west edge, up to
+# 85 um from their loads, and the clock gates of the operand backing store saw 386 ps at SE. A
+# BUFx12f drives such a leaf within the limit.
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
 
 # Timing repair
 # The router's extraction reads the DRAM inputs' hold at FF a few ps better than sign-off's: at the

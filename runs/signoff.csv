@@ -14,6 +14,21 @@ kamnik_channel,setup_slack_ns,0.120284
 kamnik_channel,synth_cells,16960
 kamnik_channel,timed_endpoints,21900
 kamnik_channel,wire_length_um,263307
+kamnik_channel_1ghz,bench_cycles,7875
+kamnik_channel_1ghz,bench_read_gbps,128
+kamnik_channel_1ghz,bench_write_gbps,128
+kamnik_channel_1ghz,cell_area_um2,3680.87
+kamnik_channel_1ghz,core_area_um2,18050.4
+kamnik_channel_1ghz,die_area_um2,18635.5
+kamnik_channel_1ghz,excepted_endpoints,0
+kamnik_channel_1ghz,exceptions,2
+kamnik_channel_1ghz,hold_slack_ns,0.007278
+kamnik_channel_1ghz,period_ns,1
+kamnik_channel_1ghz,power_mw,43.7265
+kamnik_channel_1ghz,setup_slack_ns,0.02459
+kamnik_channel_1ghz,synth_cells,17299
+kamnik_channel_1ghz,timed_endpoints,21900
+kamnik_channel_1ghz,wire_length_um,272158
 kamnik_dma,bench_cycles,7875
 kamnik_dma,bench_read_gbps,102.4
 kamnik_dma,bench_write_gbps,102.4
