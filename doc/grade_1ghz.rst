@@ -31,6 +31,13 @@ grade route by three sites (18,657.6 um2 against the base's 18,635.5 um2).
 The grade's settings therefore give the base's core, 2,486 sites by 498 rows
 (``fixed_core``), and the partition fits the same slot of the same top.
 
+Pins are placed in the same way from lists of the base's routed pins
+(``fixed_pins``, ``flow/kamnik_*_pins.txt``, written by ``make pin-lists``). The
+top's DRAM and SIMD pins stand under the partition's pins, and the partition's
+own pin placement had moved those by a few microns at 1.0 ns, so on route 4 the
+top's pins lay 2 to 10 um from the base's and the west pins came in another
+order. With both levels' lists the grade's pins and pin order are the base's.
+
 All figures below are at SS with the constraints' 5% OCV unless a line says
 otherwise. A figure that a run measured names the run (``runs/grade_1ghz_1.rst``
 and ``runs/grade_1ghz_2.rst``); the others are the plan's estimates.
@@ -179,18 +186,33 @@ the first route, and -17.5 ps on a trial whose tree put the partitions
 further ahead. The grade's tree therefore sets the partitions level with the
 top's registers (``partition_register_target 0``), which gives the inputs into
 the partitions about 20 ps and takes as much from the partitions' outputs,
-the event side of the loop included.
+the event side of the loop included. Route 2 then kept +26.7 ps and +27.2 ps
+on the handshakes of pc2 and pc3.
 
 Hold at FF
 ----------
 
-Hold margins at FF are a few picoseconds at both levels, and the router's own
-extraction reads them higher than the final timing stage, which extracts as
-sign-off does. On the first grade partition the stage report read +3.1 ps on
-``dram_rdata[34]`` and the final timing stage 0.0 ps. The grade's partition
-therefore pads the ends that miss 8 ps on the routes (``route_hold_margin``,
-3 ps in the base), and the run records take hold from the final timing
-stage, one corner a session. The top keeps the base's 16 ps.
+Hold margins at FF are a few picoseconds at both levels, and the stage
+sessions, which time both corners at once, read them otherwise than the final
+timing stage, which times one corner a session on sign-off's extraction. On
+the first grade partition the stage report read +3.1 ps on ``dram_rdata[34]``
+and the final timing stage 0.0 ps, so the grade's partition pads the ends
+that miss 8 ps on the routes (``route_hold_margin``, 3 ps in the base).
+
+At the top it went the other way. The base pads to 16 ps because the flat
+check's mean clock arrival lay 10 to 14 ps before the top's own at FF, with
+the partitions 20 ps ahead. In the grade the partitions are level with the
+top's registers, and the final timing stage found 24 ps of hold left at FF on
+the descriptor inputs where the stage had padded to the margin. Each ps of
+delay cell at FF costs about 1.8 ps at SS (HB1 to HB4 at SS and FF), so the
+surplus cost setup: route 2 missed by 2.7 ps on ``desc_data[14]`` behind
+186 ps of delay cells, route 3 by 12.0 ps on ``simd_op_ready_pc0`` behind an
+HB3 and a BUFx2, and route 4 by 3.8 ps on ``desc_data[30]`` behind three HB2
+and an HB1, with 24.1 ps of hold left there. The grade pads to 10 ps with the
+two smallest delay cells only. The surplus itself comes from the stage
+sessions' reference register, and trimming it on the routed database, one
+corner a session, is the ECO that the descriptor inputs still need
+(``signoff/pending``).
 
 Static IR drop
 --------------
@@ -213,8 +235,21 @@ top, VSS                   1.19%         about 1.48%
 The top's worst VDD node is the error log SRAM in the centre region, under an
 M9 pair that carries no bumps; the bump pairs lie 26 um to either side. The
 grade places the SRAM under the next pair to the east, which carries bumps of
-both rails (``error_log_ram_place``). The worst VSS node is the port buffers
-along the south edge under slot 4.
+both rails (``error_log_ram_place``). The worst VSS node was a rail of the
+south edge's port buffers under slot 4, 1.62 um from the edge, where the port
+buffers were packed into the nearest rows. The grade spreads them over the
+south edge's rows (``edge_spread``). Measured by sign-off's drop check:
+
+=========================  ================  ================
+top, worst node            route 1           route 3
+=========================  ================  ================
+VDD                        1.50%, log SRAM   1.36%, log SRAM
+VSS                        1.55%, south      1.45%, pc2/pc3
+                           edge rail         feed points
+=========================  ================  ================
+
+On route 3 the worst VSS node is the lower partitions' feed, 30 um from the
+nearest VSS bump rows, and the south edge's rails follow at 1.33%.
 
 SLVT share
 ----------
