@@ -209,10 +209,14 @@ surplus cost setup: route 2 missed by 2.7 ps on ``desc_data[14]`` behind
 186 ps of delay cells, route 3 by 12.0 ps on ``simd_op_ready_pc0`` behind an
 HB3 and a BUFx2, and route 4 by 3.8 ps on ``desc_data[30]`` behind three HB2
 and an HB1, with 24.1 ps of hold left there. The grade pads to 10 ps with the
-two smallest delay cells only. The surplus itself comes from the stage
-sessions' reference register, and trimming it on the routed database, one
-corner a session, is the ECO that the descriptor inputs still need
-(``signoff/pending``).
+two smallest delay cells only, and routes 5 and 6 met setup on every class
+(+22.7 ps and +37.2 ps). The same two-corner view misses in the other
+direction on the partitions' inputs: with the partitions level with the top's
+registers, route 6 missed hold at FF in shift mode by 2.5 ps on the near row's
+DRAM inputs of pc2, which the stage had seen above its margin. A trial with
+the partitions 10 ps ahead missed by 3.0 ps. Padding or trimming these ends on
+the routed database, timed one corner a session, is the ECO the grade's top
+still needs (``signoff/pending``).
 
 Static IR drop
 --------------

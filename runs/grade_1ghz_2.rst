@@ -87,3 +87,36 @@ touch, so repair leaves them) stood by the west edge, up to 85 um from their
 16 and 9 loads. A trial with BUFx12f leaf buffers had no pin over its slew
 limit in a final timing session that reproduced sign-off's 386.06 ps on route
 5, and route 6 takes it (``scan_enable_buffer``).
+
+Route 6
+-------
+
+The partition with BUFx12f on its scan and test trees kept +24.6 ps of setup
+and +7.3 ps of hold at FF, and its whole sign-off passed
+(``signoff run signoff/kamnik_channel_1ghz.toml --record -j 4``, 26 min)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   figures: ... die_area_um2=18635.5 power_mw=43.73 ir_drop_pct=0.29 setup_slack_ns=0.02459 hold_slack_ns=0.007278 ...
+   SIGNOFF PASS kamnik_channel_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top, rebuilt on the new partition views, kept +37.2 ps of setup at SS and
++0.9 ps of hold at FF in the functional mode, and missed hold at FF in shift
+mode by 2.5 ps (tns -28.7 ps) on the near row's DRAM inputs into pc2
+(``dram_rdata_pc2[250]``: port, BUFx4, partition pin, 14.5 ps of data path
+against the partition's 67.0 ps hold behind its pin). The partitions were set
+level with the top's registers on route 2, which took about 20 ps from every
+partition input's hold, and the stage sessions saw these ends above their
+10 ps margin. The flat check, which counts the budgets from the mean of all
+registers, kept +8.1 ps of hold at FF in both modes and +35.3 ps of setup at
+SS; skew 46.8 ps, SLVT 3.88%, the loop's worst side +126.0 ps (pc0, event),
+scan shift and the four-state reset passed. The own floorplan check failed on
+the partition's routed utilization, 55.3% against 52% within 3 points: the
+grade keeps the base's core and adds repair and tree cells.
+
+A trial of route 6 with the partitions 10 ps ahead of the top's registers
+(``partition_register_target -10``, in a folder of its own, on 4 threads) kept
++32.0 ps of setup at SS and missed hold at FF in shift mode by 3.0 ps (tns
+-17.0 ps), so the clock target alone does not give those inputs their hold.

@@ -37,3 +37,12 @@ top_eco_1,kamnik_dma_eco,684871e (base 83f6269 and eco/exclusion_rtl.patch),GDS,
 release_1,kamnik_channel,0f907f1 (rtl 09d82a3),GDS,120.3,0,3.6,0,0,3587.5,0.548,release 1.0: make signoff --release from a clean clone on a new machine: SIGNOFF PASS (29 pass with lock); DEF and GDS equal the working tree's
 release_1,kamnik_dma,0f907f1 (rtl 09d82a3),GDS,85.5,0,4.8,0,0,2222.4,0.454,release 1.0: SIGNOFF PASS at the release bars (30 pass with lock; IR VDD 1.22% VSS 1.19%; mutants 26 of 30 at the bar); own checks pass; DEF and GDS equal the working tree's
 release_1,kamnik_dma_eco,0f907f1 (base 83f6269 and eco/exclusion_rtl.patch),GDS,83.8,0,4.5,0,0,2229.1,0.454,release 1.0: SIGNOFF PASS at the release bars (31 pass with lock and frozen; 67 added 0 moved; IR VDD 1.22% VSS 1.19%); own checks pass; DEF and GDS equal the working tree's
+grade_1ghz_1,kamnik_channel_1ghz,c07166e (rtl 09d82a3),GDS,25.7,0,5.1,0,0,,,1 GHz grade route 1: sign-off 27 pass; electrical (SE slew 329 ps) and record fail; core three sites wider than the base's
+grade_1ghz_1,kamnik_dma_1ghz,c07166e (rtl 09d82a3),GDS,5.5,0,11.8,0,0,,,1 GHz grade route 1: flat +8.0/+3.1 ps; loop +39.9 ps (pc2); drop VDD 1.50% VSS 1.55% (ir fails)
+grade_1ghz_2,kamnik_dma_1ghz,a351a20 (rtl 09d82a3),GDS,-2.7,-5.0,13.6,0,0,2215.2,0.454,route 2: descriptor inputs behind 186 ps of hold delay cells
+grade_1ghz_3,kamnik_dma_1ghz,a351a20 (rtl 09d82a3),GDS,-12.0,-92.2,8.6,0,0,,,route 3: simd_op_ready_pc0 behind an HB3; drop VDD 1.36% VSS 1.45%
+grade_1ghz_4,kamnik_dma_1ghz,a351a20 (rtl 09d82a3),GDS,-3.8,-23.2,9.8,0,0,2196.3,0.454,route 4: descriptor inputs; pins moved from the base's; flat +8.2/+8.2 ps
+grade_1ghz_5,kamnik_channel_1ghz,f5255ec (rtl 09d82a3),GDS,26.8,0,7.4,0,0,,,route 5: the base's pins; sign-off fails electrical only (SE slew 386 ps)
+grade_1ghz_5,kamnik_dma_1ghz,f5255ec (rtl 09d82a3),GDS,22.7,0,9.0,0,0,,,route 5: the base's pins and pin order; shift hold at FF +7.8 ps
+grade_1ghz_6,kamnik_channel_1ghz,ca8e94e (rtl 09d82a3),GDS,24.6,0,7.3,0,0,3680.9,0.553,route 6: SIGNOFF PASS (28 checks); drop 0.29%; the base's outline and pins
+grade_1ghz_6,kamnik_dma_1ghz,ca8e94e (rtl 09d82a3),GDS,37.2,0,-2.5,0,0,2161.7,0.453,route 6: shift-mode hold at FF -2.5 ps (pc2 DRAM inputs); functional +0.9 ps; flat +35.3/+8.1 ps; loop +126.0 ps
