@@ -120,3 +120,27 @@ A trial of route 6 with the partitions 10 ps ahead of the top's registers
 (``partition_register_target -10``, in a folder of its own, on 4 threads) kept
 +32.0 ps of setup at SS and missed hold at FF in shift mode by 3.0 ps (tns
 -17.0 ps), so the clock target alone does not give those inputs their hold.
+
+Sign-off of route 6's top
+-------------------------
+
+``signoff run signoff/kamnik_dma_1ghz.toml --record -j 8`` on route 6, with
+the partition's passing run, had judged 19 checks when the session ended and
+stopped it, after about 85 minutes::
+
+   PASS  lock, size, structure, equiv, coverage, design, rtl, bench (16 of 16),
+         gatesim, crossings, mutants, grid, lvs, placement, parasitics,
+         electrical (13 of 13), corners, drc
+   FAIL  slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+         kamnik_dma_1ghz:slack:setup/func/SS: remove the row
+
+Every setup and hold item passed; its hold reports read +29.3 ps at SS and
++0.9 ps at FF in both modes, where the final timing stage had read -2.5 ps in
+shift mode. The one
+failure was the pending row of routes 2 to 4, which route 6 no longer needs
+and which is removed. Routing, macros, power, ir, clocks, sdc, constrained,
+exceptions, levels and goals were not judged, and the top's drop on route 6
+was not measured (route 3, with the same grid and placement settings, read
+1.36% and 1.45%). No verdict was reached, so the grade's top is not signed
+off.

@@ -45,4 +45,4 @@ grade_1ghz_4,kamnik_dma_1ghz,a351a20 (rtl 09d82a3),GDS,-3.8,-23.2,9.8,0,0,2196.3
 grade_1ghz_5,kamnik_channel_1ghz,f5255ec (rtl 09d82a3),GDS,26.8,0,7.4,0,0,,,route 5: the base's pins; sign-off fails electrical only (SE slew 386 ps)
 grade_1ghz_5,kamnik_dma_1ghz,f5255ec (rtl 09d82a3),GDS,22.7,0,9.0,0,0,,,route 5: the base's pins and pin order; shift hold at FF +7.8 ps
 grade_1ghz_6,kamnik_channel_1ghz,ca8e94e (rtl 09d82a3),GDS,24.6,0,7.3,0,0,3680.9,0.553,route 6: SIGNOFF PASS (28 checks); drop 0.29%; the base's outline and pins
-grade_1ghz_6,kamnik_dma_1ghz,ca8e94e (rtl 09d82a3),GDS,37.2,0,-2.5,0,0,2161.7,0.453,route 6: shift-mode hold at FF -2.5 ps (pc2 DRAM inputs); functional +0.9 ps; flat +35.3/+8.1 ps; loop +126.0 ps
+grade_1ghz_6,kamnik_dma_1ghz,ca8e94e (rtl 09d82a3),GDS,37.2,0,-2.5,0,0,2161.7,0.453,route 6: hold at FF in sign-off +0.9 ps both modes (final timing stage -2.5 ps in shift); sign-off run stopped after 19 checks (18 pass, slack fails only on a stale pending row); flat +35.3/+8.1 ps; loop +126.0 ps
