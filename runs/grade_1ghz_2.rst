@@ -125,22 +125,31 @@ Sign-off of route 6's top
 -------------------------
 
 ``signoff run signoff/kamnik_dma_1ghz.toml --record -j 8`` on route 6, with
-the partition's passing run, had judged 19 checks when the session ended and
-stopped it, after about 85 minutes::
+the partition's passing run, had judged 26 checks when the session ended and
+stopped it, after about 90 minutes::
 
    PASS  lock, size, structure, equiv, coverage, design, rtl, bench (16 of 16),
          gatesim, crossings, mutants, grid, lvs, placement, parasitics,
-         electrical (13 of 13), corners, drc
+         electrical (13 of 13), corners, drc, clocks, exceptions, constrained
    FAIL  slack        36 of 37 items passed
          fail pending/setup/func/SS: nothing fails under the pending row
          kamnik_dma_1ghz:slack:setup/func/SS: remove the row
+   FAIL  sdc          19 of 21 items passed
+         fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 7 more:
+         [0, 0] ns against the mean clock arrival at SS (max above 0)
+         fail output_delay/func: scan_out[0], ... [0, 0] ns ... (max above 0)
 
 Every setup and hold item passed; its hold reports read +29.3 ps at SS and
 +0.9 ps at FF in both modes, where the final timing stage had read -2.5 ps in
-shift mode. The one
-failure was the pending row of routes 2 to 4, which route 6 no longer needs
-and which is removed. Routing, macros, power, ir, clocks, sdc, constrained,
-exceptions, levels and goals were not judged, and the top's drop on route 6
-was not measured (route 3, with the same grid and placement settings, read
-1.36% and 1.45%). No verdict was reached, so the grade's top is not signed
-off.
+shift mode. The slack failure is the pending row of routes 2 to 4, which
+route 6 no longer needs and which is removed. The sdc check does not take an
+external delay of 0 ns as a budget: the functional mode's ``clk`` scan ports
+need one above zero, in the constraints and in the configuration, which means
+a new top build. The remaining checks (routing, macros, power, ir, levels,
+goals and the rest) were not judged, and the top's drop on route 6 was not
+measured (route 3, with the same grid and placement settings, read 1.36% and
+1.45%). The grade's top is not signed off.
+
+``make GRADE=1ghz handoff`` wrote the grade's views of route 6 under
+``build/handoff_1ghz`` (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode
+and pin order of both levels, with their checksums).
