@@ -107,7 +107,9 @@ port's 680 ps hold at the 10 ns shift clock as in the base. At 680 ps the
 functional mode left 280 ps, and the first grade placement took 613 ps from
 the clock edge to ``scan_out[2]`` (ideal clocks), most of it the wire from the
 eastern partitions' scan pins to the west edge, about 450 um. The ``wrck``
-chain keeps its budget.
+chain keeps its budget. Sign-off's sdc check on route 6 does not take 0 ns as
+a budget and wants one above zero, so the next top build gives these ports a
+small external delay (``signoff/pending``).
 
 The issue loop
 --------------
