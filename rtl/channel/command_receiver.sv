@@ -3,10 +3,13 @@
 // The broadcast command and the latencies are registered straight from the pins, and the command
 // goes out to the DRAM pins one register later. The pin registers carry no reset, so that nothing
 // sits between a pin and its flop. Only the DRAM command valids are cleared in reset, which is
-// enough for the DRAM and for every user of the command register downstream.
+// enough for the DRAM and for every user of the command register downstream. They clear from the
+// stage before the partition's core reset too (port_reset_n), so that they are low from its first
+// cycle.
 module command_receiver (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
 
   // Broadcast from the top
   input  logic        cmd_row_valid,
@@ -64,7 +67,7 @@ module command_receiver (
   // DRAM command pin register
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !port_reset_n) begin
       dram_row_valid <= 1'b0;
       dram_col_valid <= 1'b0;
     end else begin

@@ -71,7 +71,9 @@ module kamnik_channel #(
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
-  // Core reset: one register at the partition input
+  // Core reset: one register at the partition input. The port registers (the DRAM command valids,
+  // simd_op_valid and simd_res_ready) clear from rst_n itself as well, so that they are low from the
+  // first cycle of core reset.
 
   logic reset_n;
 
@@ -95,6 +97,7 @@ module kamnik_channel #(
   command_receiver u_command (
     .clk              (clk),
     .reset_n          (reset_n),
+    .port_reset_n     (rst_n),
     .cmd_row_valid    (cmd_row_valid),
     .cmd_row_cmd      (cmd_row_cmd),
     .cmd_row_bank     (cmd_row_bank),
@@ -240,6 +243,7 @@ module kamnik_channel #(
   ) u_operand (
     .clk          (clk),
     .reset_n      (reset_n),
+    .port_reset_n (rst_n),
     .test_mode    (test_mode),
     .job_valid    (cmd_op_valid),
     .job_buffer   (cmd_op_buffer),
@@ -274,6 +278,7 @@ module kamnik_channel #(
   ) u_result (
     .clk            (clk),
     .reset_n        (reset_n),
+    .port_reset_n   (rst_n),
     .test_mode      (test_mode),
     .job_valid      (cmd_res_valid),
     .job_buffer     (cmd_res_buffer),

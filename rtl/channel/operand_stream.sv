@@ -10,6 +10,7 @@ module operand_stream #(
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              port_reset_n,
   input  logic                              test_mode,
 
   // Job message at the pins
@@ -204,7 +205,7 @@ module operand_stream #(
   );
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n || !port_reset_n)
       head_valid <= 1'b0;
     else if (head_free)
       head_valid <= backing_valid[0] | read_pending;

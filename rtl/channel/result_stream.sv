@@ -10,6 +10,7 @@ module result_stream #(
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         test_mode,
 
   // Job message at the pins
@@ -105,7 +106,7 @@ module result_stream #(
   // Ready: FIFO and pin register together hold at most three beats in the next cycle
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n || !port_reset_n)
       simd_res_ready <= 1'b0;
     else
       simd_res_ready <= accept ? ~beat_next_valid[2] : ~beat_next_valid[3];

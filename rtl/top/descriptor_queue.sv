@@ -7,6 +7,7 @@
 module descriptor_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_reset_n,
   input  logic        test_mode,
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -136,8 +137,9 @@ module descriptor_queue (
   // cycle is the unread count at its start plus this cycle's write.
   assign stored_next = {1'b0, unread_count} + {8'd0, memory_write};
 
+  // Low from the first cycle of core reset to its last: the stage before core reset clears it too
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !port_reset_n)
       desc_ready <= 1'b0;
     else
       desc_ready <= stored_next <= 9'(READY_LIMIT);

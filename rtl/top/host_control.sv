@@ -3,7 +3,8 @@
 // After core reset and after the host hands the DRAM back, the engine waits the recovery time and
 // then decides PREA. In normal operation a host request blocks every other command and gets its
 // PREA once no bank has tRAS, tRTP or write recovery pending. host_mode_ack rises tRP after that
-// PREA reaches the DRAM pins and falls one cycle after the request does.
+// PREA reaches the DRAM pins, stays high whatever the timing registers do after that, and falls one
+// cycle after the request does. It is low from the first cycle of core reset to its last.
 //
 // A core reset does not reset the DRAM, which may still need the timings that were configured before
 // it, while the registers have returned to their reset values. After core reset the recovery is
@@ -12,6 +13,7 @@
 module host_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       port_reset_n,
   input  logic       host_request,
   input  logic       close_ready,
   input  logic [7:0] cfg_trp,
@@ -54,7 +56,8 @@ module host_control (
                        & (elapsed >= 10'(cfg_write_latency) + 10'd4 + 10'(cfg_twr))
                        & (elapsed >= cfg_trfc);
 
-  // The ack register loads in cycle p + 2 + tRP, so the ack shows at p + 3 + tRP.
+  // The ack register loads in cycle p + 2 + tRP, so the ack shows at p + 3 + tRP. The tRP of that
+  // cycle decides the rise only: once high, the ack holds until the request falls.
   assign acknowledge_due = elapsed >= (after_reset ? RESET_PRECHARGE : 10'(cfg_trp)) + 10'd2;
 
   assign commands_allowed = mode == NORMAL;
@@ -87,7 +90,7 @@ module host_control (
       end
     end else begin
       if (host_request) begin
-        acknowledge_next = acknowledge_due;
+        acknowledge_next = host_mode_ack | acknowledge_due;
       end else begin
         mode_next = RECOVERY;
         elapsed_next = 10'd1;
@@ -101,13 +104,20 @@ module host_control (
       mode <= RECOVERY;
       elapsed <= '0;
       after_reset <= 1'b1;
-      host_mode_ack <= 1'b0;
     end else begin
       mode <= mode_next;
       elapsed <= elapsed_next;
       after_reset <= after_reset_next;
-      host_mode_ack <= acknowledge_next;
     end
+  end
+
+  // The stage before core reset clears the ack too, so that it is low in the first cycle of core
+  // reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_reset_n)
+      host_mode_ack <= 1'b0;
+    else
+      host_mode_ack <= acknowledge_next;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module job_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_reset_n,
   input  logic        test_mode,
   input  logic        head_valid,
   // Kind, the ignored fields and bits 15:14 of the descriptor are not used here.
@@ -305,6 +306,7 @@ module job_engine #(
   host_control u_host (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_reset_n     (port_reset_n),
     .host_request     (host_request),
     .close_ready      (&(active_time_ready & close_ready)),
     .cfg_trp          (cfg_trp),

@@ -91,6 +91,7 @@ module kamnik_dma (
 
   logic [3:0]  partition_reset_n;
   logic        core_reset_n;
+  logic        port_reset_n;
   logic        clk_log_reset_n;
   logic        wrck_reset_n;
   logic        wrck_log_reset_n;
@@ -185,6 +186,7 @@ module kamnik_dma (
     .wrstn            (wrstn),
     .partition_reset_n(partition_reset_n),
     .core_reset_n     (core_reset_n),
+    .port_reset_n     (port_reset_n),
     .clk_log_reset_n  (clk_log_reset_n),
     .wrck_reset_n     (wrck_reset_n),
     .wrck_log_reset_n (wrck_log_reset_n)
@@ -202,6 +204,7 @@ module kamnik_dma (
   descriptor_queue u_queue (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .port_reset_n   (port_reset_n),
     .test_mode      (test_mode),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
@@ -244,6 +247,7 @@ module kamnik_dma (
   job_engine u_engine (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .port_reset_n       (port_reset_n),
     .test_mode          (test_mode),
     .head_valid         (head_valid),
     .head_descriptor    (head_descriptor),

@@ -3,6 +3,8 @@
 // asserts and releases on a clock edge. The core reset then takes one distribution register
 // per branch. Each partition registers its branch once more at its input, and the top's own
 // branch takes a matching fourth stage here, so every clk register leaves reset on one edge.
+// The port registers also clear from the distribution stage, one cycle ahead of core reset, so
+// that every port is closed from the first cycle of core reset to its last.
 module reset_control (
   input  logic       clk,
   input  logic       wrck,
@@ -10,6 +12,7 @@ module reset_control (
   input  logic       wrstn,
   output logic [3:0] partition_reset_n,
   output logic       core_reset_n,
+  output logic       port_reset_n,
   output logic       clk_log_reset_n,
   output logic       wrck_reset_n,
   output logic       wrck_log_reset_n
@@ -38,6 +41,9 @@ module reset_control (
   // Matching stage for the partitions' input register
   always_ff @(posedge clk)
     core_reset_n <= top_distribution_n;
+
+  // The stage before core reset, for the top's port registers
+  assign port_reset_n = top_distribution_n;
 
   // IEEE 1500 reset synchronizer
   sync_2ff u_wrck_sync (

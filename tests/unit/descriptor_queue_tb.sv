@@ -36,6 +36,8 @@ module descriptor_queue_tb;
   descriptor_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    // One reset drives both: this bench has no stage ahead of core reset
+    .port_reset_n   (rst_n),
     .test_mode      (test_mode),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),

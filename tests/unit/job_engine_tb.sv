@@ -131,6 +131,8 @@ module job_engine_tb;
     ) dut (
       .clk                (clk),
       .rst_n              (rst_n[u]),
+      // One reset drives both: this bench has no stage ahead of core reset
+      .port_reset_n       (rst_n[u]),
       .test_mode          (1'b0),
       .head_valid         (head_valid[u]),
       .head_descriptor    (head_descriptor[u]),
