@@ -233,6 +233,9 @@ same edge.
 block synchronizes both, so they may rise at any time. ``rst_n`` must stay low
 for at least 80 ns (64 ``clk`` cycles, or 80 in the 1 GHz grade) and ``wrstn``
 for at least 4 ``wrck`` cycles.
+Unlike the asynchronous WRSTN of IEEE 1500, ``wrstn`` acts through a two-flop
+synchronizer on ``wrck``: ``wrck`` must run while ``wrstn`` is low, and
+capture, shift and update still act on the two ``wrck`` edges after it falls.
 After a core reset the block waits 1,023 cycles and then 255 more after its
 PREA before the first ACT, and the DRAM timing registers hold their reset
 values. Software must write the device's timings again before the first

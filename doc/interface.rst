@@ -106,7 +106,9 @@ err_symbol             out    6      corrected symbol (0 to 35); 0 when uncorrec
 Index ``{buffer, slot}`` of ``evt_slot_free`` and ``evt_row_done`` is
 ``2 x buffer + slot``. The buffer of a column command is ``bg mod
 STAGING_BUFFERS`` of ``cmd_col_bank``. Every output port of the partition is
-driven by a flip-flop.
+driven by a flip-flop. At STAGING_BUFFERS below 4, the bits of
+``evt_slot_free``, ``evt_row_done``, ``evt_drain_ready`` and
+``evt_fill_ready`` that belong to buffers that are not built are 0.
 
 Descriptors and configuration packets
 -------------------------------------

@@ -95,15 +95,20 @@ on the same edge. We call the output of the last stage ``core reset``. It is
 asserted from the fourth rising edge of ``clk`` after ``rst_n`` falls and
 released on the fourth rising edge after ``rst_n`` rises. In the same way,
 ``wrck`` logic sees ``wrck reset`` two ``wrck`` edges after ``wrstn`` changes.
+Unlike the asynchronous WRSTN of IEEE 1500, ``wrstn`` acts through a two-flop
+synchronizer on ``wrck``: ``wrck`` must run while ``wrstn`` is low, and
+capture, shift and update still act on the two ``wrck`` edges after it falls.
 
-Each reset is also synchronized into the other domain (two flops), because the
-two pointers of the error log must be cleared together:
+Core reset (the output of the last stage) crosses into ``wrck`` through two
+``wrck`` flops, and ``wrck`` reset into ``clk`` through two ``clk`` flops,
+because the two pointers of the error log must be cleared together:
 
 * the log's write pointer and its overflow flag are cleared while either core
   reset or the synchronized ``wrck`` reset is asserted, and the collector's
   counters and held reports while core reset is;
-* the log's read pointer and the IEEE 1500 data register are cleared while
-  either ``wrck reset`` or the synchronized core reset is asserted.
+* the log's read pointer and the LOG_READ data register (WBY and the WIR keep
+  their values) are cleared while either ``wrck reset`` or the synchronized
+  core reset is asserted.
 
 Minimum reset lengths:
 
@@ -129,8 +134,8 @@ writes the device's timings again before the first descriptor or host request.
 
 While the logic behind a port is in reset, the port accepts no transfer:
 ``desc_ready``, ``simd_res_ready`` and ``simd_op_valid`` are low, every DRAM
-command valid is low and ``host_mode_ack`` is low. ``wsp_so`` is low while
-``wrck reset`` is asserted.
+command valid is low and ``host_mode_ack`` is low. ``wsp_so`` is low from the
+third ``wrck`` edge after ``wrstn`` falls to the second after it rises.
 
 DRAM timing rules
 -----------------
@@ -161,6 +166,10 @@ is taken from the registers in the cycle in which X was decided, so a timing
 register written while a rule is still pending changes only the rules that
 start after the write. Only the recovery count and the ``host_mode_ack`` delay
 use the registers of the current cycle (see *Host mode* and *Recovery*).
+
+These are all the rules that the scheduler applies. RD and WR need no spacing
+between them, because read and write data have pins of their own, and a
+device's four-activate window is kept by setting tRRD to at least tFAW/4.
 
 Operation
 ---------
@@ -663,9 +672,9 @@ code    instruction  data register
   register, ``wsp_shift_wr`` shifts it the same way, ``wsp_update_wr`` does
   nothing.
 * A capture of LOG_READ with a valid entry also removes that entry from the log.
-* ``wsp_so`` is driven by a flop and shows bit 0 of the register that the last
-  edge selected, one edge after the change (so the first bit is on ``wsp_so``
-  after the capture edge).
+* ``wsp_so`` is a flop that loads, at every ``wrck`` rising edge, bit 0 of the
+  register that the edge selects, as that edge leaves it, so the first bit of
+  a capture is on ``wsp_so`` right after the capture edge.
 * ``wrck reset`` loads BYPASS.
 
 The overflow flag crosses to ``wrck`` through a two-flop synchronizer.
