@@ -286,11 +286,11 @@ signoff: channel-final channel-views top-final eco-final
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/kamnik_dma_eco.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
-	$(MAKE) signoff-1ghz || status=1; \
 	exit $$status
 
 # The 1 GHz grade's levels, from RTL to GDS, then the sign-off command on its partition and its top
-# and the project's own checks, in a make of its own (make signoff-1ghz runs it alone)
+# and the project's own checks, in a make of its own. make signoff leaves it out: the grade is
+# closed on the RTL before the port-reset mend and is signed off by make signoff-1ghz alone.
 .PHONY: signoff-grade signoff-1ghz handoff-1ghz
 signoff-grade: channel-final channel-views top-final
 	@test -n "$(GRADE)" || { echo "signoff-grade needs GRADE"; exit 1; }

@@ -68,15 +68,26 @@ Four-state reset
 
 The reset benches (``tests/signoff/reset_check_channel_tb.sv``,
 ``reset_check_dma_tb.sv``) start from X, run the clocks at their func-mode
-periods (``clk`` 1.25 ns, ``wrck`` 20 ns) and hold every input at its idle
-value: no request, descriptor, command or job, no IEEE 1500 access, no SIMD
+periods (``clk`` 1.25 ns, ``wrck`` 20 ns) and, up to the first reset, hold
+every input at its idle value: no request, descriptor, command or job, no IEEE 1500 access, no SIMD
 handshake, ``test_mode`` and ``scan_en`` at 0, and the partition's latencies at
 the top's reset values (16 and 8). The RTL takes the clock gate cell's model
 from ``tb/cells``, as the other benches do. After eight cycles both resets fall
 together for their minimum lengths of the specification's *Resets* section,
 ``rst_n`` for 64 ``clk`` cycles and ``wrstn`` for 4 ``wrck`` cycles. The
-partition alone gets ``rst_n`` for 64 cycles. The run goes on for 512 cycles
-after the release.
+partition alone gets ``rst_n`` for 64 cycles.
+
+Further resets of ``rst_n`` alone then fall where each judged output is high
+in the cycle before core reset, so that a port that still acts in the first
+cycle of reset shows as a 1. At the top, the second reset falls with a
+descriptor word offered, a host period under way and every operand FIFO
+holding a discarded job's zero beats (GROUP_ENABLE at 0, ``simd_op_ready``
+low), the third in the cycle in which the first RD of a row is at the DRAM
+pins, so that the next RD is due in the first cycle of reset, and the fourth
+with a host request whose PREA is due then. In the partition, a second reset
+falls with a discarded job's beats in the operand FIFO and a row and a column
+command at the pins. A bench fails with "stimulus missed" when an output it
+needs high is not. Each run goes on for 512 cycles after its last release.
 
 Two things are judged at every mid-cycle sample:
 
@@ -84,12 +95,13 @@ Two things are judged at every mid-cycle sample:
   on.
 * While the logic behind a port is in reset, the port takes no transfer. At the
   top, ``desc_ready``, ``host_mode_ack``, every ``dram_*_valid``,
-  ``simd_op_valid`` and ``simd_res_ready`` are 0 from the fifth ``clk`` edge
-  after ``rst_n`` falls to the fourth after it rises, and ``wsp_so`` is 0 from
-  the third ``wrck`` edge after ``wrstn`` falls to the second after it rises.
-  In the partition alone the DRAM valids and the two stream handshakes are 0
-  from the second edge after the fall to the second after the rise, because
-  the partition registers its reset once.
+  ``simd_op_valid`` and ``simd_res_ready`` are 0 from the fourth ``clk`` edge
+  after ``rst_n`` falls to the fifth after it rises (cycles n+4 to m+4), and
+  ``wsp_so`` is 0 from the third ``wrck`` edge after ``wrstn`` falls to the
+  second after it rises. In the partition alone the DRAM valids and the two
+  stream handshakes are 0 from the first edge after the fall to the second
+  after the rise, because the partition registers its reset once and its
+  port registers also clear from the pin.
 
 =============================================  =========  ==============================================
 outputs                                        judged     reason

@@ -137,7 +137,8 @@ module descriptor_queue (
   // cycle is the unread count at its start plus this cycle's write.
   assign stored_next = {1'b0, unread_count} + {8'd0, memory_write};
 
-  // Low from the first cycle of core reset to its last: the stage before core reset clears it too
+  // Low from the first cycle of core reset to the cycle after its last, since the stage before
+  // core reset clears it too
   always_ff @(posedge clk) begin
     if (!rst_n || !port_reset_n)
       desc_ready <= 1'b0;

@@ -4,7 +4,8 @@
 // then decides PREA. In normal operation a host request blocks every other command and gets its
 // PREA once no bank has tRAS, tRTP or write recovery pending. host_mode_ack rises tRP after that
 // PREA reaches the DRAM pins, stays high whatever the timing registers do after that, and falls one
-// cycle after the request does. It is low from the first cycle of core reset to its last.
+// cycle after the request does. It is low from the first cycle of core reset to the cycle after
+// its last.
 //
 // A core reset does not reset the DRAM, which may still need the timings that were configured before
 // it, while the registers have returned to their reset values. After core reset the recovery is

@@ -4,7 +4,7 @@
 // per branch. Each partition registers its branch once more at its input, and the top's own
 // branch takes a matching fourth stage here, so every clk register leaves reset on one edge.
 // The port registers also clear from the distribution stage, one cycle ahead of core reset, so
-// that every port is closed from the first cycle of core reset to its last.
+// that every port is closed from the first cycle of core reset to the cycle after its last.
 module reset_control (
   input  logic       clk,
   input  logic       wrck,

@@ -6,6 +6,7 @@ module reset_check_channel_tb;
   real clk_period = 1.25;
   localparam int POWER_UP_CYCLES = 8;
   localparam int AFTER_RESET_CYCLES = 512;
+  localparam int WAIT_CYCLES = 4096;
 
   logic clk = 1'b0;
   initial begin
@@ -14,6 +15,8 @@ module reset_check_channel_tb;
   end
 
   logic rst_n = 1'b1;
+  logic cmd_valid = 1'b0;
+  logic cmd_op_valid = 1'b0;
 
   logic [1:0]   scan_out;
   logic [7:0]   evt_slot_free;
@@ -39,7 +42,8 @@ module reset_check_channel_tb;
   logic [255:0] simd_op_data;
   logic         simd_res_ready;
 
-  // Every input idle: no command or job, the latencies at the top's reset values, func mode
+  // Inputs idle but for one command pair and one discarded operand job before the second reset. The
+  // latencies are at the top's reset values, func mode.
   kamnik_channel dut (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -47,19 +51,19 @@ module reset_check_channel_tb;
     .scan_en          (1'b0),
     .scan_in          (2'b0),
     .scan_out         (scan_out),
-    .cmd_row_valid    (1'b0),
+    .cmd_row_valid    (cmd_valid),
     .cmd_row_cmd      (2'b0),
     .cmd_row_bank     (4'b0),
     .cmd_row_addr     (14'b0),
-    .cmd_col_valid    (1'b0),
+    .cmd_col_valid    (cmd_valid),
     .cmd_col_write    (1'b0),
     .cmd_col_bank     (4'b0),
     .cmd_col_addr     (3'b0),
     .cmd_col_slot     (1'b0),
-    .cmd_op_valid     (1'b0),
+    .cmd_op_valid     (cmd_op_valid),
     .cmd_op_buffer    (2'b0),
     .cmd_op_slot      (1'b0),
-    .cmd_op_discard   (1'b0),
+    .cmd_op_discard   (1'b1),
     .cmd_res_valid    (1'b0),
     .cmd_res_buffer   (2'b0),
     .cmd_res_slot     (1'b0),
@@ -113,7 +117,7 @@ module reset_check_channel_tb;
   task automatic quiet(string name, logic value);
     if (value !== 1'b0) begin
       noisy++;
-      if (noisy <= 20)
+      if (noisy <= 64)
         $display("%0t: %s is %b in reset", $realtime, name, value);
     end
   endtask
@@ -174,8 +178,37 @@ module reset_check_channel_tb;
   endtask
 `endif
 
-  // Reset
+  // Resets
   int reset_cycles = 64;
+  int misses = 0;
+  logic [3:0] ports_before_reset;
+
+  // The partition registers its reset once, and its port registers also clear from the pin
+  // itself. The ports are quiet from the first edge after the fall to the second after the rise.
+  task automatic partition_reset(string name, bit first);
+    rst_n = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        ports_before_reset = {dram_row_valid, dram_col_valid, simd_op_valid, simd_res_ready};
+        $display("%s, cycle before the partition's reset: dram_row_valid %b, dram_col_valid %b,", name,
+                 dram_row_valid, dram_col_valid, " simd_op_valid %b, simd_res_ready %b", simd_op_valid,
+                 simd_res_ready);
+        @(posedge clk);
+        judge_quiet = 1;
+      end
+      begin
+        repeat (reset_cycles) @(posedge clk);
+        #(clk_period / 4);
+        if (first)
+          judge_registers("last cycle of reset", 1);
+        rst_n = 1'b1;
+        judge_known = 1;
+      end
+    join
+    repeat (2) @(posedge clk);
+    judge_quiet = 0;
+  endtask
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -183,34 +216,42 @@ module reset_check_channel_tb;
 
     repeat (POWER_UP_CYCLES) @(posedge clk);
     #(clk_period / 4);
+    partition_reset("first reset", 1);
 
-    // The partition registers its reset once: its registers take the reset on the second edge
-    // after the fall and leave it on the second edge after the rise.
-    rst_n = 1'b0;
-    fork
-      begin
-        repeat (2) @(posedge clk);
-        judge_quiet = 1;
-      end
-      begin
-        repeat (reset_cycles) @(posedge clk);
-        #(clk_period / 4);
-        judge_registers("last cycle of reset", 1);
-        rst_n = 1'b1;
-        judge_known = 1;
-      end
-    join
+    repeat (AFTER_RESET_CYCLES) @(posedge clk);
+    #(clk_period / 4);
+
+    // Second reset with every port open
+    // The discarded job fills the operand FIFO with zero beats, and simd_op_ready stays low so that
+    // they wait there. simd_res_valid stays low, so simd_res_ready stays high. The command pair is
+    // held at the pins for the two cycles before the fall, so that it is at the DRAM pins in the
+    // cycle before the partition's reset and in its first cycle.
+    cmd_op_valid = 1'b1;
+    @(posedge clk);
+    #(clk_period / 4);
+    cmd_op_valid = 1'b0;
+    for (int cycle = 0; cycle < WAIT_CYCLES && {simd_op_valid, simd_res_ready} !== 2'b11; cycle++) begin
+      @(posedge clk);
+      #(clk_period / 4);
+    end
+    cmd_valid = 1'b1;
     repeat (2) @(posedge clk);
-    judge_quiet = 0;
+    #(clk_period / 4);
+    cmd_valid = 1'b0;
+    partition_reset("second reset", 0);
+    if (ports_before_reset !== 4'b1111) begin
+      misses++;
+      $display("stimulus missed: a port low in the cycle before the second reset");
+    end
 
     repeat (AFTER_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     judge_registers("end of run", 0);
     $display("%0d unknown control outputs, %0d outputs active in reset", unknowns, noisy);
-    if (unknowns == 0 && noisy == 0 && register_errors == 0)
+    if (unknowns == 0 && noisy == 0 && register_errors == 0 && misses == 0)
       $display("RESET PASS");
     else begin
-      $error("outputs unknown or active in reset, or registers unknown in reset");
+      $error("outputs unknown or active in reset, registers unknown in reset, or stimulus off target");
       $display("RESET FAIL");
     end
     $finish;

@@ -8,6 +8,9 @@ module reset_check_dma_tb;
   localparam real WRCK_PHASE = 7.3;
   localparam int POWER_UP_CYCLES = 8;
   localparam int AFTER_RESET_CYCLES = 512;
+  localparam int WAIT_CYCLES = 4096;
+  // tRP after the PREA that ends the recovery from core reset
+  localparam int RESET_TRP = 255;
 
   logic clk = 1'b0;
   logic wrck = 1'b0;
@@ -22,6 +25,9 @@ module reset_check_dma_tb;
 
   logic rst_n = 1'b1;
   logic wrstn = 1'b1;
+  logic host_mode_req = 1'b0;
+  logic desc_valid = 1'b0;
+  logic [63:0] desc_data = '0;
 
   logic         host_mode_ack;
   logic         desc_ready;
@@ -40,7 +46,8 @@ module reset_check_dma_tb;
   logic [255:0] simd_op_data [4];
   logic [3:0]   simd_res_ready;
 
-  // Every input idle: no request, no descriptor, no IEEE 1500 access, func mode
+  // Inputs idle but for the descriptors and host requests that open the ports before the later
+  // resets. No IEEE 1500 access or SIMD handshake, func mode.
   kamnik_dma dut (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -50,11 +57,11 @@ module reset_check_dma_tb;
     .scan_en           (1'b0),
     .scan_in           (11'b0),
     .scan_out          (scan_out),
-    .host_mode_req     (1'b0),
+    .host_mode_req     (host_mode_req),
     .host_mode_ack     (host_mode_ack),
-    .desc_valid        (1'b0),
+    .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
-    .desc_data         (64'b0),
+    .desc_data         (desc_data),
     .wsp_select_wir    (1'b0),
     .wsp_capture_wr    (1'b0),
     .wsp_shift_wr      (1'b0),
@@ -148,7 +155,7 @@ module reset_check_dma_tb;
   task automatic quiet(string name, logic value);
     if (value !== 1'b0) begin
       noisy++;
-      if (noisy <= 20)
+      if (noisy <= 64)
         $display("%0t: %s is %b in reset", $realtime, name, value);
     end
   endtask
@@ -219,6 +226,70 @@ module reset_check_dma_tb;
   // Resets
   int reset_cycles = 64;
   int wrck_reset_cycles = 4;
+  int misses = 0;
+
+  logic [3:0] handshakes;
+  logic [3:0] handshakes_before_reset;
+  assign handshakes = {desc_ready, host_mode_ack, &simd_op_valid, &simd_res_ready};
+
+  // Core reset is asserted from the fourth edge after the fall and released on the fourth after the
+  // rise. The port registers also clear from the stage before it, so the ports are quiet from the
+  // fourth edge after the fall to the fifth after the rise.
+  task automatic core_reset(string name, bit first);
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        handshakes_before_reset = handshakes;
+        $display("%s, cycle before core reset: desc_ready %b, host_mode_ack %b, simd_op_valid %b,", name,
+                 desc_ready, host_mode_ack, simd_op_valid, " simd_res_ready %b, dram_row_valid %b,",
+                 simd_res_ready, dram_row_valid, " dram_col_valid %b", dram_col_valid);
+        @(posedge clk);
+        judge_quiet = 1;
+      end
+      begin
+        repeat (reset_cycles) @(posedge clk);
+        #(clk_period / 4);
+        if (first)
+          judge_registers("last cycle of reset", 1);
+        rst_n = 1'b1;
+        judge_known = 1;
+      end
+    join
+    repeat (5) @(posedge clk);
+    judge_quiet = 0;
+  endtask
+
+  // Stimulus, each step from a quarter cycle after an edge
+  task automatic miss(string what);
+    misses++;
+    $display("%0t: stimulus missed: %s", $realtime, what);
+  endtask
+
+  task automatic send_word(logic [63:0] word);
+    bit taken = 0;
+    desc_data = word;
+    desc_valid = 1'b1;
+    for (int cycle = 0; cycle < WAIT_CYCLES && !taken; cycle++) begin
+      @(negedge clk);
+      taken = desc_ready === 1'b1;
+      @(posedge clk);
+      #(clk_period / 4);
+    end
+    desc_valid = 1'b0;
+    if (!taken)
+      miss($sformatf("descriptor word %h not taken in %0d cycles", word, WAIT_CYCLES));
+  endtask
+
+  task automatic wait_for(string what, ref logic [3:0] value, input logic [3:0] expected);
+    for (int cycle = 0; cycle < WAIT_CYCLES && value !== expected; cycle++) begin
+      @(posedge clk);
+      #(clk_period / 4);
+    end
+    if (value !== expected)
+      miss($sformatf("%s not seen in %0d cycles", what, WAIT_CYCLES));
+  endtask
 
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -229,26 +300,7 @@ module reset_check_dma_tb;
     repeat (POWER_UP_CYCLES) @(posedge clk);
     #(clk_period / 4);
     fork
-      begin
-        // Core reset: asserted from the fourth rising edge after the fall, and its registers quiet
-        // from the fifth; released on the fourth edge after the rise.
-        rst_n = 1'b0;
-        fork
-          begin
-            repeat (5) @(posedge clk);
-            judge_quiet = 1;
-          end
-          begin
-            repeat (reset_cycles) @(posedge clk);
-            #(clk_period / 4);
-            judge_registers("last cycle of reset", 1);
-            rst_n = 1'b1;
-            judge_known = 1;
-          end
-        join
-        repeat (4) @(posedge clk);
-        judge_quiet = 0;
-      end
+      core_reset("first reset", 1);
       begin
         // wrck reset: two edges after each change of wrstn, so wsp_so is low from the third
         wrstn = 1'b0;
@@ -270,13 +322,46 @@ module reset_check_dma_tb;
     join
 
     repeat (AFTER_RESET_CYCLES) @(posedge clk);
+    #(clk_period / 4);
+
+    // Second reset: every handshake high
+    // With bank group 0 disabled, the read row is retired and each partition streams zero beats,
+    // which wait in the operand FIFO because simd_op_ready stays low. simd_res_valid stays low, so
+    // simd_res_ready stays high. The host request is held through the reset.
+    send_word({1'b1, 23'b0, 8'h05, 32'h0});
+    send_word(64'h0);
+    host_mode_req = 1'b1;
+    wait_for("desc_ready, host_mode_ack, simd_op_valid and simd_res_ready high", handshakes, 4'b1111);
+    core_reset("second reset", 0);
+    host_mode_req = 1'b0;
+    if (handshakes_before_reset !== 4'b1111)
+      miss("a handshake low in the cycle before core reset");
+
+    // Third reset: the second RD of a row due at the DRAM pins in its first cycle
+    // The reset falls in the cycle in which the row's first RD is at the pins, and the second RD
+    // follows tCCD (4 cycles at the reset values) later.
+    send_word(64'h0);
+    wait_for("the first RD at the DRAM pins", dram_col_valid, 4'b1111);
+    core_reset("third reset", 0);
+
+    // Fourth reset: a host request's PREA due at the DRAM pins in its first cycle
+    // Once the recovery PREA and its tRP have passed, with no bank open, a request raised in cycle h
+    // has its PREA at the pins in h + 4. The request rises with the reset.
+    wait_for("the recovery PREA at the DRAM pins", dram_row_valid, 4'b1111);
+    repeat (RESET_TRP + 8) @(posedge clk);
+    #(clk_period / 4);
+    host_mode_req = 1'b1;
+    core_reset("fourth reset", 0);
+    host_mode_req = 1'b0;
+
+    repeat (AFTER_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     judge_registers("end of run", 0);
     $display("%0d unknown control outputs, %0d outputs active in reset", unknowns, noisy);
-    if (unknowns == 0 && noisy == 0 && register_errors == 0)
+    if (unknowns == 0 && noisy == 0 && register_errors == 0 && misses == 0)
       $display("RESET PASS");
     else begin
-      $error("outputs unknown or active in reset, or registers unknown in reset");
+      $error("outputs unknown or active in reset, registers unknown in reset, or stimulus off target");
       $display("RESET FAIL");
     end
     $finish;
