@@ -134,8 +134,12 @@ writes the device's timings again before the first descriptor or host request.
 
 While the logic behind a port is in reset, the port accepts no transfer:
 ``desc_ready``, ``simd_res_ready`` and ``simd_op_valid`` are low, every DRAM
-command valid is low and ``host_mode_ack`` is low. ``wsp_so`` is low from the
-third ``wrck`` edge after ``wrstn`` falls to the second after it rises.
+command valid is low and ``host_mode_ack`` is low. For ``rst_n`` low from
+cycle n and high from cycle m, this holds from cycle n+4, the first cycle of
+core reset, to cycle m+4, and ``desc_ready`` can be high again in m+5. The
+registers that drive these outputs are therefore cleared by the reset stage
+before core reset as well. ``wsp_so`` is low from the third ``wrck`` edge
+after ``wrstn`` falls to the second after it rises.
 
 DRAM timing rules
 -----------------
@@ -279,7 +283,8 @@ are exact, because they set when the first commands of a workload appear.
 
 * ``desc_ready`` is a register. It is high in cycle c+1 when, at the end of
   cycle c, at most 253 descriptors are stored in the queue memory (read or not
-  yet read), and core reset is not asserted.
+  yet read), and neither core reset nor the reset stage before it is asserted
+  (so it is low from n+4 to m+4, see *Resets*).
 * A word accepted in cycle t sits in the ingress register in cycle t+1. A
   packet is applied at the end of cycle t+1. A descriptor in cycle t+1 goes
   straight into the prefetch buffer if the queue memory holds no descriptor
@@ -506,6 +511,8 @@ so a request high in cycle h is seen by the decision of cycle h+1.
   pins in cycle h+4, within the five cycles that the specification allows.
 * ``host_mode_ack`` rises in cycle p + 3 + tRP, tRP after the PREA was at the
   pins. From then on the host owns the DRAM and the block issues nothing.
+  Once high, ``host_mode_ack`` stays high until it falls as below, whatever
+  the timing registers are written to in the meantime.
 * When the registered request falls (cycle x), ``host_mode_ack`` falls in
   cycle x+1, and the block runs the recovery below before it issues again.
 
@@ -514,7 +521,8 @@ ACT and continues with its next column command. The streams, reservations and
 events go on in host mode. The host must hold ``host_mode_req`` high until it
 sees ``host_mode_ack`` high, and low until it sees it low.
 
-A core reset ends host mode: ``host_mode_ack`` falls with core reset. The host
+A core reset ends host mode: ``host_mode_ack`` is low from the first cycle of
+core reset (n+4, see *Resets*). The host
 must stop issuing DRAM commands when ``host_mode_ack`` falls, because the
 block's recovery PREA follows. It may keep its request high, and the block then
 returns to host mode after that PREA, as *Recovery* says.
@@ -707,7 +715,9 @@ The rules above leave some points open. The reference model
   settles near two thirds of the full rate in the sustained workload).
 * Core reset: registers take their reset values at the end of every cycle of
   core reset (n+4 to m+3 for ``rst_n`` low from cycle n and high from cycle
-  m), so the pins still act in cycle n+4 and are quiet from n+5 to m+4.
+  m), and the registers behind the port handshakes also at the end of cycle
+  n+3. The handshakes are therefore closed from n+4 to m+4, while the other
+  pins (command fields, data) still show their last values in n+4.
 * A descriptor counts as stored in the queue memory until its read data
   enters the prefetch buffer.
 * The bypass and read rules of the queue count the prefetch entries at the

@@ -5,6 +5,7 @@ from __future__ import annotations
 
 import argparse
 import collections
+import dataclasses
 import pathlib
 import sys
 from typing import Optional
@@ -301,6 +302,79 @@ def lead4_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
     return findings
 
 
+def host_timing_findings(case, result: km.RunResult, records: Optional[list] = None) -> list[tuple[bool, str]]:
+    """The host periods of host_timing. host_mode_ack rises tRP after the PREA at the pins, with
+    the tRP in force in the cycle that decides the rise, and holds through a TIMING0 write that
+    raises tRP until two cycles after the request falls at the pin."""
+    records = records or result.records
+    timing = timing_by_cycle(result)
+    findings = []
+    for name in ("raised", "early"):
+        request, early, ack_rise, write_at, release = case.notes[name]
+        prea = request + 1 + PIPELINE
+        high = [r.cycle for r in records[request:release + 8] if r.host_ack]
+        rise_trp = timing[ack_rise - 1]["tRP"]
+        raised = timing[write_at + 2]["tRP"]
+        held = high == list(range(ack_rise, release + 2))
+        ok = held and ack_rise == prea + rise_trp and raised > rise_trp and write_at + 2 < prea + raised
+        if name == "early":
+            ok = ok and early is not None and timing[request + 1]["tRP"] < rise_trp
+        span = f"{high[0]} to {high[-1]}" if high else "never"
+        findings.append((ok, f"host_timing {name}: host_mode_ack high from cycle {span} ({len(high)} cycles), PREA at the "
+                         f"pins in cycle {prea}, rise with tRP {rise_trp} of its cycle (tRP at the request "
+                         f"{timing[request + 1]['tRP']}), tRP {raised} from cycle {write_at + 2}, request low "
+                         f"from cycle {release}"))
+    return findings
+
+
+RESET_PORTS_KEYS = ("reset", "host_reset", "rise_reset")
+
+
+def reset_ports_probes(case) -> dict:
+    """For each reset of reset_ports: its cycle, its release, its first cycle of core reset and
+    the record of that cycle in a run of the same stimulus without that reset."""
+    probes = {}
+    for key in RESET_PORTS_KEYS:
+        notes = case.notes[key]
+        reset_at, release = notes[:2] if key == "reset" else notes[2:4]
+        first = reset_at + km.RESET_STAGES
+        kept = [r for r in case.records if not (r.kind == km.KIND_CORE_RESET and r.cycle in (reset_at, release))]
+        trial = make_cases.Case(case.name, case.seed, case.buffers, kept, revision=case.revision)
+        probes[key] = (reset_at, release, first, make_cases.run(trial, first + 1).records[first])
+    return probes
+
+
+def reset_ports_findings(probes: dict, records: list) -> list[tuple[bool, str]]:
+    """The resets of reset_ports. Without the reset, its first cycle would see the ports named for
+    it move, and with the reset every port is closed in that cycle."""
+    findings = []
+    for key in RESET_PORTS_KEYS:
+        reset_at, release, first, probe = probes[key]
+        record = records[first]
+        closed = (not record.row and not record.column and not record.host_ack and not record.desc_accepted
+                  and not any(record.operand) and not any(record.result)
+                  and not any(record.operand_valid) and not any(record.result_ready))
+        if key == "reset":
+            busy = (make_cases.ports_busy(probe) and probe.desc_accepted and all(probe.operand_valid)
+                    and all(probe.result_ready))
+            accepted = [r.cycle for r in records[first:] if r.desc_accepted]
+            taken = bool(accepted) and accepted[0] == release + km.RESET_STAGES + 1
+            findings.append((busy and closed and taken,
+                             f"reset_ports: without the reset of cycle {reset_at}, cycle {first} would move operand "
+                             f"beats {probe.operand} and result beats {probe.result}, have a row command and a "
+                             f"{'WR' if probe.column and probe.column.write else 'RD'} at the pins and take the "
+                             f"descriptor offered; with it every port is closed there ({closed}), and the "
+                             f"descriptor is taken in cycle {accepted[0] if accepted else None}"))
+        else:
+            before = records[first - 1].host_ack
+            rising = key == "rise_reset"
+            findings.append((probe.host_ack and before != rising and closed,
+                             f"reset_ports: without the reset of cycle {reset_at}, host_mode_ack would be high in "
+                             f"cycle {first} ({'its rise' if rising else 'the host owns the DRAM'}); with it the "
+                             f"ack is {int(record.host_ack)} there and {int(before)} in the cycle before"))
+    return findings
+
+
 def host_requests(result: km.RunResult) -> list[int]:
     level = 0
     rises = []
@@ -361,7 +435,8 @@ def stream_problems(stimulus: list, records: list[int], summary: list[int], end_
                   iter(rst_n[1:] + [(end_cycle + 1, 0)])]
         levels = [0, 0, 0]
         pending = [next(stream) for stream in inputs]
-        # rst_n in this cycle and the five before it, since ports close five cycles after rst_n falls
+        # rst_n in this cycle and the five before it. The ports are closed from the first cycle of
+        # core reset to the cycle after its last, four and five cycles after rst_n.
         resets = collections.deque([1] * (km.RESET_STAGES + 2), maxlen=km.RESET_STAGES + 2)
         for cycle in range(km.STREAMS_FROM - km.RESET_STAGES - 1, end_cycle + 1):
             for index, stream in enumerate(inputs):
@@ -376,7 +451,7 @@ def stream_problems(stimulus: list, records: list[int], summary: list[int], end_
                     current[index] = upcoming[index]
                     upcoming[index] = next(stream)
             op_valid, op_moved, res_ready, res_taken = (entry[1] for entry in current)
-            ports_reset = not resets[-1]
+            ports_reset = not resets[-1] or not resets[-2]
             if op_moved != (op_valid and levels[0]) or res_taken != (res_ready and levels[1]):
                 problems.append(f"cycle {cycle} pc{pc}: operand valid {op_valid} ready {levels[0]} moved {op_moved}, "
                                 f"result ready {res_ready} valid {levels[1]} taken {res_taken}")
@@ -1182,7 +1257,7 @@ def main() -> int:
         return [(0, result.end_cycle + 1)]
 
     for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short",
-                 "error_log"):
+                 "error_log", "host_timing"):
         case, result = results[name]
         for first, last in windows(name, case, result):
             words = [r.value for r in result.stimulus
@@ -1238,7 +1313,7 @@ def main() -> int:
     for rise in rises:
         check(any(c > rise for c in ack), f"host: request in cycle {rise} acknowledged")
     idle_count = 0
-    for name in ("host", "collisions", "config_short"):
+    for name in ("host", "collisions", "config_short", "host_timing"):
         case, result = results[name]
         timing = timing_by_cycle(result)
         prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
@@ -1289,16 +1364,16 @@ def main() -> int:
         gap = after[0] - before[-1] if before and after else None
         check(gap == length, f"collisions: ACT to bank {bank} {gap} cycles after the {rule} that started before the write, {rule} was {length}")
 
-    # Core reset: nothing at the pins from one cycle after the reset takes hold
-    # until the recovery PREA, which comes 1023 cycles after the release whatever
-    # the registers say, and nothing in the 255 cycles of tRP after it
-    resets = [(name, key) for name in ("core_reset", "both_resets") for key in ("reset", "refresh_reset")
-              if key in results[name][0].notes]
+    # Core reset: nothing at the pins from the first cycle of core reset until the
+    # recovery PREA, which comes 1023 cycles after the release whatever the registers
+    # say, and nothing in the 255 cycles of tRP after it
+    resets = [(name, key) for name in ("core_reset", "both_resets", "reset_ports")
+              for key in ("reset", "refresh_reset") if key in results[name][0].notes]
     for name, key in resets:
         case, result = results[name]
         low, high = case.notes[key]
         prea = high + km.RESET_STAGES + km.RESET_RECOVERY + PIPELINE
-        silent = [r.cycle for r in result.records[low + 5:prea] if r.row or r.column]
+        silent = [r.cycle for r in result.records[low + km.RESET_STAGES:prea] if r.row or r.column]
         check(not silent, f"{name}: no command between the reset of cycle {low} and the recovery PREA")
         record = result.records[prea]
         check(record.row is not None and record.row.kind == km.ROW_PREA,
@@ -1345,7 +1420,7 @@ def main() -> int:
                 if r.row or r.column]
     fall = next(r.cycle for r in result.records[ack_rise:] if not r.host_ack)
     held = [r for r in result.stimulus if r.kind == km.KIND_HOST_REQUEST and request < r.cycle < dropped]
-    check(commands == [(prea, km.ROW_PREA, None)] and fall == low + km.RESET_STAGES + 1 and not held
+    check(commands == [(prea, km.ROW_PREA, None)] and fall == low + km.RESET_STAGES and not held
           and ack_again == prea + km.RESET_PRECHARGE,
           f"core_reset: host_mode_ack falls in cycle {fall} with the reset of cycle {low}, request held, commands "
           f"{[(cycle, kind) for cycle, kind, _ in commands]}, host_mode_ack again {ack_again - prea} cycles after the PREA")
@@ -1366,6 +1441,32 @@ def main() -> int:
     passed, text = unwritten_findings(variant, written)[1]
     check(not passed, f"core_reset: the check of the host periods fails with the timings written at the release "
           f"({text})")
+
+    # host_mode_ack through timing writes in host mode. The same check fails when the ack
+    # drops from the cycle after the raised tRP acts until it has passed, as it did when the ack
+    # followed the tRP of each cycle.
+    case, result = results["host_timing"]
+    for condition, text in host_timing_findings(case, result):
+        check(condition, text)
+    timing = timing_by_cycle(result)
+    request, _, _, write_at, _ = case.notes["raised"]
+    dropped = range(write_at + 3, request + 1 + PIPELINE + timing[write_at + 2]["tRP"])
+    records = [dataclasses.replace(r, host_ack=False) if r.cycle in dropped else r for r in result.records]
+    passed, text = host_timing_findings(case, result, records)[0]
+    check(not passed, f"host_timing: the check fails with the ack low while the raised tRP runs ({text})")
+
+    # Every port closed in the first cycle of each reset of reset_ports. The same check fails
+    # when that cycle shows what the ports would do without the reset.
+    case, result = results["reset_ports"]
+    probes = reset_ports_probes(case)
+    for condition, text in reset_ports_findings(probes, result.records):
+        check(condition, text)
+    for index, key in enumerate(RESET_PORTS_KEYS):
+        _, _, first, probe = probes[key]
+        records = list(result.records)
+        records[first] = dataclasses.replace(probe, core_reset=True)
+        passed, text = reset_ports_findings(probes, records)[index]
+        check(not passed, f"reset_ports: the check fails with the ports open in cycle {first} ({text})")
 
     # The two hangs of the inplace case, and the same stimulus with SIMD units
     # that hold a whole row, on which the lead5 part does not hang
@@ -1487,6 +1588,19 @@ def main() -> int:
     for records, counts in bad:
         problems = stream_problems(result.stimulus, records, counts, result.end_cycle)
         check(bool(problems), f"workload: the stream check fails on a bad input ({problems[0] if problems else 'passed'})")
+
+    # It fails too when pc0's operand port still moves a beat in the first cycle of core reset
+    case, result = results["reset_ports"]
+    first = case.notes["reset"][0] + km.RESET_STAGES
+    operand_kinds = (km.STREAM_OPERAND_VALID, km.STREAM_OPERAND_MOVED)
+    streams = [int(line, 16) for line in result.stream_lines()[:-1]]
+    late = [value for value in streams
+            if not (value >> 32 == first and value >> 16 & 0xFF == 0 and value >> 24 & 0xFF in operand_kinds)]
+    late += [(first + 1) << 32 | kind << 24 for kind in operand_kinds]
+    late.sort(key=lambda value: value >> 32)
+    problems = stream_problems(result.stimulus, late, km.summary_values(result, case.window), result.end_cycle)
+    check(bool(problems), f"reset_ports: the stream check fails with an operand beat in cycle {first} "
+          f"({problems[0] if problems else 'passed'})")
     case, result = results["error_log"]
     records = logs["error_log"]
     valid = [index for index, record in enumerate(records)

@@ -842,7 +842,9 @@ class Top:
             self.recovery_elapsed = 1
             self.after_reset = False
             self.prea_cycle = None
-        self.host_ack = self.mode == MODE_HOST and cycle + 1 >= self.prea_cycle + 3 + self.precharge_length()
+        # The tRP of this cycle decides the rise only. Once high, the ack stays until the request falls.
+        self.host_ack = self.mode == MODE_HOST and (
+            self.host_ack or cycle + 1 >= self.prea_cycle + 3 + self.precharge_length())
         self.host_request = pins.host_mode_req
 
         self.issue = IssueRegister(row, column, operand_message, result_message)
@@ -1649,6 +1651,21 @@ class KamnikModel:
         accepted = bool(pins.desc_valid) and self.top.queue.desc_ready
         operand_valid = tuple(partition.operand_valid for partition in self.partitions)
         result_ready = tuple(partition.result_ready for partition in self.partitions)
+        operand_ready = list(pins.operand_ready)
+        result_valid = list(pins.result_valid)
+
+        # The port registers clear from the stage before core reset as well, so every port is
+        # closed in the first cycle of core reset. Nothing is taken or given there, and the
+        # command decided three cycles before never reaches the DRAM.
+        if core_reset:
+            pin_command = IDLE_COMMAND
+            host_ack = False
+            accepted = False
+            operand_valid = (False,) * PARTITIONS
+            result_ready = (False,) * PARTITIONS
+            operand_ready = [0] * PARTITIONS
+            result_valid = [0] * PARTITIONS
+
         excluded = self.top.excluded
 
         # What the top does in a cycle of core reset is lost, so it breaks no usage rule
@@ -1660,7 +1677,7 @@ class KamnikModel:
         result = []
         operand_data = []
         for pc, partition in enumerate(self.partitions):
-            delivered, taken = partition.step(cycle, wires, pins.operand_ready[pc], pins.result_valid[pc])
+            delivered, taken = partition.step(cycle, wires, operand_ready[pc], result_valid[pc])
             operand.append(delivered)
             operand_data.append(partition.delivered)
             result.append(taken)

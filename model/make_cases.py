@@ -34,6 +34,8 @@ LOG_CASE_HORIZON = 80000
 LONG_HOLD = 1100            # host: longer than the 10-bit count of the host-mode logic
 HANG_CYCLES = 1000          # inplace: cycles without a command or beat before the core reset that ends a hang
 HANG_HORIZON = 4000
+HOST_TIMING_HOLD = 300      # host_timing: cycles the host keeps the DRAM after host_mode_ack rose
+PIPELINE = 3                # decision to DRAM pins
 SIMD_HELD_LIMIT = 10        # result beats a SIMD unit holds before it stops taking operands
 ROWS_PER_BANK = 1 << 14
 
@@ -1176,6 +1178,119 @@ def read_until_empty(case: Case, first_read: int) -> int:
     return empty + 1
 
 
+def case_host_timing(buffers: int, revision: Optional[str] = None) -> Case:
+    case = Case("host_timing", SEED + 13, buffers, revision=revision)
+    case.start()
+    case.add(RESET_RELEASE, km.KIND_DESCRIPTOR, packet(km.TIMING0, timing0(8, 2, 24, 32)))
+
+    # tRP raised from 2 to 200 once host_mode_ack is high
+    request = FIRST_ACT + 100
+    release = timing_in_host_mode(case, "raised", request, None, timing0(8, 200, 24, 32))
+    case.notes["idle_requests"] = [request]
+    case.words(prea_at_pins(case, release) + 20, case.sustained(8))
+
+    # Back to tRP 8 on the idle block. In the next host period a write to 40 acts between the PREA
+    # and the rise, which then comes 40 cycles after the PREA, and a write to 120 follows the rise.
+    probe = finish(case.trial())
+    idle_at = last_activity(probe) + 40
+    case.words(idle_at, [packet(km.TIMING0, timing0(8, 8, 24, 32))])
+    release = timing_in_host_mode(case, "early", idle_at + 40, timing0(8, 40, 24, 32), timing0(8, 120, 24, 32))
+    case.words(prea_at_pins(case, release) + 20, case.sustained(8, first_bank=2))
+    finish(case)
+    return case
+
+
+def timing_in_host_mode(case: Case, name: str, request: int, before: Optional[int], after: int) -> int:
+    """A host period on the idle block with TIMING0 writes: `before` as soon as the PREA has
+    passed the pins (None for none), `after` six cycles after host_mode_ack rose. The host
+    refreshes in the cycle after the rise and hands the DRAM back HOST_TIMING_HOLD cycles after
+    it. Returns the cycle in which the request falls."""
+    case.add(request, km.KIND_HOST_REQUEST, 1)
+    early = None
+    if before is not None:
+        early = earliest_timing_write(case, request)
+        case.add(early, km.KIND_DESCRIPTOR, packet(km.TIMING0, before))
+    probe = run(case, request + 2000)
+    ack_rise = next(r.cycle for r in probe.records if r.cycle > request and r.host_ack)
+    trp = km.field(probe.model.top.config.registers[km.TIMING0], 8, 8)
+    if ack_rise != request + 1 + PIPELINE + trp:
+        raise RuntimeError(f"host_timing: host_mode_ack rises in cycle {ack_rise}, not tRP {trp} after the PREA")
+    case.add(ack_rise + 1, km.KIND_REFRESH, 0)
+    case.add(ack_rise + 6, km.KIND_DESCRIPTOR, packet(km.TIMING0, after))
+    release = ack_rise + HOST_TIMING_HOLD
+    if release <= request + 1 + PIPELINE + km.field(after, 8, 8):
+        raise RuntimeError("host_timing: the request falls before the raised tRP has passed")
+    case.add(release, km.KIND_HOST_REQUEST, 0)
+    case.notes[name] = (request, early, ack_rise, ack_rise + 6, release)
+    return release
+
+
+def ports_busy(record: km.CycleRecord) -> bool:
+    """Every partition moves an operand beat and takes a result beat, and a row command and a WR
+    are at the DRAM pins."""
+    return (all(record.operand) and all(record.result) and record.row is not None
+            and record.column is not None and record.column.write)
+
+
+def case_reset_ports(buffers: int, revision: Optional[str] = None) -> Case:
+    case = Case("reset_ports", SEED + 14, buffers, revision=revision)
+    case.start()
+    case.words(RESET_RELEASE, case.sustained(100))
+
+    # Core reset in mid-traffic, first acting in a cycle with busy ports, in which a descriptor
+    # is offered too. The descriptor is taken after the reset.
+    probe = run(case, FIRST_ACT + 3000)
+    first = next(record.cycle for record in probe.records[FIRST_ACT + 1000:] if ports_busy(record))
+    offered = descriptor(km.READ, 1, 2, case.row())
+    trial = case.trial()
+    trial.add(first, km.KIND_DESCRIPTOR, offered)
+    if not run(trial, first + 8).records[first].desc_accepted:
+        raise RuntimeError(f"reset_ports: the queue has no room in cycle {first}")
+    reset_at = first - km.RESET_STAGES
+    release = reset_at + CORE_RESET_LOW
+    accepted = [r.cycle for r in probe.records if r.desc_accepted and r.cycle < reset_at]
+    case.records = trim_words(case.records, len(accepted))
+    case.add(first, km.KIND_DESCRIPTOR, offered)
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    if case.split:
+        case.add(release, km.KIND_DESCRIPTOR, packet(km.BUFFER_SPLIT, case.split))
+    case.words(release, case.sustained(40, first_bank=1))
+    case.notes["reset"] = (reset_at, release)
+
+    # Core reset in host mode, with its first cycle two cycles after host_mode_ack rose, and
+    # again in the cycle of the rise
+    case.notes["host_reset"] = reset_in_host_mode(case, 2)
+    case.notes["rise_reset"] = reset_in_host_mode(case, 0)
+    finish(case)
+    return case
+
+
+def reset_in_host_mode(case: Case, after_rise: int) -> tuple:
+    """A host request on the idle block, and rst_n low so that core reset first acts
+    `after_rise` cycles after host_mode_ack rises. The host refreshes in the cycle after the
+    rise if it comes before the reset, keeps its request high, and hands the DRAM back 24
+    cycles after host_mode_ack rises again. A few rows follow."""
+    probe = finish(case.trial())
+    request = last_activity(probe) + 40
+    case.add(request, km.KIND_HOST_REQUEST, 1)
+    probe = run(case, request + 2000)
+    ack_rise = next(r.cycle for r in probe.records if r.cycle > request and r.host_ack)
+    if after_rise > 1:
+        case.add(ack_rise + 1, km.KIND_REFRESH, 0)
+    reset_at = ack_rise + after_rise - km.RESET_STAGES
+    release = reset_at + CORE_RESET_LOW
+    case.add(reset_at, km.KIND_CORE_RESET, 0)
+    case.add(release, km.KIND_CORE_RESET, 1)
+    probe = run(case, recovered(release) + 2000)
+    ack_again = next(r.cycle for r in probe.records if r.cycle > release and r.host_ack)
+    case.add(ack_again + 1, km.KIND_REFRESH, 0)
+    case.add(ack_again + 24, km.KIND_HOST_REQUEST, 0)
+    values = ([packet(km.BUFFER_SPLIT, case.split)] if case.split else []) + case.sustained(8, first_bank=3)
+    case.words(ack_again + 60, values)
+    return (request, ack_rise, reset_at, release, ack_again, ack_again + 24)
+
+
 # Cases of the bank-group exclusion revision
 
 ALL_GROUPS = (1 << km.GROUPS) - 1
@@ -1539,6 +1654,8 @@ CASES = {
     "collisions": case_collisions,
     "config_short": case_config_short,
     "error_log": case_error_log,
+    "host_timing": case_host_timing,
+    "reset_ports": case_reset_ports,
 }
 
 EXCLUSION_CASES = {

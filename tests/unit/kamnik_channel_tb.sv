@@ -240,6 +240,12 @@ module kamnik_channel_tb;
   command_t applied [int];
   logic     reset_applied [int];
 
+  function automatic logic reset_seen(input int at);
+    if (reset_applied.exists(at))
+      return !reset_applied[at];
+    return 1'b0;
+  endfunction
+
   task automatic schedule_row(input int at, input logic [1:0] kind, input logic [3:0] bank, input logic [13:0] row);
     command_t command;
     command = '0;
@@ -599,13 +605,14 @@ module kamnik_channel_tb;
     command_t sent;
     logic     pins_live;
 
-    // Command pins follow the cmd_ pins two cycles later, and are idle while the core reset is on.
+    // Command pins follow the cmd_ pins two cycles later. The pin register clears from rst_n as
+    // well as from the core reset, so it is idle from the cycle after rst_n falls.
     sent = '0;
     if (applied.exists(cycle - 2))
       sent = applied[cycle - 2];
     pins_live = 1'b0;
     if (reset_applied.exists(cycle - 2))
-      pins_live = reset_applied[cycle - 2];
+      pins_live = reset_applied[cycle - 2] && !reset_seen(cycle - 1);
     if (dram_row_valid !== (sent.row_valid & pins_live))
       fail($sformatf("dram_row_valid is %b", dram_row_valid));
     if (dram_col_valid !== (sent.col_valid & pins_live))
@@ -703,16 +710,26 @@ module kamnik_channel_tb;
   int             reports_checked = 0;
 
   task automatic check_outputs();
+    logic ports_open;
+    logic operand_valid;
+    logic result_ready;
+
     if (scan_out !== 2'b00)
       fail("scan_out is not tied low");
 
-    if (simd_op_valid !== (operand_fifo.size() > 0))
-      fail($sformatf("simd_op_valid is %b, expected %b", simd_op_valid, operand_fifo.size() > 0));
+    // The SIMD port registers clear from rst_n itself, so in the cycle after rst_n falls they are
+    // low while the rest of the partition still runs.
+    ports_open = !reset_seen(cycle - 1);
+    operand_valid = operand_fifo.size() > 0 && ports_open;
+    result_ready = expect_result_ready && ports_open;
+
+    if (simd_op_valid !== operand_valid)
+      fail($sformatf("simd_op_valid is %b, expected %b", simd_op_valid, operand_valid));
     else if (simd_op_valid && simd_op_data !== operand_fifo[0])
       fail($sformatf("simd_op_data %h, expected %h", simd_op_data, operand_fifo[0]));
 
-    if (simd_res_ready !== expect_result_ready)
-      fail($sformatf("simd_res_ready is %b, expected %b", simd_res_ready, expect_result_ready));
+    if (simd_res_ready !== result_ready)
+      fail($sformatf("simd_res_ready is %b, expected %b", simd_res_ready, result_ready));
     if (evt_slot_free !== expect_slot_free)
       fail($sformatf("evt_slot_free is %b, expected %b", evt_slot_free, expect_slot_free));
     if (evt_row_done !== expect_row_done)
@@ -948,12 +965,6 @@ module kamnik_channel_tb;
   int   reset_at_cycle = -1;
   int   reset_length = 0;
   logic commands_in_reset = 1'b0;
-
-  function automatic logic reset_seen(input int at);
-    if (reset_applied.exists(at))
-      return !reset_applied[at];
-    return 1'b0;
-  endfunction
 
   task automatic tick();
     command_t command;
@@ -1455,22 +1466,40 @@ module kamnik_channel_tb;
     result_valid_percent = 100;
   endtask
 
-  // Core reset in mid-traffic: everything returns to reset, and traffic resumes.
+  // Core reset in mid-traffic: everything returns to reset, and traffic resumes. rst_n falls in
+  // cycle n with operand beats waiting in the FIFO, result beats on their way in, and a row and a
+  // column command at the cmd_ pins in n - 1, which would reach the DRAM pins in n + 1.
   task automatic test_reset();
     int start;
     int last_read;
+    int reset_at;
 
     set_latencies(16, 8);
+    operand_ready_percent = 0;
     start = cycle + 2;
     schedule_operand_job(start, buffer_of(2'(group_read)), 1'b0, 1'b0);
     schedule_read_row(start + 1, {2'(group_read), 2'd1}, 14'h0042, 1'b0, last_read);
-    schedule_result_job(start, buffer_of(2'(group_result)), 1'b0, 1'b0);
+    run(80);
+    schedule_result_job(cycle + 2, buffer_of(2'(group_result)), 1'b0, 1'b0);
     result_valid_left = 32;
-    run(40);
-    reset_at_cycle = cycle + 1;
+    reset_at = cycle + 12;
+    schedule_row(reset_at - 1, ACT, {2'(group_result), 2'd3}, 14'h0045);
+    schedule_column(reset_at - 1, 1'b0, {2'(group_read), 2'd1}, 3'd0, 1'b0);
+    reset_at_cycle = reset_at;
     reset_length = 64;
-    run(2);
-    // rst_n is registered once, so the outputs return to reset two cycles after it falls.
+    run(reset_at - cycle);
+    if (simd_op_valid !== 1'b1 || simd_res_valid !== 1'b1 || simd_res_ready !== 1'b1)
+      fail("reset: no operand beat waits or no result beat is offered in the cycle in which rst_n falls");
+
+    // The port registers clear from rst_n itself, so the ports are closed one cycle after it falls
+    run(1);
+    if (simd_op_valid !== 1'b0 || simd_res_ready !== 1'b0 || dram_row_valid !== 1'b0 || dram_col_valid !== 1'b0)
+      fail($sformatf("reset: simd_op_valid %b, simd_res_ready %b, dram_row_valid %b, dram_col_valid %b one cycle after rst_n falls",
+                     simd_op_valid, simd_res_ready, dram_row_valid, dram_col_valid));
+    result_valid_left = 0;
+    operand_ready_percent = 100;
+
+    // rst_n is registered once, so the other outputs return to reset two cycles after it falls
     run(1);
     if (simd_op_valid !== 1'b0 || simd_res_ready !== 1'b0 || evt_drain_ready !== '0 || dram_col_valid !== 1'b0 || err_valid !== 1'b0)
       fail("reset: outputs not in reset two cycles after rst_n falls");
@@ -1480,7 +1509,6 @@ module kamnik_channel_tb;
     run(70);
     commands_in_reset = 1'b0;
     scheduled.delete();
-    result_valid_left = 0;
     reset_at_cycle = -1;
     run_until_idle(400);
     test_read_row(16);
