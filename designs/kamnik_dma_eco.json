@@ -91,11 +91,11 @@
       "+test=backpressure,exclude_overflow",
       "+test=inplace",
       "+test=disable",
-      "+test=core_reset,reset_ports",
+      "+test=core_reset",
       "+test=wrck_reset,exclude_resets",
       "+test=both_resets,exclude_each",
       "+test=collisions,exclude_meetings",
-      "+test=config_short,host_timing",
+      "+test=config_short",
       "+test=error_log"
     ]
   },

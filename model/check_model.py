@@ -302,10 +302,10 @@ def lead4_findings(case, result: km.RunResult) -> list[tuple[bool, str]]:
     return findings
 
 
-def host_timing_findings(case, result: km.RunResult, records: Optional[list] = None) -> list[tuple[bool, str]]:
-    """The host periods of host_timing. host_mode_ack rises tRP after the PREA at the pins, with
-    the tRP in force in the cycle that decides the rise, and holds through a TIMING0 write that
-    raises tRP until two cycles after the request falls at the pin."""
+def timing_write_findings(case, result: km.RunResult, records: Optional[list] = None) -> list[tuple[bool, str]]:
+    """The host periods of config_short's last part. host_mode_ack rises tRP after the PREA at the
+    pins, with the tRP in force in the cycle that decides the rise, and holds through a TIMING0
+    write that raises tRP until two cycles after the request falls at the pin."""
     records = records or result.records
     timing = timing_by_cycle(result)
     findings = []
@@ -320,23 +320,23 @@ def host_timing_findings(case, result: km.RunResult, records: Optional[list] = N
         if name == "early":
             ok = ok and early is not None and timing[request + 1]["tRP"] < rise_trp
         span = f"{high[0]} to {high[-1]}" if high else "never"
-        findings.append((ok, f"host_timing {name}: host_mode_ack high from cycle {span} ({len(high)} cycles), PREA at the "
-                         f"pins in cycle {prea}, rise with tRP {rise_trp} of its cycle (tRP at the request "
-                         f"{timing[request + 1]['tRP']}), tRP {raised} from cycle {write_at + 2}, request low "
-                         f"from cycle {release}"))
+        findings.append((ok, f"{case.name} {name} host period: host_mode_ack high from cycle {span} ({len(high)} "
+                         f"cycles), PREA at the pins in cycle {prea}, rise with tRP {rise_trp} of its cycle (tRP "
+                         f"at the request {timing[request + 1]['tRP']}), tRP {raised} from cycle {write_at + 2}, "
+                         f"request low from cycle {release}"))
     return findings
 
 
-RESET_PORTS_KEYS = ("reset", "host_reset", "rise_reset")
+BUSY_PORT_RESETS = ("ports_reset", "ports_host_reset", "ports_rise_reset")
 
 
-def reset_ports_probes(case) -> dict:
-    """For each reset of reset_ports: its cycle, its release, its first cycle of core reset and
-    the record of that cycle in a run of the same stimulus without that reset."""
+def busy_port_probes(case) -> dict:
+    """For each reset of core_reset's last part: its cycle, its release, its first cycle of core
+    reset and the record of that cycle in a run of the same stimulus without that reset."""
     probes = {}
-    for key in RESET_PORTS_KEYS:
+    for key in BUSY_PORT_RESETS:
         notes = case.notes[key]
-        reset_at, release = notes[:2] if key == "reset" else notes[2:4]
+        reset_at, release = notes[:2] if key == "ports_reset" else notes[2:4]
         first = reset_at + km.RESET_STAGES
         kept = [r for r in case.records if not (r.kind == km.KIND_CORE_RESET and r.cycle in (reset_at, release))]
         trial = make_cases.Case(case.name, case.seed, case.buffers, kept, revision=case.revision)
@@ -344,32 +344,32 @@ def reset_ports_probes(case) -> dict:
     return probes
 
 
-def reset_ports_findings(probes: dict, records: list) -> list[tuple[bool, str]]:
-    """The resets of reset_ports. Without the reset, its first cycle would see the ports named for
-    it move, and with the reset every port is closed in that cycle."""
+def busy_port_findings(probes: dict, records: list) -> list[tuple[bool, str]]:
+    """The resets of core_reset's last part. Without the reset, its first cycle would see the ports
+    named for it move, and with the reset every port is closed in that cycle."""
     findings = []
-    for key in RESET_PORTS_KEYS:
+    for key in BUSY_PORT_RESETS:
         reset_at, release, first, probe = probes[key]
         record = records[first]
         closed = (not record.row and not record.column and not record.host_ack and not record.desc_accepted
                   and not any(record.operand) and not any(record.result)
                   and not any(record.operand_valid) and not any(record.result_ready))
-        if key == "reset":
+        if key == "ports_reset":
             busy = (make_cases.ports_busy(probe) and probe.desc_accepted and all(probe.operand_valid)
                     and all(probe.result_ready))
             accepted = [r.cycle for r in records[first:] if r.desc_accepted]
             taken = bool(accepted) and accepted[0] == release + km.RESET_STAGES + 1
             findings.append((busy and closed and taken,
-                             f"reset_ports: without the reset of cycle {reset_at}, cycle {first} would move operand "
+                             f"core_reset: without the reset of cycle {reset_at}, cycle {first} would move operand "
                              f"beats {probe.operand} and result beats {probe.result}, have a row command and a "
                              f"{'WR' if probe.column and probe.column.write else 'RD'} at the pins and take the "
                              f"descriptor offered; with it every port is closed there ({closed}), and the "
                              f"descriptor is taken in cycle {accepted[0] if accepted else None}"))
         else:
             before = records[first - 1].host_ack
-            rising = key == "rise_reset"
+            rising = key == "ports_rise_reset"
             findings.append((probe.host_ack and before != rising and closed,
-                             f"reset_ports: without the reset of cycle {reset_at}, host_mode_ack would be high in "
+                             f"core_reset: without the reset of cycle {reset_at}, host_mode_ack would be high in "
                              f"cycle {first} ({'its rise' if rising else 'the host owns the DRAM'}); with it the "
                              f"ack is {int(record.host_ack)} there and {int(before)} in the cycle before"))
     return findings
@@ -1212,11 +1212,13 @@ def main() -> int:
 
     # Longest WL: result rows alone hold all eight slots before the first WR,
     # and WRs four cycles apart keep eight bursts between the pins and the
-    # last buffer read (WL + 2 cycles)
+    # last buffer read (WL + 2 cycles). Both WL = 30 parts count, up to the
+    # host periods at the end.
     start = case.notes["long_write_latency"]
-    reserved = [entry[0] for entry in result.model.top.log if entry[1] == "reserve" and entry[0] > start]
+    end = case.notes["timing_writes"]
+    reserved = [entry[0] for entry in result.model.top.log if entry[1] == "reserve" and start < entry[0] < end]
     writes = [entry[0] for entry in result.model.top.log
-              if entry[1] == "column" and entry[0] > start and entry[2].write]
+              if entry[1] == "column" and start < entry[0] < end and entry[2].write]
     latency = timing_by_cycle(result)[writes[0]]["WL"]
     in_flight = max(sum(1 for other in writes if cycle <= other < cycle + latency + 2) for cycle in writes)
     check(latency == 30 and len(reserved) >= 8 and reserved[7] < writes[0] and in_flight == 8,
@@ -1227,9 +1229,9 @@ def main() -> int:
     # job lists in the cycle in which the drain of the row before it reads beat 0
     start = case.notes["one_buffer_write_latency"]
     log = result.model.top.log
-    reserved = [(entry[0], entry[2].token) for entry in log if entry[1] == "reserve" and entry[0] > start]
+    reserved = [(entry[0], entry[2].token) for entry in log if entry[1] == "reserve" and start < entry[0] < end]
     first_writes = {entry[2].token: entry[0] for entry in log
-                    if entry[1] == "column" and entry[0] > start and entry[2].write and entry[2].burst == 0}
+                    if entry[1] == "column" and start < entry[0] < end and entry[2].write and entry[2].burst == 0}
     latency = timing_by_cycle(result)[start + 200]["WL"]
     meets = [cycle for (_, before), (cycle, _) in zip(reserved, reserved[1:])
              if cycle + 2 == first_writes[before] + PIPELINE + latency - 2]
@@ -1257,7 +1259,7 @@ def main() -> int:
         return [(0, result.end_cycle + 1)]
 
     for name in ("workload", "host", "errors", "backpressure", "inplace", "disable", "collisions", "config_short",
-                 "error_log", "host_timing"):
+                 "error_log"):
         case, result = results[name]
         for first, last in windows(name, case, result):
             words = [r.value for r in result.stimulus
@@ -1313,7 +1315,7 @@ def main() -> int:
     for rise in rises:
         check(any(c > rise for c in ack), f"host: request in cycle {rise} acknowledged")
     idle_count = 0
-    for name in ("host", "collisions", "config_short", "host_timing"):
+    for name in ("host", "collisions", "config_short"):
         case, result = results[name]
         timing = timing_by_cycle(result)
         prea = [r.cycle for r in result.records if r.row is not None and r.row.kind == km.ROW_PREA]
@@ -1367,8 +1369,8 @@ def main() -> int:
     # Core reset: nothing at the pins from the first cycle of core reset until the
     # recovery PREA, which comes 1023 cycles after the release whatever the registers
     # say, and nothing in the 255 cycles of tRP after it
-    resets = [(name, key) for name in ("core_reset", "both_resets", "reset_ports")
-              for key in ("reset", "refresh_reset") if key in results[name][0].notes]
+    resets = [(name, key) for name in ("core_reset", "both_resets")
+              for key in ("reset", "refresh_reset", "ports_reset") if key in results[name][0].notes]
     for name, key in resets:
         case, result = results[name]
         low, high = case.notes[key]
@@ -1380,7 +1382,7 @@ def main() -> int:
               f"{name}: recovery PREA at the pins in cycle {prea}")
         silent = [r.cycle for r in result.records[prea + 1:prea + km.RESET_PRECHARGE] if r.row or r.column]
         check(not silent, f"{name}: no command in the tRP wait after that PREA")
-        if key == "reset":
+        if key in ("reset", "ports_reset"):
             ready = [r.cycle for r in result.records[low:] if r.desc_accepted]
             check(ready and ready[0] == high + 5, f"{name}: first word after the reset accepted in cycle {ready[0] if ready else None}")
 
@@ -1442,31 +1444,32 @@ def main() -> int:
     check(not passed, f"core_reset: the check of the host periods fails with the timings written at the release "
           f"({text})")
 
-    # host_mode_ack through timing writes in host mode. The same check fails when the ack
-    # drops from the cycle after the raised tRP acts until it has passed, as it did when the ack
-    # followed the tRP of each cycle.
-    case, result = results["host_timing"]
-    for condition, text in host_timing_findings(case, result):
+    # host_mode_ack through timing writes in host mode, in config_short's last part. The same
+    # check fails when the ack drops from the cycle after the raised tRP acts until it has
+    # passed, as it did when the ack followed the tRP of each cycle.
+    case, result = results["config_short"]
+    for condition, text in timing_write_findings(case, result):
         check(condition, text)
     timing = timing_by_cycle(result)
     request, _, _, write_at, _ = case.notes["raised"]
     dropped = range(write_at + 3, request + 1 + PIPELINE + timing[write_at + 2]["tRP"])
     records = [dataclasses.replace(r, host_ack=False) if r.cycle in dropped else r for r in result.records]
-    passed, text = host_timing_findings(case, result, records)[0]
-    check(not passed, f"host_timing: the check fails with the ack low while the raised tRP runs ({text})")
+    passed, text = timing_write_findings(case, result, records)[0]
+    check(not passed, f"config_short: the host period check fails with the ack low while the raised tRP runs "
+          f"({text})")
 
-    # Every port closed in the first cycle of each reset of reset_ports. The same check fails
-    # when that cycle shows what the ports would do without the reset.
-    case, result = results["reset_ports"]
-    probes = reset_ports_probes(case)
-    for condition, text in reset_ports_findings(probes, result.records):
+    # Every port closed in the first cycle of each reset of core_reset's last part. The same
+    # check fails when that cycle shows what the ports would do without the reset.
+    case, result = results["core_reset"]
+    probes = busy_port_probes(case)
+    for condition, text in busy_port_findings(probes, result.records):
         check(condition, text)
-    for index, key in enumerate(RESET_PORTS_KEYS):
+    for index, key in enumerate(BUSY_PORT_RESETS):
         _, _, first, probe = probes[key]
         records = list(result.records)
         records[first] = dataclasses.replace(probe, core_reset=True)
-        passed, text = reset_ports_findings(probes, records)[index]
-        check(not passed, f"reset_ports: the check fails with the ports open in cycle {first} ({text})")
+        passed, text = busy_port_findings(probes, records)[index]
+        check(not passed, f"core_reset: the port check fails with the ports open in cycle {first} ({text})")
 
     # The two hangs of the inplace case, and the same stimulus with SIMD units
     # that hold a whole row, on which the lead5 part does not hang
@@ -1590,8 +1593,8 @@ def main() -> int:
         check(bool(problems), f"workload: the stream check fails on a bad input ({problems[0] if problems else 'passed'})")
 
     # It fails too when pc0's operand port still moves a beat in the first cycle of core reset
-    case, result = results["reset_ports"]
-    first = case.notes["reset"][0] + km.RESET_STAGES
+    case, result = results["core_reset"]
+    first = case.notes["ports_reset"][0] + km.RESET_STAGES
     operand_kinds = (km.STREAM_OPERAND_VALID, km.STREAM_OPERAND_MOVED)
     streams = [int(line, 16) for line in result.stream_lines()[:-1]]
     late = [value for value in streams
@@ -1599,7 +1602,7 @@ def main() -> int:
     late += [(first + 1) << 32 | kind << 24 for kind in operand_kinds]
     late.sort(key=lambda value: value >> 32)
     problems = stream_problems(result.stimulus, late, km.summary_values(result, case.window), result.end_cycle)
-    check(bool(problems), f"reset_ports: the stream check fails with an operand beat in cycle {first} "
+    check(bool(problems), f"core_reset: the stream check fails with an operand beat in cycle {first} "
           f"({problems[0] if problems else 'passed'})")
     case, result = results["error_log"]
     records = logs["error_log"]

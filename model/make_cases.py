@@ -34,7 +34,8 @@ LOG_CASE_HORIZON = 80000
 LONG_HOLD = 1100            # host: longer than the 10-bit count of the host-mode logic
 HANG_CYCLES = 1000          # inplace: cycles without a command or beat before the core reset that ends a hang
 HANG_HORIZON = 4000
-HOST_TIMING_HOLD = 300      # host_timing: cycles the host keeps the DRAM after host_mode_ack rose
+HOST_TIMING_HOLD = 300      # config_short: cycles the host keeps the DRAM after host_mode_ack rose
+CORE_RESET_HORIZON = 40000  # core_reset runs beyond the default probe horizon
 PIPELINE = 3                # decision to DRAM pins
 SIMD_HELD_LIMIT = 10        # result beats a SIMD unit holds before it stops taking operands
 ROWS_PER_BANK = 1 << 14
@@ -746,7 +747,8 @@ def case_core_reset(buffers: int, revision: Optional[str] = None) -> Case:
     case.notes["unwritten_hosts"] = (first_request, first_release, second_request, second_release)
     again = fast + ([packet(km.BUFFER_SPLIT, case.split)] if case.split else [])
     case.words(prea_at_pins(case, second_release) + 20, again + case.sustained(8, first_bank=3))
-    finish(case)
+    resets_on_busy_ports(case)
+    finish(case, horizon=CORE_RESET_HORIZON)
     return case
 
 
@@ -990,8 +992,32 @@ def case_config_short(buffers: int, revision: Optional[str] = None) -> Case:
     values += [descriptor(km.RESULT, 0, index % km.BANKS_PER_GROUP, case.row()) for index in range(6)]
     case.words(start, values)
     case.notes["one_buffer_write_latency"] = start
+    timing_writes_in_host_mode(case)
     finish(case)
     return case
+
+
+def timing_writes_in_host_mode(case: Case) -> None:
+    """The last part of config_short: two host periods with TIMING0 writes, from the registers'
+    reset values and tRP = 2."""
+    probe = finish(case.trial())
+    idle_at = last_activity(probe) + 40
+    case.notes["timing_writes"] = idle_at
+    case.words(idle_at, device_registers(case.split) + [packet(km.TIMING0, timing0(8, 2, 24, 32))])
+
+    # tRP raised from 2 to 200 once host_mode_ack is high
+    request = idle_at + 40
+    release = timing_in_host_mode(case, "raised", request, None, timing0(8, 200, 24, 32))
+    case.notes["idle_requests"].append(request)
+    case.words(prea_at_pins(case, release) + 20, case.sustained(8))
+
+    # Back to tRP 8 on the idle block. In the next host period a write to 40 acts between the PREA
+    # and the rise, which then comes 40 cycles after the PREA, and a write to 120 follows the rise.
+    probe = finish(case.trial())
+    idle_at = last_activity(probe) + 40
+    case.words(idle_at, [packet(km.TIMING0, timing0(8, 8, 24, 32))])
+    release = timing_in_host_mode(case, "early", idle_at + 40, timing0(8, 40, 24, 32), timing0(8, 120, 24, 32))
+    case.words(prea_at_pins(case, release) + 20, case.sustained(8, first_bank=2))
 
 
 def case_error_log(buffers: int, revision: Optional[str] = None) -> Case:
@@ -1178,28 +1204,6 @@ def read_until_empty(case: Case, first_read: int) -> int:
     return empty + 1
 
 
-def case_host_timing(buffers: int, revision: Optional[str] = None) -> Case:
-    case = Case("host_timing", SEED + 13, buffers, revision=revision)
-    case.start()
-    case.add(RESET_RELEASE, km.KIND_DESCRIPTOR, packet(km.TIMING0, timing0(8, 2, 24, 32)))
-
-    # tRP raised from 2 to 200 once host_mode_ack is high
-    request = FIRST_ACT + 100
-    release = timing_in_host_mode(case, "raised", request, None, timing0(8, 200, 24, 32))
-    case.notes["idle_requests"] = [request]
-    case.words(prea_at_pins(case, release) + 20, case.sustained(8))
-
-    # Back to tRP 8 on the idle block. In the next host period a write to 40 acts between the PREA
-    # and the rise, which then comes 40 cycles after the PREA, and a write to 120 follows the rise.
-    probe = finish(case.trial())
-    idle_at = last_activity(probe) + 40
-    case.words(idle_at, [packet(km.TIMING0, timing0(8, 8, 24, 32))])
-    release = timing_in_host_mode(case, "early", idle_at + 40, timing0(8, 40, 24, 32), timing0(8, 120, 24, 32))
-    case.words(prea_at_pins(case, release) + 20, case.sustained(8, first_bank=2))
-    finish(case)
-    return case
-
-
 def timing_in_host_mode(case: Case, name: str, request: int, before: Optional[int], after: int) -> int:
     """A host period on the idle block with TIMING0 writes: `before` as soon as the PREA has
     passed the pins (None for none), `after` six cycles after host_mode_ack rose. The host
@@ -1214,12 +1218,12 @@ def timing_in_host_mode(case: Case, name: str, request: int, before: Optional[in
     ack_rise = next(r.cycle for r in probe.records if r.cycle > request and r.host_ack)
     trp = km.field(probe.model.top.config.registers[km.TIMING0], 8, 8)
     if ack_rise != request + 1 + PIPELINE + trp:
-        raise RuntimeError(f"host_timing: host_mode_ack rises in cycle {ack_rise}, not tRP {trp} after the PREA")
+        raise RuntimeError(f"{case.name}: host_mode_ack rises in cycle {ack_rise}, not tRP {trp} after the PREA")
     case.add(ack_rise + 1, km.KIND_REFRESH, 0)
     case.add(ack_rise + 6, km.KIND_DESCRIPTOR, packet(km.TIMING0, after))
     release = ack_rise + HOST_TIMING_HOLD
     if release <= request + 1 + PIPELINE + km.field(after, 8, 8):
-        raise RuntimeError("host_timing: the request falls before the raised tRP has passed")
+        raise RuntimeError(f"{case.name}: the request falls before the raised tRP has passed")
     case.add(release, km.KIND_HOST_REQUEST, 0)
     case.notes[name] = (request, early, ack_rise, ack_rise + 6, release)
     return release
@@ -1232,20 +1236,23 @@ def ports_busy(record: km.CycleRecord) -> bool:
             and record.column is not None and record.column.write)
 
 
-def case_reset_ports(buffers: int, revision: Optional[str] = None) -> Case:
-    case = Case("reset_ports", SEED + 14, buffers, revision=revision)
-    case.start()
-    case.words(RESET_RELEASE, case.sustained(100))
+def resets_on_busy_ports(case: Case) -> None:
+    """The last part of core_reset: core resets whose first cycle would see the ports act. The
+    timing registers go back to their reset values first, so the device keeps those through the
+    resets and no write is due after each."""
+    probe = finish(case.trial(), horizon=CORE_RESET_HORIZON)
+    start = last_activity(probe) + 40
+    case.words(start, device_registers(case.split) + case.sustained(100))
 
     # Core reset in mid-traffic, first acting in a cycle with busy ports, in which a descriptor
     # is offered too. The descriptor is taken after the reset.
-    probe = run(case, FIRST_ACT + 3000)
-    first = next(record.cycle for record in probe.records[FIRST_ACT + 1000:] if ports_busy(record))
+    probe = run(case, start + 3000)
+    first = next(record.cycle for record in probe.records[start + 1000:] if ports_busy(record))
     offered = descriptor(km.READ, 1, 2, case.row())
     trial = case.trial()
     trial.add(first, km.KIND_DESCRIPTOR, offered)
     if not run(trial, first + 8).records[first].desc_accepted:
-        raise RuntimeError(f"reset_ports: the queue has no room in cycle {first}")
+        raise RuntimeError(f"{case.name}: the queue has no room in cycle {first}")
     reset_at = first - km.RESET_STAGES
     release = reset_at + CORE_RESET_LOW
     accepted = [r.cycle for r in probe.records if r.desc_accepted and r.cycle < reset_at]
@@ -1256,14 +1263,12 @@ def case_reset_ports(buffers: int, revision: Optional[str] = None) -> Case:
     if case.split:
         case.add(release, km.KIND_DESCRIPTOR, packet(km.BUFFER_SPLIT, case.split))
     case.words(release, case.sustained(40, first_bank=1))
-    case.notes["reset"] = (reset_at, release)
+    case.notes["ports_reset"] = (reset_at, release)
 
     # Core reset in host mode, with its first cycle two cycles after host_mode_ack rose, and
     # again in the cycle of the rise
-    case.notes["host_reset"] = reset_in_host_mode(case, 2)
-    case.notes["rise_reset"] = reset_in_host_mode(case, 0)
-    finish(case)
-    return case
+    case.notes["ports_host_reset"] = reset_in_host_mode(case, 2)
+    case.notes["ports_rise_reset"] = reset_in_host_mode(case, 0)
 
 
 def reset_in_host_mode(case: Case, after_rise: int) -> tuple:
@@ -1271,7 +1276,7 @@ def reset_in_host_mode(case: Case, after_rise: int) -> tuple:
     `after_rise` cycles after host_mode_ack rises. The host refreshes in the cycle after the
     rise if it comes before the reset, keeps its request high, and hands the DRAM back 24
     cycles after host_mode_ack rises again. A few rows follow."""
-    probe = finish(case.trial())
+    probe = finish(case.trial(), horizon=CORE_RESET_HORIZON)
     request = last_activity(probe) + 40
     case.add(request, km.KIND_HOST_REQUEST, 1)
     probe = run(case, request + 2000)
@@ -1654,8 +1659,6 @@ CASES = {
     "collisions": case_collisions,
     "config_short": case_config_short,
     "error_log": case_error_log,
-    "host_timing": case_host_timing,
-    "reset_ports": case_reset_ports,
 }
 
 EXCLUSION_CASES = {
