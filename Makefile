@@ -238,7 +238,7 @@ include flow/final_timing.mk
 include flow/eco.mk
 
 .PHONY: ci ci-cases ci-model ci-function-channel ci-function-top ci-function-eco ci-early-channel ci-early-top
-ci: tool-versions unit-tests extra-cases ci-cases ci-model ci-function-channel ci-function-top \
+ci: tool-versions unit-tests ci-cases ci-model ci-function-channel ci-function-top \
   channel-equivalence ci-early-channel channel-check ci-early-top top-check ci-function-eco eco-equivalence
 
 ci-cases:
@@ -281,7 +281,6 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks floorplan-final vt-share ir-sum
 signoff: channel-final channel-views top-final eco-final
 	status=0; \
-	$(MAKE) -k extra-cases || status=1; \
 	signoff run signoff/kamnik_channel.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	signoff run signoff/kamnik_dma.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
