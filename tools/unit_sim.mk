@@ -33,26 +33,3 @@ unit-test-group_exclusion_tb: eco-sources
 	@grep -q '^UNIT PASS$$' $(UNIT_BUILD)/group_exclusion_tb.log \
 	  || { tail -n 20 $(UNIT_BUILD)/group_exclusion_tb.log; echo "group_exclusion_tb: no UNIT PASS line"; exit 1; }
 	@echo "group_exclusion_tb: UNIT PASS"
-
-# The base's cases beyond sign-off's twelve bench runs, in the locked testbench on the base's RTL
-# Sign-off's design check allows twelve runs of one case each, and the locked testbench takes one
-# case a run, so these two run here (and, paired with others, in the exclusion revision's bench).
-# A case passes only if Poppy exits 0 and the bench printed its pass line.
-EXTRA_CASES := host_timing reset_ports
-CASE_BUILD ?= build/cases_extra
-CASE_FILES = $(shell python3 -c "import json; d = json.load(open('designs/kamnik_dma.json')); \
-  print(' '.join(d['files'] + d['bench']['files']))")
-
-.PHONY: extra-cases $(addprefix extra-case-,$(EXTRA_CASES))
-extra-cases: $(addprefix extra-case-,$(EXTRA_CASES))
-
-$(addprefix extra-case-,$(EXTRA_CASES)): extra-case-%:
-	@mkdir -p $(CASE_BUILD)
-	@echo "poppy sim kamnik_dma_tb +test=$*"
-	@$(POPPY) sim $(POPPY_UNIT_FLAGS) rtl/macros/*.sv $(CASE_FILES) --top kamnik_dma_tb +test=$* \
-	  > $(CASE_BUILD)/$*.log 2>&1 \
-	  || { tail -n 20 $(CASE_BUILD)/$*.log; echo "$*: poppy exited with an error"; exit 1; }
-	@grep -q '^BENCH PASS$$' $(CASE_BUILD)/$*.log \
-	  || { tail -n 20 $(CASE_BUILD)/$*.log; echo "$*: no BENCH PASS line"; exit 1; }
-	@grep '^FIGURE\|^model comparison' $(CASE_BUILD)/$*.log
-	@echo "$*: BENCH PASS"
