@@ -116,24 +116,24 @@ bit order along the die edges, which the TSV and bump maps of the die follow,
 and the partition's M6 supply pins keep their offset to the top's M8 and M9
 pattern, which the grid was laid out for. No layout with slots 1 and 3
 mirrored (MY) was tried. The cost is the loop's margin on pc0 and pc2, which
-``make loop-wires`` reads from the flat check at SS (route 12, partition route
-8, the worst setup path of each side):
+``make loop-wires`` reads from the flat check at SS (route 13, partition route
+9, the worst setup path of each side):
 
 =========  =============  ==========  ===========  ===========
 partition  side           slack (ps)  data (ps)    top wire um
 =========  =============  ==========  ===========  ===========
-pc0        command        280.2       843.1        465
-pc0        events         226.2       927.4        311
-pc1        command        493.6       641.9        372
-pc1        events         486.4       666.1        179
-pc2        command        363.2       747.8        509
-pc2        events         312.1       864.5        238
-pc3        command        537.7       597.4        245
-pc3        events         469.8       696.6        222
+pc0        command        316.0       797.0        429
+pc0        events         273.8       900.3        298
+pc1        command        452.5       670.6        343
+pc1        events         501.8       674.2        138
+pc2        command        325.7       796.6        583
+pc2        events         289.6       886.2        282
+pc3        command        518.5       612.1        423
+pc3        events         432.8       742.8        230
 =========  =============  ==========  ===========  ===========
 
-The event row gives the worst of the four event buses (``evt_drain_ready`` at
-pc0 and pc1, ``evt_row_done`` at pc2, ``evt_fill_ready`` at pc3); the top wire is
+The event row gives the worst of the four event buses (``evt_row_done`` at
+every pc on route 13); the top wire is
 the routed length of that path's nets in the top. These are the margins that
 the exclusion revision has to live with. As specified it puts no gate on the
 loop, so it spends none of them.
@@ -256,8 +256,8 @@ rotation pointers, cells (taps included, fill not) cover at most 65% of the
 area, which leaves about 140 um2, ten times what 100 small gates take.
 ``scripts/check_top_floorplan.py`` holds the placed and the routed top to
 this. On route 12 the cells cover 58.6% of the window as placed and 62.4% as
-routed. A copy of route 12's DEF with 400 cells moved into the window failed
-the check at 71.1%.
+routed, and on route 13 61.5% as routed. A copy of route 12's DEF with 400
+cells moved into the window failed the check at 71.1%.
 
 Static IR drop
 --------------
@@ -266,8 +266,9 @@ The limit of 2% per rail is split between the levels, since their drops add:
 0.5% inside a partition and 1.5% in the top. For the analysis each staging SRAM
 draws 5 mW, the descriptor queue 2 mW and the error log 1 mW.
 
-On the current layouts (the partition's route 8 and the top's route 12) the
-partition drops 0.22% and the top 1.22% on VDD and 1.19% on VSS, whose worst
-points are the error log SRAM and the port buffers along the south edge. Those
+On the current layouts (the partition's route 9 and the top's route 13) the
+partition drops 0.23% on VDD and 0.25% on VSS and the top 1.22% on VDD and
+1.18% on VSS, whose worst points are the error log SRAM and the port buffers
+along the south edge. Those
 two places shaped the grid's last changes: M5 every 2.7 um, dense M5 over the
 top's SRAMs, and no port buffer in the outermost rows (``runs/top_route_4.rst``).

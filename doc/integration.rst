@@ -135,8 +135,8 @@ interface. A copy of partition route 8's DEF with ``cfg_read_latency[0]`` moved
 5 um in from the west edge failed with ``pin cfg_read_latency[0]: M4 shape at
 (5.042, 81.708) is on no die edge``.
 
-The tables below summarize the files of partition route 8 and top route 12
-(commit bf5cc8c). Each interface is listed in the order of its first pin
+The tables below summarize the files of partition route 9 and top route 13
+(commit 1532529). Each interface is listed in the order of its first pin
 along the edge. Where two interfaces share a stretch of an edge their pins
 alternate, and the files give the exact order. Every bus runs along its edge
 in ascending bit order.
@@ -144,40 +144,43 @@ in ascending bit order.
 ========  =====================================  ========  ================  ======
 edge      ``kamnik_dma`` (588 x 292 um)          layer     span (um)         pins
 ========  =====================================  ========  ================  ======
-north     ``simd_pc2``                           M7        226.9 to 303.7    516
-north     ``simd_pc0``, among ``simd_pc2``       M5        239.1 to 288.5    516
-north     ``simd_pc3``                           M7        485.7 to 562.5    516
-north     ``simd_pc1``, among ``simd_pc3``       M5        497.9 to 547.3    516
+north     ``simd_pc2``                           M7        226.4 to 303.2    516
+north     ``simd_pc0``, among ``simd_pc2``       M5        238.4 to 287.9    516
+north     ``simd_pc3``                           M7        485.3 to 562.1    516
+north     ``simd_pc1``, among ``simd_pc3``       M5        497.2 to 546.6    516
 east      none                                                               0
-south     ``dram_pc0``                           M7        191.4 to 305.9    606
-south     ``dram_pc2``, among ``dram_pc0``       M5        194.0 to 291.9    606
-south     ``dram_pc1``                           M7        450.2 to 564.8    606
-south     ``dram_pc3``, among ``dram_pc1``       M5        452.7 to 550.7    606
-west      ``reset``, ``scan``, ``clk``,          M4        132.8 to 212.0    102
+south     ``dram_pc0``                           M7        191.4 to 305.2    606
+south     ``dram_pc2``, among ``dram_pc0``       M5        194.2 to 290.7    606
+south     ``dram_pc1``                           M7        450.2 to 564.0    606
+south     ``dram_pc3``, among ``dram_pc1``       M5        452.9 to 549.5    606
+west      ``scan``, ``reset``, ``clk``,          M4        140.7 to 212.0    102
           ``wsp``, ``host``, ``desc``,
           ``wrck``
 ========  =====================================  ========  ================  ======
 
-From the south, the top's west edge holds ``wrstn``, ``scan_out[0:10]``,
-``clk``, ``wsp_capture_wr``, ``host_mode_req``, ``desc_data[0:63]``,
-``desc_valid``, ``desc_ready``, ``wsp_update_wr``, ``host_mode_ack``,
-``wsp_select_wir``, ``scan_en``, ``wsp_shift_wr``, ``rst_n``, ``wsp_so``,
-``wsp_si``, ``test_mode``, ``wrck`` and ``scan_in[0:10]``. The block of
-``wsp_capture_wr`` to ``wsp_shift_wr`` takes 149.2 to 156.1 um.
+From the south, the top's west edge holds ``scan_out[0:10]``, ``rst_n``,
+``clk``, ``wsp_select_wir``, ``wsp_update_wr``, ``host_mode_ack``,
+``desc_data[0:63]``, ``wsp_so``, ``host_mode_req``, ``wrstn``,
+``desc_valid``, ``desc_ready``, ``scan_en``, ``wsp_si``, ``test_mode``,
+``wsp_shift_wr``, ``wsp_capture_wr``, ``wrck`` and ``scan_in[0:10]``. The
+IEEE 1500 pins lie between 148.0 and 189.7 um. Route 12's pins (release 1.0)
+were in another order on this edge and up to 40.5 um away, and its DRAM
+and SIMD pins up to 4.7 um away, so a die laid out to release 1.0 needs the
+pins of this hand-off.
 
 ========  =====================================  ========  ================  ======
 edge      ``kamnik_channel`` (136.4 x 136.6 um)  layer     span (um)         pins
 ========  =====================================  ========  ================  ======
-north     ``simd``                               M5        47.7 to 97.2      516
+north     ``simd``                               M5        47.1 to 96.5      516
 east      none                                                               0
-south     ``dram``                               M5        2.6 to 100.5      606
-west      ``cmd``                                M4, M6    75.2 to 109.3     41
-west      ``err``                                M4, M6    76.4 to 83.6      31
-west      ``clk``                                M4        77.8              1
-west      ``scan``                               M4        77.9 to 134.5     6
-west      ``cfg``                                M4        81.7 to 114.4     10
-west      ``evt``                                M4        87.9 to 105.2     24
-west      ``reset``                              M6        103.8             1
+south     ``dram``                               M5        2.8 to 99.4       606
+west      ``cmd``                                M4, M6    75.2 to 118.7     41
+west      ``err``                                M4, M6    75.7 to 80.4      31
+west      ``scan``                               M4, M6    78.0 to 134.5     6
+west      ``clk``                                M4        78.1              1
+west      ``reset``                              M6        78.1              1
+west      ``evt``                                M6        87.4 to 109.7     24
+west      ``cfg``                                M4        103.5 to 111.9    10
 ========  =====================================  ========  ================  ======
 
 Each pseudo-channel of the top keeps the partition's order. On the north edge
@@ -186,8 +189,8 @@ the four handshakes (``simd_res_valid``, ``simd_res_ready``,
 ``simd_op_data``. On the south edge the 30 command pins come first, from
 ``dram_row_cmd`` to ``dram_row_addr``, then ``dram_rdata`` and
 ``dram_wdata``. On the partition's west edge the M4 and M6 pins alternate, so
-the ``cmd``, ``err``, ``clk`` and ``scan`` pins are mixed between 75.2 and
-78.5 um.
+the ``cmd``, ``err``, ``clk``, ``reset`` and ``scan`` pins are mixed between
+75.2 and 80.4 um.
 
 A later revision of the routed top, such as the functional ECO, must keep
 this pin order. The two files of this hand-off are the reference for that
@@ -204,10 +207,10 @@ other M9 pair (51.75 um apart) carries bumps of both rails, each on its own
 strap, every 55 um upwards, with the ``VSS`` rows 27.5 um above the ``VDD``
 rows: 66 bumps on ``VDD`` and 55 on ``VSS``.
 ``flow/kamnik_dma_sources.toml`` lists their feed points. The static drop of
-the block (1.22% on ``VDD`` and 1.19% on ``VSS`` in the top, 0.22% inside a
-partition, sign-off of top route 12 and partition route 8) holds only with
-the die's bumps at those points. The power at TT on the sustained workload is
-151.76 mW (same run).
+the block (1.22% on ``VDD`` and 1.18% on ``VSS`` in the top, 0.23% and 0.25%
+inside a partition, sign-off of top route 13 and partition route 9) holds
+only with the die's bumps at those points. The power at TT on the sustained
+workload is 152.06 mW (same run).
 
 Clocks and resets
 -----------------
@@ -219,12 +222,13 @@ from its pin to every register and SRAM clock pin.
 =======  ==================================  =============================
 corner   mean arrival at the clk registers   spread over the registers
 =======  ==================================  =============================
-SS       444.8 ps                            54.2 ps
-FF       274.8 ps                            39.7 ps
+SS       442.1 ps                            48.9 ps
+FF       276.1 ps                            33.7 ps
 =======  ==================================  =============================
 
-The figures come from ``make flat-timing`` on top route 12 with partition
-route 8. The Liberty views include this arrival in their arcs. A die that
+The mean is that of the top's own registers in the final timing stage of top
+route 13, and the spread that of every register and SRAM clock pin of the
+block in ``make flat-timing`` on top route 13 with partition route 9. The Liberty views include this arrival in their arcs. A die that
 times the block by its hand-off SDC instead should deliver ``clk`` to the pin
 early by this amount, so that the registers on both sides of a port see the
 same edge.
@@ -256,7 +260,7 @@ bits         chains              clock   flops   output seen at ``scan_out``
 ===========  ==================  ======  ======  ===========================
 
 The chain lengths and inversions are those that the scan shift simulation
-traced on the routed netlists of top route 12 (``doc/sim_checks.rst``).
+traced on the routed netlists of top route 13 (``doc/sim_checks.rst``).
 The scan flops have only an inverting output, so a chain with an odd number of
 them inverts.
 

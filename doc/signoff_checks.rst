@@ -110,25 +110,26 @@ Results on the current layouts
 ------------------------------
 
 These figures come from ``make flat-timing flat-skew`` on the partition's
-route 8 in ``build/channel`` and the top's route 12 in ``build/top_layout``
-(the RTL of commit 09d82a3, repaired after routing with a 16 ps hold margin).
-Both checks pass.
+route 9 in ``build/channel`` and the top's route 13 in ``build/top_layout``
+(the RTL of commit 85548d0, the top repaired after routing with a 16 ps hold
+margin). Both checks pass.
 
 =======  ======  =================  ================  ====================
 corner   mode    setup slack (ps)   hold slack (ps)   failing endpoints
 =======  ======  =================  ================  ====================
-SS       func    +44.3              +20.9             0
-SS       shift   +989.9             +20.9             0
-FF       func    +255.2             +2.5              0
-FF       shift   +1,114.1           +2.5              0
+SS       func    +102.3             +24.8             0
+SS       shift   +1,086.2           +24.8             0
+FF       func    +270.7             +6.8              0
+FF       shift   +1,162.0           +6.8              0
 =======  ======  =================  ================  ====================
 
 The worst setup path at SS runs from a partition's last scan flop to
-``scan_out[0]``, and the worst hold path at FF from ``desc_data[18]`` into
-``u_queue.ingress_data[18]``. Each level alone shows +3.6 ps (partition) and
-+16.0 ps (top, stage report) of hold at FF. Flat, the port budgets count from
-the mean arrival of all the block's registers, which lies 10 to 14 ps earlier
-at FF than the top's own, so the descriptor inputs lose that much hold. The
+``scan_out[2]``, and the worst hold path at FF lies inside a partition's
+decoder (``stage1_data[126]`` to ``stage2_data[126]``), where the partition
+alone shows +4.9 ps. The top alone shows +13.5 ps of hold at FF in sign-off.
+Flat, the port budgets count from the mean arrival of all the block's
+registers, which lies earlier at FF than the top's own (253.8 ps against
+262.8 ps on route 13), so the descriptor inputs lose that much hold. The
 top's route 6, repaired after global routing with a 3 ps hold margin, failed
 this check on four descriptor inputs (worst ``desc_data[12]``, -6.4 ps) while
 the top alone read +3.3 ps. Route 11, with a 12 ps margin, failed on
@@ -144,12 +145,12 @@ The issue loop closes in one cycle at both corners. The worst path of each side:
 ======  =======  ================================================================================  ==========  ==============
 corner  side     path                                                                              slack (ps)  data path (ps)
 ======  =======  ================================================================================  ==========  ==============
-SS      command  ``u_engine.cmd_res_buffer[1]`` to ``u_channel0/u_events.evt_drain_ready[2]``      +280.2      843.1
-SS      event    ``u_channel0/u_events.evt_drain_ready[2]`` to ``u_engine.cmd_col_write``           +226.2      927.4
-FF      event    hold, ``u_channel1/u_events.evt_row_done[7]`` to ``u_engine.u_slots.seen[29]``    +34.2       83.8
+SS      command  ``u_engine.cmd_res_discard`` to ``u_channel0/u_events.evt_drain_ready[2]``        +316.0      797.0
+SS      event    ``u_channel0/u_events.evt_row_done[0]`` to ``u_engine.cmd_row_addr[8]``           +273.8      900.3
+FF      event    hold, ``u_channel1/u_events.evt_slot_free[7]`` to ``u_engine.u_slots.seen[29]``   +25.8       84.9
 ======  =======  ================================================================================  ==========  ==============
 
-The event side leaves 226 ps of the cycle, against the 370 ps that the loop's
+The event side leaves 274 ps of the cycle, against the 370 ps that the loop's
 table in ``doc/floorplan.rst`` keeps in reserve: the loop's logic sits at the
 west end of the centre region, about 130 um from the eastern partitions' event
 pins. The command side's worst paths are the stream job messages
@@ -163,19 +164,19 @@ Clock arrivals at SS and FF, functional mode (shift mode reads the same):
 ==================================  ==============  ==============
 sinks                               SS (ps)         FF (ps)
 ==================================  ==============  ==============
-registers                           431.5 to 485.7  264.2 to 303.9
-SRAM clock pins                     439.9 to 467.8  270.2 to 293.0
-registers and SRAM pins, judged     54.2            39.7
-clock gate inputs, shown            374.5 to 443.6  231.2 to 278.8
-worst setup pair, shown             142.4 (102.4)   104.6 (64.6)
+registers                           393.7 to 442.6  243.6 to 273.3
+SRAM clock pins                     405.3 to 440.8  252.6 to 277.3
+registers and SRAM pins, judged     48.9            33.7
+clock gate inputs, shown            335.6 to 407.6  209.7 to 251.6
+worst setup pair, shown             145.8 (105.8)   104.8 (64.8)
 ==================================  ==============  ==============
 
-The latest register is in the engine's group queues
-(``u_engine.g_group[2].u_queue``), and the latest SRAM pin the descriptor
+The latest register at SS is in the engine's group queues
+(``u_engine.g_group[0].u_queue``), and the latest SRAM pin the descriptor
 SRAM's (``u_queue.u_ram``), whose leaf buffer hangs on the register tree. The
 worst pair, with the figure without the 40 ps uncertainty in parentheses, runs
-at SS from the error collector's counter ``u_collector.g_counters[3]`` to the
-clock gate ``u_collector.g_held[3].u_held_gate``, a gating check.
+from ``u_queue.desc_ready`` to the ingress clock gate
+``u_queue.u_ingress_gate``, a gating check.
 
 Seen to fail
 ------------
@@ -234,9 +235,9 @@ the partition's report alone              ``the sum needs the reports of both le
 a report without an ir check              ``... has no ir check``
 ========================================  =============================================
 
-On the partition's route 8 and the top's route 12, ``make vt-share`` passes
-(741 SLVT cells of 110,849, 0.67%), and so does ``make ir-sum`` on their
-sign-off runs: VDD 1.44% and VSS 1.41% over both levels, against 2%. On the
+On the partition's route 9 and the top's route 13, ``make vt-share`` passes
+(579 SLVT cells of 111,943, 0.52%), and so does ``make ir-sum`` on their
+sign-off runs: VDD 1.45% and VSS 1.43% over both levels, against 2%. On the
 top's route 7 it failed (VDD 2.13%, VSS 4.01%).
 
 What is not judged

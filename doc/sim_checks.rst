@@ -152,19 +152,19 @@ and ``build/reset``.
 Results
 -------
 
-Both checks passed with ``make sim-checks`` on the partition's route 8 in
-``build/channel`` and the top's route 12 in ``build/top_layout`` (the RTL of
-commit 09d82a3).
+Both checks passed with ``make sim-checks`` on the partition's route 9 in
+``build/channel`` and the top's route 13 in ``build/top_layout`` (the RTL of
+commit 85548d0, inside ``make signoff`` at commit 1532529).
 
 ==========  ========================  ======  ========  ========  =================================
 level       chains                    clock   length    inverted  buffers and inverters on the chain
 ==========  ========================  ======  ========  ========  =================================
-partition   0                         clk     2,299     yes       894 and 42
-partition   1                         clk     2,299     yes       1,565 and 16
-top         0 to 7 (partitions)       clk     2,299     yes       6 to 15 at the top
-top         8                         clk     907       yes       641
-top         9                         clk     907       yes       594
-top         10                        wrck    84        no        91
+partition   0                         clk     2,299     yes       1,118 and 50
+partition   1                         clk     2,299     yes       1,594 and 12
+top         0 to 7 (partitions)       clk     2,299     yes       7 to 13 at the top
+top         8                         clk     907       yes       577
+top         9                         clk     907       yes       615
+top         10                        wrck    84        no        92
 ==========  ========================  ======  ========  ========  =================================
 
 An earlier run, on the partition of commit 832f234 and on a trial layout of it
@@ -186,7 +186,8 @@ top netlist with four partitions        pass, 2,089 registers with a reset all k
 ======================================  ======================================================
 
 Two observations from the run on commit 832f234 stand beside the passes. The
-run on route 12 was read for the first only, and shows the same 11 registers.
+runs on routes 12 and 13 were read for the first only, and show the same
+count of 11 registers.
 In the top netlist, 11 registers with a reset are X again at the end of the
 run: the issue register's
 ``cmd_op_buffer``, ``cmd_op_discard``, ``cmd_res_buffer``, ``cmd_res_discard``,

@@ -1026,7 +1026,7 @@ to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``.
   ``config_registers``, ``job_engine``, the scheduler, the queues and the
   partitions do not change.
 
-The ECO runs on the base's routed top (route 12) in ``flow/eco.tcl``, with
+The ECO runs on the base's routed top (route 13) in ``flow/eco.tcl``, with
 its settings in ``flow/kamnik_dma_eco_settings.tcl``. It takes these steps:
 
 1. It copies the fan-in cones of the four registers from the synthesized
