@@ -73,7 +73,9 @@ foreach net [list $leaf_net $enable_net $chain_net] { dict set touched_nets [$ne
 puts "scan insertion ahead of [$successor getName], clock leaf [$leaf_net getName]"
 
 # A cone input that the base carries across the die through buffers is taken from the buffer output
-# nearest the scheduler, where the new registers go.
+# nearest the scheduler, where the new registers go. The walk passes through hold buffers but never
+# taps one: a delay cell drives at most about 23 fF, and the new gates and their wire load it past
+# that (seen at sign-off's slew and capacitance limits on route 13).
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} { lassign [centre [$iterm getInst]] x y }
@@ -101,6 +103,7 @@ proc nearest_tap {net x y} {
       if {![string match BUF* $master] && ![string match HB* $master]} continue
       set next [pin_net $inst Y]
       lappend nets $next
+      if {[string match HB* $master]} continue
       lassign [pin_xy [$inst findITerm Y]] nx ny
       set distance [expr {abs($nx - $x) + abs($ny - $y)}]
       if {$distance < $best_distance} {
@@ -113,15 +116,33 @@ proc nearest_tap {net x y} {
 }
 
 # Cone inputs: base registers, partition pins and ports
+# A tapped base net feeds the new gates through a buffer of its own, which goes beside the tap's
+# driver, so the base net gains one short load and the new wire has a strong driver. Without it a
+# register's QN drove 115 um of new wire at 324 ps of slew on route 13.
 set net_map {}
+set tap_buffers {}
+proc tap_buffer {tap synth_net} {
+  global block eco_tap_buffer tap_buffers new_insts touched_nets
+  set index [dict size $tap_buffers]
+  set buffer [odb::dbInst_create $block [find_master $eco_tap_buffer] eco_tap_$index]
+  set net [odb::dbNet_create $block eco_tap_net_$index]
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  dict set tap_buffers [$buffer getName] $tap
+  dict set touched_nets [$tap getName] $tap
+  lappend new_insts $buffer
+  return $net
+}
 foreach {synth_net source} $eco_boundary {
   lassign $source kind owner pin
   switch $kind {
     register {
       if {[string match $eco_register_pattern [db_name $owner]]} continue
-      set net [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y]
+      set net [tap_buffer [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y] $synth_net]
     }
-    block { set net [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y] }
+    block {
+      set net [tap_buffer [nearest_tap [pin_net [find_inst $owner] $pin] $middle_x $middle_y] $synth_net]
+    }
     port {
       set bterm [$block findBTerm $owner]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $owner" }
@@ -334,6 +355,10 @@ for {set round 0} {$round < 3} {incr round} {
 foreach inst $new_insts {
   if {![$inst isPlaced]} { error "[$inst getName] has no placed neighbour" }
 }
+dict for {name tap} $tap_buffers {
+  lassign [driver_xy $tap] x y
+  [$block findInst $name] setLocation [expr {int($x)}] [expr {int($y)}]
+}
 
 # A start inside a partition or an SRAM goes to the nearest point just outside it.
 set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
@@ -447,6 +472,7 @@ puts $report "cone gates added $gates"
 puts $report "mask cells added $mask_cells"
 puts $report "logic gates added [expr {$gates + $mask_cells}]"
 puts $report "repair cells added $repaired"
+puts $report "tap buffers added [dict size $tap_buffers]"
 puts $report "scan insertion in chain $chain ahead of [$successor getName]"
 puts $report "clock leaf [$leaf_net getName]"
 puts $report "nets rerouted [dict size $touched_nets]"

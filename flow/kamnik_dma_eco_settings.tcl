@@ -19,3 +19,6 @@ set eco_setup_margin 10
 # Cells of the mask
 set eco_inverter INVx1_ASAP7_75t_L
 set eco_or OR2x2_ASAP7_75t_L
+
+# Buffer between each tapped base net and the new gates
+set eco_tap_buffer BUFx4_ASAP7_75t_L

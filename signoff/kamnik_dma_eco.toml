@@ -15,7 +15,7 @@ gds = "build/eco/12_final.gds"
 start = "build/top_layout/12_final.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["u_exclusion.excluded*"]
-reason = "the revision's four exclusion registers join the clock leaf of u_engine.u_scheduler.column_pointer[0]"
+reason = "the revision's four exclusion registers join the clock leaf of a scheduler register, the one that the ECO reports"
 
 # At most 300 cells added or moved in all; make eco-cells adds the two figures
 [[goal]]
