@@ -46,3 +46,7 @@ grade_1ghz_5,kamnik_channel_1ghz,f5255ec (rtl 09d82a3),GDS,26.8,0,7.4,0,0,,,rout
 grade_1ghz_5,kamnik_dma_1ghz,f5255ec (rtl 09d82a3),GDS,22.7,0,9.0,0,0,,,route 5: the base's pins and pin order; shift hold at FF +7.8 ps
 grade_1ghz_6,kamnik_channel_1ghz,ca8e94e (rtl 09d82a3),GDS,24.6,0,7.3,0,0,3680.9,0.553,route 6: SIGNOFF PASS (28 checks); drop 0.29%; the base's outline and pins
 grade_1ghz_6,kamnik_dma_1ghz,ca8e94e (rtl 09d82a3),GDS,37.2,0,-2.5,0,0,2161.7,0.453,route 6: hold at FF in sign-off +0.9 ps both modes (final timing stage -2.5 ps in shift); sign-off run stopped after 19 checks (18 pass, slack fails only on a stale pending row); flat +35.3/+8.1 ps; loop +126.0 ps
+channel_route_9,kamnik_channel,1532529 (rtl 85548d0),GDS,123.8,0,4.9,0,0,3595.8,0.548,port-handshake mend laid out with the released scripts: SIGNOFF PASS (28 pass; setup 123.8 ps hold 4.9 ps IR 0.23%/0.25%)
+top_route_13,kamnik_dma,1532529 (rtl 85548d0),GDS,102.1,0,13.5,0,0,2271.7,0.454,port-handshake mend laid out with the released scripts: SIGNOFF PASS (29 pass; setup 102.1 ps hold 13.5 ps IR VDD 1.22% VSS 1.18%); own checks pass (flat +102.3/+6.8 ps; loop +316.0/+273.8 ps)
+top_eco_2,kamnik_dma_eco,1532529 (base route 13 and eco/exclusion_rtl.patch),GDS,100.4,0,13.5,0,0,2278.1,0.454,released ECO script on route 13: 64 cells added; SIGNOFF FAIL on electrical only (two taps on hold buffers: 798 ps slew and 41 fF); own checks pass
+top_eco_3,kamnik_dma_eco,c76b729 (base route 13 and eco/exclusion_rtl.patch),GDS,100.0,0,13.2,0,0,2281.2,0.454,each tap through a BUFx4 beside its driver: 95 cells added and none moved; SIGNOFF PASS (30 pass; setup 100.0 ps hold 13.2 ps IR VDD 1.22% VSS 1.18%); own checks pass
