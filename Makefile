@@ -45,8 +45,9 @@ DONT_USE_CELLS += $(GRADE_DONT_USE_CELLS)
 # The grade's reset check runs at its clock, with rst_n low for its minimum of 80 cycles (four wrck
 # cycles, as 64 are at 1.25 ns)
 RESET_ARGS ?= $(if $(GRADE),+clk_period_ns=1.0 +reset_cycles=80)
-# The grade's pins stages read the base's pins from lists that make pin-lists writes from the base's
-# routed DEFs (flow/kamnik_*_pins.txt); a stage's own list is named by its settings (fixed_pins).
+# The grade's pins stages read fixed pins from the committed lists flow/kamnik_*_pins.txt, which hold
+# release 1.0's pins (partition route 8, top route 12); make pin-lists writes such lists from the
+# base's routed DEFs, now routes 9 and 13. A stage's own list is named by its settings (fixed_pins).
 GRADE_PIN_FILES = $(if $(GRADE),flow/fixed_pins.tcl flow/kamnik_channel_pins.txt flow/kamnik_dma_pins.txt)
 # Sign-off level names
 CHANNEL_LEVEL = kamnik_channel$(G)

@@ -1,12 +1,13 @@
 1 GHz speed grade: plan and budgets
 ===================================
 
-The 1 GHz grade is the released RTL (netlist freeze) closed again at a 1.0 ns
-core clock, as a second layout beside the 800 MHz base. At one 32-byte beat a
-cycle a pseudo-channel then moves 32 GB/s each way, 128 GB/s for the block.
-The grade keeps the base's outline at both levels, the top's pins and their
-order, the partition's outline and pins, the slots, the grid and the clock
-plan. What differs lives in files of its own, named with ``_1ghz``:
+The 1 GHz grade is the base's RTL closed again at a 1.0 ns core clock, as a
+second layout beside the 800 MHz base. At one 32-byte beat a cycle a
+pseudo-channel then moves 32 GB/s each way, 128 GB/s for the block. The grade
+keeps the base's outlines at both levels, the slots, the grid and the clock
+plan, and the pins and pin order of release 1.0 (partition route 8, top route
+12) at both levels, which are no longer the current base's. What differs lives
+in files of its own, named with ``_1ghz``:
 
 ==========================================  ====================================================
 file                                        what it holds
@@ -31,12 +32,14 @@ grade route by three sites (18,657.6 um2 against the base's 18,635.5 um2).
 The grade's settings therefore give the base's core, 2,486 sites by 498 rows
 (``fixed_core``), and the partition fits the same slot of the same top.
 
-Pins are placed in the same way from lists of the base's routed pins
+Pins are placed in the same way from lists of routed pins
 (``fixed_pins``, ``flow/kamnik_*_pins.txt``, written by ``make pin-lists``). The
 top's DRAM and SIMD pins stand under the partition's pins, and the partition's
 own pin placement had moved those by a few microns at 1.0 ns, so on route 4 the
-top's pins lay 2 to 10 um from the base's and the west pins came in another
-order. With both levels' lists the grade's pins and pin order are the base's.
+top's pins lay 2 to 10 um from release 1.0's and the west pins came in another
+order. The committed lists hold release 1.0's pins (partition route 8, top
+route 12), so with both levels' lists the grade's pins and pin order are
+release 1.0's; ``make pin-lists`` would now write those of routes 9 and 13.
 
 All figures below are at SS with the constraints' 5% OCV unless a line says
 otherwise. A figure that a run measured names the run (``runs/grade_1ghz_1.rst``

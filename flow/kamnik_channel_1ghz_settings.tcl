@@ -9,7 +9,7 @@ source flow/kamnik_channel_settings.tcl
 set fixed_core {2486 498}
 
 # Pins
-# The base's pins, so that the top's pins, which stand under the partition's, are the base's too
+# Release 1.0's pins, so that the top's pins, which stand under the partition's, are release 1.0's too
 set fixed_pins flow/kamnik_channel_pins.txt
 
 # Scan

@@ -10,7 +10,7 @@ source flow/kamnik_dma_settings.tcl
 set error_log_ram_place {411.84 205.0 R0}
 
 # Pins
-# The base's pins and pin order, so that the grade is a drop-in for the die
+# Release 1.0's pins and pin order, so that the grade is a drop-in for a die laid out to release 1.0
 set fixed_pins flow/kamnik_dma_pins.txt
 
 # Scan
